@@ -1,0 +1,55 @@
+{
+  "top": "kohala_lzd",
+  "files": [
+    "rtl/lzd_clock_gate.sv",
+    "rtl/lzd_clock_mux.sv",
+    "rtl/lzd_sync.sv",
+    "rtl/lzd_reset_sync.sv",
+    "rtl/lzd_flit_ingress.sv",
+    "rtl/lzd_token_parser.sv",
+    "rtl/lzd_window_sched.sv",
+    "rtl/lzd_rollback.sv",
+    "rtl/lzd_front_end.sv",
+    "rtl/lzd_copy_agen.sv",
+    "rtl/lzd_history_bank.sv",
+    "rtl/lzd_history.sv",
+    "rtl/lzd_read_align.sv",
+    "rtl/lzd_overlap_fwd.sv",
+    "rtl/lzd_egress.sv",
+    "rtl/lzd_back_end.sv",
+    "rtl/lzd_regs.sv",
+    "rtl/kohala_lzd.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "core_clk", "period_ns": 0.678, "target_ns": 0.678},
+    {"port": "cfg_clk", "period_ns": 5.0, "target_ns": 5.0}
+  ],
+  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "kohala_lzd_tb",
+    "files": ["tb/models/fakeregfile_128x64.sv", "tb/kohala_lzd_tb.sv"],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=random",
+      "+test=overlap",
+      "+test=replay",
+      "+test=credits",
+      "+test=longoffset",
+      "+test=malformed",
+      "+test=regs",
+      "+test=resets"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/lzd_model.py",
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/kohala_lzd_func.sdc"]},
+  "goal": {"figure": "bench_bytes_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
