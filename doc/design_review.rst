@@ -1,0 +1,172 @@
+==============================
+Kohala-LZD Design Review
+==============================
+
+Before design work the plan was reviewed against the requirements by reviewers
+who had no part in it. They worked concrete cases through it, recomputed its
+budgets and kept only the faults that a case could show. R1 to R11 come from the
+first reading, R12 to R15 from a second reading, and R16 from working the
+position arithmetic through a wrap. Each fix now stands in the Kohala-LZD
+Specification or the Kohala-LZD Interface. The last column names the testbench
+run (by its test argument) or the flow check that covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - A window took at most LANES pieces. Flits of four copies of 8, 8, 8 and 9
+       bytes gave windows of 32 then 25 bytes (28.9 bytes a cycle). Flits of 30,
+       2, 2, 2 gave 24 bytes a cycle and 33, 1, 1, 1 gave 18, with no bank
+       conflict.
+     - High
+     - A window has 2 x LANES piece slots. Each output byte has its own source
+       descriptor, so the data selects do not grow with the piece count.
+     - workload, held to 32.0 bytes a cycle
+   * - R2
+     - An acknowledgement of sequence 5 in cycle 2 read checkpoint 5 in cycle 3,
+       before DEC wrote it in cycle 4. With a backlog every acknowledgement read
+       an entry 32 flits old, the committed pointer fell over 1,024 bytes behind
+       and DEC stalled for good. After reset the table held random data.
+     - High
+     - The acknowledged sequence is a register of its own, entries have valid
+       bits set by DEC, and the committed pointer is the checkpoint of the
+       newest flit both acknowledged and decoded, loaded directly by DEC for a
+       flit acknowledged before decode.
+     - replay, and the Murphi model of the rollback pipeline
+   * - R3
+     - Speculative history writes overwrote the oldest history, so the history
+       was capped at 15,360 bytes. A legal copy at offset 16,000 after 20 KB of
+       output was flagged as malformed.
+     - High
+     - History writes wait for acknowledgement, a window that straddles the
+       acknowledged boundary is cut by per-piece sequence tags, and HIST_SIZE
+       accepts 16,384.
+     - longoffset, and the Murphi message model
+   * - R4
+     - Reset granted 8 credits and enable 8 more, so the link held 16 credits
+       for 8 entries. A flit squashed in the port register never returned its
+       credit, so 8 replays starved the link.
+     - High
+     - Outstanding credits are counted and a credit is returned only while free
+       entries exceed them. Reset and enable grant nothing, a squashed flit
+       frees its entry, and the link's count resets with core_rst_n.
+     - credits, and the deadlock check of the Murphi message model
+   * - R5
+     - Sparse flits (one 8-byte copy in eight) with acknowledgements 40 cycles
+       late let flit 32 overwrite checkpoint 0 while it was still needed. Past
+       128 outstanding flits an 8-bit sequence compare cannot decide.
+     - Medium
+     - DEC stalls, and credits are withheld, while 32 decoded flits are
+       unacknowledged. Sequences compare modulo 256 inside that window.
+     - replay (late acknowledgements, empty flits across a sequence wrap)
+   * - R6
+     - Flits of four 64-byte copies arriving one a cycle gave the second flit's
+       first word after 18 cycles and the eighth's after 60. An acknowledgement
+       later than about 12 cycles held a first word past any fixed bound.
+     - High
+     - The bound is defined per flit, with out_ready high and acknowledgements
+       within ACK_DELAY, as the later of 12 cycles after the flit and 1 cycle
+       after the previous flit's last byte.
+     - Latency assertion on every flit of every run where it applies, replay
+       (acknowledgements at ACK_DELAY)
+   * - R7
+     - Flits of 30, 2, 2, 3 made windows unaligned. A copy in window 8 read
+       bytes 72 and 73 written by window 3, but word 9 was written by window 4
+       on the same edge, so the bank returned unknown data for the whole word.
+     - Medium
+     - A byte counts as in flight by its 8-byte word. R12 and R13 give the
+       final form of the rule.
+     - overlap, on the bank model that returns unknown data
+   * - R8
+     - PRE computed span, next, next2 and next4 in one cycle. With 93 ps of
+       clock-to-QN and 46 ps a level, the path was 837 ps in LVT and 696 ps in
+       SLVT. The plan's 45 ps flop figure was too low.
+     - High
+     - PRE is split into PRE1 and PRE2, the crossbar and aligner are merged into
+       the per-byte select so the pipeline stays at 11 stages, and budgets use
+       the kit's figures.
+     - Setup slack at func and SS, path by path for PRE1, PRE2 and LOOP in the
+       first placed run's record
+   * - R9
+     - FWD is a one-cycle loop. A byte copied from the previous window had to be
+       selected from that window's result in about 11 levels, 673 ps in LVT
+       before wire.
+     - Medium
+     - FWD makes one select per byte, with sources resolved on positions during
+       BANK and RD. The loop has its own budget (505 ps) and the first call on
+       SLVT.
+     - Setup slack at func and SS for the FWD loop, SLVT share script
+   * - R10
+     - The next2 and next4 selects alone came to about 10,600 cells against
+       10,000 for the parser, and tables kept in the FIFO would triple it. The
+       total was 93,000 to 98,000 cells at LANES 4.
+     - Medium
+     - The FIFO holds flit data only and the tables are recomputed at its head.
+       Estimates are re-derived (about 90,000). LANES stays at 4 or above, and
+       the planned size is corrected if 4 is above it.
+     - First synthesis's count by unit in its run record, sign-off size check
+   * - R11
+     - The macro has 210 signal pins, not 140, so a face-to-face channel opens
+       420 pins. The south band in R0 faced its read data away from the centre.
+     - Medium
+     - Channels are sized for 420 pins. North pairs are MY and R0, south pairs
+       R180 and MX.
+     - Global route overflow at the channel mouths at the first placement,
+       floorplan check script (orientation)
+   * - R12
+     - The recent-byte buffer kept a count of windows. Eight one-byte literal
+       flits three cycles apart each form a window and fill positions 0 to 7 of
+       one word. A one-byte copy at offset 5 then reads position 3 on the edge
+       that writes the word, but the last four windows hold only positions 4
+       to 7, so position 3 comes back unknown.
+     - High
+     - The buffer holds the latest 128 positions, indexed by position.
+     - overlap
+   * - R13
+     - A copy at offset 16,384 reads the physical word that holds its own
+       output. When a literal just before it wrote part of that word with a
+       byte mask on the same edge, the macro returned unknown data, and the
+       recent buffer held only the new bytes, not the old ones the copy needs.
+     - High
+     - The history is written only in complete 8-byte words, so the old word
+       stays readable until all eight new bytes exist. Incomplete words are
+       served from the recent buffer.
+     - longoffset
+   * - R14
+     - Port budgets counted from the block's own mean clock arrival, never tied
+       to the neighbours'. With port registers at 250 ps and a neighbour
+       capturing at 380 ps, an output that changes 100 ps after launch arrives
+       before the neighbour's capture edge (a hold fault in silicon), and the
+       inputs lose 130 ps of setup.
+     - High
+     - One port-register arrival is agreed for each corner with both
+       neighbours, under the 380 ps cap. The port registers are balanced to it,
+       the ports are timed from it and the routed mean is checked against it.
+       Not built yet, since the tree does not exist.
+     - Sign-off port skew check, and the skew script's port-arrival row
+       (planned)
+   * - R15
+     - HIST_SIZE could change while flits accepted under the old size were
+       still being decoded, so BEYOND_SIZE changed within a stream.
+     - Medium
+     - The core loads its copy only when enable rises with FIFO, pipeline and
+       egress empty, IDLE is reported, and HIST_SIZE writes are accepted only
+       while disabled and idle.
+     - regs
+   * - R16
+     - Positions are 16 bits and wrap after 65,536 bytes. With three 32-byte
+       windows ahead of a copy at position 65,664, hw_boundary is 65,568 (32 in
+       16 bits). A copy at offset 1,000 reads position 64,664. A plain compare
+       takes 64,664 at or above 32 as recent and serves it from buffer entry 24,
+       which holds position 65,560, so wrong bytes leave with no status bit.
+     - High
+     - Positions are compared by their 16-bit difference, which is unambiguous
+       because no legal source lies more than 16,384 + 64 bytes back. The rule
+       stands in the Kohala-LZD Specification, section 5.
+     - longoffset, once its stream crosses 65,536 output bytes

@@ -1,0 +1,212 @@
+================================
+Kohala-LZD Integration Notes
+================================
+
+1. Block
+========
+
+Kohala-LZD is the receive-side LZ history decompressor of one coherent link port,
+one flat ASAP7 block for each of the four ports of a die. It sits between the
+link layer and its retry logic on the west and the protocol layer on the east,
+with the register port and scan on the south. Its behaviour at the ports is
+specified in the Kohala-LZD Interface, and its design in the Kohala-LZD
+Specification. These notes give what chip integration must provide and what it
+receives.
+
+
+2. Clocks
+=========
+
+The block takes three clocks, which the table lists.
+
+=========  =========  ====================  =====  ==============================================
+Clock      Frequency  Source                Edge   Relation
+=========  =========  ====================  =====  ==============================================
+core_clk   1.475 GHz  Port clock generator  North  Main clock, shared with both neighbours
+cfg_clk    200 MHz    Management fabric     South  Asynchronous to core_clk
+scan_clk   100 MHz    Test controller       South  Scan shift only
+=========  =========  ====================  =====  ==============================================
+
+core_clk is balanced inside the block so that the port registers receive it at
+one agreed arrival for each corner, the figure to which both neighbours balance
+their own port registers (Kohala-LZD Skew Schedule, section 3). The chip tree
+delivers core_clk to the block's pin. cfg_clk may have any phase against
+core_clk. Both functional clocks must run while a reset is asserted, since the
+minimum reset lengths count their cycles.
+
+
+3. Resets
+=========
+
+The block has two resets, both active low, asserted asynchronously and released
+through two-stage synchronizers inside the block. Each acts on its own domain
+only, so they can be asserted and released in any order, alone or together. The
+table gives the domain of each and what else it must reset.
+
+==========  ===============================  ===================================================
+Reset       Domain                           Also resets
+==========  ===============================  ===================================================
+core_rst_n  core_clk                         The link layer's credit count, which must be reset
+                                             by the same signal
+cfg_rst_n   cfg_clk                          Nothing outside the block
+==========  ===============================  ===================================================
+
+A core reset restarts the output byte numbering and the sequence numbers at 0.
+The sender must therefore restart its sequence numbers at 0 and its history empty
+with core_rst_n, and the protocol layer sees the stream restart. A reset of the
+cfg_clk domain alone clears ENABLE, so the core drains and stops. The minimum
+length of each reset, its effects and the first transfer after it are specified
+in the Kohala-LZD Interface, section 9. Shift mode loads every register, so both
+resets are applied after scan before functional traffic starts.
+
+
+4. Link handshakes
+==================
+
+The credit, acknowledgement and replay rules are specified in the Kohala-LZD
+Interface, sections 4 and 5. The link layer and its retry logic must meet these
+obligations:
+
+* Send a flit only under a credit, and count credits from 0 after core_rst_n.
+* Acknowledge each good flit within ACK_DELAY. Acknowledgements may come from the
+  cycle after the flit, before it is decoded. A later acknowledgement delays the
+  output, since bytes leave only when their flit is final, and voids the latency
+  bound.
+* On a replay, resend from the flit after the last acknowledged one, with
+  flit_replay set on the first resent flit only. A flit sent in the cycle of the
+  replay is discarded.
+
+The block stops decoding, and withholds credits, while 32 decoded flits are
+unacknowledged. The sender's replay window is sized for the latency bound of the
+Kohala-LZD Interface, section 6, which holds with acknowledgements inside
+ACK_DELAY and out_ready held high.
+
+
+5. Register programming
+=======================
+
+The register map and the four-phase handshake are specified in the Kohala-LZD
+Interface, section 8. Bring-up runs as follows:
+
+1. Release cfg_rst_n and core_rst_n.
+2. If the history size differs from 16,384, change it as below while ENABLE is 0.
+3. Write CTRL with ENABLE set. The core starts once its FIFO, pipeline and egress
+   are empty, and then grants credits.
+
+A change of the history size runs as follows:
+
+1. Write CTRL with ENABLE clear. No further credit is granted, and the flits under
+   credits already granted are decoded and delivered.
+2. Read STATUS until IDLE is 1. The egress must be able to deliver its words
+   (out_ready) for the block to become idle.
+3. Write the new size (1 to 16,384) to HIST_SIZE.
+4. Read STATUS and check that SIZE_REJECT is 0. A rejected write leaves the old
+   size, and the change restarts at step 2.
+5. Write CTRL with ENABLE set. This clears SIZE_REJECT, and the core loads the new
+   size when it starts.
+
+Credits that the link still holds when ENABLE falls stay valid. A flit sent under
+one of them after the core has started again is decoded with the new size, so
+the link layer and the sender must agree on the first flit sent under the new
+size.
+
+
+6. Scan
+=======
+
+The block has two modes. In functional mode scan_mode and scan_en are 0. In shift
+mode both are 1, every register is clocked by scan_clk through the block's clock
+muxes, the clock gates pass the clock, and the reset synchronizers are bypassed.
+The 16 chains run from scan_in to scan_out bit for bit. Fifteen chains hold the
+core_clk registers and one the cfg_clk registers. The chains are stitched after
+placement, and the netlist and views show them. The functional port budgets also
+bind in shift mode, where the shift constraints time those ports against
+scan_clk or cut them with a written reason.
+
+
+7. Port timing budgets
+======================
+
+The budgets are the block's locked limits. Each input delay and output delay is
+the time that the neighbour takes outside the block, counted from the agreed
+port-register clock arrival, and each has a minimum of 0 ps (the neighbour may
+change its output right at the clock edge). The table gives the maximum for each
+port group.
+
+============================================  =========  =========  ======  =======
+Ports                                         Clock      Direction  Mode    Maximum
+============================================  =========  =========  ======  =======
+flit_valid, flit_data, flit_seq, flit_replay  core_clk   in         func    305 ps
+retry_ack_valid, retry_ack_seq, retry_replay  core_clk   in         func    340 ps
+credit_return                                 core_clk   out        func    270 ps
+out_ready                                     core_clk   in         func    305 ps
+out_valid, out_data, out_count                core_clk   out        func    270 ps
+reg_req, reg_write, reg_addr, reg_wdata       cfg_clk    in         func    2.0 ns
+reg_ack, reg_rdata                            cfg_clk    out        func    2.0 ns
+scan_in                                       scan_clk   in         shift   2.0 ns
+scan_out                                      scan_clk   out        shift   2.0 ns
+============================================  =========  =========  ======  =======
+
+Every input is driven by BUFx4_ASAP7_75t_R and every output loads 10 fF. The clock
+uncertainty is 20 ps for setup and 8 ps for hold on every clock. scan_en and
+scan_mode are held constant in each mode, and the resets are asynchronous, so
+none of them carries a budget.
+
+
+8. Power
+========
+
+Each history macro draws 3 mW at full rate, 48 mW for the 16 macros. The block's
+total power comes from the workload run on the routed netlist and is not measured
+yet. The supply pins are M8 and M9 straps. Static IR drop within the block stays
+within 3% of the supply on each rail, measured from those pins. The drop of the
+chip grid up to the pins adds to it, so the chip's own budget must leave room for
+both.
+
+
+9. Outline and pins
+===================
+
+The outline is a rectangle 1.25 times wider than tall. The first estimate of the
+core is 196 x 157 um, and the outline is fixed at RTL freeze from the first
+synthesis (Kohala-LZD Specification, section 8). Signals use M1 to M7, and M8 and
+M9 carry power. The pins are grouped by neighbour, as the table shows.
+
+=====  ==========================================  ==============================================
+Edge   Neighbour                                   Ports
+=====  ==========================================  ==============================================
+West   Link layer and its retry logic              flit_valid, flit_data, flit_seq, flit_replay,
+                                                   retry_ack_valid, retry_ack_seq, retry_replay,
+                                                   credit_return
+East   Protocol layer                              out_valid, out_data, out_count, out_ready
+South  Management fabric and test controller       reg_req, reg_write, reg_addr, reg_wdata,
+                                                   reg_ack, reg_rdata, scan_in, scan_out, scan_en,
+                                                   scan_mode, scan_clk, cfg_clk, cfg_rst_n
+North  Port clock generator and reset              core_clk, core_rst_n
+=====  ==========================================  ==============================================
+
+
+10. Hand-off views
+==================
+
+The project's Makefile builds every view from a clean checkout. The table lists
+them.
+
+===============  ===========================================================================
+View             Content
+===============  ===========================================================================
+GDS              Final layout. The kit provides the history macro as an abstract only (LEF
+                 and a typical timing view), so the GDS references its 16 instances without
+                 layout.
+LEF              Outline, pins and obstructions of the block
+Liberty, SS      Timing model at the slow corner, written in a session with that corner only
+Liberty, FF      Timing model at the fast corner, written in a session with that corner only
+Netlist          Final gate-level Verilog, with the scan chains stitched
+SPEF             Extracted parasitics of the routed layout
+SDC              Constraints of the func and shift modes
+===============  ===========================================================================
+
+The macro's arcs in both Liberty views rest on its typical view with a 10% derate,
+so the timing of paths through the history macros is an estimate. The skew
+schedule, with each scheduled offset, its path and its reason, is handed over as
+the Kohala-LZD Skew Schedule.
