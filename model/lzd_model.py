@@ -1,0 +1,323 @@
+# -----------------------------------------------------------------------------
+# lzd_model.py   Reference decoder and encoder for the flit format
+# -----------------------------------------------------------------------------
+
+from dataclasses import dataclass
+import random
+
+# -----------------------------------------------------------------------------
+# Format constants
+# -----------------------------------------------------------------------------
+
+FLIT_BYTES      = 32
+HISTORY_BYTES   = 16384
+MAX_LITERAL     = 31
+MAX_COPY        = 64
+COPY_BYTES      = 3
+
+OVERRUN         = 1 << 0
+UNWRITTEN       = 1 << 1
+BEYOND_SIZE     = 1 << 2
+BAD_SEQ         = 1 << 3
+NO_CREDIT       = 1 << 4
+BAD_ACK         = 1 << 5
+
+STATUS_NAMES = {
+    OVERRUN:     "OVERRUN",
+    UNWRITTEN:   "UNWRITTEN",
+    BEYOND_SIZE: "BEYOND_SIZE",
+    BAD_SEQ:     "BAD_SEQ",
+    NO_CREDIT:   "NO_CREDIT",
+    BAD_ACK:     "BAD_ACK",
+}
+
+
+# -----------------------------------------------------------------------------
+# Tokens
+# -----------------------------------------------------------------------------
+
+@dataclass(frozen=True)
+class Literal:
+    data: bytes
+
+    def encode(self):
+        if not 1 <= len(self.data) <= MAX_LITERAL:
+            raise ValueError(f"literal run of {len(self.data)} bytes")
+        return bytes([len(self.data)]) + bytes(self.data)
+
+    @property
+    def output_length(self):
+        return len(self.data)
+
+
+@dataclass(frozen=True)
+class Copy:
+    length: int
+    offset: int
+    reserved: int = 0       # b0[6] in bit 0, b1[7:6] in bits 2:1
+
+    def encode(self):
+        if not 1 <= self.length <= MAX_COPY:
+            raise ValueError(f"copy length {self.length}")
+        if not 1 <= self.offset <= HISTORY_BYTES:
+            raise ValueError(f"copy offset {self.offset}")
+        distance = self.offset - 1
+        first = 0x80 | ((self.reserved & 1) << 6) | (self.length - 1)
+        second = (((self.reserved >> 1) & 3) << 6) | (distance >> 8)
+        return bytes([first, second, distance & 0xFF])
+
+    @property
+    def output_length(self):
+        return self.length
+
+
+def flit_bytes(tokens, pad=None):
+    """Pack tokens into one 32-byte flit, with an end byte if they leave room.
+
+    pad gives the bytes after the end byte (zeros when None); the decoder must
+    ignore them.
+    """
+    body = b"".join(token.encode() for token in tokens)
+    if len(body) > FLIT_BYTES:
+        raise ValueError(f"tokens take {len(body)} bytes")
+    if len(body) < FLIT_BYTES:
+        body += b"\x00"
+        fill = FLIT_BYTES - len(body)
+        body += bytes(pad[:fill]) if pad is not None else bytes(fill)
+    return body
+
+
+# -----------------------------------------------------------------------------
+# Parser
+# -----------------------------------------------------------------------------
+
+def parse_flit(flit):
+    """Split a flit into tokens; returns (tokens, overrun)."""
+    if len(flit) != FLIT_BYTES:
+        raise ValueError("a flit has 32 bytes")
+    tokens = []
+    position = 0
+    while position < FLIT_BYTES:
+        header = flit[position]
+        if header == 0:
+            break
+        if header & 0x80 == 0:
+            run = header & 0x7F
+            if position + 1 + run > FLIT_BYTES:
+                return tokens, True
+            tokens.append(Literal(bytes(flit[position + 1:position + 1 + run])))
+            position += 1 + run
+        else:
+            if position + COPY_BYTES > FLIT_BYTES:
+                return tokens, True
+            length = (header & 0x3F) + 1
+            offset = (((flit[position + 1] & 0x3F) << 8) | flit[position + 2]) + 1
+            tokens.append(Copy(length, offset))
+            position += COPY_BYTES
+    return tokens, False
+
+
+# -----------------------------------------------------------------------------
+# Decoder
+# -----------------------------------------------------------------------------
+
+@dataclass
+class FlitResult:
+    first: int          # index of the flit's first output byte
+    output: bytes
+    status: int         # malformed bits raised by this flit
+
+
+class Decoder:
+    """Receive-side decoder with a 16384-byte history ring, as after core reset."""
+
+    def __init__(self, hist_size=HISTORY_BYTES):
+        if not 1 <= hist_size <= HISTORY_BYTES:
+            raise ValueError(f"HIST_SIZE {hist_size}")
+        self.hist_size = hist_size
+        self.history = bytearray(HISTORY_BYTES)
+        self.position = 0
+        self.status = 0
+        self.output = bytearray()
+
+    def written(self):
+        return min(self.position, HISTORY_BYTES)
+
+    def _put(self, value):
+        self.history[self.position % HISTORY_BYTES] = value
+        self.position += 1
+        self.output.append(value)
+
+    def decode_flit(self, flit):
+        first = self.position
+        self.output = bytearray()
+        tokens, overrun = parse_flit(flit)
+        status = OVERRUN if overrun else 0
+
+        for token in tokens:
+            if isinstance(token, Literal):
+                for value in token.data:
+                    self._put(value)
+                continue
+
+            # bad offsets output zeros, which enter the history
+            bad = 0
+            if token.offset > self.written():
+                bad |= UNWRITTEN
+            if token.offset > self.hist_size:
+                bad |= BEYOND_SIZE
+            status |= bad
+            for _ in range(token.length):
+                if bad:
+                    self._put(0)
+                else:
+                    self._put(self.history[(self.position - token.offset) % HISTORY_BYTES])
+
+        self.status |= status
+        return FlitResult(first, bytes(self.output), status)
+
+
+def decode_stream(flits, hist_size=HISTORY_BYTES):
+    """Decode a list of flits; returns (output bytes, list of FlitResult, sticky status)."""
+    decoder = Decoder(hist_size)
+    results = [decoder.decode_flit(flit) for flit in flits]
+    output = b"".join(result.output for result in results)
+    return output, results, decoder.status
+
+
+# -----------------------------------------------------------------------------
+# Encoder
+# -----------------------------------------------------------------------------
+
+class Encoder:
+    """Greedy LZ compressor over the last 16384 output bytes, writing legal flits.
+
+    max_tokens limits the tokens of one flit, min_match is the shortest copy the
+    match finder emits, and pad chooses what follows an end byte ("zero" or
+    "random").
+    """
+
+    def __init__(self, hist_size=HISTORY_BYTES, max_tokens=None, min_match=4,
+                 pad="zero", seed=0, chain=24):
+        self.hist_size = hist_size
+        self.max_tokens = max_tokens
+        self.min_match = max(3, min_match)
+        self.pad = pad
+        self.random = random.Random(seed)
+        self.chain = chain
+        self.stream = bytearray()
+        self.heads = {}
+
+    def _index(self, position):
+        key = bytes(self.stream[position:position + 3])
+        if len(key) == 3:
+            self.heads.setdefault(key, []).append(position)
+
+    def _longest(self, position):
+        key = bytes(self.stream[position:position + 3])
+        candidates = self.heads.get(key, [])
+        window = min(self.hist_size, HISTORY_BYTES, position)
+        limit = min(MAX_COPY, len(self.stream) - position)
+        best_length, best_offset = 0, 0
+        for candidate in reversed(candidates[-self.chain:]):
+            offset = position - candidate
+            if offset > window:
+                break
+            length = 0
+            while length < limit and self.stream[candidate + length] == self.stream[position + length]:
+                length += 1
+            if length > best_length:
+                best_length, best_offset = length, offset
+                if length == limit:
+                    break
+        return best_length, best_offset
+
+    def tokens(self, data):
+        """LZ tokens for data, appended to the stream after what was sent before."""
+        start = len(self.stream)
+        self.stream += data
+        for position in range(max(0, start - 2), start):
+            self._index(position)
+        result = []
+        pending = bytearray()
+        position = start
+        while position < len(self.stream):
+            length, offset = self._longest(position)
+            if length >= self.min_match:
+                if pending:
+                    result.append(Literal(bytes(pending)))
+                    pending = bytearray()
+                result.append(Copy(length, offset))
+                for step in range(length):
+                    self._index(position + step)
+                position += length
+            else:
+                pending.append(self.stream[position])
+                self._index(position)
+                position += 1
+        if pending:
+            result.append(Literal(bytes(pending)))
+        return result
+
+    def _padding(self):
+        if self.pad == "random":
+            return bytes(self.random.randrange(256) for _ in range(FLIT_BYTES))
+        return None
+
+    def pack(self, tokens):
+        """Pack tokens into flits; literal runs are split where a flit fills."""
+        flits = []
+        current = []
+        used = 0
+
+        def close():
+            nonlocal current, used
+            if current:
+                flits.append(flit_bytes(current, self._padding()))
+            current = []
+            used = 0
+
+        def full():
+            return self.max_tokens is not None and len(current) >= self.max_tokens
+
+        for token in tokens:
+            if isinstance(token, Copy):
+                if FLIT_BYTES - used < COPY_BYTES or full():
+                    close()
+                current.append(token)
+                used += COPY_BYTES
+                continue
+            data = token.data
+            while data:
+                if FLIT_BYTES - used < 2 or full():
+                    close()
+                take = min(len(data), FLIT_BYTES - used - 1, MAX_LITERAL)
+                current.append(Literal(data[:take]))
+                used += 1 + take
+                data = data[take:]
+        close()
+        return flits
+
+    def compress(self, data):
+        return self.pack(self.tokens(data))
+
+    def copy_flit(self, lengths, offset):
+        """One flit of copies at a fixed offset, such as the sustained workload mixes."""
+        if len(lengths) * COPY_BYTES > FLIT_BYTES:
+            raise ValueError("copies do not fit one flit")
+        if offset > min(self.hist_size, HISTORY_BYTES, len(self.stream)):
+            raise ValueError(f"offset {offset} reaches before the window")
+        start = len(self.stream)
+        for length in lengths:
+            for _ in range(length):
+                self.stream.append(self.stream[-offset])
+        for position in range(max(0, start - 2), len(self.stream)):
+            self._index(position)
+        return flit_bytes([Copy(length, offset) for length in lengths], self._padding())
+
+    def note_output(self, data):
+        """Record bytes produced by flits built elsewhere, to keep the window in step."""
+        start = len(self.stream)
+        self.stream += data
+        for position in range(max(0, start - 2), len(self.stream)):
+            self._index(position)

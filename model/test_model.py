@@ -1,0 +1,210 @@
+# -----------------------------------------------------------------------------
+# test_model.py   Hand-written token cases for the reference decoder
+# -----------------------------------------------------------------------------
+
+import os
+import sys
+
+import pytest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+from lzd_model import (BEYOND_SIZE, OVERRUN, UNWRITTEN, Copy, Decoder,  # noqa: E402
+                       Encoder, Literal, decode_stream, flit_bytes, parse_flit)
+
+
+def flit(*parts):
+    """Raw flit from byte strings, padded with zeros to 32 bytes."""
+    body = b"".join(parts)
+    assert len(body) <= 32
+    return body + bytes(32 - len(body))
+
+
+def decode(*flits, hist_size=16384):
+    return decode_stream(list(flits), hist_size)
+
+
+# -----------------------------------------------------------------------------
+# Normal tokens
+# -----------------------------------------------------------------------------
+
+def test_literal_run():
+    output, results, status = decode(flit(b"\x03abc"))
+    assert output == b"abc"
+    assert (results[0].first, results[0].status, status) == (0, 0, 0)
+
+
+def test_copy_fields():
+    # len = b0[5:0] + 1, offset = {b1[5:0], b2} + 1
+    tokens, overrun = parse_flit(flit(b"\xbf\x3f\xff"))
+    assert tokens == [Copy(64, 16384)] and not overrun
+    tokens, _ = parse_flit(flit(b"\x80\x00\x00"))
+    assert tokens == [Copy(1, 1)]
+
+
+def test_copy_reads_back():
+    output, _, status = decode(flit(b"\x04abcd", b"\x81\x00\x02"))
+    assert output == b"abcdbc"
+    assert status == 0
+
+
+def test_overlap_repeats_last_offset_bytes():
+    # offset 2, length 7 repeats "xy"
+    output, _, _ = decode(flit(b"\x02xy", b"\x86\x00\x01"))
+    assert output == b"xy" + b"xyxyxyx"
+
+
+def test_offset_one_repeats_one_byte():
+    output, _, _ = decode(flit(b"\x01q", b"\xbf\x00\x00"))
+    assert output == b"q" * 65
+
+
+def test_end_byte_ignores_the_rest():
+    output, _, status = decode(flit(b"\x01a\x00\x03bcd\x81\x00\x00"))
+    assert output == b"a"
+    assert status == 0
+
+
+def test_empty_flit():
+    output, results, status = decode(flit(b"\x02hi"), flit(b"\x00\x05junk"), flit(b"\x81\x00\x01"))
+    assert output == b"hihi"
+    assert [(r.first, len(r.output)) for r in results] == [(0, 2), (2, 0), (2, 2)]
+    assert status == 0
+
+
+def test_tokens_ending_at_byte_32_need_no_end_byte():
+    body = b"\x1d" + bytes(range(1, 30)) + b"\x01\xee"
+    assert len(body) == 32
+    output, _, status = decode(body)
+    assert output == bytes(range(1, 30)) + b"\xee"
+    assert status == 0
+
+
+def test_reserved_bits_are_ignored():
+    output, _, _ = decode(flit(b"\x02xy", b"\xc1\xc0\x01"))
+    assert output == b"xyxy"
+
+
+def test_copies_chain_across_flits():
+    output, _, _ = decode(flit(b"\x03abc"), flit(b"\x82\x00\x02", b"\x81\x00\x05"))
+    assert output == b"abc" + b"abc" + b"ab"
+
+
+def test_history_wraps_at_16384():
+    filler = [flit(b"\x1f" + bytes([index % 251]) * 31) for index in range(529)]
+    decoder = Decoder()
+    for item in filler:
+        decoder.decode_flit(item)
+    assert decoder.position == 529 * 31
+    start = decoder.position - 16384
+    expected = bytes((position // 31) % 251 for position in range(start, start + 5))
+    result = decoder.decode_flit(flit(b"\x84\x3f\xff"))
+    assert result.output == expected
+    assert result.status == 0
+
+
+# -----------------------------------------------------------------------------
+# Malformed tokens
+# -----------------------------------------------------------------------------
+
+@pytest.mark.parametrize("prefix_run", [27, 28, 29, 30])
+def test_literal_overrun(prefix_run):
+    # header at byte prefix_run + 1 asks for 3 bytes
+    prefix = bytes([prefix_run]) + b"p" * prefix_run
+    output, results, status = decode(flit(prefix, b"\x03"))
+    fits = prefix_run + 1 + 1 + 3 <= 32
+    assert status == (0 if fits else OVERRUN)
+    assert output[:prefix_run] == b"p" * prefix_run
+
+
+@pytest.mark.parametrize("header_at", [30, 31])
+def test_copy_header_overrun(header_at):
+    prefix = bytes([header_at - 1]) + b"p" * (header_at - 1)
+    output, results, status = decode(flit(prefix, b"\x85"))
+    assert status == OVERRUN
+    assert results[0].status == OVERRUN
+    assert output == b"p" * (header_at - 1)
+
+
+def test_copy_header_at_29_fits():
+    prefix = bytes([28]) + b"p" * 28
+    output, _, status = decode(flit(prefix, b"\x81\x00\x00"))
+    assert status == 0
+    assert output == b"p" * 30
+
+
+def test_literal_header_at_0_beyond_flit():
+    output, _, status = decode(flit(b"\x7f"))
+    assert (output, status) == (b"", OVERRUN)
+
+
+def test_overrun_discards_rest_then_next_flit_is_normal():
+    prefix = bytes([29]) + b"p" * 29
+    output, results, status = decode(flit(prefix, b"\x02"), flit(b"\x01z"))
+    assert output == b"p" * 29 + b"z"
+    assert [r.status for r in results] == [OVERRUN, 0]
+    assert status == OVERRUN
+
+
+def test_unwritten_outputs_zeros():
+    output, results, status = decode(flit(b"\x02ab", b"\x83\x00\x02"), flit(b"\x01c"))
+    assert output == b"ab" + bytes(4) + b"c"
+    assert results[0].status == UNWRITTEN
+
+
+def test_unwritten_counts_bytes_before_the_copy_in_the_same_flit():
+    output, _, status = decode(flit(b"\x03abc", b"\x81\x00\x02"))
+    assert output == b"abcab"
+    assert status == 0
+
+
+def test_zeros_enter_the_history():
+    output, _, _ = decode(flit(b"\x81\x00\x00", b"\x01x", b"\x81\x00\x01"))
+    assert output == b"\x00\x00x\x00x"
+
+
+def test_beyond_size():
+    filler = [flit(b"\x1f" + b"f" * 31) for _ in range(140)]
+    decoder = Decoder(hist_size=4096)
+    for item in filler:
+        decoder.decode_flit(item)
+    legal = decoder.decode_flit(flit(b"\x82\x0f\xff"))
+    beyond = decoder.decode_flit(flit(b"\x82\x10\x00", b"\x01k"))
+    assert (legal.output, legal.status) == (b"fff", 0)
+    assert (beyond.output, beyond.status) == (b"\x00\x00\x00k", BEYOND_SIZE)
+
+
+def test_unwritten_and_beyond_size_at_once():
+    output, results, status = decode(flit(b"\x01a", b"\x81\x13\x87"), hist_size=4096)
+    assert output == b"a\x00\x00"
+    assert results[0].status == UNWRITTEN | BEYOND_SIZE
+
+
+def test_status_is_sticky_over_the_stream():
+    output, _, status = decode(flit(b"\x80\x00\x00"), flit(b"\x7f"), flit(b"\x01a"))
+    assert status == UNWRITTEN | OVERRUN
+    assert output == b"\x00a"
+
+
+# -----------------------------------------------------------------------------
+# Encoder round trip
+# -----------------------------------------------------------------------------
+
+def test_flit_bytes_adds_end_byte():
+    assert flit_bytes([Literal(b"ab")]) == b"\x02ab" + bytes(29)
+    with pytest.raises(ValueError):
+        flit_bytes([Literal(b"a" * 31), Copy(1, 1)])
+
+
+@pytest.mark.parametrize("max_tokens", [None, 4])
+def test_encoder_round_trip(max_tokens):
+    data = (b"the quick brown fox jumps over the lazy dog " * 40
+            + bytes(range(256)) + b"abababababababababab" * 10)
+    encoder = Encoder(max_tokens=max_tokens, pad="random", seed=3)
+    flits = encoder.compress(data)
+    output, _, status = decode_stream(flits)
+    assert output == data
+    assert status == 0
+    assert len(flits) < len(data) // 32
+    if max_tokens:
+        assert all(len(parse_flit(item)[0]) <= max_tokens for item in flits)
