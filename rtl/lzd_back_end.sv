@@ -26,7 +26,10 @@ module lzd_back_end #(
   input  logic [2*LANES*16-1:0]  piece_base,
   output logic                   agen_ready,
 
+  // The back end cuts and releases windows on acked_next alone
+  /* verilator lint_off UNUSEDSIGNAL */
   input  logic [7:0]             acked_seq,
+  /* verilator lint_on UNUSEDSIGNAL */
   input  logic                   replay_now,
   input  logic [7:0]             acked_next,
 
@@ -39,9 +42,11 @@ module lzd_back_end #(
 );
 
   logic            hold;
+  logic            hold_next;
   logic            pipe_busy;
   logic            agen_busy;
   logic            egress_full;
+  logic            egress_full_next;
   logic            egress_empty;
   logic [12:0]     hw_word;
 
@@ -52,12 +57,14 @@ module lzd_back_end #(
   logic [7:0]      bank_seq_a;
   logic [7:0]      bank_seq_b;
   logic [5:0]      bank_split;
+  logic            bank_split_le_first;
+  logic            bank_split_lt_end;
   logic [5:0]      bank_rbase;
   logic [32*8-1:0] bank_lit;
   logic [32*2-1:0] bank_kind;
   logic [32*6-1:0] bank_dist5;
   logic [32*8-1:0] bank_rel0;
-  logic [32*7-1:0] bank_index0;
+  logic [31:0]     bank_far;
   logic [32*5-1:0] bank_rem;
   logic [15:0]     bank_ren;
   logic [16*7-1:0] bank_row;
@@ -83,47 +90,52 @@ module lzd_back_end #(
     .LANES (LANES),
     .PW    (PW)
   ) u_copy_agen (
-    .clk            (clk),
-    .rst_n          (rst_n),
-    .scan_en        (scan_en),
-    .win_valid      (win_valid),
-    .win_pos        (win_pos),
-    .win_count      (win_count),
-    .win_seq_a      (win_seq_a),
-    .win_seq_b      (win_seq_b),
-    .win_split      (win_split),
-    .win_lit_data   (win_lit_data),
-    .win_slot_piece (win_slot_piece),
-    .piece_valid    (piece_valid),
-    .piece_kind     (piece_kind),
-    .piece_start    (piece_start),
-    .piece_len      (piece_len),
-    .piece_dist     (piece_dist),
-    .piece_base     (piece_base),
-    .agen_ready     (agen_ready),
-    .replay_now     (replay_now),
-    .acked_next     (acked_next),
-    .hold           (hold),
-    .pipe_busy      (pipe_busy),
-    .hw_word        (hw_word),
-    .bank_valid     (bank_valid),
-    .bank_pos       (bank_pos),
-    .bank_first     (bank_first),
-    .bank_end       (bank_end),
-    .bank_seq_a     (bank_seq_a),
-    .bank_seq_b     (bank_seq_b),
-    .bank_split     (bank_split),
-    .bank_rbase     (bank_rbase),
-    .bank_lit       (bank_lit),
-    .bank_kind      (bank_kind),
-    .bank_dist5     (bank_dist5),
-    .bank_rel0      (bank_rel0),
-    .bank_index0    (bank_index0),
-    .bank_rem       (bank_rem),
-    .bank_ren       (bank_ren),
-    .bank_row       (bank_row),
-    .rd_recent      (rd_recent),
-    .agen_busy      (agen_busy)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .win_valid           (win_valid),
+    .win_pos             (win_pos),
+    .win_count           (win_count),
+    .win_seq_a           (win_seq_a),
+    .win_seq_b           (win_seq_b),
+    .win_split           (win_split),
+    .win_lit_data        (win_lit_data),
+    .win_slot_piece      (win_slot_piece),
+    .piece_valid         (piece_valid),
+    .piece_kind          (piece_kind),
+    .piece_start         (piece_start),
+    .piece_len           (piece_len),
+    .piece_dist          (piece_dist),
+    .piece_base          (piece_base),
+    .agen_ready          (agen_ready),
+    .replay_now          (replay_now),
+    .acked_next          (acked_next),
+    .hold                (hold),
+    .hold_next           (hold_next),
+    .rd_valid            (rd_valid),
+    .fwd_valid           (fwd_valid),
+    .out_valid_stage     (out_valid_stage),
+    .hw_word             (hw_word),
+    .bank_valid          (bank_valid),
+    .bank_pos            (bank_pos),
+    .bank_first          (bank_first),
+    .bank_end            (bank_end),
+    .bank_seq_a          (bank_seq_a),
+    .bank_seq_b          (bank_seq_b),
+    .bank_split          (bank_split),
+    .bank_split_le_first (bank_split_le_first),
+    .bank_split_lt_end   (bank_split_lt_end),
+    .bank_rbase          (bank_rbase),
+    .bank_lit            (bank_lit),
+    .bank_kind           (bank_kind),
+    .bank_dist5          (bank_dist5),
+    .bank_rel0           (bank_rel0),
+    .bank_far            (bank_far),
+    .bank_rem            (bank_rem),
+    .bank_ren            (bank_ren),
+    .bank_row            (bank_row),
+    .rd_recent           (rd_recent),
+    .agen_busy           (agen_busy)
   );
 
   lzd_history u_history (
@@ -151,38 +163,42 @@ module lzd_back_end #(
   );
 
   lzd_overlap_fwd u_overlap_fwd (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .bank_valid      (bank_valid),
-    .bank_pos        (bank_pos),
-    .bank_first      (bank_first),
-    .bank_end        (bank_end),
-    .bank_seq_a      (bank_seq_a),
-    .bank_seq_b      (bank_seq_b),
-    .bank_split      (bank_split),
-    .bank_rbase      (bank_rbase),
-    .bank_lit        (bank_lit),
-    .bank_kind       (bank_kind),
-    .bank_dist5      (bank_dist5),
-    .bank_rel0       (bank_rel0),
-    .bank_index0     (bank_index0),
-    .bank_rem        (bank_rem),
-    .acked_next      (acked_next),
-    .replay_now      (replay_now),
-    .merged          (merged),
-    .egress_full     (egress_full),
-    .hold            (hold),
-    .rd_valid        (rd_valid),
-    .read_capture    (read_capture),
-    .fwd_valid       (fwd_valid),
-    .out_valid_stage (out_valid_stage),
-    .view            (view),
-    .out_go          (out_go),
-    .out_start_word  (out_start_word),
-    .out_stop_word   (out_stop_word),
-    .push_data       (push_data),
-    .push_count      (push_count)
+    .clk                 (clk),
+    .rst_n               (rst_n),
+    .scan_en             (scan_en),
+    .bank_valid          (bank_valid),
+    .bank_pos            (bank_pos),
+    .bank_first          (bank_first),
+    .bank_end            (bank_end),
+    .bank_seq_a          (bank_seq_a),
+    .bank_seq_b          (bank_seq_b),
+    .bank_split          (bank_split),
+    .bank_split_le_first (bank_split_le_first),
+    .bank_split_lt_end   (bank_split_lt_end),
+    .bank_rbase          (bank_rbase),
+    .bank_lit            (bank_lit),
+    .bank_kind           (bank_kind),
+    .bank_dist5          (bank_dist5),
+    .bank_rel0           (bank_rel0),
+    .bank_far            (bank_far),
+    .bank_rem            (bank_rem),
+    .acked_next          (acked_next),
+    .replay_now          (replay_now),
+    .merged              (merged),
+    .egress_full         (egress_full),
+    .egress_full_next    (egress_full_next),
+    .hold                (hold),
+    .hold_next           (hold_next),
+    .rd_valid            (rd_valid),
+    .read_capture        (read_capture),
+    .fwd_valid           (fwd_valid),
+    .out_valid_stage     (out_valid_stage),
+    .view                (view),
+    .out_go              (out_go),
+    .out_start_word      (out_start_word),
+    .out_stop_word       (out_stop_word),
+    .push_data           (push_data),
+    .push_count          (push_count)
   );
 
   lzd_egress u_egress (
@@ -193,6 +209,7 @@ module lzd_back_end #(
     .push_data  (push_data),
     .push_count (push_count),
     .full       (egress_full),
+    .full_next  (egress_full_next),
     .empty      (egress_empty),
     .out_valid  (out_valid),
     .out_data   (out_data),

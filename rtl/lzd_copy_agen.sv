@@ -29,7 +29,10 @@ module lzd_copy_agen #(
   input  logic                   replay_now,
   input  logic [7:0]             acked_next,
   input  logic                   hold,
-  input  logic                   pipe_busy,
+  input  logic                   hold_next,
+  input  logic                   rd_valid,
+  input  logic                   fwd_valid,
+  input  logic                   out_valid_stage,
   input  logic [12:0]            hw_word,
 
   output logic                   bank_valid,
@@ -39,12 +42,14 @@ module lzd_copy_agen #(
   output logic [7:0]             bank_seq_a,
   output logic [7:0]             bank_seq_b,
   output logic [5:0]             bank_split,
+  output logic                   bank_split_le_first,
+  output logic                   bank_split_lt_end,
   output logic [5:0]             bank_rbase,
   output logic [32*8-1:0]        bank_lit,
   output logic [32*2-1:0]        bank_kind,
   output logic [32*6-1:0]        bank_dist5,
   output logic [32*8-1:0]        bank_rel0,
-  output logic [32*7-1:0]        bank_index0,
+  output logic [31:0]            bank_far,
   output logic [32*5-1:0]        bank_rem,
 
   output logic [15:0]            bank_ren,
@@ -54,6 +59,7 @@ module lzd_copy_agen #(
 );
 
   localparam int PIECES = 2 * LANES;
+  localparam int PAIRS  = PIECES * (PIECES - 1) / 2;
 
   localparam logic [1:0] KIND_COPY = 2'd2;
 
@@ -63,83 +69,18 @@ module lzd_copy_agen #(
     return (diff != 8'd0) && !diff[7];
   endfunction
 
-  // ---------------------------------------------------------------------------
-  // Held window
-  // ---------------------------------------------------------------------------
+  // Only pairs p < q can split, so the held matrix keeps those alone
+  function automatic int pair_index(input int p, input int q);
+    return q * (q - 1) / 2 + p;
+  endfunction
 
-  // A window that needs more than one sub-window is copied here, so that the
-  // window register ahead can load the next window in the cycle it is taken.
-
-  logic                  loc_valid;
-  logic [PW-1:0]         loc_first;
-  logic [5:0]            loc_limit;
-  logic [15:0]           loc_pos;
-  logic [7:0]            loc_seq_a;
-  logic [7:0]            loc_seq_b;
-  logic [5:0]            loc_split;
-  logic [32*8-1:0]       loc_lit;
-  logic [32*PW-1:0]      loc_slot_piece;
-  logic [PIECES-1:0]     loc_piece_valid;
-  logic [PIECES*2-1:0]   loc_piece_kind;
-  logic [PIECES*6-1:0]   loc_piece_start;
-  logic [PIECES*6-1:0]   loc_piece_len;
-  logic [PIECES*15-1:0]  loc_piece_dist;
-  logic [PIECES*16-1:0]  loc_piece_base;
-
-  logic [15:0]           cur_pos;
-  logic [7:0]            cur_seq_a;
-  logic [7:0]            cur_seq_b;
-  logic [5:0]            cur_split;
-  logic [32*8-1:0]       cur_lit;
-  logic [32*PW-1:0]      cur_slot_piece;
-  logic [PIECES-1:0]     cur_piece_valid;
-  logic [PIECES*2-1:0]   cur_piece_kind;
-  logic [PIECES*6-1:0]   cur_piece_start;
-  logic [PIECES*6-1:0]   cur_piece_len;
-  logic [PIECES*15-1:0]  cur_piece_dist;
-  logic [PIECES*16-1:0]  cur_piece_base;
-  logic [PW-1:0]         cur_first;
-  logic [5:0]            cur_limit;
-  logic                  cur_valid;
-
-  always_comb begin
-    if (loc_valid) begin
-      cur_pos         = loc_pos;
-      cur_seq_a       = loc_seq_a;
-      cur_seq_b       = loc_seq_b;
-      cur_split       = loc_split;
-      cur_lit         = loc_lit;
-      cur_slot_piece  = loc_slot_piece;
-      cur_piece_valid = loc_piece_valid;
-      cur_piece_kind  = loc_piece_kind;
-      cur_piece_start = loc_piece_start;
-      cur_piece_len   = loc_piece_len;
-      cur_piece_dist  = loc_piece_dist;
-      cur_piece_base  = loc_piece_base;
-      cur_first       = loc_first;
-      cur_limit       = loc_limit;
-    end else begin
-      cur_pos         = win_pos;
-      cur_seq_a       = win_seq_a;
-      cur_seq_b       = win_seq_b;
-      cur_split       = win_split;
-      cur_lit         = win_lit_data;
-      cur_slot_piece  = win_slot_piece;
-      cur_piece_valid = piece_valid;
-      cur_piece_kind  = piece_kind;
-      cur_piece_start = piece_start;
-      cur_piece_len   = piece_len;
-      cur_piece_dist  = piece_dist;
-      cur_piece_base  = piece_base;
-      cur_first       = '0;
-      cur_limit       = win_count;
-    end
-  end
-
-  assign cur_valid = loc_valid || win_valid;
+  // Word positions compare on their 13-bit difference, because they wrap
+  function automatic logic word_below(input logic [12:0] word, input logic [12:0] bound);
+    return 1'((word - bound) >> 12);
+  endfunction
 
   // ---------------------------------------------------------------------------
-  // Piece source ranges
+  // Piece ranges of the incoming window
   // ---------------------------------------------------------------------------
 
   logic [PIECES-1:0]        pv;
@@ -161,18 +102,17 @@ module lzd_copy_agen #(
   logic [7:0]               row_lo   [PIECES];
   logic [7:0]               row_hi   [PIECES];
   logic [8:0]               word_lo  [PIECES];
-  logic [8:0]               word_hi  [PIECES];
   logic [6:0]               fit_need [PIECES];
   logic [5:0]               src_len  [PIECES];
 
   always_comb begin
     for (int q = 0; q < PIECES; q++) begin
-      pa[q] = cur_piece_start[6*q +: 6];
-      pl[q] = cur_piece_len[6*q +: 6];
-      pd[q] = cur_piece_dist[15*q +: 15];
-      pb[q] = cur_piece_base[16*q +: 16];
-      pk[q] = cur_piece_kind[2*q +: 2];
-      pv[q] = cur_piece_valid[q] && (pa[q] < cur_limit);
+      pa[q] = piece_start[6*q +: 6];
+      pl[q] = piece_len[6*q +: 6];
+      pd[q] = piece_dist[15*q +: 15];
+      pb[q] = piece_base[16*q +: 16];
+      pk[q] = piece_kind[2*q +: 2];
+      pv[q] = piece_valid[q] && (pa[q] < win_count);
       copy[q] = pv[q] && (pk[q] == KIND_COPY);
       dsat[q] = (pd[q] > 15'd127) ? 7'd127 : pd[q][6:0];
 
@@ -182,7 +122,7 @@ module lzd_copy_agen #(
       if (pd[q] >= {8'd0, fit_need[q]}) begin
         ext_last[q] = pb[q][6:0] + {1'b0, pl[q]} - 7'd1;
       end else begin
-        ext_last[q] = cur_pos[6:0] - 7'd1;
+        ext_last[q] = win_pos[6:0] - 7'd1;
       end
       bank_lo[q] = pb[q][6:3];
       bank_cnt[q] = ext_last[q][6:3] - bank_lo[q];
@@ -193,7 +133,6 @@ module lzd_copy_agen #(
       row_lo[q] = pb[q][14:7];
       row_hi[q] = pb[q][14:7] + 8'd1;
       word_lo[q] = pb[q][15:7];
-      word_hi[q] = pb[q][15:7] + 9'd1;
 
       // Source range relative to the window start, for in-window sources
       src_len[q] = ((pl[q] < dsat[q][5:0]) || dsat[q][6]) ? pl[q] : dsat[q][5:0];
@@ -210,6 +149,7 @@ module lzd_copy_agen #(
   // either for a bank needed at two rows or for a source in copy piece p.
 
   logic [PIECES-1:0] split_pair [PIECES];
+  logic              new_done;
 
   always_comb begin
     for (int p = 0; p < PIECES; p++) begin
@@ -240,138 +180,220 @@ module lzd_copy_agen #(
         split_pair[p][q] = (p < q) && (bank_clash || overlap);
       end
     end
+    new_done = 1'b1;
+    for (int q = 0; q < PIECES; q++) begin
+      for (int p = 0; p < PIECES; p++) begin
+        if (split_pair[p][q] && pv[q]) begin
+          new_done = 1'b0;
+        end
+      end
+    end
   end
 
   // ---------------------------------------------------------------------------
-  // Sub-window from the first open piece
+  // Held window
   // ---------------------------------------------------------------------------
 
-  logic [PIECES-1:0] open_piece;
-  logic [PIECES-1:0] cut_before;
-  logic              win_done;
-  logic [PW-1:0]     next_first;
-  logic [5:0]        sub_first;
-  logic [5:0]        sub_end;
+  // Every window taken is kept here with its split matrix while its
+  // sub-windows pass BANK. The end of the sub-window in BANK is found from
+  // these flops during BANK, so the cut search is off the path from WIN.
+
+  logic                  loc_more;
+  logic [PW-1:0]         loc_first;
+  logic [5:0]            loc_limit;
+  logic [15:0]           loc_pos;
+  logic [7:0]            loc_seq_a;
+  logic [7:0]            loc_seq_b;
+  logic [5:0]            loc_split;
+  logic [PIECES-1:0]     loc_piece_valid;
+  logic [5:0]            loc_pa    [PIECES];
+  logic [PAIRS-1:0]      loc_pair;
+  logic [15:0]           loc_bmask [PIECES];
+  logic [3:0]            loc_lo    [PIECES];
+  logic [8:0]            loc_word  [PIECES];
+  logic                  loc_gclk;
+
+  // ---------------------------------------------------------------------------
+  // Sub-window cuts of the held window
+  // ---------------------------------------------------------------------------
+
+  // cut_at[f][q]: piece q starts a new sub-window when the sub-window starts
+  // at piece f.
+
+  logic [PIECES-1:0] lpv;
+  logic [PIECES-1:0] cut_at    [PIECES];
+  logic [PIECES-1:0] any_after;
+  logic [PIECES-1:0] cut_here;
+  logic              cut_found;
+  logic [PW-1:0]     cut_piece;
+  logic              more_after_cut;
 
   always_comb begin
     for (int q = 0; q < PIECES; q++) begin
-      open_piece[q] = q >= int'(cur_first);
+      lpv[q] = loc_piece_valid[q] && (loc_pa[q] < loc_limit);
     end
-    for (int q = 0; q < PIECES; q++) begin
-      logic clash;
-      clash = 1'b0;
-      for (int p = 0; p < PIECES; p++) begin
-        clash = clash || (open_piece[p] && split_pair[p][q]);
+    for (int f = 0; f < PIECES; f++) begin
+      for (int q = 0; q < PIECES; q++) begin
+        logic clash;
+        clash = 1'b0;
+        for (int p = 0; p < PIECES; p++) begin
+          if ((p >= f) && (p < q)) begin
+            clash = clash || loc_pair[pair_index(p, q)];
+          end
+        end
+        cut_at[f][q] = (q > f) && lpv[q] && clash;
       end
-      cut_before[q] = (q > int'(cur_first)) && (!pv[q] || clash);
+      any_after[f] = |cut_at[f];
     end
-    win_done = 1'b1;
-    next_first = '0;
-    sub_end = cur_limit;
+    cut_here = cut_at[loc_first];
+    cut_found = |cut_here;
+    cut_piece = '0;
     for (int q = PIECES - 1; q >= 0; q--) begin
-      if (cut_before[q] && pv[q]) begin
-        win_done = 1'b0;
-        next_first = PW'(q);
-        sub_end = pa[q];
+      if (cut_here[q]) begin
+        cut_piece = PW'(q);
       end
     end
-    sub_first = pa[cur_first];
+    more_after_cut = any_after[cut_piece];
+    bank_end = cut_found ? loc_pa[cut_piece] : loc_limit;
   end
+
+  assign bank_pos          = loc_pos;
+  assign bank_seq_a        = loc_seq_a;
+  assign bank_seq_b        = loc_seq_b;
+  assign bank_split        = loc_split;
+  assign bank_split_lt_end = loc_split < bank_end;
 
   // ---------------------------------------------------------------------------
   // Issue control
   // ---------------------------------------------------------------------------
 
-  logic       drain;
-  logic       issue_slot;
-  logic       issue;
-  logic [5:0] prev_len;
-  logic [5:0] issue_rbase;
-  logic       loc_load;
-  logic       loc_gclk;
+  // agen_ready is a flop: it is loaded with the next-cycle values of hold,
+  // the pending sub-windows and the drain block. During a replay cycle it is
+  // withheld, and a window taken at the replay edge is cut here. A window
+  // without slots is taken and dropped, and leaves the held window alone, so
+  // that the next window still finds its predecessor's length.
 
-  // After a replay nothing new is issued until BANK to OUT are empty, and the
-  // first window after it takes no bytes from the result register by slot.
-
-  assign issue_slot  = !hold && !replay_now && !(drain && pipe_busy);
-  assign issue       = issue_slot && cur_valid;
-  assign agen_ready  = issue_slot && !loc_valid;
-  assign issue_rbase = (loc_valid && (cur_first != '0)) ? 6'd0 : prev_len;
-  assign loc_load    = issue && !loc_valid && !win_done;
-  assign agen_busy   = loc_valid;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      drain <= 1'b0;
-    end else if (replay_now) begin
-      drain <= 1'b1;
-    end else if (!pipe_busy && !hold) begin
-      drain <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      prev_len <= 6'd0;
-    end else if (replay_now) begin
-      prev_len <= 6'd0;
-    end else if (issue && win_done) begin
-      prev_len <= cur_limit;
-    end
-  end
-
+  logic drain;
+  logic block;
+  logic issue_new;
+  logic win_live;
+  logic issue_try;
+  logic issue_loc;
+  logic issue_any;
+  logic more_next;
+  logic bank_valid_next;
+  logic busy_next;
+  logic drain_next;
+  logic ready_next;
+  logic pipe_busy;
+  logic win_drop;
+  logic win_cut;
   logic loc_drop;
   logic loc_cut;
+  logic [5:0] win_keep;
+  logic [5:0] loc_keep;
 
-  assign loc_drop = loc_valid && seq_after(loc_seq_a, acked_next);
-  assign loc_cut  = loc_valid && seq_after(loc_seq_b, acked_next);
+  assign pipe_busy = bank_valid || rd_valid || fwd_valid || out_valid_stage;
+  assign block     = drain && pipe_busy;
+  assign issue_new = win_valid && agen_ready;
+  assign win_live  = win_count != 6'd0;
+  assign issue_try = loc_more && !hold && !block;
+  assign issue_loc = issue_try && cut_found;
+  assign issue_any = issue_new || issue_try;
+  assign agen_busy = loc_more;
+
+  assign win_drop = replay_now && seq_after(win_seq_a, acked_next);
+  assign win_cut  = replay_now && seq_after(win_seq_b, acked_next);
+  assign loc_drop = replay_now && seq_after(loc_seq_a, acked_next);
+  assign loc_cut  = replay_now && seq_after(loc_seq_b, acked_next);
+
+  always_comb begin
+    win_keep = win_count;
+    if (win_drop) begin
+      win_keep = 6'd0;
+    end else if (win_cut && (win_split < win_count)) begin
+      win_keep = win_split;
+    end
+    loc_keep = loc_limit;
+    if (loc_drop) begin
+      loc_keep = 6'd0;
+    end else if (loc_cut && (loc_split < loc_limit)) begin
+      loc_keep = loc_split;
+    end
+  end
+
+  always_comb begin
+    if (issue_new) begin
+      bank_valid_next = win_live && !win_drop;
+      more_next = win_live && !new_done;
+    end else if (issue_try) begin
+      bank_valid_next = cut_found && !loc_drop && !(loc_cut && (loc_split <= loc_pa[cut_piece]));
+      more_next = cut_found && more_after_cut;
+    end else begin
+      bank_valid_next = hold && bank_valid && !loc_drop && !(loc_cut && bank_split_le_first);
+      more_next = loc_more;
+    end
+  end
+
+  // Next-cycle busy and drain, taken without a replay (a replay withholds
+  // agen_ready anyway)
+  assign busy_next  = issue_new || issue_loc || (hold && bank_valid)
+                   || (hold ? (rd_valid || fwd_valid || out_valid_stage) : (bank_valid || rd_valid || fwd_valid));
+  assign drain_next = drain && (pipe_busy || hold);
+  assign ready_next = !hold_next && !more_next && !replay_now && !(drain_next && busy_next);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      loc_valid <= 1'b0;
-    end else if (replay_now) begin
-      loc_valid <= loc_valid && !loc_drop && !(loc_cut && (loc_split <= pa[loc_first]));
-    end else if (issue) begin
-      loc_valid <= !win_done;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (replay_now) begin
-      if (loc_cut && (loc_split < loc_limit)) begin
-        loc_limit <= loc_split;
+      drain      <= 1'b0;
+      loc_more   <= 1'b0;
+      bank_valid <= 1'b0;
+      agen_ready <= 1'b0;
+      loc_limit  <= 6'd0;
+    end else begin
+      if (replay_now) begin
+        drain <= 1'b1;
+      end else if (!pipe_busy && !hold) begin
+        drain <= 1'b0;
       end
-    end else if (loc_load) begin
-      loc_limit <= win_count;
+      loc_more   <= more_next;
+      bank_valid <= bank_valid_next;
+      agen_ready <= ready_next;
+      loc_limit  <= (issue_new && win_live) ? win_keep : loc_keep;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (issue && !win_done) begin
-      loc_first <= next_first;
+    if (issue_new) begin
+      loc_first <= '0;
+    end else if (issue_try) begin
+      loc_first <= cut_piece;
     end
   end
 
   lzd_clock_gate u_loc_gate (
     .clk         (clk),
-    .enable      (loc_load),
+    .enable      (issue_new && win_live),
     .test_enable (scan_en),
     .gated_clk   (loc_gclk)
   );
 
   always_ff @(posedge loc_gclk) begin
+    for (int q = 1; q < PIECES; q++) begin
+      for (int p = 0; p < q; p++) begin
+        loc_pair[pair_index(p, q)] <= split_pair[p][q];
+      end
+    end
     loc_pos         <= win_pos;
     loc_seq_a       <= win_seq_a;
     loc_seq_b       <= win_seq_b;
     loc_split       <= win_split;
-    loc_lit         <= win_lit_data;
-    loc_slot_piece  <= win_slot_piece;
     loc_piece_valid <= piece_valid;
-    loc_piece_kind  <= piece_kind;
-    loc_piece_start <= piece_start;
-    loc_piece_len   <= piece_len;
-    loc_piece_dist  <= piece_dist;
-    loc_piece_base  <= piece_base;
+    for (int q = 0; q < PIECES; q++) begin
+      loc_pa[q]    <= pa[q];
+      loc_bmask[q] <= bmask[q];
+      loc_lo[q]    <= bank_lo[q];
+      loc_word[q]  <= word_lo[q];
+    end
   end
 
   // ---------------------------------------------------------------------------
@@ -379,12 +401,15 @@ module lzd_copy_agen #(
   // ---------------------------------------------------------------------------
 
   // The remainder (slot - start) mod distance is divided in five steps, the
-  // two largest here and the other three in BANK.
+  // two largest here and the other three in BANK. The source offset from the
+  // window start is kept modulo 256, which also gives the read byte index
+  // modulo 128, and a far flag marks offsets beyond 127. The fields are
+  // loaded only with a new window and serve all of its sub-windows.
 
   logic [1:0] slot_kind  [32];
   logic [5:0] slot_dist5 [32];
   logic [7:0] slot_rel0  [32];
-  logic [6:0] slot_index [32];
+  logic       slot_far   [32];
   logic [4:0] slot_rem   [32];
 
   always_comb begin
@@ -392,8 +417,8 @@ module lzd_copy_agen #(
       logic [PW-1:0] p;
       logic [5:0]    rem;
       logic [5:0]    dist5;
-      p = cur_slot_piece[PW*j +: PW];
-      dist5 = {dsat[p] > 7'd31, dsat[p][4:0]};
+      p = win_slot_piece[PW*j +: PW];
+      dist5 = {pd[p] > 15'd31, pd[p][4:0]};
       rem = 6'(j) - pa[p];
       for (int k = 4; k >= 3; k--) begin
         if (!dist5[5] && ({5'd0, rem} >= ({5'd0, dist5} << k))) begin
@@ -402,8 +427,8 @@ module lzd_copy_agen #(
       end
       slot_kind[j] = pv[p] ? pk[p] : 2'd0;
       slot_dist5[j] = dist5;
-      slot_rel0[j] = 8'({2'd0, pa[p]} - {1'b0, dsat[p]});
-      slot_index[j] = pb[p][6:0];
+      slot_rel0[j] = {2'd0, pa[p]} - pd[p][7:0];
+      slot_far[j] = pd[p] > 15'd127;
       slot_rem[j] = rem[4:0];
     end
   end
@@ -412,72 +437,42 @@ module lzd_copy_agen #(
   // BANK stage registers
   // ---------------------------------------------------------------------------
 
-  logic bank_load;
-  logic bank_cut;
-  logic bank_keep;
-  logic [5:0] bank_cut_end;
   logic bank_gclk;
-  logic desc_gclk;
-
-  assign bank_load = !hold && issue;
-
-  always_comb begin
-    bank_cut_end = bank_end;
-    if (seq_after(bank_seq_a, acked_next)) begin
-      bank_cut_end = bank_first;
-    end else if (seq_after(bank_seq_b, acked_next) && (bank_split < bank_end)) begin
-      bank_cut_end = bank_split;
-    end
-  end
-
-  assign bank_cut  = hold && replay_now && bank_valid;
-  assign bank_keep = bank_cut_end > bank_first;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      bank_valid <= 1'b0;
-    end else if (!hold) begin
-      bank_valid <= issue;
-    end else if (replay_now) begin
-      bank_valid <= bank_valid && bank_keep;
-    end
-  end
-
-  lzd_clock_gate u_desc_gate (
-    .clk         (clk),
-    .enable      (bank_load || bank_cut),
-    .test_enable (scan_en),
-    .gated_clk   (desc_gclk)
-  );
-
-  always_ff @(posedge desc_gclk) begin
-    if (bank_cut) begin
-      bank_end <= bank_cut_end;
-    end else begin
-      bank_pos   <= cur_pos;
-      bank_first <= sub_first;
-      bank_end   <= sub_end;
-      bank_seq_a <= cur_seq_a;
-      bank_seq_b <= cur_seq_b;
-      bank_split <= cur_split;
-      bank_rbase <= issue_rbase;
-    end
-  end
+  logic slot_gclk;
 
   lzd_clock_gate u_bank_gate (
     .clk         (clk),
-    .enable      (bank_load),
+    .enable      (issue_any),
     .test_enable (scan_en),
     .gated_clk   (bank_gclk)
   );
 
   always_ff @(posedge bank_gclk) begin
-    bank_lit <= cur_lit;
+    if (issue_new) begin
+      bank_first          <= 6'd0;
+      bank_rbase          <= loc_limit;
+      bank_split_le_first <= win_split == 6'd0;
+    end else begin
+      bank_first          <= loc_pa[cut_piece];
+      bank_rbase          <= 6'd0;
+      bank_split_le_first <= loc_split <= loc_pa[cut_piece];
+    end
+  end
+
+  lzd_clock_gate u_slot_gate (
+    .clk         (clk),
+    .enable      (issue_new),
+    .test_enable (scan_en),
+    .gated_clk   (slot_gclk)
+  );
+
+  always_ff @(posedge slot_gclk) begin
+    bank_lit <= win_lit_data;
     for (int j = 0; j < 32; j++) begin
       bank_kind[2*j +: 2]   <= slot_kind[j];
       bank_dist5[6*j +: 6]  <= slot_dist5[j];
       bank_rel0[8*j +: 8]   <= slot_rel0[j];
-      bank_index0[7*j +: 7] <= slot_index[j];
+      bank_far[j]           <= slot_far[j];
       bank_rem[5*j +: 5]    <= slot_rem[j];
     end
   end
@@ -489,18 +484,26 @@ module lzd_copy_agen #(
   // Each bank takes the row of the first open piece that needs it. A piece
   // beyond the sub-window may set a row nobody reads, which costs nothing.
 
-  logic [15:0] need_bank;
-  logic [8:0]  need_word [16];
+  logic [15:0] new_bank;
+  logic [8:0]  new_word  [16];
+  logic [15:0] loc_bank;
+  logic [8:0]  loc_need  [16];
   logic [8:0]  bank_word [16];
 
   always_comb begin
     for (int b = 0; b < 16; b++) begin
-      need_bank[b] = 1'b0;
-      need_word[b] = '0;
+      new_bank[b] = 1'b0;
+      new_word[b] = '0;
+      loc_bank[b] = 1'b0;
+      loc_need[b] = '0;
       for (int q = PIECES - 1; q >= 0; q--) begin
-        if (open_piece[q] && bmask[q][b]) begin
-          need_bank[b] = 1'b1;
-          need_word[b] = bwrap[q][b] ? word_hi[q] : word_lo[q];
+        if (bmask[q][b]) begin
+          new_bank[b] = 1'b1;
+          new_word[b] = word_lo[q] + {8'd0, bwrap[q][b]};
+        end
+        if ((q >= int'(cut_piece)) && loc_bmask[q][b]) begin
+          loc_bank[b] = 1'b1;
+          loc_need[b] = loc_word[q] + {8'd0, (4'(b) < loc_lo[q])};
         end
       end
     end
@@ -508,7 +511,7 @@ module lzd_copy_agen #(
 
   always_ff @(posedge bank_gclk) begin
     for (int b = 0; b < 16; b++) begin
-      bank_word[b] <= need_word[b];
+      bank_word[b] <= issue_new ? new_word[b] : loc_need[b];
     end
   end
 
@@ -516,7 +519,7 @@ module lzd_copy_agen #(
     if (!rst_n) begin
       bank_ren <= '0;
     end else if (!hold) begin
-      bank_ren <= issue ? need_bank : 16'd0;
+      bank_ren <= issue_new ? new_bank : (issue_loc ? loc_bank : 16'd0);
     end
   end
 
@@ -538,9 +541,7 @@ module lzd_copy_agen #(
 
   always_comb begin
     for (int b = 0; b < 16; b++) begin
-      logic [12:0] diff;
-      diff = {bank_word[b], 4'(b)} - hw_word;
-      recent[b] = !diff[12];
+      recent[b] = !word_below({bank_word[b], 4'(b)}, hw_word);
     end
   end
 

@@ -14,12 +14,14 @@ module lzd_overlap_fwd (
   input  logic [7:0]      bank_seq_a,
   input  logic [7:0]      bank_seq_b,
   input  logic [5:0]      bank_split,
+  input  logic            bank_split_le_first,
+  input  logic            bank_split_lt_end,
   input  logic [5:0]      bank_rbase,
   input  logic [32*8-1:0] bank_lit,
   input  logic [32*2-1:0] bank_kind,
   input  logic [32*6-1:0] bank_dist5,
   input  logic [32*8-1:0] bank_rel0,
-  input  logic [32*7-1:0] bank_index0,
+  input  logic [31:0]     bank_far,
   input  logic [32*5-1:0] bank_rem,
 
   input  logic [7:0]      acked_next,
@@ -27,8 +29,10 @@ module lzd_overlap_fwd (
 
   input  logic [1023:0]   merged,
   input  logic            egress_full,
+  input  logic            egress_full_next,
 
   output logic            hold,
+  output logic            hold_next,
   output logic            rd_valid,
   output logic            read_capture,
   output logic            fwd_valid,
@@ -54,18 +58,9 @@ module lzd_overlap_fwd (
     return (diff != 8'd0) && !diff[7];
   endfunction
 
-  // End slot left after a replay cut, equal to first when nothing is left
-  function automatic logic [5:0] cut_end(input logic [5:0] first, input logic [5:0] stop,
-                                         input logic [7:0] seq_a, input logic [7:0] seq_b,
-                                         input logic [5:0] split, input logic [7:0] acked);
-    logic [5:0] result;
-    result = stop;
-    if (seq_after(seq_a, acked)) begin
-      result = first;
-    end else if (seq_after(seq_b, acked) && (split < stop)) begin
-      result = split;
-    end
-    return result;
+  // 8-byte word that holds position + slot
+  function automatic logic [12:0] word_of(input logic [15:0] pos, input logic [5:0] slot);
+    return 13'((pos + {10'd0, slot}) >> 3);
   endfunction
 
   logic advance;
@@ -73,10 +68,68 @@ module lzd_overlap_fwd (
   assign advance = !hold;
 
   // ---------------------------------------------------------------------------
+  // Replay cuts
+  // ---------------------------------------------------------------------------
+
+  // Each stage carries split <= first and split < end as flags, so that a
+  // replay cut needs only the two sequence compares against acked_next.
+
+  logic [5:0]  rd_first;
+  logic [5:0]  rd_end;
+  logic [7:0]  rd_seq_a;
+  logic [7:0]  rd_seq_b;
+  logic [5:0]  rd_split;
+  logic        rd_split_le_first;
+  logic        rd_split_lt_end;
+  logic [5:0]  fwd_first;
+  logic [5:0]  fwd_end;
+  logic [7:0]  fwd_seq_a;
+  logic [7:0]  fwd_seq_b;
+  logic [5:0]  fwd_split;
+  logic        fwd_split_le_first;
+  logic        fwd_split_lt_end;
+  logic [5:0]  out_first;
+  logic [5:0]  out_end;
+  logic [7:0]  out_seq_a;
+  logic [7:0]  out_seq_b;
+  logic [5:0]  out_split;
+
+  logic bank_keep;
+  logic bank_to_split;
+  logic rd_keep;
+  logic rd_to_split;
+  logic fwd_keep;
+  logic fwd_to_split;
+  logic out_keep;
+  logic out_to_split;
+  logic out_split_le_first;
+  logic out_need_b;
+
+  always_comb begin
+    logic bank_a, bank_b, rd_a, rd_b, fwd_a, fwd_b, out_a, out_b;
+    bank_a = seq_after(bank_seq_a, acked_next);
+    bank_b = seq_after(bank_seq_b, acked_next);
+    rd_a   = seq_after(rd_seq_a, acked_next);
+    rd_b   = seq_after(rd_seq_b, acked_next);
+    fwd_a  = seq_after(fwd_seq_a, acked_next);
+    fwd_b  = seq_after(fwd_seq_b, acked_next);
+    out_a  = seq_after(out_seq_a, acked_next);
+    out_b  = seq_after(out_seq_b, acked_next);
+    bank_keep     = !replay_now || (!bank_a && !(bank_b && bank_split_le_first));
+    bank_to_split = replay_now && !bank_a && bank_b && bank_split_lt_end;
+    rd_keep       = !replay_now || (!rd_a && !(rd_b && rd_split_le_first));
+    rd_to_split   = replay_now && !rd_a && rd_b && rd_split_lt_end;
+    fwd_keep      = !replay_now || (!fwd_a && !(fwd_b && fwd_split_le_first));
+    fwd_to_split  = replay_now && !fwd_a && fwd_b && fwd_split_lt_end;
+    out_keep      = !replay_now || (!out_a && !(out_b && out_split_le_first));
+    out_to_split  = replay_now && !out_a && out_b && out_need_b;
+  end
+
+  // ---------------------------------------------------------------------------
   // BANK: last remainder steps
   // ---------------------------------------------------------------------------
 
-  logic [4:0] bank_offset [32];
+  logic [7:0] bank_rel   [32];
 
   always_comb begin
     for (int j = 0; j < 32; j++) begin
@@ -89,7 +142,7 @@ module lzd_overlap_fwd (
           rem = rem - 5'(dist5[4:0] << k);
         end
       end
-      bank_offset[j] = rem;
+      bank_rel[j] = bank_rel0[8*j +: 8] + {3'd0, rem};
     end
   end
 
@@ -98,37 +151,27 @@ module lzd_overlap_fwd (
   // ---------------------------------------------------------------------------
 
   logic [15:0]     rd_pos;
-  logic [5:0]      rd_first_slot;
-  logic [5:0]      rd_end;
-  logic [7:0]      rd_seq_a;
-  logic [7:0]      rd_seq_b;
-  logic [5:0]      rd_split;
   logic [5:0]      rd_rbase;
   logic [32*8-1:0] rd_lit;
-  logic [1:0]      rd_kind   [32];
-  logic [7:0]      rd_rel0   [32];
-  logic [6:0]      rd_index0 [32];
-  logic [4:0]      rd_offset [32];
+  logic [1:0]      rd_kind  [32];
+  logic [7:0]      rd_rel   [32];
+  logic            rd_far   [32];
 
-  logic [5:0] bank_keep_end;
-  logic [5:0] rd_keep_end;
   logic       rd_load;
   logic       rd_cut;
   logic       rd_desc_gclk;
   logic       rd_data_gclk;
 
-  assign bank_keep_end = replay_now ? cut_end(bank_first, bank_end, bank_seq_a, bank_seq_b, bank_split, acked_next) : bank_end;
-  assign rd_keep_end   = cut_end(rd_first_slot, rd_end, rd_seq_a, rd_seq_b, rd_split, acked_next);
-  assign rd_load       = advance && bank_valid;
-  assign rd_cut        = hold && replay_now && rd_valid;
+  assign rd_load = advance && bank_valid;
+  assign rd_cut  = hold && replay_now && rd_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_valid <= 1'b0;
     end else if (advance) begin
-      rd_valid <= bank_valid && (bank_keep_end > bank_first);
+      rd_valid <= bank_valid && bank_keep;
     end else if (replay_now) begin
-      rd_valid <= rd_valid && (rd_keep_end > rd_first_slot);
+      rd_valid <= rd_valid && rd_keep;
     end
   end
 
@@ -141,15 +184,20 @@ module lzd_overlap_fwd (
 
   always_ff @(posedge rd_desc_gclk) begin
     if (rd_cut) begin
-      rd_end <= rd_keep_end;
+      if (rd_to_split) begin
+        rd_end          <= rd_split;
+        rd_split_lt_end <= 1'b0;
+      end
     end else begin
-      rd_pos        <= bank_pos;
-      rd_first_slot <= bank_first;
-      rd_end        <= bank_keep_end;
-      rd_seq_a      <= bank_seq_a;
-      rd_seq_b      <= bank_seq_b;
-      rd_split      <= bank_split;
-      rd_rbase      <= bank_rbase;
+      rd_pos            <= bank_pos;
+      rd_first          <= bank_first;
+      rd_end            <= bank_to_split ? bank_split : bank_end;
+      rd_seq_a          <= bank_seq_a;
+      rd_seq_b          <= bank_seq_b;
+      rd_split          <= bank_split;
+      rd_split_le_first <= bank_split_le_first;
+      rd_split_lt_end   <= bank_split_lt_end && !bank_to_split;
+      rd_rbase          <= bank_rbase;
     end
   end
 
@@ -163,10 +211,9 @@ module lzd_overlap_fwd (
   always_ff @(posedge rd_data_gclk) begin
     rd_lit <= bank_lit;
     for (int j = 0; j < 32; j++) begin
-      rd_kind[j]   <= bank_kind[2*j +: 2];
-      rd_rel0[j]   <= bank_rel0[8*j +: 8];
-      rd_index0[j] <= bank_index0[7*j +: 7];
-      rd_offset[j] <= bank_offset[j];
+      rd_kind[j]  <= bank_kind[2*j +: 2];
+      rd_rel[j]   <= bank_rel[j];
+      rd_far[j]   <= bank_far[j];
     end
   end
 
@@ -175,20 +222,14 @@ module lzd_overlap_fwd (
   // ---------------------------------------------------------------------------
 
   // A source at or above the sub-window start is a literal slot of this
-  // window. Below it, the bytes held by slot in the result register come
-  // first, and everything older comes from the merged read data.
+  // window, and its byte is taken here, off the FWD loop. Such a slot lies
+  // below the copy slot that reads it, so slot j selects among slots 0..j
+  // only. Below the sub-window, the bytes held by slot in the result register
+  // come first, and everything older comes from the merged read data.
 
   logic [1:0] sel_kind  [32];
   logic [6:0] sel_index [32];
-  logic [7:0] rd_rel    [32];
-  logic [6:0] rd_index  [32];
-
-  always_comb begin
-    for (int j = 0; j < 32; j++) begin
-      rd_rel[j] = rd_rel0[j] + {3'd0, rd_offset[j]};
-      rd_index[j] = rd_index0[j] + {2'd0, rd_offset[j]};
-    end
-  end
+  logic [7:0] sel_lit   [32];
 
   always_comb begin
     for (int j = 0; j < 32; j++) begin
@@ -196,20 +237,24 @@ module lzd_overlap_fwd (
       logic       from_window;
       logic       from_result;
       logic [8:0] result_slot;
-      in_sub = (6'(j) >= rd_first_slot) && (6'(j) < rd_end);
-      from_window = !rd_rel[j][7] && ({1'b0, rd_rel[j][6:0]} >= {2'd0, rd_first_slot});
+      logic [4:0] lit_slot;
+      in_sub = (6'(j) >= rd_first) && (6'(j) < rd_end);
+      from_window = !rd_far[j] && !rd_rel[j][7] && ({1'b0, rd_rel[j][6:0]} >= {2'd0, rd_first});
       result_slot = {rd_rel[j][7], rd_rel[j]} + {3'd0, rd_rbase};
-      from_result = result_slot[8:5] == 4'd0;
+      from_result = !rd_far[j] && (result_slot[8:5] == 4'd0);
+      lit_slot = (rd_kind[j] == KIND_LITERAL) ? 5'(j) : rd_rel[j][4:0];
+      sel_lit[j] = 8'd0;
+      for (int s = 0; s <= j; s++) begin
+        if (lit_slot == 5'(s)) begin
+          sel_lit[j] = sel_lit[j] | rd_lit[8*s +: 8];
+        end
+      end
       sel_kind[j] = SEL_NONE;
-      sel_index[j] = rd_index[j];
+      sel_index[j] = rd_pos[6:0] + rd_rel[j][6:0];
       if (!in_sub) begin
         sel_kind[j] = SEL_NONE;
-      end else if (rd_kind[j] == KIND_LITERAL) begin
+      end else if ((rd_kind[j] == KIND_LITERAL) || from_window) begin
         sel_kind[j] = SEL_LITERAL;
-        sel_index[j] = 7'(j);
-      end else if (from_window) begin
-        sel_kind[j] = SEL_LITERAL;
-        sel_index[j] = {2'd0, rd_rel[j][4:0]};
       end else if (from_result) begin
         sel_kind[j] = SEL_RESULT;
         sel_index[j] = {2'd0, result_slot[4:0]};
@@ -223,25 +268,16 @@ module lzd_overlap_fwd (
   // FWD stage registers
   // ---------------------------------------------------------------------------
 
-  logic [15:0]     fwd_pos;
-  logic [5:0]      fwd_first;
-  logic [5:0]      fwd_end;
-  logic [7:0]      fwd_seq_a;
-  logic [7:0]      fwd_seq_b;
-  logic [5:0]      fwd_split;
-  logic [32*8-1:0] fwd_lit;
-  logic [1:0]      fwd_kind  [32];
-  logic [6:0]      fwd_index [32];
+  logic [15:0] fwd_pos;
+  logic [7:0]  fwd_lit   [32];
+  logic [1:0]  fwd_kind  [32];
+  logic [6:0]  fwd_index [32];
 
-  logic [5:0] rd_next_end;
-  logic [5:0] fwd_keep_end;
   logic       fwd_load;
   logic       fwd_cut;
   logic       fwd_desc_gclk;
   logic       fwd_data_gclk;
 
-  assign rd_next_end  = replay_now ? rd_keep_end : rd_end;
-  assign fwd_keep_end = cut_end(fwd_first, fwd_end, fwd_seq_a, fwd_seq_b, fwd_split, acked_next);
   assign fwd_load     = advance && rd_valid;
   assign fwd_cut      = hold && replay_now && fwd_valid;
   assign read_capture = fwd_load;
@@ -250,9 +286,9 @@ module lzd_overlap_fwd (
     if (!rst_n) begin
       fwd_valid <= 1'b0;
     end else if (advance) begin
-      fwd_valid <= rd_valid && (rd_next_end > rd_first_slot);
+      fwd_valid <= rd_valid && rd_keep;
     end else if (replay_now) begin
-      fwd_valid <= fwd_valid && (fwd_keep_end > fwd_first);
+      fwd_valid <= fwd_valid && fwd_keep;
     end
   end
 
@@ -265,14 +301,19 @@ module lzd_overlap_fwd (
 
   always_ff @(posedge fwd_desc_gclk) begin
     if (fwd_cut) begin
-      fwd_end <= fwd_keep_end;
+      if (fwd_to_split) begin
+        fwd_end          <= fwd_split;
+        fwd_split_lt_end <= 1'b0;
+      end
     end else begin
-      fwd_pos   <= rd_pos;
-      fwd_first <= rd_first_slot;
-      fwd_end   <= rd_next_end;
-      fwd_seq_a <= rd_seq_a;
-      fwd_seq_b <= rd_seq_b;
-      fwd_split <= rd_split;
+      fwd_pos            <= rd_pos;
+      fwd_first          <= rd_first;
+      fwd_end            <= rd_to_split ? rd_split : rd_end;
+      fwd_seq_a          <= rd_seq_a;
+      fwd_seq_b          <= rd_seq_b;
+      fwd_split          <= rd_split;
+      fwd_split_le_first <= rd_split_le_first;
+      fwd_split_lt_end   <= rd_split_lt_end && !rd_to_split;
     end
   end
 
@@ -284,8 +325,8 @@ module lzd_overlap_fwd (
   );
 
   always_ff @(posedge fwd_data_gclk) begin
-    fwd_lit <= rd_lit;
     for (int j = 0; j < 32; j++) begin
+      fwd_lit[j]   <= sel_lit[j];
       fwd_kind[j]  <= sel_kind[j];
       fwd_index[j] <= sel_index[j];
     end
@@ -304,17 +345,19 @@ module lzd_overlap_fwd (
   logic [7:0] result_part [32];
 
   always_comb begin
+    logic [63:0] word_pick;
     for (int j = 0; j < 32; j++) begin
-      outer_byte[j] = 8'd0;
+      outer_byte[j] = (fwd_kind[j] == SEL_LITERAL) ? fwd_lit[j] : 8'd0;
       result_part[j] = 8'd0;
-      for (int s = 0; s < 32; s++) begin
-        if ((fwd_kind[j] == SEL_LITERAL) && (fwd_index[j][4:0] == 5'(s))) begin
-          outer_byte[j] = outer_byte[j] | fwd_lit[8*s +: 8];
+      word_pick = '0;
+      for (int b = 0; b < 16; b++) begin
+        if (fwd_index[j][6:3] == 4'(b)) begin
+          word_pick = word_pick | merged[64*b +: 64];
         end
       end
-      for (int i = 0; i < 128; i++) begin
-        if ((fwd_kind[j] == SEL_MERGED) && (fwd_index[j] == 7'(i))) begin
-          outer_byte[j] = outer_byte[j] | merged[8*i +: 8];
+      for (int k = 0; k < 8; k++) begin
+        if ((fwd_kind[j] == SEL_MERGED) && (fwd_index[j][2:0] == 3'(k))) begin
+          outer_byte[j] = outer_byte[j] | word_pick[8*k +: 8];
         end
       end
       for (int s = 0; s < 32; s++) begin
@@ -363,66 +406,56 @@ module lzd_overlap_fwd (
   // OUT stage
   // ---------------------------------------------------------------------------
 
-  logic [15:0] out_pos;
-  logic [5:0]  out_first;
-  logic [5:0]  out_end;
-  logic [7:0]  out_seq_a;
-  logic [7:0]  out_seq_b;
-  logic [5:0]  out_split;
-  logic        out_need_b;
-  logic [15:0] start_pos;
-  logic [15:0] stop_pos;
-  logic [15:0] split_pos;
+  logic [6:0]  out_pos;
+  logic [12:0] stop_word;
+  logic [12:0] split_word;
   logic [12:0] out_split_word;
 
-  logic [5:0]  fwd_next_end;
-  logic [5:0]  out_keep_end;
   logic        out_load;
   logic        out_cut;
   logic        out_acked;
+  logic        out_acked_next;
+  logic        out_valid_next;
   logic        out_gclk;
   logic [7:0]  need_seq_next;
 
-  assign fwd_next_end = replay_now ? fwd_keep_end : fwd_end;
-  assign start_pos    = fwd_pos + {10'd0, fwd_first};
-  assign stop_pos     = fwd_pos + {10'd0, fwd_end};
-  assign split_pos    = fwd_pos + {10'd0, fwd_split};
-  assign out_keep_end = cut_end(out_first, out_end, out_seq_a, out_seq_b, out_split, acked_next);
-  assign out_load     = advance && fwd_valid;
-  assign out_cut      = hold && replay_now && out_valid_stage;
+  assign stop_word  = word_of(fwd_pos, fwd_end);
+  assign split_word = word_of(fwd_pos, fwd_split);
+  assign out_load   = advance && fwd_valid;
+  assign out_cut    = hold && replay_now && out_valid_stage;
 
   // Only the flits that own bytes of this sub-window must be acknowledged.
-  // The test is made a cycle ahead on acked_next, so that hold comes from
-  // flops alone. A window that survives a replay cut is acknowledged.
+  // The test is made a cycle ahead on acked_next, and hold itself is a flop
+  // loaded with its next-cycle value, so that every stage enable and
+  // agen_ready come from flops. A window that survives a replay cut is
+  // acknowledged.
 
   always_comb begin
     if (advance) begin
-      need_seq_next = (fwd_end > fwd_split) ? fwd_seq_b : fwd_seq_a;
+      need_seq_next = fwd_split_lt_end ? fwd_seq_b : fwd_seq_a;
+      out_valid_next = fwd_valid && fwd_keep;
     end else begin
       need_seq_next = out_need_b ? out_seq_b : out_seq_a;
+      out_valid_next = out_valid_stage && out_keep;
     end
   end
 
+  assign out_acked_next = replay_now || !seq_after(need_seq_next, acked_next);
+  assign hold_next      = out_valid_next && !(out_acked_next && !egress_full_next);
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_acked <= 1'b0;
+      out_acked       <= 1'b0;
+      out_valid_stage <= 1'b0;
+      hold            <= 1'b0;
     end else begin
-      out_acked <= replay_now || !seq_after(need_seq_next, acked_next);
+      out_acked       <= out_acked_next;
+      out_valid_stage <= out_valid_next;
+      hold            <= hold_next;
     end
   end
 
   assign out_go = out_valid_stage && out_acked && !egress_full;
-  assign hold   = out_valid_stage && !out_go;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      out_valid_stage <= 1'b0;
-    end else if (advance) begin
-      out_valid_stage <= fwd_valid && (fwd_next_end > fwd_first);
-    end else if (replay_now) begin
-      out_valid_stage <= out_valid_stage && (out_keep_end > out_first);
-    end
-  end
 
   lzd_clock_gate u_out_gate (
     .clk         (clk),
@@ -433,22 +466,23 @@ module lzd_overlap_fwd (
 
   always_ff @(posedge out_gclk) begin
     if (out_cut) begin
-      out_end    <= out_keep_end;
-      out_need_b <= out_keep_end > out_split;
-      if (out_keep_end == out_split) begin
+      if (out_to_split) begin
+        out_end       <= out_split;
+        out_need_b    <= 1'b0;
         out_stop_word <= out_split_word;
       end
     end else begin
-      out_pos    <= fwd_pos;
-      out_first  <= fwd_first;
-      out_end    <= fwd_next_end;
-      out_seq_a  <= fwd_seq_a;
-      out_seq_b  <= fwd_seq_b;
-      out_split  <= fwd_split;
-      out_start_word <= start_pos[13:3];
-      out_stop_word  <= (fwd_next_end == fwd_end) ? stop_pos[15:3] : split_pos[15:3];
-      out_split_word <= split_pos[15:3];
-      out_need_b <= fwd_next_end > fwd_split;
+      out_pos            <= fwd_pos[6:0];
+      out_first          <= fwd_first;
+      out_end            <= fwd_to_split ? fwd_split : fwd_end;
+      out_seq_a          <= fwd_seq_a;
+      out_seq_b          <= fwd_seq_b;
+      out_split          <= fwd_split;
+      out_split_le_first <= fwd_split_le_first;
+      out_start_word     <= 11'(word_of(fwd_pos, fwd_first));
+      out_stop_word      <= fwd_to_split ? split_word : stop_word;
+      out_split_word     <= split_word;
+      out_need_b         <= fwd_split_lt_end && !fwd_to_split;
     end
   end
 
@@ -459,35 +493,35 @@ module lzd_overlap_fwd (
   // The OUT sub-window is laid over the recent-byte buffer whether or not it
   // is acknowledged yet. Bytes of a window that a replay cuts later land only
   // on positions below the new history boundary, which are never read here.
+  // The slots are turned by position bits 4:0 and then dropped into one of
+  // two quarters of the buffer.
 
   logic [31:0]   out_mask;
-  logic [8:0]    placed [128];
-  logic [8:0]    turned [128];
+  logic [8:0]    turned [32];
+  logic [8:0]    step   [32];
   logic [7:0]    recent_buffer [128];
   logic          buffer_gclk;
 
   always_comb begin
     for (int j = 0; j < 32; j++) begin
       out_mask[j] = (6'(j) >= out_first) && (6'(j) < out_end);
+      turned[j] = {out_mask[j], result[j]};
     end
-    for (int i = 0; i < 128; i++) begin
-      if (i < 32) begin
-        placed[i] = {out_mask[i], result[i] & {8{out_mask[i]}}};
-      end else begin
-        placed[i] = 9'd0;
-      end
-    end
-    for (int k = 0; k < 7; k++) begin
-      for (int i = 0; i < 128; i++) begin
-        turned[i] = placed[(i - (1 << k)) & 127];
+    for (int k = 0; k < 5; k++) begin
+      for (int j = 0; j < 32; j++) begin
+        step[j] = turned[(j - (1 << k)) & 31];
       end
       if (out_pos[k]) begin
-        placed = turned;
+        turned = step;
       end
     end
     for (int i = 0; i < 128; i++) begin
-      if (out_valid_stage && placed[i][8]) begin
-        view[8*i +: 8] = placed[i][7:0];
+      logic       low_part;
+      logic [1:0] quarter;
+      low_part = 5'(i) < out_pos[4:0];
+      quarter = out_pos[6:5] + {1'b0, low_part};
+      if (out_valid_stage && turned[i % 32][8] && (2'(i / 32) == quarter)) begin
+        view[8*i +: 8] = turned[i % 32][7:0];
       end else begin
         view[8*i +: 8] = recent_buffer[i];
       end
