@@ -22,16 +22,41 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.678, "target_ns": 0.678},
-    {"port": "cfg_clk", "period_ns": 5.0, "target_ns": 5.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.678,
+      "target_ns": 0.678
+    },
+    {
+      "port": "cfg_clk",
+      "period_ns": 5.0,
+      "target_ns": 5.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "cfg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "cfg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "kohala_lzd_tb",
-    "files": ["tb/models/fakeregfile_128x64.sv", "tb/kohala_lzd_tb.sv"],
-    "inc": ["tb"],
-    "data": ["tests/cases"],
+    "files": [
+      "tb/models/fakeregfile_128x64.sv",
+      "tb/kohala_lzd_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -43,13 +68,27 @@
       "+test=malformed",
       "+test=regs",
       "+test=resets"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/lzd_model.py",
-  "macros": ["fakeregfile_128x64"],
+  "macros": [
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/settings.tcl", "sdc": ["constraints/kohala_lzd_func.sdc"]},
-  "goal": {"figure": "bench_bytes_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/kohala_lzd_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_bytes_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
