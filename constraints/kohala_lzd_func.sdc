@@ -1,0 +1,115 @@
+# -----------------------------------------------------------------------------
+# kohala_lzd_func.sdc   Functional mode timing constraints
+# -----------------------------------------------------------------------------
+
+# Times in ps and loads in fF, the units of the ASAP7 libraries.
+
+# =============================================================================
+# Clocks
+# =============================================================================
+
+create_clock -name core_clk -period 678  [get_ports core_clk]
+create_clock -name cfg_clk  -period 5000 [get_ports cfg_clk]
+
+set_clock_uncertainty -setup 20 [get_clocks {core_clk cfg_clk}]
+set_clock_uncertainty -hold  8  [get_clocks {core_clk cfg_clk}]
+
+# Scan mode off, so the clock muxes pass core_clk and cfg_clk.
+set_case_analysis 0 [get_ports scan_mode]
+# Shift off, so the clock gates follow their stage enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# =============================================================================
+# Port environment and derates
+# =============================================================================
+
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The history macro has only a typical view, so its delays get 10% each way.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+
+# =============================================================================
+# core_clk interfaces
+# =============================================================================
+
+# Budgets count from the mean clock arrival at the port registers.
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+
+# West edge: flit input, link retry logic, credit return
+set_input_delay  {*}$core_outside -max 305 [get_ports flit_*]
+set_input_delay  {*}$core_outside -min 0   [get_ports flit_*]
+set_input_delay  {*}$core_outside -max 340 [get_ports retry_*]
+set_input_delay  {*}$core_outside -min 0   [get_ports retry_*]
+set_output_delay {*}$core_outside -max 270 [get_ports credit_*]
+set_output_delay {*}$core_outside -min 0   [get_ports credit_*]
+
+# East edge: output link and its ready
+set_input_delay  {*}$core_outside -max 305 [get_ports -filter "direction == input" out_*]
+set_input_delay  {*}$core_outside -min 0   [get_ports -filter "direction == input" out_*]
+set_output_delay {*}$core_outside -max 270 [get_ports -filter "direction == output" out_*]
+set_output_delay {*}$core_outside -min 0   [get_ports -filter "direction == output" out_*]
+
+# South edge: scan chains
+set_input_delay  {*}$core_outside 0 [get_ports scan_in*]
+set_output_delay {*}$core_outside 0 [get_ports scan_out*]
+
+# The chains are stitched after global placement. Before that the scan ports
+# reach nothing, so the two cuts below are made only once they do.
+if {[llength [get_fanout -from [get_ports scan_in*] -endpoints_only]] > 0} {
+    # With scan_en held 0 no flop captures a scan input. Shift mode times it.
+    set_false_path -from [get_ports scan_in*]
+    # The scan outputs carry no functional data while scan_en is held 0.
+    set_false_path -to [get_ports scan_out*]
+}
+
+# Core reset
+# The raw reset is asserted asynchronously at the reset synchronizer. It is
+# bounded to one core_clk period so that its release meets recovery there.
+set_max_delay 678 -ignore_clock_latency -from [get_ports core_rst_n]
+# The raw reset is asynchronous to core_clk, so it has no hold relation.
+set_false_path -hold -from [get_ports core_rst_n]
+
+# =============================================================================
+# cfg_clk interfaces
+# =============================================================================
+
+set cfg_outside [at_mean_arrival cfg_clk]
+
+# South edge: four-phase register port
+set_input_delay  {*}$cfg_outside -max 2000 [get_ports -filter "direction == input" reg_*]
+set_input_delay  {*}$cfg_outside -min 0    [get_ports -filter "direction == input" reg_*]
+set_output_delay {*}$cfg_outside -max 2000 [get_ports -filter "direction == output" reg_*]
+set_output_delay {*}$cfg_outside -min 0    [get_ports -filter "direction == output" reg_*]
+
+# Register port reset
+# The raw reset is asserted asynchronously at the reset synchronizer. It is
+# bounded to one cfg_clk period so that its release meets recovery there.
+set_max_delay 5000 -ignore_clock_latency -from [get_ports cfg_rst_n]
+# The raw reset is asynchronous to cfg_clk, so it has no hold relation.
+set_false_path -hold -from [get_ports cfg_rst_n]
+
+# =============================================================================
+# Crossings between cfg_clk and core_clk
+# =============================================================================
+
+# ENABLE crosses through a two-stage synchronizer and HIST_SIZE as held data
+# qualified by it. Both are bounded to one core_clk period, so the held value
+# has settled well before the synchronized enable loads it.
+set_max_delay 678 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+# The clocks are asynchronous, so the crossing has no hold relation.
+set_false_path -hold -from [get_clocks cfg_clk] -to [get_clocks core_clk]
+
+# The sticky status bits and IDLE cross one by one through two-stage
+# synchronizers. The bound keeps each wire short, so the first stage keeps
+# nearly the whole cfg_clk period to resolve.
+set_max_delay 678 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks cfg_clk]
+# The clocks are asynchronous, so the crossing has no hold relation.
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks cfg_clk]
