@@ -1,0 +1,95 @@
+# -----------------------------------------------------------------------------
+# tools.mk   Tool commands, options and their recipes
+# -----------------------------------------------------------------------------
+
+# =============================================================================
+# Commands
+# =============================================================================
+
+THREADS        ?= 4
+SYNTH_THREADS  ?= 3
+
+SYNTH          ?= gatesyn
+EQUIV          ?= eqcheck
+SIMULATOR      ?= poppy
+PNR            ?= laypnr -threads $(THREADS) -no_splash
+
+# Simulation: SIM compiles and runs in four states, VERILATE builds a
+# two-state model with Verilator's options.
+SIM            ?= $(SIMULATOR) sim
+VERILATE       ?= $(SIMULATOR) verilate
+
+# =============================================================================
+# Design inputs
+# =============================================================================
+
+TOP            ?= kohala_lzd
+LANES          ?= 4
+RTL_FILES      ?= $(sort $(wildcard rtl/*.sv))
+FUNC_SDC       ?= constraints/kohala_lzd_func.sdc
+
+FLOW_HOME      ?= /opt/orfs/flow
+LIB_DIR        ?= $(FLOW_HOME)/platforms/asap7/lib/NLDM
+
+# Every slow-corner Liberty that a netlist of the flow may use, macro last.
+SLOW_LIBS      := $(foreach vt,LVT RVT SLVT, \
+                    $(wildcard $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_*.lib.gz) \
+                    $(wildcard $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_*.lib.gz) \
+                    $(wildcard $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_*.lib.gz) \
+                    $(wildcard $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_*.lib.gz) \
+                    $(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib)) \
+                  $(LIB_DIR)/fakeregfile_128x64.lib
+
+# =============================================================================
+# Synthesis
+# =============================================================================
+
+SYNTH_DIR      ?= build/synth
+files.synth    := $(SYNTH_DIR)/$(TOP).v
+
+.PHONY: synth
+synth: $(files.synth)
+
+# The stage folder beside the netlist guides the equivalence check.
+$(files.synth): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
+	  $(SYNTH_DIR) $(LIB_DIR) $(FUNC_SDC) $(LANES) $(SYNTH_THREADS) $(RTL_FILES) \
+	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+
+# =============================================================================
+# Equivalence
+# =============================================================================
+
+# The last netlist of the flow. The layout sets it to its final netlist.
+EQUIV_NETLIST  ?= $(files.synth)
+EQUIV_DIR      ?= build/equiv
+SCAN_OUTPUTS   ?= scan_out
+
+# Turns each scan output of the netlist's top into a plain wire.
+STRIP_SCAN_OUTPUTS = for my $$port (qw($(SCAN_OUTPUTS))) { \
+    s{(module\s+$(TOP)\s*\()([^;]*?)(\);)}{my ($$head, $$list, $$tail) = ($$1, $$2, $$3); \
+      $$list =~ s/\s*,\s*\Q$$port\E\b|\b\Q$$port\E\s*,\s*//; "$$head$$list$$tail"}se; \
+    s{\boutput\s+(\[\d+:\d+\]\s*)?\Q$$port\E\s*;}{wire $$1$$port;}; }
+
+comma          := ,
+EQUIV_LIBERTY  := $(subst ' ','$(comma) ',$(strip $(foreach lib,$(SLOW_LIBS),'$(abspath $(lib))')))
+
+# The checker refuses inputs in its working folder and paths through links,
+# so it runs in the real folder with its inputs in in/. The scan outputs are
+# taken off both designs, and the job holds scan_en and scan_mode at 0.
+.PHONY: equiv
+equiv: $(EQUIV_NETLIST) $(files.synth) tools/equiv.yaml
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH) ref --top $(TOP) -G LANES=$(LANES) $(foreach lib,$(SLOW_LIBS),--lib $(lib)) \
+	  $(foreach port,$(SCAN_OUTPUTS),--remove-port $(port)) \
+	  --findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES) \
+	  > $(EQUIV_DIR)/ref.log 2>&1 || { tail -30 $(EQUIV_DIR)/ref.log; exit 1; }
+	perl -0pe '$(STRIP_SCAN_OUTPUTS)' $(EQUIV_NETLIST) > $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > run.log 2>&1; \
+	  status=$$?; grep -E 'Verdict' run.log; exit $$status
