@@ -19,6 +19,9 @@ PNR            ?= laypnr -threads $(THREADS) -no_splash
 SIM            ?= $(SIMULATOR) sim
 VERILATE       ?= $(SIMULATOR) verilate
 
+# Four-state runs of RTL with kit cells: cell timing off, one time unit.
+FOURSTATE_SIM  ?= $(SIM) -nospecify --timescale 1ns/1ps
+
 # =============================================================================
 # Design inputs
 # =============================================================================
