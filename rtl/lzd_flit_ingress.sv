@@ -16,10 +16,7 @@ module lzd_flit_ingress (
   input  logic          running,
   input  logic          credit_hold,
   input  logic          replay_now,
-  input  logic [7:0]    acked_seq,
   input  logic [7:0]    acked_next,
-  input  logic          ack_take,
-  input  logic [7:0]    ack_port_seq,
 
   output logic          head_valid,
   output logic [255:0]  head_data,
@@ -27,6 +24,7 @@ module lzd_flit_ingress (
   input  logic          head_take,
 
   output logic [7:0]    expected_seq,
+  output logic          flit_accept,
   output logic          status_bad_seq,
   output logic          status_no_credit,
   output logic          ingress_empty
@@ -78,6 +76,7 @@ module lzd_flit_ingress (
   assign accept           = consume && !replay_now && sequence_ok;
   assign status_no_credit = in_valid && (credits_out == 4'd0);
   assign status_bad_seq   = consume && !replay_now && !sequence_ok;
+  assign flit_accept      = accept;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -107,27 +106,25 @@ module lzd_flit_ingress (
   logic [255:0] fifo_data [8];
   logic [255:0] head_entry;
   logic         head_load;
-  logic         head_from_in;
+  logic         head_from_port;
+  logic [3:0]   count_next;
+  logic [3:0]   count_if_take;
+  logic [3:0]   count_if_idle;
+  logic         port_if_take;
+  logic         port_if_idle;
   logic [2:0]   next_read_pointer;
-  logic [7:0]   unacked_if_taken;
-  logic [7:0]   unacked_if_held;
-  logic [3:0]   keep_if_taken;
-  logic [3:0]   keep_if_held;
+  logic [7:0]   unacked;
   logic [3:0]   squash_keep;
 
   assign fifo_empty       = (fifo_count == 4'd0);
   assign head_valid       = fifo_empty ? accept : 1'b1;
-  assign head_data        = head_from_in ? in_data : head_entry;
+  assign head_data        = head_entry;
   assign head_seq         = expected_seq - {4'd0, fifo_count};
   assign push             = accept && !(fifo_empty && head_take);
   assign pop              = !fifo_empty && head_take;
-  // Entries kept on a replay, computed for both acknowledged sequences that
-  // the cycle can end with.
-  assign unacked_if_taken = expected_seq - 8'd1 - ack_port_seq;
-  assign unacked_if_held  = expected_seq - 8'd1 - acked_seq;
-  assign keep_if_taken    = ({4'd0, fifo_count} > unacked_if_taken) ? fifo_count - unacked_if_taken[3:0] : 4'd0;
-  assign keep_if_held     = ({4'd0, fifo_count} > unacked_if_held) ? fifo_count - unacked_if_held[3:0] : 4'd0;
-  assign squash_keep      = ack_take ? keep_if_taken : keep_if_held;
+  // Acknowledged entries stay in the FIFO on a replay
+  assign unacked          = expected_seq - 8'd1 - acked_next;
+  assign squash_keep      = ({4'd0, fifo_count} > unacked) ? fifo_count - unacked[3:0] : 4'd0;
 
   for (genvar i = 0; i < 8; i++) begin : g_entry
     logic         entry_gclk;
@@ -147,12 +144,21 @@ module lzd_flit_ingress (
     assign fifo_data[i] = entry_data;
   end
 
-  // Copy of the head entry, so that PRE1 sees a register and not the read
-  // multiplexer.
+  // The head register holds the FIFO head, or the flit in IN while the FIFO
+  // is empty. It takes the port flit whenever the FIFO is empty after the
+  // edge, so PRE1 reads one register with no bypass multiplexer in front.
   logic head_gclk;
 
+  // The count after the edge is formed for both outcomes of head_take, which
+  // arrives late from the parser.
   assign next_read_pointer = read_pointer + 3'd1;
-  assign head_load         = !replay_now && ((pop && (fifo_count > 4'd1)) || (push && (fifo_count == {3'd0, pop})));
+  assign count_if_take     = fifo_empty ? 4'd0 : fifo_count - {3'd0, !accept};
+  assign count_if_idle     = fifo_count + {3'd0, accept};
+  assign count_next        = replay_now ? squash_keep : head_take ? count_if_take : count_if_idle;
+  assign port_if_take      = (count_if_take == 4'd0);
+  assign port_if_idle      = replay_now ? (squash_keep == 4'd0) : (count_if_idle == 4'd0);
+  assign head_from_port    = head_take ? port_if_take : port_if_idle;
+  assign head_load         = head_take ? (port_if_take ? flit_valid : !fifo_empty) : (port_if_idle && flit_valid);
 
   lzd_clock_gate u_head_gate (
     .clk         (clk),
@@ -162,7 +168,13 @@ module lzd_flit_ingress (
   );
 
   always_ff @(posedge head_gclk) begin
-    head_entry <= (pop && (fifo_count > 4'd1)) ? fifo_data[next_read_pointer] : in_data;
+    if (head_from_port) begin
+      head_entry <= flit_data;
+    end else if (fifo_count > 4'd1) begin
+      head_entry <= fifo_data[next_read_pointer];
+    end else begin
+      head_entry <= in_data;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -170,16 +182,13 @@ module lzd_flit_ingress (
       read_pointer  <= 3'd0;
       write_pointer <= 3'd0;
       fifo_count    <= 4'd0;
-      head_from_in  <= 1'b1;
     end else if (replay_now) begin
       write_pointer <= read_pointer + squash_keep[2:0];
       fifo_count    <= squash_keep;
-      head_from_in  <= (squash_keep == 4'd0);
     end else begin
       read_pointer  <= read_pointer + {2'd0, pop};
       write_pointer <= write_pointer + {2'd0, push};
-      fifo_count    <= fifo_count + {3'd0, push} - {3'd0, pop};
-      head_from_in  <= (fifo_count + {3'd0, push} - {3'd0, pop}) == 4'd0;
+      fifo_count    <= count_next;
     end
   end
 

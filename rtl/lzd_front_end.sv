@@ -53,6 +53,7 @@ module lzd_front_end #(
   logic [7:0]           head_seq;
   logic                 head_take;
   logic [7:0]           expected_seq;
+  logic                 flit_accept;
   logic                 credit_hold;
   logic                 rewind;
   logic [15:0]          rewind_pos;
@@ -61,10 +62,11 @@ module lzd_front_end #(
   logic [7:0]           cp_seq;
   logic [15:0]          cp_pos;
   logic                 cp_full;
-  logic                 dec_consumed;
+  logic                 dec_consumed_idle;
+  logic                 dec_consumed_ready;
   logic                 dec_valid;
   logic [7:0]           dec_seq;
-  logic [255:0]         dec_data;
+  logic [31*8-1:0]      dec_literals;
   logic [15:0]          dec_grp_pos;
   logic                 dec_full;
   logic [8:0]           dec_total;
@@ -73,8 +75,8 @@ module lzd_front_end #(
   logic [LANES-1:0]     dec_lane_copy;
   logic [LANES-1:0]     dec_lane_beyond;
   logic [LANES*9-1:0]   dec_lane_off;
-  logic [LANES*9-1:0]   dec_lane_end;
-  logic [LANES*5-1:0]   dec_lane_shift;
+  logic [LANES*5-1:0]   dec_lane_base;
+  logic [LANES*9-1:0]   dec_lane_spread;
   logic [LANES*14-1:0]  dec_lane_offset_minus1;
   logic                 status_overrun;
   logic                 status_unwritten;
@@ -85,8 +87,6 @@ module lzd_front_end #(
   logic                 ingress_empty;
   logic                 parser_empty;
   logic                 sched_empty;
-  logic                 ack_take;
-  logic [7:0]           ack_port_seq;
 
   // ---------------------------------------------------------------------------
   // Units
@@ -104,15 +104,13 @@ module lzd_front_end #(
     .running          (running),
     .credit_hold      (credit_hold),
     .replay_now       (replay_now),
-    .acked_seq        (acked_seq),
     .acked_next       (acked_next),
-    .ack_take         (ack_take),
-    .ack_port_seq     (ack_port_seq),
     .head_valid       (head_valid),
     .head_data        (head_data),
     .head_seq         (head_seq),
     .head_take        (head_take),
     .expected_seq     (expected_seq),
+    .flit_accept      (flit_accept),
     .status_bad_seq   (status_bad_seq),
     .status_no_credit (status_no_credit),
     .ingress_empty    (ingress_empty)
@@ -121,88 +119,88 @@ module lzd_front_end #(
   lzd_token_parser #(
     .LANES (LANES)
   ) u_parser (
-    .clk             (clk),
-    .rst_n           (rst_n),
-    .scan_en         (scan_en),
-    .head_valid      (head_valid),
-    .head_data       (head_data),
-    .head_seq        (head_seq),
-    .head_take       (head_take),
-    .replay_now      (replay_now),
-    .acked_seq       (acked_seq),
-    .ack_take        (ack_take),
-    .ack_port_seq    (ack_port_seq),
-    .rewind          (rewind),
-    .rewind_pos      (rewind_pos),
-    .rewind_full     (rewind_full),
-    .hist_size       (hist_size),
-    .cp_write        (cp_write),
-    .cp_seq          (cp_seq),
-    .cp_pos          (cp_pos),
-    .cp_full         (cp_full),
-    .dec_consumed    (dec_consumed),
-    .dec_valid       (dec_valid),
-    .dec_seq         (dec_seq),
-    .dec_data        (dec_data),
-    .dec_grp_pos     (dec_grp_pos),
-    .dec_full        (dec_full),
-    .dec_total       (dec_total),
-    .dec_lane_valid  (dec_lane_valid),
-    .dec_lane_lit    (dec_lane_lit),
-    .dec_lane_copy   (dec_lane_copy),
-    .dec_lane_beyond (dec_lane_beyond),
-    .dec_lane_off    (dec_lane_off),
-    .dec_lane_end    (dec_lane_end),
-    .dec_lane_shift  (dec_lane_shift),
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .scan_en                (scan_en),
+    .head_valid             (head_valid),
+    .head_data              (head_data),
+    .head_seq               (head_seq),
+    .head_take              (head_take),
+    .replay_now             (replay_now),
+    .acked_seq              (acked_seq),
+    .acked_next             (acked_next),
+    .rewind                 (rewind),
+    .rewind_pos             (rewind_pos),
+    .rewind_full            (rewind_full),
+    .hist_size              (hist_size),
+    .cp_write               (cp_write),
+    .cp_seq                 (cp_seq),
+    .cp_pos                 (cp_pos),
+    .cp_full                (cp_full),
+    .dec_consumed_idle      (dec_consumed_idle),
+    .dec_consumed_ready     (dec_consumed_ready),
+    .agen_ready             (agen_ready),
+    .dec_valid              (dec_valid),
+    .dec_seq                (dec_seq),
+    .dec_literals           (dec_literals),
+    .dec_grp_pos            (dec_grp_pos),
+    .dec_full               (dec_full),
+    .dec_total              (dec_total),
+    .dec_lane_valid         (dec_lane_valid),
+    .dec_lane_lit           (dec_lane_lit),
+    .dec_lane_copy          (dec_lane_copy),
+    .dec_lane_beyond        (dec_lane_beyond),
+    .dec_lane_off           (dec_lane_off),
+    .dec_lane_base          (dec_lane_base),
+    .dec_lane_spread        (dec_lane_spread),
     .dec_lane_offset_minus1 (dec_lane_offset_minus1),
-    .status_overrun  (status_overrun),
-    .status_beyond   (status_beyond),
-    .parser_empty    (parser_empty)
+    .status_overrun         (status_overrun),
+    .status_beyond          (status_beyond),
+    .parser_empty           (parser_empty)
   );
 
   lzd_window_sched #(
     .LANES (LANES),
     .PW    (PW)
   ) u_window (
-    .clk              (clk),
-    .rst_n            (rst_n),
-    .scan_en          (scan_en),
-    .dec_valid        (dec_valid),
-    .dec_seq          (dec_seq),
-    .dec_data         (dec_data),
-    .dec_grp_pos      (dec_grp_pos),
-    .dec_full         (dec_full),
-    .dec_total        (dec_total),
-    .dec_lane_valid   (dec_lane_valid),
-    .dec_lane_lit     (dec_lane_lit),
-    .dec_lane_copy    (dec_lane_copy),
-    .dec_lane_beyond  (dec_lane_beyond),
-    .dec_lane_off     (dec_lane_off),
-    .dec_lane_end     (dec_lane_end),
-    .dec_lane_shift   (dec_lane_shift),
+    .clk                    (clk),
+    .rst_n                  (rst_n),
+    .scan_en                (scan_en),
+    .dec_valid              (dec_valid),
+    .dec_seq                (dec_seq),
+    .dec_literals           (dec_literals),
+    .dec_grp_pos            (dec_grp_pos),
+    .dec_full               (dec_full),
+    .dec_total              (dec_total),
+    .dec_lane_valid         (dec_lane_valid),
+    .dec_lane_lit           (dec_lane_lit),
+    .dec_lane_copy          (dec_lane_copy),
+    .dec_lane_beyond        (dec_lane_beyond),
+    .dec_lane_off           (dec_lane_off),
+    .dec_lane_base          (dec_lane_base),
+    .dec_lane_spread        (dec_lane_spread),
     .dec_lane_offset_minus1 (dec_lane_offset_minus1),
-    .dec_consumed     (dec_consumed),
-    .replay_now       (replay_now),
-    .acked_seq        (acked_seq),
-    .ack_take         (ack_take),
-    .ack_port_seq     (ack_port_seq),
-    .win_valid        (win_valid),
-    .win_pos          (win_pos),
-    .win_count        (win_count),
-    .win_seq_a        (win_seq_a),
-    .win_seq_b        (win_seq_b),
-    .win_split        (win_split),
-    .win_lit_data     (win_lit_data),
-    .win_slot_piece   (win_slot_piece),
-    .piece_valid      (piece_valid),
-    .piece_kind       (piece_kind),
-    .piece_start      (piece_start),
-    .piece_len        (piece_len),
-    .piece_dist       (piece_dist),
-    .piece_base       (piece_base),
-    .agen_ready       (agen_ready),
-    .status_unwritten (status_unwritten),
-    .sched_empty      (sched_empty)
+    .dec_consumed_idle      (dec_consumed_idle),
+    .dec_consumed_ready     (dec_consumed_ready),
+    .replay_now             (replay_now),
+    .acked_next             (acked_next),
+    .win_valid              (win_valid),
+    .win_pos                (win_pos),
+    .win_count              (win_count),
+    .win_seq_a              (win_seq_a),
+    .win_seq_b              (win_seq_b),
+    .win_split              (win_split),
+    .win_lit_data           (win_lit_data),
+    .win_slot_piece         (win_slot_piece),
+    .piece_valid            (piece_valid),
+    .piece_kind             (piece_kind),
+    .piece_start            (piece_start),
+    .piece_len              (piece_len),
+    .piece_dist             (piece_dist),
+    .piece_base             (piece_base),
+    .agen_ready             (agen_ready),
+    .status_unwritten       (status_unwritten),
+    .sched_empty            (sched_empty)
   );
 
   lzd_rollback u_rollback (
@@ -213,14 +211,13 @@ module lzd_front_end #(
     .retry_ack_seq   (retry_ack_seq),
     .retry_replay    (retry_replay),
     .expected_seq    (expected_seq),
+    .flit_accept     (flit_accept),
     .cp_write        (cp_write),
     .cp_seq          (cp_seq),
     .cp_pos          (cp_pos),
     .cp_full         (cp_full),
     .acked_seq       (acked_seq),
     .acked_next      (acked_next),
-    .ack_take        (ack_take),
-    .ack_port_seq    (ack_port_seq),
     .replay_now      (replay_now),
     .rewind          (rewind),
     .rewind_pos      (rewind_pos),

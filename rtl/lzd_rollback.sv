@@ -11,6 +11,7 @@ module lzd_rollback (
   input  logic [7:0]   retry_ack_seq,
   input  logic         retry_replay,
   input  logic [7:0]   expected_seq,
+  input  logic         flit_accept,
 
   input  logic         cp_write,
   input  logic [7:0]   cp_seq,
@@ -19,8 +20,6 @@ module lzd_rollback (
 
   output logic [7:0]   acked_seq,
   output logic [7:0]   acked_next,
-  output logic         ack_take,
-  output logic [7:0]   ack_port_seq,
   output logic         replay_now,
   output logic         rewind,
   output logic [15:0]  rewind_pos,
@@ -33,27 +32,34 @@ module lzd_rollback (
   // Acknowledge and replay port registers
   // ---------------------------------------------------------------------------
 
-  logic       ack_valid;
-  logic [7:0] ack_seq;
-  logic       ack_gclk;
+  // An acknowledgement is checked as it is captured, against the acknowledged
+  // and expected sequences that hold after that edge, so acked_next comes
+  // straight from a register. It is good when after the acknowledged sequence
+  // and before the expected one. A replay leaves nothing between the two.
+  logic ack_valid;
+  logic ack_good;
+  logic ack_good_next;
+  logic after_acked;
+  logic before_expected;
 
-  lzd_clock_gate u_ack_gate (
-    .clk         (clk),
-    .enable      (retry_ack_valid),
-    .test_enable (scan_en),
-    .gated_clk   (ack_gclk)
-  );
+  function automatic logic ahead(input logic [7:0] distance);
+    return (distance != 8'd0) && !distance[7];
+  endfunction
 
-  always_ff @(posedge ack_gclk) begin
-    ack_seq <= retry_ack_seq;
-  end
+  assign after_acked     = ahead(retry_ack_seq - acked_next);
+  assign before_expected = flit_accept ? ahead(expected_seq + 8'd1 - retry_ack_seq) : ahead(expected_seq - retry_ack_seq);
+  assign ack_good_next   = retry_ack_valid && !replay_now && after_acked && before_expected;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ack_valid  <= 1'b0;
+      ack_good   <= 1'b0;
+      acked_next <= 8'd255;
       replay_now <= 1'b0;
     end else begin
       ack_valid  <= retry_ack_valid;
+      ack_good   <= ack_good_next;
+      acked_next <= ack_good_next ? retry_ack_seq : acked_next;
       replay_now <= retry_replay;
     end
   end
@@ -63,20 +69,11 @@ module lzd_rollback (
   // ---------------------------------------------------------------------------
 
   logic [7:0] ack_distance;
-  logic [7:0] ahead_distance;
-  logic       ack_good;
   logic       ack_advance;
 
-  // Good when after the acknowledged sequence and before the expected one.
-  // Every distance in use is below 128, so two sign tests suffice.
-  assign ack_distance      = ack_seq - acked_seq;
-  assign ahead_distance    = expected_seq - ack_seq;
-  assign ack_good          = (ack_distance != 8'd0) && !ack_distance[7] && (ahead_distance != 8'd0) && !ahead_distance[7];
-  assign ack_advance       = ack_valid && ack_good;
-  assign status_bad_ack    = ack_valid && !ack_good;
-  assign acked_next        = ack_advance ? ack_seq : acked_seq;
-  assign ack_take          = ack_advance;
-  assign ack_port_seq      = ack_seq;
+  assign ack_advance    = ack_good;
+  assign ack_distance   = acked_next - acked_seq;
+  assign status_bad_ack = ack_valid && !ack_good;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -123,8 +120,6 @@ module lzd_rollback (
   // ---------------------------------------------------------------------------
 
   logic [7:0]  cp_distance;
-  logic [7:0]  cp_distance_taken;
-  logic [7:0]  cp_distance_held;
   logic        cp_acked;
   logic        ack_decoded;
   logic [31:0] ack_clear;
@@ -136,11 +131,9 @@ module lzd_rollback (
   logic [15:0] committed_pos_next;
   logic        committed_full_next;
 
-  assign cp_distance_taken = cp_seq - ack_seq;
-  assign cp_distance_held  = cp_seq - acked_seq;
-  assign cp_distance       = ack_advance ? cp_distance_taken : cp_distance_held;
+  assign cp_distance       = cp_seq - acked_next;
   assign cp_acked          = cp_write && (cp_distance == 8'd0 || cp_distance[7]);
-  assign ack_decoded = ack_advance && entry_valid[ack_seq[4:0]] && (ack_distance <= 8'd32);
+  assign ack_decoded = ack_advance && entry_valid[acked_next[4:0]] && (ack_distance <= 8'd32);
 
   // Entries from the old acknowledged sequence up to the new one are retired.
   always_comb begin
@@ -157,8 +150,8 @@ module lzd_rollback (
       committed_full_next = cp_full;
       acked_decoded_next  = (cp_distance == 8'd0);
     end else if (ack_decoded) begin
-      committed_pos_next  = entry_pos[ack_seq[4:0]];
-      committed_full_next = entry_full[ack_seq[4:0]];
+      committed_pos_next  = entry_pos[acked_next[4:0]];
+      committed_full_next = entry_full[acked_next[4:0]];
       acked_decoded_next  = 1'b1;
     end else begin
       committed_pos_next  = committed_pos;

@@ -12,7 +12,7 @@ module lzd_window_sched #(
 
   input  logic                   dec_valid,
   input  logic [7:0]             dec_seq,
-  input  logic [255:0]           dec_data,
+  input  logic [31*8-1:0]        dec_literals,
   input  logic [15:0]            dec_grp_pos,
   input  logic                   dec_full,
   input  logic [8:0]             dec_total,
@@ -21,15 +21,14 @@ module lzd_window_sched #(
   input  logic [LANES-1:0]       dec_lane_copy,
   input  logic [LANES-1:0]       dec_lane_beyond,
   input  logic [LANES*9-1:0]     dec_lane_off,
-  input  logic [LANES*9-1:0]     dec_lane_end,
-  input  logic [LANES*5-1:0]     dec_lane_shift,
+  input  logic [LANES*5-1:0]     dec_lane_base,
+  input  logic [LANES*9-1:0]     dec_lane_spread,
   input  logic [LANES*14-1:0]    dec_lane_offset_minus1,
-  output logic                   dec_consumed,
+  output logic                   dec_consumed_idle,
+  output logic                   dec_consumed_ready,
 
   input  logic                   replay_now,
-  input  logic [7:0]             acked_seq,
-  input  logic                   ack_take,
-  input  logic [7:0]             ack_port_seq,
+  input  logic [7:0]             acked_next,
 
   output logic                   win_valid,
   output logic [15:0]            win_pos,
@@ -51,10 +50,16 @@ module lzd_window_sched #(
   output logic                   sched_empty
 );
 
-  localparam int PIECES = 2 * LANES;
+  localparam int PIECES   = 2 * LANES;
+  localparam int LITERALS = 31;
+  localparam int REL_BITS = $clog2(2 * LANES * 64 + 64) + 1;
+
+  typedef logic [LITERALS-1:0][7:0] literals_t;
 
   // Positions of queued lanes are kept relative to the window cursor, signed.
-  typedef logic signed [9:0] rel_t;
+  // A full group can wait behind another, so the range is twice the largest
+  // group and a window.
+  typedef logic signed [REL_BITS-1:0] rel_t;
 
   typedef struct packed {
     logic        valid;
@@ -62,7 +67,8 @@ module lzd_window_sched #(
     logic        copy;
     rel_t        rel_start;
     rel_t        rel_end;
-    logic [4:0]  shift;
+    rel_t        spread;
+    logic [4:0]  base;
     logic [14:0] distance;
   } lane_t;
 
@@ -77,19 +83,13 @@ module lzd_window_sched #(
     return (distance != 8'd0) && !distance[7];
   endfunction
 
-  // After acked_next: both candidates are compared in parallel and the
-  // acknowledgement check only selects, which keeps it off the squash paths.
-  function automatic logic after_next(input logic [7:0] seq);
-    return ack_take ? seq_after(seq, ack_port_seq) : seq_after(seq, acked_seq);
-  endfunction
-
   // ---------------------------------------------------------------------------
   // Queue registers: W0 holds the window cursor, W1 the group after it
   // ---------------------------------------------------------------------------
 
   logic          queue_valid [2];
   group_t        queue_group [2];
-  logic [255:0]  queue_data  [2];
+  literals_t     queue_literals [2];
   lane_t         queue_lane  [2][LANES];
   logic [15:0]   cursor;
 
@@ -112,8 +112,9 @@ module lzd_window_sched #(
       dec_lane[k].literal    = dec_lane_lit[k];
       dec_lane[k].copy       = dec_lane_copy[k] && !dec_lane_beyond[k] && !dec_unwritten[k];
       dec_lane[k].rel_start  = rel_t'({1'b0, dec_lane_off[9*k +: 9]});
-      dec_lane[k].rel_end    = rel_t'({1'b0, dec_lane_end[9*k +: 9]});
-      dec_lane[k].shift      = dec_lane_shift[5*k +: 5];
+      dec_lane[k].rel_end    = rel_t'({1'b0, (k < LANES - 1) ? dec_lane_off[9*(k+1) +: 9] : dec_total});
+      dec_lane[k].spread     = rel_t'({1'b0, dec_lane_spread[9*k +: 9]});
+      dec_lane[k].base       = dec_lane_base[5*k +: 5];
       dec_lane[k].distance   = {1'b0, dec_lane_offset_minus1[14*k +: 14]} + 15'd1;
     end
   end
@@ -124,16 +125,12 @@ module lzd_window_sched #(
 
   logic          direct;
   lane_t         view [PIECES];
-  logic [255:0]  data_a;
-  logic [255:0]  data_b;
   rel_t          source_end;
   logic [5:0]    count;
   logic [15:0]   window_pos;
   logic          window_new;
 
   assign direct     = !queue_valid[0];
-  assign data_a     = direct ? dec_data : queue_data[0];
-  assign data_b     = queue_data[1];
   assign window_pos = direct ? dec_grp_pos : cursor;
   assign window_new = !replay_now && (direct ? dec_nonempty : 1'b1);
 
@@ -154,83 +151,133 @@ module lzd_window_sched #(
   end
 
   // ---------------------------------------------------------------------------
-  // Slot masks and pieces
+  // Pieces and the piece of each slot
   // ---------------------------------------------------------------------------
 
-  logic [31:0]      slot_mask [PIECES];
-  logic [31:0]      literal_mask [PIECES];
-  logic [31:0]      shift_select [PIECES];
   logic [PIECES-1:0] piece_valid_comb;
   logic [5:0]       piece_start_comb [PIECES];
   logic [5:0]       piece_len_comb [PIECES];
   logic [15:0]      piece_base_comb [PIECES];
   logic [PW-1:0]    slot_piece_comb [32];
 
-  function automatic logic [31:0] lane_slots(input logic valid, input rel_t rel_start, input rel_t rel_end);
-    logic [31:0] result;
-    for (int j = 0; j < 32; j++) begin
-      result[j] = valid && (rel_start <= rel_t'(j)) && (rel_t'(j) < rel_end);
-    end
-    return result;
-  endfunction
-
-  function automatic logic [31:0] shift_decode(input logic [4:0] shift);
-    logic [31:0] result;
-    for (int v = 0; v < 32; v++) begin
-      result[v] = (shift == 5'(v));
-    end
-    return result;
-  endfunction
-
-  // Masks of the first lanes are built from both sources and selected after,
-  // so the source select is not in front of the compares.
   always_comb begin
     for (int p = 0; p < PIECES; p++) begin
       logic [5:0] piece_end;
-      if (p < LANES) begin
-        slot_mask[p]    = direct ? lane_slots(dec_lane[p].valid, dec_lane[p].rel_start, dec_lane[p].rel_end) : lane_slots(queue_lane[0][p].valid, queue_lane[0][p].rel_start, queue_lane[0][p].rel_end);
-        shift_select[p] = direct ? shift_decode(dec_lane[p].shift) : shift_decode(queue_lane[0][p].shift);
-      end else begin
-        slot_mask[p]    = lane_slots(view[p].valid, view[p].rel_start, view[p].rel_end);
-        shift_select[p] = shift_decode(view[p].shift);
-      end
-      literal_mask[p]     = slot_mask[p] & {32{view[p].literal}};
       piece_valid_comb[p] = view[p].valid && (view[p].rel_start < rel_t'(32)) && (view[p].rel_end > rel_t'(0));
-      piece_start_comb[p] = view[p].rel_start[9] ? 6'd0 : view[p].rel_start[5:0];
+      piece_start_comb[p] = view[p].rel_start[REL_BITS-1] ? 6'd0 : view[p].rel_start[5:0];
       piece_end           = (view[p].rel_end > rel_t'(32)) ? 6'd32 : view[p].rel_end[5:0];
       piece_len_comb[p]   = piece_end - piece_start_comb[p];
-      piece_base_comb[p]  = window_pos + {10'd0, piece_start_comb[p]} - {1'b0, view[p].distance};
+      if (p < LANES) begin
+        piece_base_comb[p] = direct ? dec_grp_pos + {7'd0, dec_lane_off[9*p +: 9]} - {1'b0, dec_lane[p].distance}
+                                    : cursor + {10'd0, piece_start_comb[p]} - {1'b0, view[p].distance};
+      end else begin
+        piece_base_comb[p] = cursor + {10'd0, piece_start_comb[p]} - {1'b0, view[p].distance};
+      end
     end
+  end
+
+  // Valid pieces tile the window in order, so a slot belongs to the last
+  // valid piece that starts at or before it. Slots past the count read 0.
+  always_comb begin
     for (int j = 0; j < 32; j++) begin
+      logic [PIECES-1:0] begun;
+      logic [PIECES-1:0] later;
+      for (int p = 0; p < PIECES; p++) begin
+        begun[p] = piece_valid_comb[p] && (piece_start_comb[p] <= 6'(j));
+      end
+      later[PIECES-1] = 1'b0;
+      for (int p = PIECES - 2; p >= 0; p--) begin
+        later[p] = later[p+1] || begun[p+1];
+      end
       slot_piece_comb[j] = '0;
       for (int p = 0; p < PIECES; p++) begin
-        slot_piece_comb[j] = slot_piece_comb[j] | ({PW{slot_mask[p][j]}} & PW'(p));
+        slot_piece_comb[j] = slot_piece_comb[j] | ({PW{begun[p] && !later[p] && (6'(j) < count)}} & PW'(p));
       end
     end
   end
 
   // ---------------------------------------------------------------------------
-  // Literal bytes: slot j of a literal piece takes flit byte j + shift
+  // Literal bytes: each packed array spreads out into the slots
   // ---------------------------------------------------------------------------
 
-  logic [31:0] byte_select_a [32];
-  logic [31:0] byte_select_b [32];
-  logic [7:0]  literal_comb [32];
+  // Side 0 is the decoded group or W0, side 1 is W1. A packed byte moves right
+  // by the spread of the last literal lane that starts at or before it. The
+  // spread never falls from one byte to the next, so a shifter that takes the
+  // largest step first moves every byte without collision. Bytes past the
+  // last literal lane carry zero and fall behind the real ones.
+  lane_t            side_lane [2][LANES];
+  logic             side_on [2];
+  literals_t        side_literals [2];
+  logic [4:0]       byte_shift [2][LITERALS];
+  logic [LITERALS-1:0] byte_far [2];
+  logic [4:0]       consumed [2];
+  logic [7:0]       spread_data [2][6][32];
+  logic [4:0]       spread_shift [2][6][32];
+  logic [7:0]       literal_comb [32];
 
   always_comb begin
-    for (int j = 0; j < 32; j++) begin
-      for (int b = 0; b < 32; b++) begin
-        byte_select_a[j][b] = 1'b0;
-        byte_select_b[j][b] = 1'b0;
-        for (int p = 0; p < LANES; p++) begin
-          byte_select_a[j][b] = byte_select_a[j][b] | (literal_mask[p][j] & shift_select[p][(b - j) & 31]);
-          byte_select_b[j][b] = byte_select_b[j][b] | (literal_mask[LANES + p][j] & shift_select[LANES + p][(b - j) & 31]);
+    for (int k = 0; k < LANES; k++) begin
+      side_lane[0][k] = direct ? dec_lane[k] : queue_lane[0][k];
+      side_lane[1][k] = queue_lane[1][k];
+    end
+    side_on[0]       = 1'b1;
+    side_on[1]       = queue_valid[1];
+    side_literals[0] = direct ? literals_t'(dec_literals) : queue_literals[0];
+    side_literals[1] = queue_literals[1];
+    for (int side = 0; side < 2; side++) begin
+      for (int c = 0; c < LITERALS; c++) begin
+        logic [LANES-1:0] reach;
+        logic [LANES-1:0] later;
+        rel_t             spread;
+        spread = '0;
+        for (int k = 0; k < LANES; k++) begin
+          reach[k] = side_lane[side][k].literal && (5'(c) >= side_lane[side][k].base);
+        end
+        later[LANES-1] = 1'b0;
+        for (int k = LANES - 2; k >= 0; k--) begin
+          later[k] = later[k+1] || reach[k+1];
+        end
+        for (int k = 0; k < LANES; k++) begin
+          spread = spread | ({REL_BITS{reach[k] && !later[k]}} & side_lane[side][k].spread);
+        end
+        byte_shift[side][c] = spread[4:0];
+        byte_far[side][c]   = !side_on[side] || !(|reach) || (spread[REL_BITS-1:5] != '0);
+      end
+
+      // Literal bytes a full window takes from the side, decided by the lane
+      // that holds slot 31: a literal lane takes up to the slot, and a copy
+      // lane leaves exactly the bytes before it.
+      consumed[side] = 5'd0;
+      for (int k = 0; k < LANES; k++) begin
+        if (side_lane[side][k].valid && (side_lane[side][k].rel_start < rel_t'(32)) && (side_lane[side][k].rel_end > rel_t'(31))) begin
+          consumed[side] = consumed[side] | (side_lane[side][k].literal ? 5'(6'd32 - {1'b0, side_lane[side][k].spread[4:0]}) : side_lane[side][k].base);
         end
       end
-      literal_comb[j] = 8'd0;
-      for (int b = 0; b < 32; b++) begin
-        literal_comb[j] = literal_comb[j] | ({8{byte_select_a[j][b]}} & data_a[8*b +: 8]) | ({8{byte_select_b[j][b]}} & data_b[8*b +: 8]);
+    end
+
+    for (int side = 0; side < 2; side++) begin
+      for (int x = 0; x < 32; x++) begin
+        spread_data[side][5][x]  = (x < LITERALS) ? side_literals[side][x] : 8'd0;
+        spread_shift[side][5][x] = (x < LITERALS) ? byte_shift[side][x] : 5'd0;
       end
+      for (int s = 4; s >= 0; s--) begin
+        for (int x = 0; x < 32; x++) begin
+          logic mover;
+          logic stay;
+          mover = 1'b0;
+          stay  = !spread_shift[side][s+1][x][s] && (s < 4 || (x < LITERALS && !byte_far[side][x]));
+          spread_data[side][s][x]  = {8{stay}} & spread_data[side][s+1][x];
+          spread_shift[side][s][x] = {5{stay}} & spread_shift[side][s+1][x];
+          if (x >= (1 << s)) begin
+            mover = spread_shift[side][s+1][x - (1 << s)][s] && (s < 4 || !byte_far[side][x - (1 << s)]);
+            spread_data[side][s][x]  = spread_data[side][s][x] | ({8{mover}} & spread_data[side][s+1][x - (1 << s)]);
+            spread_shift[side][s][x] = spread_shift[side][s][x] | ({5{mover}} & spread_shift[side][s+1][x - (1 << s)]);
+          end
+        end
+      end
+    end
+    for (int j = 0; j < 32; j++) begin
+      literal_comb[j] = spread_data[0][0][j] | spread_data[1][0][j];
     end
   end
 
@@ -255,15 +302,16 @@ module lzd_window_sched #(
   // ---------------------------------------------------------------------------
 
   logic  win_load;
+  logic  dec_consumed;
   logic  advance;
   logic  first_done;
   logic  second_done;
   logic  queue_room;
-  rel_t  dec_base;
-  lane_t dec_enter [LANES];
+  rel_t  tail_end;
+  lane_t dec_enter [2][LANES];
+  rel_t  dec_enter_end [2];
   lane_t moved [2][LANES];
   rel_t  moved_end [2];
-  rel_t  dec_enter_end;
 
   assign win_load     = !win_valid || agen_ready;
   assign advance      = win_load && window_new;
@@ -272,25 +320,40 @@ module lzd_window_sched #(
   assign queue_room   = direct || !queue_valid[1] || first_done;
   assign dec_consumed = dec_valid && !replay_now && (!dec_nonempty || (win_load && queue_room));
 
-  // The decoded group starts where the last queued group ends.
-  assign dec_base      = (direct ? rel_t'(0) : source_end) - rel_t'(count);
-  assign dec_enter_end = dec_base + rel_t'({1'b0, dec_total});
+  // Both outcomes of agen_ready, for the parser to select late
+  assign dec_consumed_idle  = dec_valid && !replay_now && (!dec_nonempty || (!win_valid && queue_room));
+  assign dec_consumed_ready = dec_valid && !replay_now && (!dec_nonempty || queue_room);
+
+  // The decoded group starts where the last queued group ends. A group still
+  // running after the window always leaves a full window, so every carried
+  // position moves by 32. The decoded group enters W0 right after a window of
+  // its own (direct) or at slot 0 of the next window, and enters W1 behind
+  // the group that runs past this window.
+  assign tail_end         = queue_valid[1] ? queue_group[1].rel_end : queue_group[0].rel_end;
+  assign dec_enter_end[0] = rel_t'({1'b0, dec_total}) - (direct ? rel_t'(32) : rel_t'(0));
+  assign dec_enter_end[1] = rel_t'({1'b0, dec_total}) + tail_end - rel_t'(32);
 
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      dec_enter[k]           = dec_lane[k];
-      dec_enter[k].rel_start = dec_lane[k].rel_start + dec_base;
-      dec_enter[k].rel_end   = dec_lane[k].rel_end + dec_base;
-      dec_enter[k].shift     = dec_lane[k].shift - dec_base[4:0];
+      dec_enter[0][k]           = dec_lane[k];
+      dec_enter[0][k].rel_start = dec_lane[k].rel_start - (direct ? rel_t'(32) : rel_t'(0));
+      dec_enter[0][k].rel_end   = dec_lane[k].rel_end - (direct ? rel_t'(32) : rel_t'(0));
+      dec_enter[0][k].spread    = dec_lane[k].spread - (direct ? rel_t'(32) - rel_t'({1'b0, consumed[0]}) : rel_t'(0));
+      dec_enter[0][k].base      = (!direct || dec_lane[k].base > consumed[0]) ? dec_lane[k].base - (direct ? consumed[0] : 5'd0) : 5'd0;
+      dec_enter[1][k]           = dec_lane[k];
+      dec_enter[1][k].rel_start = dec_lane[k].rel_start + tail_end - rel_t'(32);
+      dec_enter[1][k].rel_end   = dec_lane[k].rel_end + tail_end - rel_t'(32);
+      dec_enter[1][k].spread    = dec_lane[k].spread + tail_end - rel_t'(32);
       for (int g = 0; g < 2; g++) begin
         moved[g][k]           = queue_lane[g][k];
-        moved[g][k].rel_start = queue_lane[g][k].rel_start - rel_t'(count);
-        moved[g][k].rel_end   = queue_lane[g][k].rel_end - rel_t'(count);
-        moved[g][k].shift     = queue_lane[g][k].shift + count[4:0];
+        moved[g][k].rel_start = queue_lane[g][k].rel_start - rel_t'(32);
+        moved[g][k].rel_end   = queue_lane[g][k].rel_end - rel_t'(32);
+        moved[g][k].spread    = queue_lane[g][k].spread - rel_t'(32) + rel_t'({1'b0, consumed[g]});
+        moved[g][k].base      = (queue_lane[g][k].base > consumed[g]) ? queue_lane[g][k].base - consumed[g] : 5'd0;
       end
     end
     for (int g = 0; g < 2; g++) begin
-      moved_end[g] = queue_group[g].rel_end - rel_t'(count);
+      moved_end[g] = queue_group[g].rel_end - rel_t'(32);
     end
   end
 
@@ -322,32 +385,60 @@ module lzd_window_sched #(
     end
   end
 
-  logic queue_gclk [2];
-  logic queue_load [2];
+  // Packed array kept in W0: the bytes this window took are shifted out
+  literals_t    pack_in;
+  logic [4:0]   pack_amount;
+  literals_t    pack_stage [6];
 
+  always_comb begin
+    if (next_source[0] == FROM_W1) begin
+      pack_in     = queue_literals[1];
+      pack_amount = consumed[1];
+    end else if (next_source[0] == FROM_DEC && !direct) begin
+      pack_in     = literals_t'(dec_literals);
+      pack_amount = 5'd0;
+    end else begin
+      pack_in     = side_literals[0];
+      pack_amount = consumed[0];
+    end
+    pack_stage[0] = pack_in;
+    for (int s = 0; s < 5; s++) begin
+      for (int x = 0; x < LITERALS; x++) begin
+        if (!pack_amount[s]) begin
+          pack_stage[s+1][x] = pack_stage[s][x];
+        end else if (x + (1 << s) < LITERALS) begin
+          pack_stage[s+1][x] = pack_stage[s][x + (1 << s)];
+        end else begin
+          pack_stage[s+1][x] = 8'd0;
+        end
+      end
+    end
+  end
+
+  logic queue_gclk [2];
+  logic queue_take [2];
+
+  // The selects below leave out agen_ready, which only opens the clock gates
   for (genvar g = 0; g < 2; g++) begin : g_queue
-    assign queue_load[g] = advance && next_valid[g] && (next_source[g] != 2'(g));
+    assign queue_take[g] = next_valid[g] && (next_source[g] != 2'(g));
 
     group_t        stored_group;
-    logic [255:0]  stored_data;
     lane_t         stored_lane [LANES];
 
     lzd_clock_gate u_queue_gate (
       .clk         (clk),
-      .enable      (advance || queue_load[g]),
+      .enable      (advance),
       .test_enable (scan_en),
       .gated_clk   (queue_gclk[g])
     );
 
     always_ff @(posedge queue_gclk[g]) begin
-      if (queue_load[g]) begin
+      if (queue_take[g]) begin
         if (next_source[g] == FROM_DEC) begin
-          stored_data          <= dec_data;
           stored_group.seq     <= dec_seq;
-          stored_group.rel_end <= dec_enter_end;
-          stored_lane          <= dec_enter;
+          stored_group.rel_end <= dec_enter_end[g];
+          stored_lane          <= dec_enter[g];
         end else begin
-          stored_data          <= queue_data[1];
           stored_group.seq     <= queue_group[1].seq;
           stored_group.rel_end <= moved_end[1];
           stored_lane          <= moved[1];
@@ -358,7 +449,6 @@ module lzd_window_sched #(
       end
     end
 
-    assign queue_data[g]  = stored_data;
     assign queue_group[g] = stored_group;
     assign queue_lane[g]  = stored_lane;
 
@@ -366,12 +456,37 @@ module lzd_window_sched #(
       if (!rst_n) begin
         queue_valid[g] <= 1'b0;
       end else if (replay_now) begin
-        queue_valid[g] <= queue_valid[g] && !after_next(queue_group[g].seq);
+        queue_valid[g] <= queue_valid[g] && !seq_after(queue_group[g].seq, acked_next);
       end else if (advance) begin
         queue_valid[g] <= next_valid[g];
       end
     end
   end
+
+  w1_behind_w0 : assert property (@(posedge clk) disable iff (!rst_n) !queue_valid[1] || queue_valid[0]);
+
+  // Packed literal arrays
+  literals_t w0_literals;
+  literals_t w1_literals;
+  logic      w1_literal_gclk;
+
+  always_ff @(posedge queue_gclk[0]) begin
+    w0_literals <= pack_stage[5];
+  end
+
+  lzd_clock_gate u_w1_literal_gate (
+    .clk         (clk),
+    .enable      (advance && next_valid[1] && (next_source[1] == FROM_DEC)),
+    .test_enable (scan_en),
+    .gated_clk   (w1_literal_gclk)
+  );
+
+  always_ff @(posedge w1_literal_gclk) begin
+    w1_literals <= literals_t'(dec_literals);
+  end
+
+  assign queue_literals[0] = w0_literals;
+  assign queue_literals[1] = w1_literals;
 
   // ---------------------------------------------------------------------------
   // WIN register, cut at the acknowledged flit on a replay
@@ -381,8 +496,8 @@ module lzd_window_sched #(
   logic win_drop;
   logic win_gclk;
 
-  assign win_drop = replay_now && win_valid && !agen_ready && after_next(win_seq_a);
-  assign win_cut  = replay_now && win_valid && !agen_ready && !after_next(win_seq_a) && after_next(win_seq_b);
+  assign win_drop = replay_now && win_valid && !agen_ready && seq_after(win_seq_a, acked_next);
+  assign win_cut  = replay_now && win_valid && !agen_ready && !seq_after(win_seq_a, acked_next) && seq_after(win_seq_b, acked_next);
 
   lzd_clock_gate u_win_gate (
     .clk         (clk),
