@@ -6,9 +6,11 @@ Before design work the plan was reviewed against the requirements by reviewers
 who had no part in it. They worked concrete cases through it, recomputed its
 budgets and kept only the faults that a case could show. R1 to R11 come from the
 first reading, R12 to R15 from a second reading, and R16 from working the
-position arithmetic through a wrap. Each fix now stands in the Kohala-LZD
-Specification or the Kohala-LZD Interface. The last column names the testbench
-run (by its test argument) or the flow check that covers the case.
+position arithmetic through a wrap. R17 to R19 were found later, by the
+longoffset run, by the latency assertion and by trial synthesis. Each fix now
+stands in the Kohala-LZD Specification or the Kohala-LZD Interface. The last
+column names the testbench run (by its test argument) or the flow check that
+covers the case.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +74,7 @@ run (by its test argument) or the flow check that covers the case.
      - High
      - The bound is defined per flit, with out_ready high and acknowledgements
        within ACK_DELAY, as the later of 12 cycles after the flit and 1 cycle
-       after the previous flit's last byte.
+       after the previous flit's last byte. R18 gives the final form.
      - Latency assertion on every flit of every run where it applies, replay
        (acknowledgements at ACK_DELAY)
    * - R7
@@ -166,7 +168,33 @@ run (by its test argument) or the flow check that covers the case.
        takes 64,664 at or above 32 as recent and serves it from buffer entry 24,
        which holds position 65,560, so wrong bytes leave with no status bit.
      - High
-     - Positions are compared by their 16-bit difference, which is unambiguous
-       because no legal source lies more than 16,384 + 64 bytes back. The rule
-       stands in the Kohala-LZD Specification, section 5.
-     - longoffset, once its stream crosses 65,536 output bytes
+     - Every compare of two positions is made on their 16-bit difference (13-bit
+       for word numbers), which is unambiguous because no legal source lies
+       more than 16,384 + 128 bytes back (Kohala-LZD Specification, section 5).
+     - random (111,846 bytes) crosses the wrap, as does overlap (73,879
+       bytes). longoffset (22,023 bytes) covers offset 16,384 without crossing
+       it.
+   * - R17
+     - Two queued 256-byte token groups (four 64-byte copies each) wrapped the
+       10-bit signed position field of the window queue. The window after them
+       came out empty, 32 bytes were lost and the longoffset run stopped.
+     - High
+     - Queue positions are 11 bits, enough for two full groups and a window up
+       to LANES = 6.
+     - longoffset
+   * - R18
+     - The latency bound counted from 1 cycle after the last word of flit k-1,
+       which is undefined when flit k-1 has no output. Read as the last flit
+       with output, it ignored the parser cycle that each empty flit takes, and
+       the replay and resets runs failed it.
+     - Medium
+     - B_k = max(t_k + 12, L_(k-1) + 1), with B_(k-1) standing for L_(k-1) when
+       flit k-1 has no output (Kohala-LZD Interface, section 6).
+     - replay, credits, malformed, resets (runs with empty flits)
+   * - R19
+     - The AGEN split ran from the window register through the piece ranges and
+       the pair checks to the sub-window end, about 1.0 ns against 678 ps.
+     - High
+     - AGEN stores each window with its pair conflict matrix, and BANK finds the
+       sub-window end from it in a few gates.
+     - Trial synthesis, setup at SS

@@ -53,11 +53,18 @@ cfg_rst_n   cfg_clk                          Nothing outside the block
 
 A core reset restarts the output byte numbering and the sequence numbers at 0.
 The sender must therefore restart its sequence numbers at 0 and its history empty
-with core_rst_n, and the protocol layer sees the stream restart. A reset of the
-cfg_clk domain alone clears ENABLE, so the core drains and stops. The minimum
-length of each reset, its effects and the first transfer after it are specified
-in the Kohala-LZD Interface, section 9. Shift mode loads every register, so both
-resets are applied after scan before functional traffic starts.
+with core_rst_n, and the protocol layer sees the stream restart. The block
+ignores the link inputs during a core reset and at the first two core_clk edges
+after it. With ENABLE at 1, the first credit comes at the sixth core_clk edge
+after core_rst_n rises, and the link sends nothing before it.
+
+A reset of the cfg_clk domain clears ENABLE at once, without a cfg_clk edge, so
+the core drains and stops, and the two resets may be applied together at their
+minimum lengths. The core keeps its sticky status bits through a cfg_clk reset,
+and STATUS shows them again from the first read after it. The minimum length of
+each reset, its effects and the first transfer after it are specified in the
+Kohala-LZD Interface, section 9. Shift mode loads every register, so both resets
+are applied after scan before functional traffic starts.
 
 
 4. Link handshakes
@@ -67,26 +74,36 @@ The credit, acknowledgement and replay rules are specified in the Kohala-LZD
 Interface, sections 4 and 5. The link layer and its retry logic must meet these
 obligations:
 
-* Send a flit only under a credit, and count credits from 0 after core_rst_n.
-* Acknowledge each good flit within ACK_DELAY. Acknowledgements may come from the
-  cycle after the flit, before it is decoded. A later acknowledgement delays the
-  output, since bytes leave only when their flit is final, and voids the latency
-  bound.
+* Send a flit only under a credit, and count credits from 0 after core_rst_n. A
+  flit without a credit is discarded as NO_CREDIT, also when it carries
+  flit_replay.
+* Acknowledge each good flit within ACK_DELAY, from the cycle after its transfer
+  at the earliest. An acknowledgement in the flit's own transfer cycle is
+  ignored as BAD_ACK. Acknowledgements may come before the flit is decoded. A
+  later acknowledgement delays the output, since bytes leave only when their
+  flit is final, and voids the latency bound.
+* Keep fewer than 128 flits sent and unacknowledged, so that every sequence
+  compare modulo 256 is decided.
 * On a replay, resend from the flit after the last acknowledged one, with
   flit_replay set on the first resent flit only. A flit sent in the cycle of the
-  replay is discarded.
+  replay is discarded and its credit is used.
 
 The block stops decoding, and withholds credits, while 32 decoded flits are
-unacknowledged. The sender's replay window is sized for the latency bound of the
-Kohala-LZD Interface, section 6, which holds with acknowledgements inside
-ACK_DELAY and out_ready held high.
+unacknowledged. The latency bound of the Kohala-LZD Interface, section 6, is
+defined flit by flit. The first byte of flit k leaves no later than 12 cycles
+after its transfer, or 1 cycle after the last byte of flit k-1 if that is
+later, where a flit without output stands in with its own bound. It holds with
+acknowledgements inside ACK_DELAY and out_ready held high, and the sender's
+replay window is sized for it.
 
 
 5. Register programming
 =======================
 
 The register map and the four-phase handshake are specified in the Kohala-LZD
-Interface, section 8. Bring-up runs as follows:
+Interface, section 8. A transfer takes at least four cfg_clk edges, and the
+first request after cfg_rst_n rises is acknowledged at the fifth cfg_clk edge
+after the release. Bring-up runs as follows:
 
 1. Release cfg_rst_n and core_rst_n.
 2. If the history size differs from 16,384, change it as below while ENABLE is 0.
@@ -98,8 +115,10 @@ A change of the history size runs as follows:
 1. Write CTRL with ENABLE clear. No further credit is granted, and the flits under
    credits already granted are decoded and delivered.
 2. Read STATUS until IDLE is 1. The egress must be able to deliver its words
-   (out_ready) for the block to become idle.
-3. Write the new size (1 to 16,384) to HIST_SIZE.
+   (out_ready) for the block to become idle. IDLE reads 0 while the core is in
+   reset.
+3. Write the new size (1 to 16,384) to HIST_SIZE, with bits 31:15 at 0. The
+   block checks and stores bits 14:0 alone and ignores the others.
 4. Read STATUS and check that SIZE_REJECT is 0. A rejected write leaves the old
    size, and the change restarts at step 2.
 5. Write CTRL with ENABLE set. This clears SIZE_REJECT, and the core loads the new

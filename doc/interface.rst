@@ -98,14 +98,17 @@ order. An offset below len therefore repeats the last offset bytes.
 
 A word is transferred at a rising core_clk edge where out_valid and out_ready are
 both high. While out_valid is high and out_ready is low, out_valid, out_data and
-out_count hold their values.
+out_count hold their values. While out_valid is low, out_data is undefined (it
+can be unknown after reset) and out_count keeps its last value, which is 0 after
+reset.
 
 Each word carries 1 to 32 consecutive bytes of the output stream, in order, in
-bytes 0 to out_count-1. How the stream is cut into words is free, and the
-testbench compares the byte stream. Full 32-byte words are sustained, so the
-block delivers 32 bytes a cycle while flits carry four tokens or fewer and at
-least 32 output bytes each, and the copies of an output window do not conflict on
-a history bank (Kohala-LZD Specification, section 5).
+bytes 0 to out_count-1. How the stream is cut into words is free, also in steady
+traffic, and the testbench compares only the byte stream. Full 32-byte words are
+sustained, so the block delivers 32 bytes a cycle while flits carry four tokens
+or fewer and at least 32 output bytes each, and the copies that fall in the same
+32 bytes of output do not read two rows of one history bank (Kohala-LZD
+Specification, section 5).
 
 Output is never speculative. A byte is output, and written to the history, only
 once the flit it came from is acknowledged, and the output waits until then.
@@ -114,28 +117,44 @@ once the flit it came from is acknowledged, and the output waits until then.
 4. Credits
 ==========
 
-The block holds an 8-entry flit FIFO. A flit occupies an entry from its transfer
-until its last token has been decoded, or until it is discarded. The block counts
-the credits outstanding, credits_out, as the credits granted less the flits
-received (0 to 8).
+The block holds an 8-entry flit FIFO and counts the credits outstanding
+(credits_out), which are the credits granted less the flits received, from 0 to
+8. A flit counts as received at the edge after its transfer, when the port
+register that holds it is checked, so a flit in the port register still counts
+as an outstanding credit. An accepted flit then holds a FIFO entry until the
+token parser takes it into its first stage. A flit that arrives while the FIFO
+is empty and the parser can take it goes straight to the parser and holds no
+entry. The occupancy that the credit rule uses is credits_out plus the FIFO
+entries held, and it never exceeds 8.
 
 The rules for credit_return are these:
 
+* A credit is granted at a core_clk edge when three conditions hold on the
+  registered state before that edge. The core is running (section 8), fewer
+  than 32 decoded flits are unacknowledged (section 5), and credits_out plus the
+  FIFO entries held is below 8. credit_return is high in the cycle after that
+  edge, and credits_out counts the credit from that edge on.
 * credit_return is high for one cycle for each credit, so at most one credit is
-  returned a cycle.
-* A credit is returned only while the core is running (section 8), not in reset,
-  and while the free entries (8 less the occupied ones) exceed credits_out.
-* A flit that is discarded (BAD_SEQ, squashed by a replay, or transferred together
-  with a replay) frees its entry like a consumed one.
-* A flit without a credit (NO_CREDIT) leaves the credit count unchanged.
-* core_rst_n sets credits_out to 0, and the link layer resets its own credit count
-  with core_rst_n. Neither a reset nor the enable grants a credit by itself.
-* Credits already granted stay valid when ENABLE falls, and the flits sent under
-  them are accepted and decoded.
+  returned a cycle. When an edge brings the occupancy below 8 while the other
+  two conditions hold, the next edge grants a credit.
+* A flit that is discarded holds no FIFO entry. A BAD_SEQ flit and a flit
+  transferred in the cycle of a replay use their credit. A NO_CREDIT flit
+  leaves credits_out unchanged.
+* A replay frees at once the entries of every flit after acked. Acknowledged
+  flits keep their entries and are decoded.
+* core_rst_n sets credits_out to 0, and the link layer resets its own credit
+  count with core_rst_n. Neither a reset nor the enable grants a credit by
+  itself.
+* With ENABLE at 1, credit_return first rises at the sixth core_clk edge after
+  core_rst_n rises, and on an idle link it then stays high for 8 cycles. The testbench allows no later
+  first credit.
+* Credits already granted stay valid when ENABLE falls, and the flits sent
+  under them are accepted and decoded. Because of the crossing, credit_return
+  is low from the fifth core_clk edge after ENABLE falls.
 
-The link therefore never holds more than 8 credits, and while the core is running
-it never waits without a credit for more than a few cycles while entries are
-free.
+The link therefore never holds more than 8 credits, and while the core is
+running below the 32-flit window, an entry that is freed returns as a credit at
+the next edge.
 
 
 5. Sequence numbers, acknowledgements and replay
@@ -147,15 +166,20 @@ After core reset the expected sequence number is 0, the last acknowledged one
 A flit with a credit is accepted when flit_seq equals the expected number and
 flit_replay equals replay_pending. The expected number then advances by 1 and
 replay_pending becomes 0. Any other flit with a credit is discarded as BAD_SEQ.
-Sequence numbers are compared modulo 256.
+A flit sent while no credit is outstanding is NO_CREDIT, whatever its flit_seq
+and flit_replay, so a NO_CREDIT flit with flit_replay = 1 leaves replay_pending
+set. Sequence numbers are compared modulo 256.
 
 ACK_DELAY is 8 cycles. The link retry logic acknowledges each good flit within
 ACK_DELAY cycles of the edge that transferred it, so a flit transferred at edge t
-is acknowledged at an edge no later than t+8. A flit can be acknowledged from the
-cycle after its transfer, before it is decoded. An acknowledgement with
-retry_ack_seq = s makes flit s and every earlier flit final. It is valid when s
-lies in (acked, expected-1] modulo 256, and any other acknowledgement is ignored
-and sets BAD_ACK.
+is acknowledged at an edge from t+1 to t+8, before or after it is decoded. An
+acknowledgement with retry_ack_seq = s makes flit s and every earlier flit
+final. It is valid when s lies in (acked, expected-1] modulo 256, with s less
+acked and expected less s, each modulo 256, in 1 to 127. Here expected is the
+number that holds once every flit transferred before the acknowledgement's own
+edge has been checked. Any other acknowledgement is ignored and sets BAD_ACK.
+In particular, an acknowledgement that names a flit in that flit's own transfer
+cycle is BAD_ACK.
 
 The block decodes no further flit, and grants no credit, while 32 decoded flits
 are unacknowledged. This window keeps every sequence compare modulo 256
@@ -177,12 +201,23 @@ A replay is a one-cycle pulse on retry_replay. It has these effects:
 6. Latency
 ==========
 
-The latency bound holds in every run with out_ready held high and every
-acknowledgement within ACK_DELAY, and it is asserted on every flit that produces
-output. If flit k is transferred at edge t, its first output byte is transferred
-at an edge no later than max(t+12, u+1). Here u is the edge that transferred the
-last byte of the previous flit that produced output. When the block is idle, the
-first byte of a flit is transferred at edge t+11.
+Flits are numbered k in the order in which they are accepted, and flit k is
+transferred at edge t_k. For every flit the bound B_k is
+
+   B_k = max(t_k + 12, L_(k-1) + 1)
+
+where L_(k-1) is the edge that transferred the last byte of flit k-1 if flit k-1
+produced output, and B_(k-1) otherwise, since a flit without output still takes
+a parser cycle. The second term is absent for the first flit after a reset. The
+first byte of flit k is transferred at an edge no later than B_k.
+
+The bound applies to a flit when, from its transfer to its first output byte,
+out_ready is held high, every acknowledgement comes within ACK_DELAY, and no
+replay, ENABLE change or reset occurs. A stall before the transfer is allowed for
+by the second term. The bound is required for flits whose copies have no bank
+conflicts. The design meets it for every flit, so the testbench asserts it on
+every flit that meets these conditions, bank conflicts or not. When the block is idle, the first byte of a
+flit is transferred at edge t+11.
 
 
 7. Malformed input and status
@@ -218,24 +253,25 @@ table lists them.
      - BAD_SEQ
      - A flit with a credit whose flit_seq differs from the expected number, or
        whose flit_replay differs from replay_pending
-     - The flit is discarded and its entry is freed at once.
+     - The flit is discarded and holds no entry.
    * - 4
      - NO_CREDIT
-     - flit_valid while no credit is outstanding
+     - flit_valid while no credit is outstanding, whatever flit_replay is
      - The flit is discarded. The credit count is unchanged.
    * - 5
      - BAD_ACK
-     - retry_ack_valid with a sequence number outside (acked, expected-1]
-       modulo 256
+     - retry_ack_valid with a sequence number outside the valid range of
+       section 5, including one that names a flit in its own transfer cycle
      - The acknowledgement is ignored.
 
 One copy can set both UNWRITTEN and BEYOND_SIZE. The zero bytes that such a copy
 outputs enter the history and the byte count like any other output byte.
 
 The sticky bits live in the core_clk domain. They are cleared by core reset and
-when the core starts running after ENABLE rises (section 8). Each bit crosses to
-cfg_clk through its own two-stage synchronizer, which is safe because each bit
-only rises until it is cleared.
+when the core starts running after ENABLE rises (section 8). An event in the
+cycle in which the core starts is kept, and only the older bits are cleared.
+Each bit crosses to cfg_clk through its own two-stage synchronizer, which is
+safe because each bit only rises until it is cleared.
 
 
 8. Registers
@@ -245,14 +281,19 @@ The register port is a four-phase port on cfg_clk. A transfer runs as follows:
 
 1. The requester drives reg_addr, reg_write and reg_wdata, then raises reg_req,
    and holds all four until reg_ack rises.
-2. The block raises reg_ack at least one cfg_clk cycle after it samples reg_req
-   high. A write is done, and reg_rdata is valid, while reg_ack is high.
+2. The block raises reg_ack at the second cfg_clk edge that samples reg_req
+   high, one cycle after it first samples it. A write takes effect, and
+   reg_rdata is loaded, at that same edge.
 3. The requester lowers reg_req.
-4. The block lowers reg_ack after it samples reg_req low.
+4. The block lowers reg_ack, and sets reg_rdata to 0, at the second cfg_clk edge
+   that samples reg_req low.
 
-A new request starts only after reg_ack is low. No transfer is accepted while
-cfg_rst_n is asserted, and reg_ack stays 0 then. The register map is given in the
-table.
+A transfer therefore takes at least four cfg_clk edges, and a new request
+starts only after reg_ack is low. reg_rdata is 0 whenever reg_ack is low, and it
+is also 0 while reg_ack is high for a write.
+
+The register map is given in the table. reg_addr is decoded on all 16 bits, so
+only these four byte addresses are mapped.
 
 =======  =========  ======  ==========  =============================================================
 Address  Name       Access  Reset       Fields
@@ -265,25 +306,34 @@ Address  Name       Access  Reset       Fields
 Others                                  Read 0, writes ignored, acknowledged normally
 =======  =========  ======  ==========  =============================================================
 
+Any other address, including an unaligned one such as 0x0002, reads 0, ignores
+writes and is acknowledged like a mapped one. Writes to STATUS and ID are ignored
+in the same way. Reserved bits read 0 and are ignored on writes. A write to
+CTRL uses bit 0 alone. A write to HIST_SIZE is checked and stored on bits 14:0
+alone, and bits 31:15 are ignored, so 0x0001_0200 is accepted as 512 and
+0x0000_8000 is rejected as 0.
+
 ENABLE crosses to core_clk through a two-stage synchronizer (enable_sync). The
 core is running when enable_sync is 1 and it has loaded its copy of HIST_SIZE.
 
 * When enable_sync rises, the core waits until its FIFO, pipeline and egress are
-  empty. It then loads its copy of HIST_SIZE, clears its sticky status bits and
-  starts running.
-* When enable_sync falls, the core stops running and grants no more credits.
-  Flits sent under credits already granted are still accepted and decoded, and
-  the pipeline drains normally.
+  empty. At the edge where it starts running it loads its copy of HIST_SIZE
+  and clears its sticky status bits.
+* When enable_sync falls, the core stops running at the next edge and grants no
+  more credits. Flits sent under credits already granted are still accepted and
+  decoded, and the pipeline drains normally.
 
 IDLE is 1 while enable_sync is 0 and the FIFO, pipeline and egress are empty. It
-is formed in the core_clk domain and synchronized to cfg_clk.
+is formed in the core_clk domain, where it is 0 while the core is in reset, and
+synchronized to cfg_clk.
 
-A write to HIST_SIZE is accepted only while ENABLE is 0, IDLE is 1 and the value
-lies in 1 to 16,384. Any other write to HIST_SIZE is ignored and sets
-SIZE_REJECT. SIZE_REJECT is cleared by a write to CTRL that takes ENABLE from 0
-to 1. The core uses only its own copy of HIST_SIZE, which changes only when it
-starts running as above. All 16,384 bytes of the history are usable, so a copy at
-offset 16,384 is legal while HIST_SIZE is 16,384.
+A write to HIST_SIZE is accepted only while ENABLE is 0, IDLE reads 1 and bits
+14:0 lie in 1 to 16,384. Any other write to HIST_SIZE is ignored and sets
+SIZE_REJECT, so a write while the core is in reset is rejected. SIZE_REJECT is
+cleared by a write to CTRL that takes ENABLE from 0 to 1. The core uses only its
+own copy of HIST_SIZE, which changes only when it starts running as above. All
+16,384 bytes of the history are usable, so a copy at offset 16,384 is legal
+while HIST_SIZE is 16,384.
 
 
 9. Resets
@@ -304,18 +354,42 @@ core_rst_n  Clears every core_clk state, which is the FIFO, the pipeline,
             them before they are rewritten (UNWRITTEN). out_valid and
             credit_return are 0 during reset. Register values are kept. After the
             release, if ENABLE is 1, the core loads HIST_SIZE and starts running
-            as in section 8, and credits start within 6 core_clk cycles after
-            core_rst_n rises.
-cfg_rst_n   Sets ENABLE to 0, HIST_SIZE to 16,384 and SIZE_REJECT to 0, clears
-            the cfg_clk copies of the status bits and holds reg_ack at 0. The
-            status copies follow the core again within 3 cfg_clk cycles after
-            the release. The core sees ENABLE fall and drains as in section 8.
+            as in section 8, and credits start as in section 4.
+cfg_rst_n   Clears ENABLE at once, without a cfg_clk edge. Clears SIZE_REJECT,
+            reg_ack and reg_rdata at the first cfg_clk edge of the reset, and
+            sets HIST_SIZE to 16,384 at the second. Clears the cfg_clk copies of
+            the status bits and of IDLE. The core's own sticky bits are kept,
+            and the core sees ENABLE fall and drains as in section 8.
 ==========  ======================================================================
 
-A register request raised in the first cfg_clk cycle after cfg_rst_n rises is
-served. core_rst_n does not reset the register port, so a register request in the
-first cfg_clk cycle after core_rst_n rises is served normally. When scan_mode is
-1 the reset synchronizers are bypassed.
+ENABLE is cleared asynchronously because the two resets can be applied together
+at their minimum lengths. Four core_clk cycles last less than one cfg_clk cycle,
+so the core can leave reset before the cfg_clk domain has seen an edge of its
+own reset, and a synchronous clear would let the core take up the ENABLE value
+of power-up. HIST_SIZE changes one cfg_clk cycle after ENABLE has cleared, so it
+never changes while the core may still be loading its copy.
+
+The first transfers after a release follow these rules:
+
+* core_rst_n. The inputs flit_valid, retry_ack_valid and retry_replay are
+  ignored, without a status bit, at every core_clk edge while core_rst_n is low
+  and at the first two edges after it rises. The third edge is the first that
+  samples them. Credits start as in section 4.
+* cfg_rst_n. No transfer is accepted while cfg_rst_n is low, and reg_ack stays
+  0 from the first cfg_clk edge of the reset. A request raised at any time from
+  the release up to the fourth cfg_clk edge after it is acknowledged at the
+  fifth edge. The status copies follow the core again from the fourth edge, so
+  the first read of STATUS after the reset already shows the core's sticky
+  bits and IDLE.
+* A transfer cut by cfg_rst_n is lost. reg_ack and reg_rdata fall at the first
+  cfg_clk edge of the reset, and a write whose reg_ack had not yet risen is not
+  made. The requester lowers reg_req during the reset and starts the transfer
+  again after it. A request that is still high when the reset ends is served
+  after the release as a new transfer.
+
+core_rst_n does not reset the register port, so a register request in the first
+cfg_clk cycle after core_rst_n rises is served normally. When scan_mode is 1 the
+reset synchronizers are bypassed.
 
 
 10. Requests that meet
@@ -333,15 +407,20 @@ shows, or the order is free.
    * - Acknowledgement and replay in one cycle
      - The acknowledgement takes effect first, then the replay. The expected
        number becomes the new acked+1.
+   * - Acknowledgement in the transfer cycle of the flit it names
+     - Ignored, and BAD_ACK is set. The flit can be acknowledged from the next
+       cycle.
    * - Replay while a flit is in the port register or the FIFO
      - The flit, if after acked, is squashed with every other flit after acked.
        No status bit is set, and its entry is freed.
    * - Flit and replay in one cycle
-     - The flit is discarded without a status bit, and its entry is freed. Its
-       credit counts as used.
+     - The flit is discarded without a status bit. Its credit counts as used,
+       and it holds no entry.
    * - Flit in the cycle after a replay
      - It is the first flit of the resent sequence and must carry
        flit_replay = 1 and flit_seq = acked+1, or it is BAD_SEQ.
+   * - Flit without a credit, with flit_replay = 1
+     - NO_CREDIT. The flit is discarded and replay_pending stays set.
    * - Acknowledgement after a replay, before a resent flit arrives
      - No sequence number is valid, since (acked, expected-1] is empty, so it is
        ignored and sets BAD_ACK.
@@ -351,7 +430,7 @@ shows, or the order is free.
    * - Write to HIST_SIZE while traffic runs
      - Ignored, because ENABLE is 1 or IDLE is 0. SIZE_REJECT is set. The core's
        copy is unchanged.
-   * - Write to HIST_SIZE while flits are queued
+   * - Write to HIST_SIZE while flits are queued, or while the core is in reset
      - Ignored, because IDLE is 0. SIZE_REJECT is set. Queued flits decode with
        the size that the core loaded when it last started.
    * - Write clearing ENABLE while traffic runs
@@ -361,8 +440,13 @@ shows, or the order is free.
      - SIZE_REJECT is cleared at once. The core waits until its FIFO, pipeline
        and egress are empty, then loads HIST_SIZE, clears its sticky bits and
        runs.
+   * - Malformed event in the cycle in which the core starts running
+     - Its sticky bit is kept. Only the older bits are cleared.
    * - Register access in the first cfg_clk cycle after cfg_rst_n rises
-     - Served.
+     - Served, with reg_ack at the fifth cfg_clk edge after the release.
+   * - Register transfer cut by cfg_rst_n
+     - Lost, as in section 9. After the reset ENABLE is 0 and HIST_SIZE is
+       16,384, whether or not the write was made.
    * - Register access in the first cfg_clk cycle after core_rst_n rises
      - Served normally.
    * - Cut of the output stream into words

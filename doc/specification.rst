@@ -11,8 +11,9 @@ each. The block takes compressed 256-bit flits from the link layer, rebuilds the
 byte stream against a 16 KB history that mirrors the sender's, and hands 32 bytes
 a cycle to the protocol layer. It is one flat block in ASAP7, clocked by core_clk
 at 1.475 GHz (678 ps), with a register port on cfg_clk and full scan on
-scan_clk. The planned size is about 80,000 placed standard cells and 16 history
-macros (fakeregfile_128x64, two ports, 128 words of 64 bits, byte write mask).
+scan_clk. The planned size is about 105,000 synthesized standard cells at
+LANES = 4 (section 2) and 16 history macros (fakeregfile_128x64, two ports, 128
+words of 64 bits, byte write mask).
 
 At 32 bytes a cycle the output rate is 32 x 1.475 GHz = 47.2 GB/s. The first
 output byte of a flit leaves 11 cycles after the flit arrives when the block is
@@ -46,11 +47,27 @@ Checkpoint table           32      The window of decoded, unacknowledged flits. 
 
 LANES is the number of tokens that the parser resolves in a cycle, and it moves
 the size most. A window takes up to 2 x LANES pieces. The throughput target is
-set at four tokens a flit, so LANES below 4 would miss it (at 2, token-dense
-flits take twice the cycles). LANES is therefore at least 4. The first synthesis
-chooses among 4, 5 and 6 the value that comes nearest 80,000 placed cells. If 4
-is already above that, the planned size is corrected and LANES stays at 4. The
-figures below are given at LANES = 4.
+set at four tokens a flit, so LANES below 4 would miss the 32 bytes a cycle (at
+2, token-dense flits take twice the cycles). LANES is therefore at least 4. The
+rule was to take among 4, 5 and 6 the value that comes nearest the planned
+80,000 cells, and to correct the planned size and keep LANES at 4 if 4 is
+already above it.
+
+Trial syntheses of an earlier RTL gave the counts in the table.
+
+=====  ===========  ==================================================
+LANES  Cells        Use
+=====  ===========  ==================================================
+2      99,700       Below the throughput target
+3      107,600      Below the throughput target
+4      121,200      Chosen
+5      132,700      Above 4 with no gain in throughput
+6      142,400      Above 4 with no gain in throughput
+=====  ===========  ==================================================
+
+Each lane adds about 8,000 to 14,000 cells. Every legal value is above 80,000,
+so LANES stays at 4 and the planned size is corrected to about 105,000
+synthesized cells at LANES = 4. The figures below are given at LANES = 4.
 
 
 3. Token format and flow control
@@ -81,47 +98,48 @@ committed pointer if the last acknowledged flit has been decoded. After a replay
 the address stage (AGEN) issues no new window until BANK to OUT hold no older
 window.
 
-The message protocol and the rollback pipeline are model-checked in Murphi at the
-smallest size at which requests collide, for ownership, data, order and
-deadlock.
+The message protocol and the rollback pipeline are model-checked in Murphi at
+small sizes at which requests collide, and the rules that the models fixed are
+listed in section 13.
 
 
 4. Units
 ========
 
 The RTL has one module per file, with the prefix lzd\_. The table lists the units
-in data-flow order with their first cell estimates at LANES = 4.
+in data-flow order.
 
-=====================================  ====================================================  ======
-Unit                                   Work                                                  Cells
-=====================================  ====================================================  ======
-lzd_flit_ingress                       Port registers, 8-entry flit FIFO (flit data only),    6,000
+=====================================  =====================================================================
+Unit                                   Work
+=====================================  =====================================================================
+lzd_flit_ingress                       Port registers, sequence check, 8-entry flit FIFO (flit data only),
+                                       head register loaded straight from the port while the FIFO is empty,
                                        credit counter
-lzd_token_parser                       Span of a token at each of 32 byte positions,         15,000
-                                       next-token tables (next, next2, next4) over two
-                                       stages, boundary loop, field extraction
-lzd_window_sched                       Cuts tokens into pieces that fill 32-byte windows,     7,000
-                                       a source descriptor for each output byte
-lzd_copy_agen                          Source addresses, bank and row sets, conflicts and     7,000
-                                       sub-windows, recent classification
-lzd_history, lzd_history_bank          Complete-word write path, 16 bank wrappers around      5,000
-                                       the macro
-lzd_read_align                         Read data registers (1,024 bits), per-byte select of  13,000
-                                       one of 128 read bytes
-lzd_overlap_fwd                        Recent-byte buffer (128 bytes), same-window and       22,000
-                                       short-offset sources, final byte select
-lzd_rollback                           Acknowledged sequence, checkpoint table, committed     2,500
-                                       pointer, squash control
-lzd_egress                             Two-word valid/ready skid buffer                       1,500
-lzd_regs                               Four-phase register port, control and status,          1,500
-                                       crossings
-Wrappers                               lzd_sync, lzd_reset_sync, lzd_clock_gate and           small
-                                       lzd_clock_mux around kit cells
-Tree, scan, repair and hold buffers                                                           9,000
-=====================================  ====================================================  ======
+lzd_token_parser                       Span of a token at each of 32 byte positions, next-token tables (next,
+                                       next2, next4) over two stages, boundary loop, field extraction,
+                                       output offsets, literal bytes of a group packed to the front
+lzd_window_sched                       Queue of two token groups, cut of the tokens into pieces that fill
+                                       32-byte windows, packed literal bytes spread into the window slots,
+                                       bytes-written check
+lzd_rollback                           Acknowledged sequence, checkpoint table, committed pointer, rewind,
+                                       credit hold, acknowledgement check
+lzd_copy_agen                          Piece source ranges, bank and row sets, piece-pair conflict matrix,
+                                       held window, sub-window cuts, bank addresses, recent classification
+lzd_history, lzd_history_bank          Complete-word write path and written boundary, 16 bank wrappers
+                                       around the macro
+lzd_read_align                         Read data registers (1,024 bits), merged with the recent bytes by
+                                       bank
+lzd_overlap_fwd                        Copy remainders and source class of each slot, final byte select,
+                                       result register, OUT stage, recent-byte buffer (128 bytes)
+lzd_egress                             Two-word valid/ready skid buffer
+lzd_regs                               Four-phase register port, control and status, crossings
+Wrappers                               lzd_sync, lzd_reset_sync, lzd_clock_gate and lzd_clock_mux around
+                                       kit cells
+=====================================  =====================================================================
 
-The estimates add to about 90,000 cells. The first synthesis replaces them with
-its count by unit, and the LANES choice of section 2 is made on that count.
+The first estimates added to about 90,000 cells at LANES = 4, below the trial
+counts of section 2. The synthesized cell count of each unit of the current RTL
+is kept in the synthesis run records under runs/.
 
 
 5. Pipeline and history access
@@ -133,30 +151,59 @@ table counts edges from edge t, which transfers the flit at the port.
 =====  =====  ================================================================  ======================================
 Edge   Stage  Work                                                              Unit
 =====  =====  ================================================================  ======================================
-t      IN     Port registers                                                    lzd_flit_ingress
-t+1    PRE1   FIFO write or bypass, token spans, next and next2                 lzd_flit_ingress, lzd_token_parser
-t+2    PRE2   next4                                                             lzd_token_parser
+t      IN     Port registers, FIFO head register loaded from the port while     lzd_flit_ingress
+              the FIFO is empty
+t+1    PRE1   Sequence check, FIFO write or parser take, token spans, next      lzd_flit_ingress, lzd_token_parser
+              and next2
+t+2    PRE2   next3 and next4                                                   lzd_token_parser
 t+3    LOOP   Boundary loop, up to LANES token starts                           lzd_token_parser
-t+4    DEC    Token fields, output positions, checkpoint write                  lzd_token_parser
-t+5    WIN    Window pieces and byte source descriptors                         lzd_window_sched
-t+6    AGEN   Source addresses, conflicts, bank address registers               lzd_copy_agen
-t+7    BANK   Macros capture the read address, recent classification            lzd_history, lzd_read_align
-t+8    RD     Read data registered in the centre (1,024 bits)                   lzd_read_align
+t+4    DEC    Token fields, output positions, size check, literal bytes         lzd_token_parser
+              packed to the front of the group
+t+5    WIN    Window pieces, literal bytes spread into the slots, byte          lzd_window_sched, lzd_rollback
+              source descriptors, checkpoint write, bytes-written check
+t+6    AGEN   Piece source ranges, bank and row sets, piece-pair conflict       lzd_copy_agen
+              matrix, held window, bank addresses of the first sub-window
+t+7    BANK   Macros capture the read address, end of the sub-window from the   lzd_copy_agen, lzd_history
+              held matrix, recent classification
+t+8    RD     Read data registered in the centre (1,024 bits), source class     lzd_read_align, lzd_overlap_fwd
+              of each slot
 t+9    FWD    One select for each output byte into the result register          lzd_overlap_fwd
-t+10   OUT    Macros capture complete-word writes, egress register loaded       lzd_history, lzd_egress
+t+10   OUT    Macros capture complete-word writes, egress register loaded       lzd_history, lzd_overlap_fwd,
+                                                                                lzd_egress
 t+11          First word transferred (out_ready high)
 =====  =====  ================================================================  ======================================
 
-The boundary loop is one register, the start byte of the next token and the FIFO
-head select. The next-token tables are computed over the two stages before it,
-so the loop holds a single 32-to-1 select of next4 and the end-of-flit test.
+The FIFO head register takes the port flit directly whenever the FIFO is empty
+after the edge, so PRE1 reads one register with no bypass multiplexer in front.
+The boundary loop is one register, the start byte of the next token. The
+next-token tables are computed over the two stages before it, so the loop holds
+a single 32-to-1 select of next4 and the end-of-flit test.
+
+DEC packs the literal bytes of each group of up to LANES tokens to the front of
+a 31-byte array with a five-step shifter. The window scheduler queues up to two
+groups (W0 at the window cursor and W1 behind it) and spreads each packed array
+into the window slots with a shifter of its own, so no slot gathers its byte
+from 32 flit positions. The positions of queued tokens are kept relative to the
+window cursor as 11-bit signed numbers, which covers two groups of
+LANES x 64 bytes and a window (576 bytes at LANES = 4). The same width serves
+LANES up to 6.
 
 Byte position s lies in bank s[6:3], row s[13:7] and byte s[2:0] of the word, so
 one read of all banks returns the 128 bytes indexed by s[6:0]. AGEN splits a
 window into sub-windows, one a cycle, each cut at piece boundaries. A piece
 starts a new sub-window when its source outside the sub-window needs a bank that
 an earlier piece of the sub-window needs at a different row (a bank conflict),
-or when its source inside the sub-window lies in a copy piece.
+or when its source inside the sub-window lies in a copy piece. AGEN evaluates
+both conditions for every pair of pieces as the window arrives and stores the
+window with its piece ranges, bank sets and the pair matrix (one bit for each
+pair p < q, 28 bits at LANES = 4). The end of each sub-window is found during
+BANK from these registers with a few gates, which keeps the cut search off the
+path from WIN. A window with no slots is taken and dropped.
+
+agen_ready and the back-end hold are registers, each loaded with its value for
+the next cycle, so every stage enable and the handshake from WIN come from
+flops. The hold is raised while the sub-window in OUT waits for its
+acknowledgement or the egress is full.
 
 At the edge that captures a window's read addresses, the three windows ahead of
 it are not yet in the history, and the oldest of them is written on that same
@@ -171,22 +218,25 @@ word thus stays readable until all eight of its new bytes exist, which keeps a
 copy at offset 16,384 correct.
 
 The recent-byte buffer holds the latest 128 output positions, indexed by
-position bits 6:0, and is updated from the FWD result register every cycle.
-Positions are 16 bits wide and wrap after 65,536 bytes. Every comparison of two
-positions (recent against hw_boundary, in-window against the sub-window start)
-is made on their 16-bit difference, which is unambiguous because no legal source
-lies more than 16,384 + 64 bytes back.
+position bits 6:0, and is updated from the result register as each sub-window
+passes OUT. Positions are 16 bits wide and wrap after 65,536 bytes. Every
+compare of two positions (recent against hw_boundary, in-window against the
+sub-window start, window ranges) is made on their difference modulo 2^16, or
+modulo 2^13 for 8-byte word numbers, never as a plain compare. The difference is
+unambiguous because no legal source lies more than 16,384 + 128 bytes behind
+the position it is compared with.
 
 FWD makes one select for each output byte from the literal data of the window,
-the recent bytes merged with the last result, and the read data. Sources inside
-the window and at short offsets are resolved on positions during BANK and RD, so
-FWD holds a single select. The result register feeds the next window's select in
+the result register and the read data merged with the recent bytes. Sources
+inside the window and at short offsets are resolved on positions during BANK
+and RD, and the result register enters the select as 32 inputs only, so FWD
+holds a single select. The result register feeds the next window's select in
 the next cycle, which makes FWD a one-cycle loop (section 11).
 
-OUT passes a window to the egress and the history only when the last flit in it
-is not after the acknowledged one. The egress is a two-word skid buffer whose
-outputs come from flops, and the pipeline stall is derived from its registered
-state.
+OUT passes a sub-window to the egress and the history only when every flit that
+owns bytes of it is not after the acknowledged one. Each sub-window leaves as
+one output word. The egress is a two-word skid buffer whose outputs come from
+flops.
 
 
 6. Clocks, resets and modes
@@ -215,7 +265,13 @@ Each domain has its own reset synchronizer (lzd_reset_sync, built on
 DFFASRHQNx1_ASAP7_75t_R), which asserts at once and releases after two stages.
 The synchronizers are bypassed while scan_mode is high. Since the ASAP7 scan flop
 has no asynchronous reset and only a QN output, control registers take the
-synchronized reset as a synchronous reset and data registers have none. What a
+synchronized reset as a synchronous reset and data registers have none. The one
+exception is the ENABLE register, which the synchronized cfg_clk reset clears
+asynchronously. Four core_clk cycles of core reset end before one cfg_clk
+cycle, so with both resets at their minimum length a synchronous clear would let
+the core take up the ENABLE value of power-up. The cfg_clk copy of HIST_SIZE
+returns to 16,384 one cfg_clk cycle after ENABLE clears, so the core never loads
+a value that is changing. What a
 reset of each domain does, and its minimum length, is given in the Kohala-LZD
 Interface, section 9.
 
@@ -234,8 +290,9 @@ The crossings between cfg_clk and core_clk are these:
 
 The block has full scan on 16 chains. Fifteen chains hold the core_clk flops,
 balanced within 5% of each other, and one holds the cfg_clk flops, so no chain
-mixes domains. The reset synchronizers are left out of the chains, and no chain
-ends on the first stage of a synchronizer. Scan flops are swapped in after the
+mixes domains. The reset synchronizers and the ENABLE register, which have
+asynchronous resets, are left out of the chains, and no chain ends on the first
+stage of a synchronizer. Scan flops are swapped in after the
 floorplan and the chains are stitched by location after the first global
 placement, so the RTL declares scan_in and scan_out, leaves scan_in unused and
 ties scan_out to 0. Shift runs at 100 MHz on scan_clk.
@@ -400,7 +457,8 @@ workload    Sustained token mixes (8, 8, 8, 9 and 30, 2, 2, 2 and 33, 1, 1, 1, a
             ACK_DELAY, out_ready high. Prints the throughput figure and gives the
             activity for power.
 random      Random tokens and offsets (bank conflicts), random out_ready, random
-            acknowledgement delays within ACK_DELAY
+            acknowledgement delays within ACK_DELAY, 111,846 output bytes, so
+            positions wrap past 65,536
 overlap     Short offsets and overlap, the stream 30, 2, 2, 3, and eight one-byte
             literal flits three cycles apart followed by a one-byte copy at offset 5
 replay      A replay in every cycle offset of a flit, acknowledgements one cycle
@@ -420,9 +478,10 @@ resets      Each reset alone in mid-traffic with an access in the first cycle af
             register transfer
 ==========  ==========================================================================
 
-The latency bound is asserted on every flit of every run where it applies. The
-workload run prints FIGURE bytes_per_cycle, which must reach 32.0. The Murphi
-models of the message protocol and of the rollback pipeline run outside CI.
+The latency bound of the Kohala-LZD Interface, section 6, is asserted on every
+flit of every run where it applies. The workload run prints FIGURE
+bytes_per_cycle, which must reach 32.0. The Murphi models of section 13 run
+outside CI, since they need the model checker.
 
 Sign-off is the installed sign-off command, configured for the block with the
 locked limits. It checks the testbench on RTL and netlists, coverage and mutants,
@@ -436,3 +495,164 @@ schedule (including the port-register arrival), hold buffer area, SLVT share,
 utilization, and the floorplan and scan rules (keep-outs, pin sides, macro
 orientation, chains, routing layers). A target not yet met stands in the pending
 list with its figure until it is.
+
+
+13. Protocol models
+===================
+
+Two Murphi models check the link protocol and the rollback pipeline. Each is
+explored exhaustively by the Rumur model checker on one thread, with deadlock
+detection and a limit of 300 s, and each passes with no error. The table gives
+their sizes and run times.
+
+================  ===========================================  =========  ===========  =======  =====
+Model             Sizes                                        States     Rules fired  Search   Total
+================  ===========================================  =========  ===========  =======  =====
+Message model     2 FIFO entries, window of 2 unacknowledged   2,560,390  10,966,041   29 s     149 s
+                  decoded flits, 3 decoded flits before the
+                  history, sequence modulo 8, each flit empty
+                  or one byte of two values
+Rollback model    Port register and FIFO of 2 entries, window  367,526    3,828,415    69 s     190 s
+                  of 2, sequence modulo 16, flits of 0 to 3
+                  output bytes, windows of 2 bytes from at
+                  most 2 flits, queue of 2
+================  ===========================================  =========  ===========  =======  =====
+
+Total time includes the liveness check. Both models together, with generation
+and compilation, take 5 min 45 s.
+
+13.1 Message model
+------------------
+
+The message model carries flits (sequence, replay flag, byte), acknowledgements
+and replays, with or without a flit in the same cycle, as one ordered stream from
+the link to the block, and credits back. The sender keeps its history of
+acknowledged bytes and the block its written history. It checks these
+properties:
+
+* No message arrives that the state does not expect, which covers NO_CREDIT,
+  BAD_SEQ and BAD_ACK from a correct link, FIFO overflow, more credits than
+  entries, decoding out of order, and the write of a byte that the link has not
+  acknowledged or that differs from the sender's.
+* Credits are conserved, so the link's credits, the credits in flight and a flit
+  on the wire add up to credits_out. credits_out plus the FIFO occupancy stays
+  within the entries, and decoded unacknowledged flits stay within the window.
+* The two histories agree whenever every acknowledged byte is written.
+* From every state, with the link sending only resends and no replays or enable
+  changes, everything drains and the link holds all credits. Enable toggles are
+  included.
+
+It leaves out cycles and latency (ACK_DELAY and the latency bound), the
+pipeline detail of the rollback model, tokens, copies and HIST_SIZE (one byte
+stands for a flit's output), malformed flits from a faulty link, both resets,
+out_ready, and sizes above those of the table.
+
+13.2 Rollback model
+-------------------
+
+The rollback model fires one rule for each core_clk cycle, with the link's
+inputs at that edge as parameters, and the inputs act in the cycle after the
+port edge as in the RTL. Sequence numbers and positions are rotated so that
+every state lies across the sequence wrap. It checks these properties:
+
+* The committed pointer is the end position of the newest flit that is both
+  acknowledged and decoded, and after every replay the decode position equals
+  the end of the last acknowledged flit.
+* OUT writes only windows whose flits are all acknowledged, in order, and each
+  byte inside its own flit's range, so nothing unacknowledged is written and
+  nothing is written twice.
+* A checkpoint is read only while valid and only for the flit that wrote it.
+* Flits are decoded in sequence order, credits_out plus the port register and
+  FIFO occupancy stays within the entries, and the link's credits and the grant
+  register add up to credits_out.
+* From every state, with no new flits, replays or resets, the pipeline drains,
+  everything is acknowledged and the link holds all credits. A core reset rule
+  is included.
+
+It leaves out PRE1, PRE2 and LOOP (a flit moves from the FIFO to DEC), LANES and
+tokens (DEC takes a whole flit a cycle), byte values and copy reads, bank
+conflicts and the AGEN stall, the egress and out_ready, the rule that AGEN
+issues no new window after a replay until BANK to OUT hold no older window,
+enable and running, the malformed outcomes, ACK_DELAY (acknowledgements may come
+late or never), and sizes above those of the table. Two states were not
+reached: DEC stalled by a full queue, and two FIFO entries with the port
+register empty.
+
+13.3 Rules of the design
+------------------------
+
+The models fixed the rules in the table, which the RTL follows. R-1 to R-6 come
+from the rollback model and M-1 to M-4 from the message model.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - ID
+     - Rule
+   * - R-1
+     - A checkpoint write tests its flit against acked_next, the acknowledged
+       sequence with the acknowledgement of the same cycle applied, and loads
+       the committed pointer directly when the flit is covered. Against the
+       registered value, an acknowledgement that arrives in the cycle of the
+       checkpoint write is missed, and a replay rewinds one flit too far.
+   * - R-2
+     - An acknowledgement of s moves the committed pointer to the checkpoint of
+       s when s has been decoded. When s has not been decoded, the pointer is
+       kept and marked out of date. A replay then leaves the decode position
+       alone, since the acknowledged flits ahead of DEC complete, and DEC loads
+       the pointer when it writes the checkpoint of s. A checkpoint write in the
+       same cycle wins over the table, because it is the newest.
+   * - R-3
+     - Each checkpoint entry has a valid bit that marks a decoded, unacknowledged
+       flit. DEC sets it, an acknowledgement clears the entries it covers and a
+       replay clears all. The table data is not reset. An entry never holds two
+       unacknowledged flits, because at most 32 are decoded (R-5).
+   * - R-4
+     - In the cycle in which the registered replay is high, no parser stage
+       takes a new flit or group. Every flit after acked_next is dropped from the
+       FIFO, the parser and DEC, and windows are cut at the flit boundary. The flit in the port
+       register is dropped without a status bit, counts as received and holds
+       no entry. If the last acknowledged flit has been decoded, the decode
+       position is reloaded from the committed pointer in the next cycle.
+   * - R-5
+     - DEC takes a flit only while its sequence is at most 32 after the
+       registered acked, so no checkpoint entry is overwritten before the
+       acknowledgement that reads it. Without this stall, three empty flits with
+       a late acknowledgement overwrite entry 0 before its use.
+   * - R-6
+     - A credit is granted from registered state, while running, with fewer than
+       32 decoded flits unacknowledged, and while credits_out plus the FIFO
+       entries held is below 8. This keeps occupancy plus credits_out within 8
+       with the grant register and a link that counts the credit one edge later.
+   * - M-1
+     - Acknowledgements, replays and flits share the port timing and act as one
+       ordered stream. An acknowledgement and a replay in one cycle take effect
+       in that order. The link can then restart from its own acked+1 and always
+       agrees with the block's expected number.
+   * - M-2
+     - The flit transferred in the cycle of a replay is discarded on purpose. The
+       link counts its credit as used and the flit as not acknowledged, and sends
+       it again.
+   * - M-3
+     - The link keeps fewer than 128 flits sent and unacknowledged, half the
+       sequence space. The block holds at most 32 decoded flits, 8 in the FIFO,
+       the port register and the parser stages, far below that.
+   * - M-4
+     - After a squash, decoding restarts at acked+1 only when the FIFO holds no
+       acknowledged flit. Otherwise the acknowledged flits in the FIFO are
+       decoded first.
+
+Each model fails when one of its rules is broken on purpose, as the table shows.
+
+==================================================  ==============================================
+Broken rule                                         Result
+==================================================  ==============================================
+Flit dropped in the replay cycle keeps its credit   Credit conservation fails after 59 states
+(Kohala-LZD Design Review, R4)
+Checkpoint write tests the registered acked (R-1)   Committed pointer check fails after 310 states,
+                                                    with a 5-cycle trace
+No DEC stall at 32 unacknowledged (R-5)             Window check fails. Without that check, a
+                                                    checkpoint is overwritten before use after
+                                                    60,760 states
+==================================================  ==============================================
