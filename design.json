@@ -67,7 +67,8 @@
       "+test=longoffset",
       "+test=malformed",
       "+test=regs",
-      "+test=resets"
+      "+test=resets",
+      "+test=cuts"
     ],
     "timescale": "1ns/1ps"
   },

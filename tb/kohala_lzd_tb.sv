@@ -299,6 +299,7 @@ module kohala_lzd_tb;
   int         ack_mode         = AckRandom;
   int         ack_fixed        = 1;
   int         ack_forced       = 0;
+  int         ack_limit        = -1;
   int         ready_mode       = ReadyHigh;
   int         ready_percent    = 70;
   bit         latency_armed    = 1'b0;
@@ -310,6 +311,7 @@ module kohala_lzd_tb;
   int         replay_trigger   = -1;
   int         replay_offset    = 0;
   bit         replay_with_ack  = 1'b0;
+  int         replay_ack       = -1;
   bit         inject_no_credit = 1'b0;
   int         inject_bad_seq   = BadSeqNone;
   int         inject_bad_ack   = 0;
@@ -414,13 +416,13 @@ module kohala_lzd_tb;
   endfunction
 
   // A stall is a cycle with out_ready low, a replay, an acknowledgement held
-  // or due later than ACK_DELAY, ENABLE low or changing, or a core reset. The
+  // back or due later than ACK_DELAY, ENABLE low or changing, or a core reset. The
   // latency bound is not asserted for a flit when a stall falls between its
   // transfer and its first output byte. A flit sent after a stall has ended
   // is checked, because the backlog that the stall left ahead of it is what
   // the bound's second term allows for.
   function automatic bit stall_now();
-    return !out_ready || retry_replay || cycle <= late_ack_until ||
+    return !out_ready || retry_replay || cycle <= late_ack_until || ack_limit >= 0 ||
            !enable_reg || enable_writing || cycle < enable_change_cycle + DisableSettle;
   endfunction
 
@@ -508,6 +510,7 @@ module kohala_lzd_tb;
     int newest;
     newest = last_sent;
     if (newest > acked + SeqWindow) newest = acked + SeqWindow;
+    if (ack_limit >= 0 && newest > ack_limit) newest = ack_limit;
     for (int index = newest; index > acked; index--)
       if (ack_due[index] <= cycle) return index;
     return -1;
@@ -616,7 +619,9 @@ module kohala_lzd_tb;
       retry_ack_valid = 1'b0;
       retry_ack_seq   = '0;
       ack_index       = -1;
-      if (replay_at == cycle && replay_with_ack) begin
+      if (replay_at == cycle && replay_ack >= 0) begin
+        if (replay_ack > acked) ack_index = replay_ack;
+      end else if (replay_at == cycle && replay_with_ack) begin
         for (int index = last_sent; index > acked; index--)
           if (transfer_cycle[index] < cycle && index <= acked + SeqWindow) begin
             ack_index = index;
@@ -690,6 +695,7 @@ module kohala_lzd_tb;
       if (replay_now) begin
         replay_at       = -1;
         replay_with_ack = 1'b0;
+        replay_ack      = -1;
         last_sent       = acked;
         send_index      = acked + 1;
         replay_pending  = 1'b1;
@@ -1005,6 +1011,33 @@ module kohala_lzd_tb;
     @(posedge core_clk);
   endtask
 
+  // Replay into a pipeline held by acknowledgements: traffic runs, then the
+  // acknowledgements stop, so that OUT waits on the window that straddles the
+  // last acknowledged flit and the pipeline fills behind it. The replay edge
+  // acknowledges `depth` flits more, which some later window straddles for
+  // some depth. With a ready delay, out_ready falls that many cycles after the
+  // acknowledgements stop, so that for some delay the egress is full when OUT
+  // reaches the straddling window. Nothing is sent after the replay until the
+  // output has caught up, because acknowledged flits must complete without
+  // any later flit.
+  task automatic held_replay(input int depth, input int run_cycles, input int fill_cycles, input int ready_delay);
+    wait_core(run_cycles);
+    ack_limit = acked;
+    if (ready_delay >= 0) begin
+      wait_core(ready_delay);
+      ready_mode = ReadyLow;
+    end
+    wait_core(fill_cycles);
+    send_hold  = 1'b1;
+    replay_ack = (ack_limit + depth < last_sent) ? ack_limit + depth : last_sent;
+    replay_at  = cycle + 1;
+    wait (replay_at < 0);
+    ack_limit  = -1;
+    ready_mode = ReadyHigh;
+    wait_output(stream_end(acked), 400);
+    send_hold = 1'b0;
+  endtask
+
   // Final checks shared by every run
   task automatic finish_run();
     logic [31:0] data;
@@ -1126,6 +1159,19 @@ module kohala_lzd_tb;
       wait_core(40);
     end
 
+    // Acknowledged one cycle after the transfer and replayed before decode,
+    // in each entry of the checkpoint table
+    $display("replay: acknowledged before decode from flit %0d", send_index);
+    ack_mode  = AckFixed;
+    ack_fixed = 1;
+    for (int entry = 0; entry < 32; entry++) begin
+      send_limit = send_index + 1;
+      replay_after(send_index, 1, 1'b0);
+      wait_core(2);
+    end
+    send_limit = flit_count;
+    ack_mode   = AckRandom;
+
     // Late acknowledgements across the sequence wrap: 32 decoded flits
     // unacknowledged stall decode
     if (flit_count > 300) wait_sent(224, 40 * flit_count);
@@ -1193,6 +1239,27 @@ module kohala_lzd_tb;
     end
     send_mode = SendSaturate;
     if (replay_count < 20) fail($sformatf("only %0d replays before the stream ended", replay_count));
+    finish_run();
+  endtask
+
+  // Held replays in three forms: from a refill, from steady traffic, and from
+  // steady traffic with out_ready falling after the acknowledgements stop
+  task automatic run_cuts();
+    enable_core(case_hist_size);
+    ack_mode      = AckRandom;
+    latency_armed = 1'b1;
+    send_enable   = 1'b1;
+    send_limit    = flit_count;
+    wait_sent(20, 2000);
+    for (int round = 0; send_index < flit_count - 40; round++) begin
+      for (int depth = 0; depth < 12 && send_index < flit_count - 40; depth++)
+        case (round % 3)
+          0:       held_replay(depth, 0, 60, -1);
+          1:       held_replay(depth, 30, 60, -1);
+          default: held_replay(0, 30, 60, depth);
+        endcase
+      $display("cuts: sweep ends at flit %0d", send_index);
+    end
     finish_run();
   endtask
 
@@ -1471,7 +1538,7 @@ module kohala_lzd_tb;
   initial begin
     int seed;
     void'($value$plusargs("test=%s", test_name));
-    case_name = test_name;
+    case_name = (test_name == "cuts") ? "overlap" : test_name;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("period_ns=%f", core_period_ns));
     case (test_name)
@@ -1481,6 +1548,7 @@ module kohala_lzd_tb;
       "replay":     begin cfg_phase_ns = 3.37; max_cycles = 40000; end
       "credits":    begin cfg_phase_ns = 4.13; max_cycles = 30000; end
       "longoffset": begin cfg_phase_ns = 2.59; max_cycles = 15000; end
+      "cuts":       begin cfg_phase_ns = 2.21; max_cycles = 30000; end
       "malformed":  begin cfg_phase_ns = 1.21; max_cycles = 20000; end
       "regs":       begin cfg_phase_ns = 3.83; max_cycles = 20000; end
       "resets":     begin cfg_phase_ns = 0.47; max_cycles = 40000; end
@@ -1524,6 +1592,7 @@ module kohala_lzd_tb;
       "replay":     run_replay();
       "credits":    run_credits();
       "longoffset": run_longoffset();
+      "cuts":       run_cuts();
       "malformed":  run_malformed();
       "regs":       run_regs();
       "resets":     run_resets();
