@@ -32,7 +32,7 @@ $(PNR_DIR)/floorplan.odb: $(PNR_NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/s
 $(PNR_DIR)/pdn.odb: $(PNR_DIR)/floorplan.odb $(FLOW_DIR)/pdn.tcl $(PNR_SETTINGS)
 	$(call run_stage,pdn)
 
-$(PNR_DIR)/placed.odb $(PNR_DIR)/placed.def &: $(PNR_DIR)/pdn.odb $(PNR_SDC) $(FLOW_DIR)/place.tcl \
+$(PNR_DIR)/placed.odb $(PNR_DIR)/placed.def $(PNR_DIR)/placed.v &: $(PNR_DIR)/pdn.odb $(PNR_SDC) $(FLOW_DIR)/place.tcl \
                                               $(FLOW_DIR)/scan.tcl $(PNR_SETTINGS)
 	$(call run_stage,place)
 

@@ -70,6 +70,7 @@ check_placement -verbose
 
 write_db  $result_dir/placed.odb
 write_def $result_dir/placed.def
+write_verilog $result_dir/placed.v
 
 # =============================================================================
 # Reports
