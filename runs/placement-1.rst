@@ -1,6 +1,6 @@
-==============================
+================================
 Run placement-1: first placement
-==============================
+================================
 
 The full-size netlist (104,280 cells, 13,830 registers, LANES = 4) was placed
 through detailed placement with scan swapped and stitched (15 core_clk chains
