@@ -62,10 +62,12 @@ module lzd_back_end #(
   logic [5:0]      bank_rbase;
   logic [32*8-1:0] bank_lit;
   logic [32*2-1:0] bank_kind;
-  logic [32*6-1:0] bank_dist5;
-  logic [32*8-1:0] bank_rel0;
   logic [31:0]     bank_far;
-  logic [32*5-1:0] bank_rem;
+  logic [32*5-1:0] bank_phase;
+  logic [32*2*LANES-1:0] bank_piece_hot;
+  logic [2*LANES*5-1:0] bank_start_phase;
+  logic [2*LANES*5-1:0] bank_piece_start;
+  logic [2*LANES*8-1:0] bank_piece_dist;
   logic [15:0]     bank_ren;
   logic [16*7-1:0] bank_row;
   logic [15:0]     rd_recent;
@@ -128,10 +130,12 @@ module lzd_back_end #(
     .bank_rbase          (bank_rbase),
     .bank_lit            (bank_lit),
     .bank_kind           (bank_kind),
-    .bank_dist5          (bank_dist5),
-    .bank_rel0           (bank_rel0),
     .bank_far            (bank_far),
-    .bank_rem            (bank_rem),
+    .bank_phase          (bank_phase),
+    .bank_piece_hot      (bank_piece_hot),
+    .bank_start_phase    (bank_start_phase),
+    .bank_piece_start    (bank_piece_start),
+    .bank_piece_dist     (bank_piece_dist),
     .bank_ren            (bank_ren),
     .bank_row            (bank_row),
     .rd_recent           (rd_recent),
@@ -162,7 +166,9 @@ module lzd_back_end #(
     .merged    (merged)
   );
 
-  lzd_overlap_fwd u_overlap_fwd (
+  lzd_overlap_fwd #(
+    .LANES (LANES)
+  ) u_overlap_fwd (
     .clk                 (clk),
     .rst_n               (rst_n),
     .scan_en             (scan_en),
@@ -178,10 +184,12 @@ module lzd_back_end #(
     .bank_rbase          (bank_rbase),
     .bank_lit            (bank_lit),
     .bank_kind           (bank_kind),
-    .bank_dist5          (bank_dist5),
-    .bank_rel0           (bank_rel0),
     .bank_far            (bank_far),
-    .bank_rem            (bank_rem),
+    .bank_phase          (bank_phase),
+    .bank_piece_hot      (bank_piece_hot),
+    .bank_start_phase    (bank_start_phase),
+    .bank_piece_start    (bank_piece_start),
+    .bank_piece_dist     (bank_piece_dist),
     .acked_next          (acked_next),
     .replay_now          (replay_now),
     .merged              (merged),

@@ -47,10 +47,12 @@ module lzd_copy_agen #(
   output logic [5:0]             bank_rbase,
   output logic [32*8-1:0]        bank_lit,
   output logic [32*2-1:0]        bank_kind,
-  output logic [32*6-1:0]        bank_dist5,
-  output logic [32*8-1:0]        bank_rel0,
   output logic [31:0]            bank_far,
-  output logic [32*5-1:0]        bank_rem,
+  output logic [32*5-1:0]        bank_phase,
+  output logic [32*2*LANES-1:0]  bank_piece_hot,
+  output logic [2*LANES*5-1:0]   bank_start_phase,
+  output logic [2*LANES*5-1:0]   bank_piece_start,
+  output logic [2*LANES*8-1:0]   bank_piece_dist,
 
   output logic [15:0]            bank_ren,
   output logic [16*7-1:0]        bank_row,
@@ -92,9 +94,8 @@ module lzd_copy_agen #(
   logic [15:0]              pb       [PIECES];
   logic [1:0]               pk       [PIECES];
   logic [6:0]               dsat     [PIECES];
-  logic signed [8:0]        src_lo   [PIECES];
-  logic signed [8:0]        src_hi   [PIECES];
-  logic [6:0]               ext_last [PIECES];
+  logic [5:0]               cnt_full [PIECES];
+  logic [5:0]               cnt_part [PIECES];
   logic [3:0]               bank_lo  [PIECES];
   logic [3:0]               bank_cnt [PIECES];
   logic [15:0]              bmask    [PIECES];
@@ -102,8 +103,8 @@ module lzd_copy_agen #(
   logic [7:0]               row_lo   [PIECES];
   logic [7:0]               row_hi   [PIECES];
   logic [8:0]               word_lo  [PIECES];
+  logic [8:0]               word_up  [PIECES];
   logic [6:0]               fit_need [PIECES];
-  logic [5:0]               src_len  [PIECES];
 
   always_comb begin
     for (int q = 0; q < PIECES; q++) begin
@@ -118,14 +119,14 @@ module lzd_copy_agen #(
 
       // External part of the source lies below the window start
       ext[q] = copy[q] && (pd[q] > {9'd0, pa[q]});
+      // Banks after the first: the external bytes run from base for len
+      // bytes, or up to the window start when the source reaches into it.
+      // Both counts are formed at once and chosen by the reach compare.
       fit_need[q] = {1'b0, pa[q]} + {1'b0, pl[q]};
-      if (pd[q] >= {8'd0, fit_need[q]}) begin
-        ext_last[q] = pb[q][6:0] + {1'b0, pl[q]} - 7'd1;
-      end else begin
-        ext_last[q] = win_pos[6:0] - 7'd1;
-      end
+      cnt_full[q] = 6'({3'd0, pb[q][2:0]} + pl[q] - 6'd1);
+      cnt_part[q] = 6'({3'd0, pb[q][2:0]} + pd[q][5:0] - pa[q] - 6'd1);
       bank_lo[q] = pb[q][6:3];
-      bank_cnt[q] = ext_last[q][6:3] - bank_lo[q];
+      bank_cnt[q] = (pd[q] >= {8'd0, fit_need[q]}) ? {1'b0, cnt_full[q][5:3]} : {1'b0, cnt_part[q][5:3]};
       for (int b = 0; b < 16; b++) begin
         bmask[q][b] = ext[q] && ((4'(b) - bank_lo[q]) <= bank_cnt[q]);
         bwrap[q][b] = 4'(b) < bank_lo[q];
@@ -133,11 +134,7 @@ module lzd_copy_agen #(
       row_lo[q] = pb[q][14:7];
       row_hi[q] = pb[q][14:7] + 8'd1;
       word_lo[q] = pb[q][15:7];
-
-      // Source range relative to the window start, for in-window sources
-      src_len[q] = ((pl[q] < dsat[q][5:0]) || dsat[q][6]) ? pl[q] : dsat[q][5:0];
-      src_lo[q] = $signed({3'd0, pa[q]}) - $signed({2'd0, dsat[q]});
-      src_hi[q] = src_lo[q] + $signed({3'd0, src_len[q]});
+      word_up[q] = pb[q][15:7] + 9'd1;
     end
   end
 
@@ -159,6 +156,8 @@ module lzd_copy_agen #(
         logic eq_q_high;
         logic bank_clash;
         logic overlap;
+        logic below_end;
+        logic above_start;
         eq_same = row_lo[p] == row_lo[q];
         eq_p_high = row_hi[p] == row_lo[q];
         eq_q_high = row_lo[p] == row_hi[q];
@@ -174,9 +173,12 @@ module lzd_copy_agen #(
           end
           bank_clash = bank_clash || (bmask[p][b] && bmask[q][b] && !same_row);
         end
-        overlap = copy[p] && copy[q]
-               && ($signed({3'd0, pa[p]}) < src_hi[q])
-               && ($signed({2'd0, 1'b0, pa[p]} + {3'd0, pl[p]}) > src_lo[q]);
+        // The source of q runs from a - d to min(a - d + len, a). Piece p
+        // meets it when it starts below both ends and ends above its start,
+        // each tested as the sign of one sum.
+        below_end   = 1'(9'({3'd0, pa[p]} + {2'd0, dsat[q]} - {3'd0, pa[q]} - {3'd0, pl[q]}) >> 8);
+        above_start = 1'(9'({3'd0, pa[q]} - {3'd0, pa[p]} - {3'd0, pl[p]} - {2'd0, dsat[q]}) >> 8);
+        overlap = copy[p] && copy[q] && (pa[p] < pa[q]) && below_end && above_start;
         split_pair[p][q] = (p < q) && (bank_clash || overlap);
       end
     end
@@ -211,6 +213,7 @@ module lzd_copy_agen #(
   logic [15:0]           loc_bmask [PIECES];
   logic [3:0]            loc_lo    [PIECES];
   logic [8:0]            loc_word  [PIECES];
+  logic [8:0]            loc_word_up [PIECES];
   logic                  loc_gclk;
 
   // ---------------------------------------------------------------------------
@@ -393,6 +396,7 @@ module lzd_copy_agen #(
       loc_bmask[q] <= bmask[q];
       loc_lo[q]    <= bank_lo[q];
       loc_word[q]  <= word_lo[q];
+      loc_word_up[q] <= word_up[q];
     end
   end
 
@@ -400,36 +404,50 @@ module lzd_copy_agen #(
   // Per-slot source fields
   // ---------------------------------------------------------------------------
 
-  // The remainder (slot - start) mod distance is divided in five steps, the
-  // two largest here and the other three in BANK. The source offset from the
-  // window start is kept modulo 256, which also gives the read byte index
-  // modulo 128, and a far flag marks offsets beyond 127. The fields are
-  // loaded only with a new window and serve all of its sub-windows.
+  // The source offset of slot j in copy piece (a, d) is a - d + (j - a) mod d.
+  // It is split into phases that need no division per slot: j mod d depends
+  // on d alone for a fixed slot, a mod d is found once per piece, and the
+  // offset is then j mod d plus one of two per-piece constants, which BANK
+  // forms and chooses by comparing the two phases. Distances of 32 and more
+  // leave both phases unreduced. The offset is kept modulo 256 with a far
+  // flag beyond 127.
+
+  function automatic logic [4:0] phase_of(input logic [4:0] value, input logic [5:0] dist5);
+    logic [9:0] rem;
+    rem = {5'd0, value};
+    if (!dist5[5] && (dist5[4:0] != 5'd0)) begin
+      for (int k = 4; k >= 0; k--) begin
+        if (rem >= ({5'd0, dist5[4:0]} << k)) begin
+          rem = rem - ({5'd0, dist5[4:0]} << k);
+        end
+      end
+    end
+    return rem[4:0];
+  endfunction
+
+  logic [5:0] piece_dist5  [PIECES];
+  logic [4:0] start_phase  [PIECES];
+
+  always_comb begin
+    for (int q = 0; q < PIECES; q++) begin
+      piece_dist5[q] = {pd[q] > 15'd31, pd[q][4:0]};
+      start_phase[q] = phase_of(pa[q][4:0], piece_dist5[q]);
+    end
+  end
 
   logic [1:0] slot_kind  [32];
-  logic [5:0] slot_dist5 [32];
-  logic [7:0] slot_rel0  [32];
   logic       slot_far   [32];
-  logic [4:0] slot_rem   [32];
+  logic [4:0] slot_phase [32];
+  logic [PIECES-1:0] slot_piece_hot [32];
 
   always_comb begin
     for (int j = 0; j < 32; j++) begin
       logic [PW-1:0] p;
-      logic [5:0]    rem;
-      logic [5:0]    dist5;
       p = win_slot_piece[PW*j +: PW];
-      dist5 = {pd[p] > 15'd31, pd[p][4:0]};
-      rem = 6'(j) - pa[p];
-      for (int k = 4; k >= 3; k--) begin
-        if (!dist5[5] && ({5'd0, rem} >= ({5'd0, dist5} << k))) begin
-          rem = rem - 6'(dist5 << k);
-        end
-      end
+      slot_piece_hot[j] = PIECES'(1) << p;
       slot_kind[j] = pv[p] ? pk[p] : 2'd0;
-      slot_dist5[j] = dist5;
-      slot_rel0[j] = {2'd0, pa[p]} - pd[p][7:0];
       slot_far[j] = pd[p] > 15'd127;
-      slot_rem[j] = rem[4:0];
+      slot_phase[j] = phase_of(5'(j), piece_dist5[p]);
     end
   end
 
@@ -469,11 +487,15 @@ module lzd_copy_agen #(
   always_ff @(posedge slot_gclk) begin
     bank_lit <= win_lit_data;
     for (int j = 0; j < 32; j++) begin
-      bank_kind[2*j +: 2]   <= slot_kind[j];
-      bank_dist5[6*j +: 6]  <= slot_dist5[j];
-      bank_rel0[8*j +: 8]   <= slot_rel0[j];
-      bank_far[j]           <= slot_far[j];
-      bank_rem[5*j +: 5]    <= slot_rem[j];
+      bank_kind[2*j +: 2]                <= slot_kind[j];
+      bank_far[j]                        <= slot_far[j];
+      bank_phase[5*j +: 5]               <= slot_phase[j];
+      bank_piece_hot[PIECES*j +: PIECES] <= slot_piece_hot[j];
+    end
+    for (int q = 0; q < PIECES; q++) begin
+      bank_start_phase[5*q +: 5] <= start_phase[q];
+      bank_piece_start[5*q +: 5] <= pa[q][4:0];
+      bank_piece_dist[8*q +: 8]  <= pd[q][7:0];
     end
   end
 
@@ -483,6 +505,8 @@ module lzd_copy_agen #(
 
   // Each bank takes the row of the first open piece that needs it. A piece
   // beyond the sub-window may set a row nobody reads, which costs nothing.
+  // Every piece holds its word and the word after it, so that the choice of
+  // row is a plain select, not an increment behind the piece select.
 
   logic [15:0] new_bank;
   logic [8:0]  new_word  [16];
@@ -499,11 +523,11 @@ module lzd_copy_agen #(
       for (int q = PIECES - 1; q >= 0; q--) begin
         if (bmask[q][b]) begin
           new_bank[b] = 1'b1;
-          new_word[b] = word_lo[q] + {8'd0, bwrap[q][b]};
+          new_word[b] = bwrap[q][b] ? word_up[q] : word_lo[q];
         end
         if ((q >= int'(cut_piece)) && loc_bmask[q][b]) begin
           loc_bank[b] = 1'b1;
-          loc_need[b] = loc_word[q] + {8'd0, (4'(b) < loc_lo[q])};
+          loc_need[b] = (4'(b) < loc_lo[q]) ? loc_word_up[q] : loc_word[q];
         end
       end
     end

@@ -2,7 +2,9 @@
 // lzd_overlap_fwd.sv   Source resolution, forwarding select and OUT stage
 // -----------------------------------------------------------------------------
 
-module lzd_overlap_fwd (
+module lzd_overlap_fwd #(
+  parameter int LANES = 4
+) (
   input  logic            clk,
   input  logic            rst_n,
   input  logic            scan_en,
@@ -19,10 +21,12 @@ module lzd_overlap_fwd (
   input  logic [5:0]      bank_rbase,
   input  logic [32*8-1:0] bank_lit,
   input  logic [32*2-1:0] bank_kind,
-  input  logic [32*6-1:0] bank_dist5,
-  input  logic [32*8-1:0] bank_rel0,
   input  logic [31:0]     bank_far,
-  input  logic [32*5-1:0] bank_rem,
+  input  logic [32*5-1:0] bank_phase,
+  input  logic [32*2*LANES-1:0] bank_piece_hot,
+  input  logic [2*LANES*5-1:0] bank_start_phase,
+  input  logic [2*LANES*5-1:0] bank_piece_start,
+  input  logic [2*LANES*8-1:0] bank_piece_dist,
 
   input  logic [7:0]      acked_next,
   input  logic            replay_now,
@@ -126,23 +130,89 @@ module lzd_overlap_fwd (
   end
 
   // ---------------------------------------------------------------------------
-  // BANK: last remainder steps
+  // BANK: source offset of each slot
   // ---------------------------------------------------------------------------
 
-  logic [7:0] bank_rel   [32];
+  // The offset is the slot phase plus the last period start of its piece at
+  // or below the piece start, one period further back where the slot phase
+  // has reached the start phase. The read byte index and the result slot
+  // follow from it here, so that RD only classifies.
 
+  localparam int PIECES = 2 * LANES;
+
+  logic [4:0] period_base  [PIECES];
+  logic [7:0] period_back  [PIECES];
+  logic [6:0] index_base   [PIECES];
+  logic [6:0] index_back   [PIECES];
+  logic [8:0] result_base  [PIECES];
+  logic [8:0] result_back  [PIECES];
+  logic [7:0] bank_rel     [32];
+  logic [6:0] bank_index   [32];
+  logic [4:0] bank_rslot   [32];
+  logic       bank_in_result [32];
+
+  // Per-piece sums first, so that each slot adds its phase only once
   always_comb begin
+    for (int q = 0; q < PIECES; q++) begin
+      period_base[q] = bank_piece_start[5*q +: 5] - bank_start_phase[5*q +: 5];
+      period_back[q] = {3'd0, period_base[q]} - bank_piece_dist[8*q +: 8];
+      index_base[q]  = bank_pos[6:0] + {2'd0, period_base[q]};
+      index_back[q]  = bank_pos[6:0] + period_back[q][6:0];
+      result_base[q] = {4'd0, period_base[q]} + {3'd0, bank_rbase};
+      result_back[q] = {period_back[q][7], period_back[q]} + {3'd0, bank_rbase};
+    end
     for (int j = 0; j < 32; j++) begin
-      logic [5:0] dist5;
-      logic [4:0] rem;
-      dist5 = bank_dist5[6*j +: 6];
-      rem = bank_rem[5*j +: 5];
-      for (int k = 2; k >= 0; k--) begin
-        if (!dist5[5] && ({5'd0, rem} >= ({5'd0, dist5[4:0]} << k))) begin
-          rem = rem - 5'(dist5[4:0] << k);
+      logic [4:0] phase;
+      logic [4:0] start;
+      logic [7:0] rel_base;
+      logic [7:0] rel_back;
+      logic [6:0] index_near;
+      logic [6:0] index_far;
+      logic [8:0] result_near;
+      logic [8:0] result_far;
+      logic [8:0] result_slot;
+      phase       = bank_phase[5*j +: 5];
+      start       = '0;
+      rel_base    = '0;
+      rel_back    = '0;
+      index_near  = '0;
+      index_far   = '0;
+      result_near = '0;
+      result_far  = '0;
+      for (int q = 0; q < PIECES; q++) begin
+        if (bank_piece_hot[PIECES*j + q]) begin
+          start    = start | bank_start_phase[5*q +: 5];
+          rel_base = rel_base | {3'd0, period_base[q]};
+          rel_back = rel_back | period_back[q];
+        end
+        if (bank_piece_hot[PIECES*j + q]) begin
+          index_near = index_near | index_base[q];
+          index_far  = index_far | index_back[q];
+        end
+        if (bank_piece_hot[PIECES*j + q]) begin
+          result_near = result_near | result_base[q];
+          result_far  = result_far | result_back[q];
         end
       end
-      bank_rel[j] = bank_rel0[8*j +: 8] + {3'd0, rem};
+
+      // Both sums are formed beside the phase compare that chooses one
+      rel_base    = {3'd0, phase} + rel_base;
+      rel_back    = {3'd0, phase} + rel_back;
+      index_near  = {2'd0, phase} + index_near;
+      index_far   = {2'd0, phase} + index_far;
+      result_near = {4'd0, phase} + result_near;
+      result_far  = {4'd0, phase} + result_far;
+      if (phase >= start) begin
+        bank_rel[j]   = rel_back;
+        bank_index[j] = index_far;
+        result_slot   = result_far;
+      end else begin
+        bank_rel[j]   = rel_base;
+        bank_index[j] = index_near;
+        result_slot   = result_near;
+      end
+      bank_rslot[j]     = result_slot[4:0];
+      bank_in_result[j] = !bank_far[j] && (result_slot[8:5] == 4'd0);
     end
   end
 
@@ -151,11 +221,13 @@ module lzd_overlap_fwd (
   // ---------------------------------------------------------------------------
 
   logic [15:0]     rd_pos;
-  logic [5:0]      rd_rbase;
   logic [32*8-1:0] rd_lit;
-  logic [1:0]      rd_kind  [32];
-  logic [7:0]      rd_rel   [32];
-  logic            rd_far   [32];
+  logic [1:0]      rd_kind      [32];
+  logic [7:0]      rd_rel       [32];
+  logic            rd_far       [32];
+  logic [6:0]      rd_index     [32];
+  logic [4:0]      rd_rslot     [32];
+  logic            rd_in_result [32];
 
   logic       rd_load;
   logic       rd_cut;
@@ -197,7 +269,6 @@ module lzd_overlap_fwd (
       rd_split          <= bank_split;
       rd_split_le_first <= bank_split_le_first;
       rd_split_lt_end   <= bank_split_lt_end && !bank_to_split;
-      rd_rbase          <= bank_rbase;
     end
   end
 
@@ -212,8 +283,11 @@ module lzd_overlap_fwd (
     rd_lit <= bank_lit;
     for (int j = 0; j < 32; j++) begin
       rd_kind[j]  <= bank_kind[2*j +: 2];
-      rd_rel[j]   <= bank_rel[j];
-      rd_far[j]   <= bank_far[j];
+      rd_rel[j]       <= bank_rel[j];
+      rd_far[j]       <= bank_far[j];
+      rd_index[j]     <= bank_index[j];
+      rd_rslot[j]     <= bank_rslot[j];
+      rd_in_result[j] <= bank_in_result[j];
     end
   end
 
@@ -228,20 +302,15 @@ module lzd_overlap_fwd (
   // come first, and everything older comes from the merged read data.
 
   logic [1:0] sel_kind  [32];
-  logic [6:0] sel_index [32];
   logic [7:0] sel_lit   [32];
 
   always_comb begin
     for (int j = 0; j < 32; j++) begin
       logic       in_sub;
       logic       from_window;
-      logic       from_result;
-      logic [8:0] result_slot;
       logic [4:0] lit_slot;
       in_sub = (6'(j) >= rd_first) && (6'(j) < rd_end);
       from_window = !rd_far[j] && !rd_rel[j][7] && ({1'b0, rd_rel[j][6:0]} >= {2'd0, rd_first});
-      result_slot = {rd_rel[j][7], rd_rel[j]} + {3'd0, rd_rbase};
-      from_result = !rd_far[j] && (result_slot[8:5] == 4'd0);
       lit_slot = (rd_kind[j] == KIND_LITERAL) ? 5'(j) : rd_rel[j][4:0];
       sel_lit[j] = 8'd0;
       for (int s = 0; s <= j; s++) begin
@@ -249,15 +318,12 @@ module lzd_overlap_fwd (
           sel_lit[j] = sel_lit[j] | rd_lit[8*s +: 8];
         end
       end
-      sel_kind[j] = SEL_NONE;
-      sel_index[j] = rd_pos[6:0] + rd_rel[j][6:0];
       if (!in_sub) begin
         sel_kind[j] = SEL_NONE;
       end else if ((rd_kind[j] == KIND_LITERAL) || from_window) begin
         sel_kind[j] = SEL_LITERAL;
-      end else if (from_result) begin
+      end else if (rd_in_result[j]) begin
         sel_kind[j] = SEL_RESULT;
-        sel_index[j] = {2'd0, result_slot[4:0]};
       end else begin
         sel_kind[j] = SEL_MERGED;
       end
@@ -268,10 +334,35 @@ module lzd_overlap_fwd (
   // FWD stage registers
   // ---------------------------------------------------------------------------
 
-  logic [15:0] fwd_pos;
-  logic [7:0]  fwd_lit   [32];
-  logic [1:0]  fwd_kind  [32];
-  logic [6:0]  fwd_index [32];
+  // The source of each slot is held decoded: one word out of the sixteen
+  // merged words and the four words of the result register, and one byte of
+  // that word. FWD is then a plain AND-OR select with no decoder in front.
+
+  localparam int WORDS = 20;
+
+  logic [15:0]       fwd_pos;
+  logic [7:0]        fwd_lit       [32];
+  logic [WORDS-1:0]  fwd_word_hot  [32];
+  logic [7:0]        fwd_byte_hot  [32];
+
+  logic [7:0]        pick_lit      [32];
+  logic [WORDS-1:0]  pick_word_hot [32];
+  logic [7:0]        pick_byte_hot [32];
+
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      pick_lit[j] = (sel_kind[j] == SEL_LITERAL) ? sel_lit[j] : 8'd0;
+      for (int w = 0; w < 16; w++) begin
+        pick_word_hot[j][w] = (sel_kind[j] == SEL_MERGED) && (rd_index[j][6:3] == 4'(w));
+      end
+      for (int w = 0; w < 4; w++) begin
+        pick_word_hot[j][16 + w] = (sel_kind[j] == SEL_RESULT) && (rd_rslot[j][4:3] == 2'(w));
+      end
+      for (int b = 0; b < 8; b++) begin
+        pick_byte_hot[j][b] = rd_in_result[j] ? (rd_rslot[j][2:0] == 3'(b)) : (rd_index[j][2:0] == 3'(b));
+      end
+    end
+  end
 
   logic       fwd_load;
   logic       fwd_cut;
@@ -326,9 +417,9 @@ module lzd_overlap_fwd (
 
   always_ff @(posedge fwd_data_gclk) begin
     for (int j = 0; j < 32; j++) begin
-      fwd_lit[j]   <= sel_lit[j];
-      fwd_kind[j]  <= sel_kind[j];
-      fwd_index[j] <= sel_index[j];
+      fwd_lit[j]      <= pick_lit[j];
+      fwd_word_hot[j] <= pick_word_hot[j];
+      fwd_byte_hot[j] <= pick_byte_hot[j];
     end
   end
 
@@ -336,36 +427,32 @@ module lzd_overlap_fwd (
   // FWD: one select per byte
   // ---------------------------------------------------------------------------
 
-  // The result register enters the select as 32 inputs only, which keeps the
-  // loop from one window to the next short.
+  // The result register enters the select as four words only, which keeps
+  // the loop from one window to the next short.
 
-  logic [7:0] result      [32];
-  logic [7:0] fwd_byte    [32];
-  logic [7:0] outer_byte  [32];
-  logic [7:0] result_part [32];
+  logic [7:0]  result      [32];
+  logic [7:0]  fwd_byte    [32];
+  logic [63:0] source_word [WORDS];
 
   always_comb begin
-    logic [63:0] word_pick;
+    for (int w = 0; w < 16; w++) begin
+      source_word[w] = merged[64*w +: 64];
+    end
+    for (int w = 0; w < 4; w++) begin
+      for (int b = 0; b < 8; b++) begin
+        source_word[16 + w][8*b +: 8] = result[8*w + b];
+      end
+    end
     for (int j = 0; j < 32; j++) begin
-      outer_byte[j] = (fwd_kind[j] == SEL_LITERAL) ? fwd_lit[j] : 8'd0;
-      result_part[j] = 8'd0;
+      logic [63:0] word_pick;
       word_pick = '0;
-      for (int b = 0; b < 16; b++) begin
-        if (fwd_index[j][6:3] == 4'(b)) begin
-          word_pick = word_pick | merged[64*b +: 64];
-        end
+      for (int w = 0; w < WORDS; w++) begin
+        word_pick = word_pick | (source_word[w] & {64{fwd_word_hot[j][w]}});
       end
-      for (int k = 0; k < 8; k++) begin
-        if ((fwd_kind[j] == SEL_MERGED) && (fwd_index[j][2:0] == 3'(k))) begin
-          outer_byte[j] = outer_byte[j] | word_pick[8*k +: 8];
-        end
+      fwd_byte[j] = fwd_lit[j];
+      for (int b = 0; b < 8; b++) begin
+        fwd_byte[j] = fwd_byte[j] | (word_pick[8*b +: 8] & {8{fwd_byte_hot[j][b]}});
       end
-      for (int s = 0; s < 32; s++) begin
-        if ((fwd_kind[j] == SEL_RESULT) && (fwd_index[j][4:0] == 5'(s))) begin
-          result_part[j] = result_part[j] | result[s];
-        end
-      end
-      fwd_byte[j] = outer_byte[j] | result_part[j];
     end
   end
 
