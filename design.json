@@ -68,7 +68,8 @@
       "+test=malformed",
       "+test=regs",
       "+test=resets",
-      "+test=cuts"
+      "+test=cuts",
+      "+test=stalls"
     ],
     "timescale": "1ns/1ps"
   },

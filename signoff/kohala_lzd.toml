@@ -36,3 +36,11 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by location after placement"
+
+# =============================================================================
+# Coverage
+# =============================================================================
+[[coverage.exclude]]
+module = "lzd_reset_sync"
+text   = ["scan_mode ? rst_n_in : reset_released"]
+reason = "scan_mode is 0 in functional mode; the synchronizer bypass serves scan shift only"

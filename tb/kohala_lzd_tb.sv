@@ -348,6 +348,7 @@ module kohala_lzd_tb;
 
   // Output and latency bookkeeping
   bit           previous_stalled         = 1'b0;
+  logic [5:0]   last_word_count          = '0;
   logic [255:0] previous_data            = '0;
   logic [5:0]   previous_count           = '0;
   int           latency_flit             = 0;
@@ -562,6 +563,7 @@ module kohala_lzd_tb;
       core_rst_n         = 1'b0;
       core_reset_count++;
       clear_stream();
+      last_word_count    = '0;
       last_stall_cycle   = cycle;
     end else if (in_core_reset) begin
       reset_left--;
@@ -586,12 +588,18 @@ module kohala_lzd_tb;
       retry_ack_valid = garbage_in_reset;
       retry_ack_seq   = 8'(random_below(256));
       retry_replay    = garbage_in_reset && random_percent(30);
-      out_ready       = random_percent(50);
+      // out_ready is held high through every second reset, because the
+      // egress clears out_count separately on its pop and stall paths
+      out_ready       = random_percent(50) || (core_reset_count % 2 == 0);
     end else if (core_reset_seen) begin
 
       // Known outputs once reset has acted
       if ($isunknown(out_valid) || $isunknown(credit_return))
         fail("out_valid or credit_return unknown after core reset");
+
+      // Count kept while no word is offered, 0 after reset
+      if (out_valid === 1'b0 && out_count !== last_word_count)
+        fail($sformatf("out_count %0d while out_valid is low, last word had %0d", out_count, last_word_count));
 
       // Held output
       if (previous_stalled) begin
@@ -612,7 +620,8 @@ module kohala_lzd_tb;
 
       if (out_valid === 1'b1 && out_ready) begin
         check_word();
-        quiet_cycles = 0;
+        last_word_count = out_count;
+        quiet_cycles    = 0;
       end
 
       // Acknowledgement
@@ -1015,14 +1024,23 @@ module kohala_lzd_tb;
   // acknowledgements stop, so that OUT waits on the window that straddles the
   // last acknowledged flit and the pipeline fills behind it. The replay edge
   // acknowledges `depth` flits more, which some later window straddles for
-  // some depth. With a ready delay, out_ready falls that many cycles after the
-  // acknowledgements stop, so that for some delay the egress is full when OUT
-  // reaches the straddling window. Nothing is sent after the replay until the
+  // some depth. With a margin, the steps that follow wait until at most that
+  // many acknowledged bytes are left to output. With a ready delay, out_ready
+  // falls that many cycles later, so that for some delay or margin the egress
+  // is full when OUT reaches the straddling window. out_ready stays low for
+  // `ready_after` cycles after the replay edge, so that a cut window waits in
+  // OUT on the flit before the cut. Nothing is sent after the replay until the
   // output has caught up, because acknowledged flits must complete without
   // any later flit.
-  task automatic held_replay(input int depth, input int run_cycles, input int fill_cycles, input int ready_delay);
+  task automatic held_replay(input int depth, input int run_cycles, input int margin, input int fill_cycles,
+                             input int ready_delay, input int ready_after);
+    int start;
     wait_core(run_cycles);
     ack_limit = acked;
+    if (margin >= 0) begin
+      start = cycle;
+      while (stream_end(ack_limit) - out_position > margin && cycle - start < 400) @(posedge core_clk);
+    end
     if (ready_delay >= 0) begin
       wait_core(ready_delay);
       ready_mode = ReadyLow;
@@ -1033,6 +1051,7 @@ module kohala_lzd_tb;
     replay_at  = cycle + 1;
     wait (replay_at < 0);
     ack_limit  = -1;
+    if (ready_after > 0) wait_core(ready_after);
     ready_mode = ReadyHigh;
     wait_output(stream_end(acked), 400);
     send_hold = 1'b0;
@@ -1254,11 +1273,32 @@ module kohala_lzd_tb;
     for (int round = 0; send_index < flit_count - 40; round++) begin
       for (int depth = 0; depth < 12 && send_index < flit_count - 40; depth++)
         case (round % 3)
-          0:       held_replay(depth, 0, 60, -1);
-          1:       held_replay(depth, 30, 60, -1);
-          default: held_replay(0, 30, 60, depth);
+          0:       held_replay(depth, 0, -1, 60, -1, 0);
+          1:       held_replay(depth, 30, -1, 60, -1, 0);
+          default: held_replay(0, 30, -1, 60, depth, 0);
         endcase
       $display("cuts: sweep ends at flit %0d", send_index);
+    end
+    finish_run();
+  endtask
+
+  // Held replays in two more forms: out_ready kept low for a few cycles
+  // after the replay edge, and the replay made while the straddling window
+  // is still on its way to OUT
+  task automatic run_stalls();
+    enable_core(case_hist_size);
+    ack_mode      = AckRandom;
+    latency_armed = 1'b1;
+    send_enable   = 1'b1;
+    send_limit    = flit_count;
+    wait_sent(20, 2000);
+    for (int round = 0; send_index < flit_count - 40; round++) begin
+      for (int step = 0; step < 16 && send_index < flit_count - 40; step++)
+        case (round % 2)
+          0:       held_replay(0, 30, 8 * step, 30, 0, 2 + round % 4);
+          default: held_replay(round % 4 == 1 ? 0 : 1, 30, 8 * step, 0, -1, 0);
+        endcase
+      $display("stalls: sweep ends at flit %0d", send_index);
     end
     finish_run();
   endtask
@@ -1538,7 +1578,7 @@ module kohala_lzd_tb;
   initial begin
     int seed;
     void'($value$plusargs("test=%s", test_name));
-    case_name = (test_name == "cuts") ? "overlap" : test_name;
+    case_name = (test_name == "cuts" || test_name == "stalls") ? "overlap" : test_name;
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("period_ns=%f", core_period_ns));
     case (test_name)
@@ -1549,6 +1589,7 @@ module kohala_lzd_tb;
       "credits":    begin cfg_phase_ns = 4.13; max_cycles = 30000; end
       "longoffset": begin cfg_phase_ns = 2.59; max_cycles = 15000; end
       "cuts":       begin cfg_phase_ns = 2.21; max_cycles = 30000; end
+      "stalls":     begin cfg_phase_ns = 1.57; max_cycles = 30000; end
       "malformed":  begin cfg_phase_ns = 1.21; max_cycles = 20000; end
       "regs":       begin cfg_phase_ns = 3.83; max_cycles = 20000; end
       "resets":     begin cfg_phase_ns = 0.47; max_cycles = 40000; end
@@ -1593,6 +1634,7 @@ module kohala_lzd_tb;
       "credits":    run_credits();
       "longoffset": run_longoffset();
       "cuts":       run_cuts();
+      "stalls":     run_stalls();
       "malformed":  run_malformed();
       "regs":       run_regs();
       "resets":     run_resets();

@@ -1,0 +1,263 @@
+==============================
+Kohala-LZD Verification
+==============================
+
+1. Testbench
+============
+
+The block is verified at its ports by one self-checking SystemVerilog
+testbench, kohala_lzd_tb, which instantiates kohala_lzd once as dut and runs in
+Verilator (--binary --timing). The bench stands in for the three neighbours of
+the block. A link model sends flits under credits with sequence numbers and the
+replay flag, acknowledges them after a chosen delay and raises replays. A
+protocol-layer model drives out_ready high, randomly or low. A register
+requester runs the four-phase handshake on cfg_clk. The expected output comes
+from case files that the reference model writes, so the bench holds no decoder
+of its own and compares the byte stream only, whatever the cut into words.
+
+A plusarg selects the run (+test=NAME). Every run loads its case, applies both
+resets, enables the core, drives its traffic and ends with the same final
+checks: every flit sent, acknowledged and output, the sticky STATUS bits equal
+to those the case and the injected faults raised, IDLE low while enabled, and
+IDLE high again after the final disable. A run passes when its last line is
+BENCH PASS. core_clk runs at 0.678 ns and cfg_clk at 5.0 ns, with a cfg_clk
+phase of its own in each run so that the crossings are met at different
+alignments.
+
+The history macro is simulated by the bench's own model of fakeregfile_128x64.
+It writes byte-masked data correctly, registers read data on rclk and returns
+inverted unknown data for a read of the word written on the same edge, so that a
+two-state simulator also sees wrong data there.
+
+
+2. Reference model and case files
+=================================
+
+The Python reference model holds a decoder of the token format and the
+malformed cases of the Kohala-LZD Interface, sections 2 and 7, and an encoder
+that writes legal flits from a byte stream. Its own unit tests cover the token
+fields, overlap, the end byte, the history wrap at 16,384 bytes and every
+malformed case. The case generator builds one stream for each case, decodes it
+with the model and with a separate byte-by-byte decoder, and stops if the two
+differ in any byte, flit length or status bit.
+
+Each case has four files in tests/cases/, read with $readmemh: the flits, the
+expected output bytes, one line a flit with its first output byte, output length
+and status bits, and the parameters (flits, bytes, HIST_SIZE, final sticky
+STATUS). Flit i carries sequence number i modulo 256. The bench fills its arrays
+with a value one bit wider than the data before it reads them, so a missing or
+short file fails the run instead of leaving zeros. The cases and their content
+are listed in Testbench case files, section 2.
+
+
+3. Runs
+=======
+
+The bench has eleven runs. The cuts and stalls runs take the overlap case,
+every other run takes the case of its own name. The table gives the content of
+each run and its length in the function run of 2026-12-24.
+
+==========  =================================================================  ======  =======
+Run         Content                                                            Flits   Cycles
+==========  =================================================================  ======  =======
+workload    Sustained four-copy flits (8,8,8,9 / 30,2,2,2 / 33,1,1,1 /          1,634   2,118
+            23,3,3,3 alternating with 3,3,3,24), acknowledgements within
+            ACK_DELAY, out_ready high, throughput over the last 1,024 cycles
+            of saturated input
+random      Random tokens and offsets with bank conflicts, random out_ready     1,692   7,311
+            with long low spells, random acknowledgement delays, random
+            sending, 111,846 output bytes so positions wrap past 65,536
+overlap     Short offsets and overlap, the 30,2,2,3 stream, one-byte literal    984     4,009
+            flits three cycles apart followed by a one-byte copy at offset 5
+replay      Replay in every cycle offset of a flit with acknowledgements one    423     1,585
+            cycle after the flit and at ACK_DELAY, acknowledgement and replay
+            on one edge, replay with nothing unacknowledged, a replay before
+            decode in each of the 32 checkpoint entries, late (40-cycle)
+            acknowledgements across the sequence wrap, random replays
+credits     Credit monitor over 24 replays with random out_ready, three         400     2,721
+            ENABLE toggles in traffic, a core reset alone with ENABLE set
+longoffset  Copies at offsets 16,000 and 16,384 after more than 16 KB of        621     1,237
+            output, every second one right after a replay, and a copy at
+            offset 16,384 while its physical word is partly written
+malformed   Every malformed case and status bit, BAD_SEQ by number and by      193     3,101
+            flag (also after a replay), NO_CREDIT with the FIFO full, BAD_ACK
+            ahead and already acknowledged, out_ready low for 1,500 cycles
+regs        Reset values, ID, unmapped and read-only addresses, HIST_SIZE      120     3,156
+            accepted from 1 to 16,384 only while disabled and idle,
+            SIZE_REJECT set and cleared, ENABLE crossing, sticky bits cleared
+            by ENABLE
+resets      Each reset alone in traffic with an access in the first cycle      200     12,288
+            after it, a cfg reset in each cfg_clk cycle of an ENABLE write, a
+            core reset in each of 32 cycles of the ENABLE crossing, both
+            resets together at minimum length, inputs toggling during core
+            reset
+cuts        Replays into a pipeline held by acknowledgements: from a refill,   984     7,269
+            from steady traffic with the replay edge acknowledging 0 to 11
+            flits more, and with out_ready falling 0 to 11 cycles after the
+            acknowledgements stop
+stalls      Replays with out_ready falling once 0 to 120 acknowledged bytes    984     6,280
+            are left to output and kept low 2 to 5 cycles past the replay
+            edge, and replays made once 0 to 120 acknowledged bytes are left,
+            while the straddling window is still on its way to OUT
+==========  =================================================================  ======  =======
+
+The sign-off tool reported 1.7 s of simulation for the eleven runs together in
+that function run, well inside the 40 s budget.
+
+
+4. Checks
+=========
+
+Every run applies the checks of the table wherever its traffic allows. A failed
+check prints BENCH FAIL with the run, the time and the core cycle, and the run
+stops after eight failures.
+
+=========================  =====================================================================
+Check                      Rule
+=========================  =====================================================================
+Output bytes               Each transferred byte equals the case's byte at its position, bytes at
+                           and above out_count are 0, out_count is 1 to 32 and known
+Output order               No byte past the end of the stream and no byte of a flit not yet
+                           acknowledged (Kohala-LZD Interface, section 3)
+Held word                  out_valid, out_data and out_count hold while out_valid is high and
+                           out_ready low
+Idle count                 While out_valid is low, out_count keeps the count of the last word
+                           transferred, and is 0 from core reset until the first word
+Latency                    Bound B_k of the Kohala-LZD Interface, section 6, on every flit whose
+                           transfer is not followed by a stall (out_ready low, replay, late or
+                           held acknowledgement, ENABLE change, reset) before its first byte
+Credits                    The link never holds more than 8 credits, no credit while ENABLE is 0,
+                           a credit within 6 cycles after core_rst_n rises with ENABLE set, and
+                           no wait of more than 16 cycles without a credit while the bench's own
+                           occupancy count shows a free entry
+Throughput                 workload run: at least 32.0 bytes a cycle over its window, printed as
+                           FIGURE bytes_per_cycle
+Reset outputs              out_valid and credit_return low during core reset and known after it,
+                           reg_ack low during cfg reset and known after it
+Register handshake         reg_ack not within one cfg_clk cycle of reg_req, reg_ack rises and
+                           falls within 64 cycles, reg_rdata 0 while reg_ack is low
+Register values            ID, reset values, unmapped addresses, HIST_SIZE acceptance,
+                           SIZE_REJECT, IDLE and the sticky bits as the regs and resets runs set
+                           them up
+Sticky status              Bits seen in traffic are a subset of those raised so far, and the
+                           final bits equal those raised since the last enable
+Progress                   No flit, credit or output for 3,000 cycles, a stream that stops, or a
+                           run that exceeds its cycle limit fails
+=========================  =====================================================================
+
+
+5. Coverage
+===========
+
+In the function run of 2026-12-24 (command ``signoff run
+signoff/kohala_lzd.toml --only lock,design,bench,coverage,mutants -j 4``), the
+eleven runs together covered 100% of the RTL's lines (1,151 of 1,151) and
+100% of its branches (390 of 390). The bar is 90% each.
+
+One exclusion is configured. The bypass arm of the reset synchronizer
+(``scan_mode ? rst_n_in : reset_released``, 2 points) is reached only with
+scan_mode = 1, which is outside functional mode (Kohala-LZD Interface, section
+11). Four points in constant functions are not counted by the tool.
+
+Before the stalls run and the idle count check were added, the function run of
+the same day with the same command, on the same RTL, gave 99.74% of lines (1,149 of 1,152) and
+98.72% of branches (387 of 392). The points then missed were the replay cuts
+in FWD while the pipeline holds, the cut of a window that moves from RD or FWD
+in the replay cycle, and the scan bypass.
+
+
+6. Mutants
+==========
+
+The sign-off tool draws 30 mutants over all modules and 20 more in control
+logic. The bench must catch 26 of 30 and 14 of 20. In the function run of
+2026-12-24 (command as in section 5) it caught 29 of 30 and 19 of 20, with one
+control mutant proved equivalent and replaced. The run before the stalls run
+and the idle count check, with the same command on the same RTL, caught 28 of
+30 and 18 of 20.
+
+The table gives every mutant that survived either run, numbered as the tool
+numbers them, with its change and status.
+
+=====  ==========  ===============================================================  ======================================
+No.    Pool        Change                                                           Status
+=====  ==========  ===============================================================  ======================================
+0      all         In lzd_copy_agen, bit 0 of loc_lo[0] inverted where bank 8       Invisible, see 6.1
+                   chooses its row for a later sub-window
+7      all         In lzd_egress, the reset of out_count lost on the pop path       Caught by the credits run (idle count
+                   (count_if_pop)                                                   check), also fails the resets run
+104    control     be_empty no longer waits for agen_busy                           Open, see 6.2
+106    control     In lzd_overlap_fwd, a replay cut leaves out_need_b at 1          Caught by the stalls run (output stops
+                                                                                    short of the acknowledged bytes)
+=====  ==========  ===============================================================  ======================================
+
+6.1 Mutant 0
+------------
+
+The bank row for a sub-window after the first is taken from the held pieces at
+or after cut_piece, the first piece of the next sub-window. A cut is always made
+after the first piece of a sub-window, so cut_piece is at least 1 whenever a
+sub-window is issued, and piece 0 is chosen only when no cut is found. In that
+case no sub-window is issued: bank_ren is loaded with 0 and bank_valid stays 0.
+The row register of bank 8 then holds a value that no read uses, and the next
+issue reloads it before rd_recent or the macro address is used again. The
+change is therefore not seen at any port, for any legal or malformed input.
+
+6.2 Mutant 104
+--------------
+
+agen_busy is the flag that more sub-windows of the held window remain. Without
+a replay it is set only while a sub-window is in BANK, so be_empty is
+unchanged. After a replay, AGEN issues nothing until BANK to OUT are empty, and
+the last window to leave them is either pushed into the egress, which keeps
+be_empty low, or dropped together with every newer sub-window. The flag can
+therefore stand alone only for one cycle after a replay: a window taken at the replay edge and
+dropped, or a sub-window issued at that edge and cut, leaves the flag set with
+no slot below the cut limit. The cycle after, AGEN finds no cut and clears the
+flag without issuing anything. A traced run of all eleven runs found two such
+cycles (both in the stalls run, with the core running) and no sub-window ever
+issued after one.
+
+The mutant therefore makes the core count as empty one core_clk cycle earlier
+after such a replay, with nothing left to issue. This can reach the ports only
+as a one-cycle earlier rise of IDLE or of the start of a re-enabled core (its
+first credit and the clear of the sticky bits), when the replay falls just
+before a disable or an enable. The Kohala-LZD Interface, section 8, ties these
+events to the empty pipeline but not to a cycle, and every output byte, credit
+count and status bit stays as specified. No check written from the
+specification can tell the mutant from the design, so it stays open.
+
+6.3 Checks shown to fail
+------------------------
+
+Both checks added for the mutants of section 6 fail on their mutant in the
+mutant netlist of the tool. With mutant 7 the resets run fails at core cycle
+206 ("out_count 32 while out_valid is low, last word had 0") and the credits
+run at cycle 1,892. With mutant 106 the stalls run fails at cycle 1,786
+("output stopped at byte 17590 of 17593").
+
+
+7. Not verified
+===============
+
+The bench leaves the following to other checks or leaves them open.
+
+* Gate-level simulation of the synthesized and final netlists, from random and
+  all-ones start states, is a separate sign-off step and was not part of the
+  function run.
+* Scan mode and scan shift are not simulated (scan_mode and scan_en stay 0). The
+  four-state reset check and the scan shift simulation are separate scripts
+  (Kohala-LZD Specification, section 12).
+* Crossings are exercised at eleven fixed cfg_clk phases, without metastability
+  injection. Their structure is left to the crossing check of the sign-off.
+* Verilator simulates two states, so unknown values in the RTL show only where
+  the macro model inverts read data.
+* The latency bound is not asserted for flits whose first byte follows a stall.
+  The throughput figure is measured on the workload mixes only, and sustained
+  throughput with bank conflicts is not checked.
+* The instant at which the core counts as empty (IDLE, the start of a
+  re-enabled core) is not checked to the cycle, which leaves mutant 104 open.
+* Streams are decoded with HIST_SIZE 16,384 and 4,096 only. Other values are
+  written and read back in the regs run, but no stream is decoded with them.
+
+No run fails at present, so no miss is listed.
