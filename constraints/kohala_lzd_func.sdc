@@ -14,6 +14,10 @@ create_clock -name cfg_clk  -period 5000 [get_ports cfg_clk]
 set_clock_uncertainty -setup 20 [get_clocks {core_clk cfg_clk}]
 set_clock_uncertainty -hold  8  [get_clocks {core_clk cfg_clk}]
 
+# Clock pins are held to the 60 ps that sign-off asks of them at the typical
+# corner, at every corner, so the tree keeps sharp edges at the slow one too.
+set_max_transition 60 -clock_path [all_clocks]
+
 # Scan mode off, so the clock muxes pass core_clk and cfg_clk.
 set_case_analysis 0 [get_ports scan_mode]
 # Shift off, so the clock gates follow their stage enables.

@@ -13,6 +13,10 @@ create_clock -name scan_clk -period 10000 [get_ports scan_clk]
 set_clock_uncertainty -setup 20 [get_clocks scan_clk]
 set_clock_uncertainty -hold  8  [get_clocks scan_clk]
 
+# Clock pins are held to the 60 ps that sign-off asks of them at the typical
+# corner, at every corner, so the tree keeps sharp edges at the slow one too.
+set_max_transition 60 -clock_path [all_clocks]
+
 # Scan mode on, so both clock muxes pass scan_clk and the reset synchronizers
 # are bypassed.
 set_case_analysis 1 [get_ports scan_mode]
