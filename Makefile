@@ -18,9 +18,10 @@ PYTHON        ?= python3
 # redone on a real edit and never on a new checkout or a touched file.
 STAMPS        := $(BUILD)/stamps
 
+# STAMP_VARS adds the commands and settings that a stage takes from make.
 define content_stamp
 	@mkdir -p $(dir $@)
-	@sha256sum $(filter-out FORCE,$^) | sha256sum > $@.new
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(STAMP_VARS)'; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
@@ -29,6 +30,7 @@ FORCE:
 
 include tools/tools.mk
 include flow/flow.mk
+include checks/checks.mk
 
 export FLOW_HOME
 
@@ -37,21 +39,22 @@ export FLOW_HOME
 # =============================================================================
 
 .PHONY: all
-all: place picture
+all: gds picture
 
 # =============================================================================
 # Function
 # =============================================================================
 
 SIGNOFF_OUT   := $(BUILD)/signoff
+SIGNOFF_JOBS  ?= 4
 
 .PHONY: bench signoff-function lock modeltest model cases
 bench:
-	signoff run $(CONFIG) --only lock,design,bench -j $(THREADS) --out $(SIGNOFF_OUT)/bench
+	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench
 
-# Lock, testbench and its mutants: the function checks that CI runs.
+# Lock, testbench, coverage and mutants: the function checks that CI runs.
 signoff-function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(THREADS) --out $(SIGNOFF_OUT)/function
+	signoff run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
 
 lock:
 	signoff lock
@@ -78,7 +81,34 @@ floorplan-check: $(PNR_DIR)/placed.def
 	$(PYTHON) checks/check_floorplan.py --def $(PNR_DIR)/placed.def --settings flow/settings.tcl
 
 early: $(PNR_DIR)/placed.def
-	signoff run $(CONFIG) --early $(PNR_DIR)/placed.def -j $(THREADS) --out $(SIGNOFF_OUT)/early
+	signoff run $(CONFIG) --early $(PNR_DIR)/placed.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
+
+ROUTED_CHECKS := placement,macros,grid,routing,sdc,constrained,slack
+
+.PHONY: routed-checks
+routed-checks: $(PNR_DIR)/final.def
+	signoff run $(CONFIG) --only $(ROUTED_CHECKS) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/routed
+
+# =============================================================================
+# Sign-off
+# =============================================================================
+
+# The whole sign-off run, then the project's own checks. Every check runs, and
+# the target fails if any of them failed.
+OWN_CHECKS    := xcheck floorplan-check scan-shift cell-check clock-check
+
+.PHONY: signoff own-checks signoff-record
+signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) -k own-checks || status=1; \
+	exit $$status
+
+own-checks: $(OWN_CHECKS)
+
+# Renews runs/signoff.csv from a whole run.
+signoff-record: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record
 
 # =============================================================================
 # Continuous integration

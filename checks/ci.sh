@@ -44,7 +44,13 @@ step synth     make -s synth
 step place     make -s place picture
 step early     make -s early
 step floorplan make -s floorplan-check
-step equiv     make -s equiv EQUIV_NETLIST=build/pnr/placed.v
+step route     make -s route
+
+# The routed layout against the sign-off command's layout and timing checks:
+# legal macros and cells, supplies, unrouted nets, router DRC and slack. A
+# failure that signoff/pending lists leaves the run open and passes.
+step routed    make -s routed-checks
+step equiv     make -s equiv EQUIV_NETLIST=build/pnr/final.v
 
 wait "$function_job"
 if [ "$(cat "$logs/function.status" 2>/dev/null)" = "0" ]; then

@@ -8,33 +8,115 @@ FLOW_DIR    ?= flow
 PNR_DIR     ?= build/pnr
 PNR_NETLIST ?= build/synth/kohala_lzd.v
 PNR_SDC     ?= constraints/kohala_lzd_func.sdc
+PNR_SHIFT_SDC ?= constraints/kohala_lzd_shift.sdc
 
 PNR_SETTINGS := $(FLOW_DIR)/settings.tcl
 
 # Each stage reads the last one's database; a failed stage shows its log tail.
 define run_stage
 	@mkdir -p $(PNR_DIR)
-	NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) RESULT_DIR=$(PNR_DIR) \
+	NETLIST=$(PNR_NETLIST) SDC_FILE=$(PNR_SDC) SHIFT_SDC_FILE=$(PNR_SHIFT_SDC) RESULT_DIR=$(PNR_DIR) \
+	  FLOW_HOOKS=$(FLOW_HOOKS) \
 	  $(PNR) -exit $(FLOW_DIR)/$(1).tcl > $(PNR_DIR)/$(1).log 2>&1 \
 	  || { tail -40 $(PNR_DIR)/$(1).log; exit 1; }
 endef
 
-.PHONY: floorplan pdn place picture
+.PHONY: floorplan pdn place picture cts grt route gds views
 
 floorplan: $(PNR_DIR)/floorplan.odb
 pdn:       $(PNR_DIR)/pdn.odb
 place:     $(PNR_DIR)/placed.odb
 picture:   $(PNR_DIR)/placed.png
+cts:       $(PNR_DIR)/cts.odb
+grt:       $(PNR_DIR)/grt.odb
+route:     $(PNR_DIR)/route.odb
+gds:       $(PNR_DIR)/final.gds
 
-$(PNR_DIR)/floorplan.odb: $(PNR_NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan.tcl $(PNR_SETTINGS)
+# Each stage's stamp holds its inputs' content, so a stage is redone when an
+# input changes and not when it is only touched. Of the settings, a stage
+# counts only the sections that it reads (ruled titles joined by |), and the
+# lines above the first section.
+settings_sections = $(shell awk -v wanted='$(1)' \
+  'BEGIN { n = split(wanted, list, "|"); for (i = 1; i <= n; i++) keep[list[i]] = 1 } \
+   previous ~ /^# =+$$/ && /^# [A-Z]/ { section = substr($$0, 3) } \
+   { previous = $$0 } section == "" || (section in keep)' $(PNR_SETTINGS) | sha256sum | cut -c1-16)
+
+PNR_STAGE_VARS = $(PNR) $(PNR_NETLIST) $(PNR_SDC) $(PNR_SHIFT_SDC) $(FLOW_HOOKS)
+LAYOUT_SECTIONS = Kit|Floorplan|Placement|Clock tree|Repair and routing|Layout sessions|Tool hooks
+
+$(STAMPS)/floorplan: STAMP_VARS = $(PNR_STAGE_VARS) $(call settings_sections,Kit|Floorplan|Scan)
+$(STAMPS)/pdn:       STAMP_VARS = $(PNR_STAGE_VARS) $(call settings_sections,Kit|Power grid)
+$(STAMPS)/place:     STAMP_VARS = $(PNR_STAGE_VARS) $(call settings_sections,Kit|Scan|Placement)
+$(STAMPS)/cts $(STAMPS)/grt $(STAMPS)/route: \
+                     STAMP_VARS = $(PNR_STAGE_VARS) $(call settings_sections,$(LAYOUT_SECTIONS))
+
+$(STAMPS)/floorplan: $(PNR_NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan.tcl FORCE
+	$(content_stamp)
+$(STAMPS)/pdn: $(PNR_DIR)/floorplan.odb $(FLOW_DIR)/pdn.tcl FORCE
+	$(content_stamp)
+$(STAMPS)/place: $(PNR_DIR)/pdn.odb $(PNR_SDC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl FORCE
+	$(content_stamp)
+$(STAMPS)/cts: $(PNR_DIR)/placed.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(FLOW_DIR)/cts.tcl $(FLOW_HOOKS) FORCE
+	$(content_stamp)
+$(STAMPS)/grt: $(PNR_DIR)/cts.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(FLOW_DIR)/grt.tcl $(FLOW_HOOKS) FORCE
+	$(content_stamp)
+$(STAMPS)/route: $(PNR_DIR)/grt.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(FLOW_DIR)/route.tcl $(FLOW_HOOKS) FORCE
+	$(content_stamp)
+
+$(PNR_DIR)/floorplan.odb: $(STAMPS)/floorplan
 	$(call run_stage,floorplan)
 
-$(PNR_DIR)/pdn.odb: $(PNR_DIR)/floorplan.odb $(FLOW_DIR)/pdn.tcl $(PNR_SETTINGS)
+$(PNR_DIR)/pdn.odb: $(STAMPS)/pdn
 	$(call run_stage,pdn)
 
-$(PNR_DIR)/placed.odb $(PNR_DIR)/placed.def $(PNR_DIR)/placed.v &: $(PNR_DIR)/pdn.odb $(PNR_SDC) $(FLOW_DIR)/place.tcl \
-                                              $(FLOW_DIR)/scan.tcl $(PNR_SETTINGS)
+$(PNR_DIR)/placed.odb $(PNR_DIR)/placed.def $(PNR_DIR)/placed.v &: $(STAMPS)/place
 	$(call run_stage,place)
+
+$(PNR_DIR)/cts.odb: $(STAMPS)/cts
+	$(call run_stage,cts)
+
+$(PNR_DIR)/grt.odb: $(STAMPS)/grt
+	$(call run_stage,grt)
+
+$(PNR_DIR)/route.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: $(STAMPS)/route
+	$(call run_stage,route)
+
+# KLayout streams the routed DEF and merges the kit's cell layouts.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+$(STAMPS)/gds: $(PNR_DIR)/final.def $(FLOW_DIR)/gds.py FORCE
+	$(content_stamp)
+
+$(PNR_DIR)/final.gds: $(STAMPS)/gds
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/gds.py $(FLOW_HOME)/platforms/asap7 $(PNR_DIR)/final.def $@ \
+	  > $(PNR_DIR)/gds.log 2>&1 || { tail -20 $(PNR_DIR)/gds.log; exit 1; }
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+# Each corner's timing view comes from a session of its own, and from an SDC
+# without set_driving_cell, whose slow driver would otherwise be counted into
+# every arc of the view.
+VIEW_DIR     ?= build/views
+VIEW_CORNERS := slow fast
+VIEW_FILES   := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/kohala_lzd_$(corner).lib) \
+                $(VIEW_DIR)/kohala_lzd.gds
+
+views: $(VIEW_FILES)
+
+$(VIEW_DIR)/view.sdc: $(PNR_SDC)
+	@mkdir -p $(VIEW_DIR)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(VIEW_DIR)/kohala_lzd_%.lib: $(PNR_DIR)/route.odb $(VIEW_DIR)/view.sdc $(FLOW_DIR)/views.tcl
+	RESULT_DIR=$(PNR_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_DIR)/view.sdc VIEW_CORNER=$* \
+	  FLOW_HOOKS=$(FLOW_HOOKS) $(PNR) -exit $(FLOW_DIR)/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 \
+	  || { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
+
+$(VIEW_DIR)/kohala_lzd.gds: $(PNR_DIR)/final.gds
+	@mkdir -p $(VIEW_DIR)
+	cp $< $@
 
 # The router draws no picture, so OpenROAD renders the placed DEF.
 $(PNR_DIR)/placed.png: $(PNR_DIR)/placed.def $(PNR_SETTINGS)

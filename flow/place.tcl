@@ -14,6 +14,10 @@ foreach liberty $liberty_files {
 }
 read_db $result_dir/pdn.odb
 read_sdc $::env(SDC_FILE)
+
+# The layout times scan_en as a free input, so that its net gets a buffer tree
+# and the scan paths get hold repair. Sign-off holds it by case analysis.
+unset_case_analysis [get_ports scan_en]
 source $wire_rc_script
 
 set_routing_layers -signal $signal_layers -clock $clock_layers

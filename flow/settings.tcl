@@ -23,18 +23,35 @@ set cell_lefs [list \
 set macro_lefs [list \
   $platform_dir/lef/fakeregfile_128x64.lef]
 
-# Slow corner only: placement is judged at SS, 0.63 V, 100 C.
-set liberty_files {}
-foreach threshold {RVT LVT SLVT} {
-  foreach group {AO_%s_SS_nldm_211120.lib.gz INVBUF_%s_SS_nldm_220122.lib.gz
-                 OA_%s_SS_nldm_211120.lib.gz SIMPLE_%s_SS_nldm_211120.lib.gz
-                 SEQ_%s_SS_nldm_220123.lib} {
-    lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_[format $group $threshold]
+# Placement is judged at the slow corner (SS, 0.63 V, 100 C). From the clock
+# tree on, the fast corner (FF, 0.77 V, 0 C) is loaded beside it for hold.
+# The macro has one view, which serves both corners.
+proc corner_liberty {corner} {
+  set files {}
+  foreach threshold {RVT LVT SLVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                   OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                   SEQ_%s_%s_nldm_220123.lib} {
+      lappend files $::platform_dir/lib/NLDM/asap7sc7p5t_[format $group $threshold $corner]
+    }
+  }
+  lappend files $::platform_dir/lib/NLDM/fakeregfile_128x64.lib
+  return $files
+}
+set liberty_files      [corner_liberty SS]
+set corner_libraries   [dict create slow [corner_liberty SS] fast [corner_liberty FF]]
+
+proc read_corners {} {
+  define_corners {*}[dict keys $::corner_libraries]
+  dict for {corner files} $::corner_libraries {
+    foreach liberty $files {
+      read_liberty -corner $corner $liberty
+    }
   }
 }
-lappend liberty_files $platform_dir/lib/NLDM/fakeregfile_128x64.lib
 
 set wire_rc_script     $platform_dir/setRC.tcl
+set extraction_rules   $platform_dir/rcx_patterns.rules
 set tracks_script      $platform_dir/openRoad/make_tracks.tcl
 
 set site_name          asap7sc7p5t
@@ -91,6 +108,11 @@ set supply_pin_layers  {M8 M9}
 set cut_pitch_m5_m8    0.078
 set cut_pitch_m8_m9    0.114
 
+# Under the 1.6 um M8 straps, the M6 and M7 landings of the M5 to M8 stack
+# keep to 640 nm of height, the deck's largest for an M6 shape across its
+# direction, so the stack takes four rows of cuts at most.
+set stack_rows_m5_m8   4
+
 # The kit gives M8 and M9 no resistance, which stops grid analysis.
 set top_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
@@ -114,3 +136,107 @@ set signal_layers      M2-M7
 set clock_layers       M4-M7
 set place_density      0.65
 set routing_adjustment 0.25
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+set clock_root_buffer  BUFx12f_ASAP7_75t_SL
+set clock_buffers      {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_wire_layer   M5
+set clock_sink_cluster 24
+set clock_max_skew     40
+
+# Scheduled offsets, in ps from the mean arrival of the other flops: pin
+# pattern and offset. The history macros are clocked late, because their
+# write data arrives late (-37 ps at the placement with no offset) while their
+# read data has over 300 ps to spare.
+set clock_offsets {
+                       {u_back_end.u_history.g_bank*.u_bank.u_macro/*clk}  20
+}
+
+# =============================================================================
+# Repair and routing
+# =============================================================================
+
+set setup_margin       5
+set hold_margin        10
+set diode_cell         ""
+# Plain fill only, since decap cells added after routing can break spacing
+# to the wires around them.
+set filler_cells       {FILLER*_ASAP7_75t_R FILLER*_ASAP7_75t_L FILLER*_ASAP7_75t_SL}
+set route_threads      $thread_count
+
+# =============================================================================
+# Layout sessions
+# =============================================================================
+
+# Timing scenes: each mode at each corner. The shift mode joins once the
+# clock tree exists, so that repair also holds the scan chains and the
+# scan_clk network in shift.
+proc define_scenes {modes} {
+  foreach mode $modes {
+    foreach corner [dict keys $::corner_libraries] {
+      define_scene ${mode}_$corner -mode $mode -liberty [dict get $::corner_libraries $corner]
+    }
+  }
+}
+
+proc propagate_clocks {modes} {
+  foreach mode $modes {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+}
+
+proc read_modes {} {
+  read_sdc -mode func $::env(SDC_FILE)
+  set modes func
+  if {$::clock_tree_built} {
+    read_sdc -mode shift $::env(SHIFT_SDC_FILE)
+    lappend modes shift
+  }
+  define_scenes $modes
+  if {$::clock_tree_built} {
+    propagate_clocks $modes
+  }
+}
+
+# Opens a saved stage for the stages from the clock tree on. Before the tree
+# is built, clocks stay ideal and the port budgets count from the clock pins.
+proc open_layout {database tree_built} {
+  dict for {corner files} $::corner_libraries {
+    foreach liberty $files {
+      read_liberty $liberty
+    }
+  }
+  read_db $database
+  set ::clock_tree_built $tree_built
+  read_modes
+  unset_case_analysis [get_ports scan_en]
+  source $::wire_rc_script
+  set_wire_rc -clock -layer $::clock_wire_layer
+  set_extraction_rules_file $::extraction_rules
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  set_global_routing_layer_adjustment $::signal_layers $::routing_adjustment
+  set_dont_use $::dont_use_cells
+  flow_hook constraints
+}
+
+# =============================================================================
+# Tool hooks
+# =============================================================================
+
+# A tool's own steps come from the file that FLOW_HOOKS names, as procs called
+# hook_STEP. Without it, each step keeps to the plain commands.
+if {[info exists ::env(FLOW_HOOKS)] && $::env(FLOW_HOOKS) ne ""} {
+  source $::env(FLOW_HOOKS)
+}
+
+proc flow_hook {step args} {
+  if {[llength [info procs ::hook_$step]] == 0} {
+    return {}
+  }
+  return [::hook_$step {*}$args]
+}

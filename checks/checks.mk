@@ -1,0 +1,62 @@
+# -----------------------------------------------------------------------------
+# checks.mk   Scan shift, cell and clock checks of the layout
+# -----------------------------------------------------------------------------
+
+# PNR, FOURSTATE_SIM and PYTHON come from the including Makefile.
+PNR_DIR          ?= build/pnr
+CHECK_DIR        ?= build/checks
+CHECK_SETTINGS   ?= flow/settings.tcl
+
+SCAN_NETLIST     ?= $(PNR_DIR)/final.v
+SCAN_CHAINS      ?= $(PNR_DIR)/scan_chains.txt
+SCAN_TIMEOUT     ?= 1800
+
+CELL_DEF         ?= $(PNR_DIR)/final.def
+FLOORPLAN_DB     ?= $(PNR_DIR)/floorplan.odb
+
+CLOCK_DB         ?= $(PNR_DIR)/route.odb
+CLOCK_PARASITICS ?= extract
+CLOCK_FUNC_SDC   ?= constraints/kohala_lzd_func.sdc
+CLOCK_SHIFT_SDC  ?= constraints/kohala_lzd_shift.sdc
+CLOCK_TIMEOUT    ?= 1800
+INSERTION_LIMIT  ?= 380
+SKEW_LIMIT       ?= 60
+OFFSET_TOLERANCE ?= 15
+
+.PHONY: scan-shift cell-check clock-check
+
+# =============================================================================
+# Scan shift
+# =============================================================================
+
+scan-shift:
+	FOURSTATE_SIM="$(FOURSTATE_SIM)" SCAN_TIMEOUT=$(SCAN_TIMEOUT) \
+	  bash checks/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECK_DIR)/scan_shift
+
+# =============================================================================
+# Cells
+# =============================================================================
+
+# The floorplan database is written out as DEF on every call, so a stale DEF
+# is never judged and the flow stage is never rebuilt from here.
+cell-check:
+	@test -s $(FLOORPLAN_DB) || { echo "CELL CHECK FAIL no database $(FLOORPLAN_DB)"; exit 1; }
+	@mkdir -p $(CHECK_DIR)/cells
+	rm -f $(CHECK_DIR)/cells/floorplan.def
+	printf '%s\n' 'read_db $(FLOORPLAN_DB)' 'write_def $(CHECK_DIR)/cells/floorplan.def' \
+	  > $(CHECK_DIR)/cells/floorplan_def.tcl
+	$(PNR) -exit $(CHECK_DIR)/cells/floorplan_def.tcl > $(CHECK_DIR)/cells/floorplan_def.log 2>&1 \
+	  || { tail -20 $(CHECK_DIR)/cells/floorplan_def.log; echo "CELL CHECK FAIL no DEF of $(FLOORPLAN_DB)"; exit 1; }
+	@echo "floorplan DEF written from $(FLOORPLAN_DB)"
+	$(PYTHON) checks/check_cells.py --def $(CELL_DEF) \
+	  --floorplan-def $(CHECK_DIR)/cells/floorplan.def --settings $(CHECK_SETTINGS)
+
+# =============================================================================
+# Clocks
+# =============================================================================
+
+clock-check:
+	PNR="$(PNR)" CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_TIMEOUT=$(CLOCK_TIMEOUT) \
+	  CLOCK_FUNC_SDC=$(CLOCK_FUNC_SDC) CLOCK_SHIFT_SDC=$(CLOCK_SHIFT_SDC) \
+	  INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) OFFSET_TOLERANCE=$(OFFSET_TOLERANCE) \
+	  bash checks/check_clocks.sh $(CLOCK_DB) $(CHECK_DIR)/clocks
