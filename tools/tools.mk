@@ -6,13 +6,14 @@
 # Commands
 # =============================================================================
 
-THREADS        ?= 4
+THREADS        ?= 8
 SYNTH_THREADS  ?= 3
 
 SYNTH          ?= gatesyn
 EQUIV          ?= eqcheck
 SIMULATOR      ?= poppy
 PNR            ?= laypnr -threads $(THREADS) -no_splash
+FLOW_HOOKS     ?= tools/pnr_hooks.tcl
 
 # Simulation: SIM compiles and runs in four states, VERILATE builds a
 # two-state model with Verilator's options.
@@ -53,8 +54,12 @@ files.synth    := $(SYNTH_DIR)/$(TOP).v
 .PHONY: synth
 synth: $(files.synth)
 
+$(STAMPS)/synth: STAMP_VARS = $(SYNTH) $(LIB_DIR) $(LANES) $(SYNTH_THREADS)
+$(STAMPS)/synth: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl FORCE
+	$(content_stamp)
+
 # The stage folder beside the netlist guides the equivalence check.
-$(files.synth): $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/tools.mk
+$(files.synth): $(STAMPS)/synth
 	rm -rf $(SYNTH_DIR)
 	mkdir -p $(SYNTH_DIR)
 	$(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
