@@ -150,9 +150,11 @@ set clock_max_skew     40
 # Scheduled offsets, in ps from the mean arrival of the other flops: pin
 # pattern and offset. The history macros are clocked late, because their
 # write data arrives late (-37 ps at the placement with no offset) while their
-# read data has over 300 ps to spare.
+# read data has over 300 ps to spare. The tree builder gives each macro a leaf
+# buffer of its own for its 50 fF of clock pins, which lands them about 70 ps
+# after the flops, and the schedule takes that figure.
 set clock_offsets {
-                       {u_back_end.u_history.g_bank*.u_bank.u_macro/*clk}  20
+                       {u_back_end.u_history.g_bank*.u_bank.u_macro/*clk}  70
 }
 
 # =============================================================================
