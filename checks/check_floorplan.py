@@ -289,6 +289,17 @@ def check_outline(report, design, settings, cells, netlist_cells):
                 f"start {start:.2f} % (settings {goal:.0f} %), placed {100.0 * placed / core_area:.2f} %")
 
 
+
+# Coordinates come from DEF units through floating point, so shapes that only
+# abut (a row's end cap against a halo) are told apart by a nanometre at most.
+EPSILON = 1e-3
+
+
+def overlaps(a, b):
+    return (a[0] < b[2] - EPSILON and a[2] > b[0] + EPSILON
+            and a[1] < b[3] - EPSILON and a[3] > b[1] + EPSILON)
+
+
 def check_macros(report, design, settings, cells):
     master = one(settings, "macro_master")
     channel = one(settings, "channel_width", float)
@@ -346,11 +357,11 @@ def check_macros(report, design, settings, cells):
         cell_count += 1
         box = placed_box(component, cells)
         for macro, keepout in boxes:
-            if box[0] < keepout[2] and box[2] > keepout[0] and box[1] < keepout[3] and box[3] > keepout[1]:
+            if overlaps(box, keepout):
                 faults.append(f"{name} lies in the keep-out of {macro}")
     for x0, y, x1 in design["rows"]:
         for macro, keepout in boxes:
-            if x0 < keepout[2] and x1 > keepout[0] and keepout[1] <= y < keepout[3]:
+            if x0 < keepout[2] - EPSILON and x1 > keepout[0] + EPSILON and keepout[1] - EPSILON <= y < keepout[3] - EPSILON:
                 faults.append(f"a row at y {y:.3f} enters the keep-out of {macro}")
     report.rule("keep-outs", faults, f"{cell_count} cells outside {len(boxes)} halos of {halo} um")
 
