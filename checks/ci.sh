@@ -41,10 +41,10 @@ step xcheck    make -s xcheck
 # Layout at full size
 # =============================================================================
 step synth     make -s synth
-step place     make -s place picture
+step place     make -s place build/pnr/placed.png
 step early     make -s early
 step floorplan make -s floorplan-check
-step route     make -s route
+step route     make -s route build/pnr/routed.png
 
 # The routed layout against the sign-off command's layout and timing checks:
 # legal macros and cells, supplies, unrouted nets, router DRC and slack. A

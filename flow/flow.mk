@@ -26,7 +26,7 @@ endef
 floorplan: $(PNR_DIR)/floorplan.odb
 pdn:       $(PNR_DIR)/pdn.odb
 place:     $(PNR_DIR)/placed.odb
-picture:   $(PNR_DIR)/placed.png
+picture:   $(PNR_DIR)/placed.png $(PNR_DIR)/routed.png
 cts:       $(PNR_DIR)/cts.odb
 grt:       $(PNR_DIR)/grt.odb
 route:     $(PNR_DIR)/route.odb
@@ -118,16 +118,21 @@ $(VIEW_DIR)/kohala_lzd.gds: $(PNR_DIR)/final.gds
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
-# The router draws no picture, so OpenROAD renders the placed DEF.
-$(PNR_DIR)/placed.png: $(PNR_DIR)/placed.def $(PNR_SETTINGS)
+# The router draws no picture, so OpenROAD renders the DEF. The routed picture
+# shows the supply straps, which hide the cells and signal wires below.
+define render_def
 	printf '%s\n' \
 	  'source $(PNR_SETTINGS)' \
 	  'set_thread_count $$thread_count' \
 	  'read_lef $$tech_lef' \
 	  'foreach lef [concat $$cell_lefs $$macro_lefs] { read_lef $$lef }' \
-	  'read_def $(PNR_DIR)/placed.def' \
-	  'save_image -width 1000 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
-	     -display_option {Misc/Instances/Names false} $@' > $(PNR_DIR)/picture.tcl
-	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $(PNR_DIR)/picture.tcl > $(PNR_DIR)/picture.log 2>&1 \
-	  || { tail -20 $(PNR_DIR)/picture.log; exit 1; }
+	  'read_def $(1)' \
+	  'save_image -width 1000 $(2) -display_option {Misc/Instances/Names false} $@' > $@.tcl
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit $@.tcl > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
+endef
 
+$(PNR_DIR)/placed.png: $(PNR_DIR)/placed.def $(PNR_SETTINGS)
+	$(call render_def,$(PNR_DIR)/placed.def,-display_option {Nets/Power false} -display_option {Nets/Ground false})
+
+$(PNR_DIR)/routed.png: $(PNR_DIR)/final.def $(PNR_SETTINGS)
+	$(call render_def,$(PNR_DIR)/final.def,)
