@@ -33,8 +33,8 @@ cap binds the port registers as much as the rest of the block.
 ====================
 
 An offset is counted from the mean arrival of the flops that have no scheduled
-offset, negative when the sink is clocked earlier. The table lists the offsets
-planned so far.
+offset, positive when the sink is clocked later. The table lists the offsets in
+force.
 
 .. list-table::
    :header-rows: 1
@@ -45,18 +45,32 @@ planned so far.
      - Paths
      - Reason
    * - History macro clock pins (rclk and wclk of all 16 macros)
-     - -40 ps
-     - The macro read data (rdata_out) to the read data registers in the centre
-       gains 40 ps. The bank address registers to raddr_in and ren_in, and the
-       write address, data and enable into the macro, lose 40 ps.
-     - Lends read data time from the bank address path. The read path carries
-       the 240 ps macro access and up to 60 ps of wire to the centre. The early
-       clock also covers 40 ps of the 50 ps hold that the macro inputs need. Both
-       figures rest on the macro's typical view and are estimates.
+     - +70 ps
+     - The write data, write address and enable, and the bank address into
+       raddr_in and ren_in gain 70 ps. The macro read data (rdata_out) to the
+       read data registers loses 70 ps, and the macro inputs need 70 ps more
+       hold.
+     - The placed timing with no offset (run placement-2) had the write data
+       into the macros 37 ps short, through the write word select behind the
+       result register, while the read data had 320 ps to spare at SS. The
+       first intent of the plan, the macros 40 ps early, would have taken time
+       from the short path, so it was reversed. The tree builder gives each
+       macro a leaf buffer of its own for its two 25 fF clock pins, which lands
+       the pins 63 to 73 ps after the flops in every trial, so the schedule
+       takes 70 ps rather than fighting the tree. Hanging the macros on chosen
+       tree nets was tried (run route-1): it reached 20 ps on some macros but
+       spread from -5 to +58 ps, and a buffer input on a long upper-level net
+       came out at 173 ps of slew.
 
 Offsets are also allowed at the loop registers of the boundary loop and the
 window scheduler. None is planned there, and one is added only if the placed
 timing shows a need, with its path and reason in the table.
+
+The clock tree stage measures each macro against the mean arrival of the flops
+after the tree is built. A macro that arrives more than 10 ps before its intent
+gets a BUFx12f in front of its clock pins, up to four. The macro clock nets and
+their drivers are then kept out of timing repair, so that repair cannot move
+the offset afterwards.
 
 
 3. Port-register arrival
@@ -74,16 +88,18 @@ at every port by its full size. The figure is agreed before the tree is built.
 4. Measured figures
 ===================
 
-The figures are read from the routed layout by the project's own script. No
-layout has been routed yet, so every measured cell of the table reads not
-measured.
+The figures are read from the routed layout of run route-2 (commit 6a899fd)
+with extracted wires by the project's clock check, which reads the limits
+and intents from the layout settings. The check reads arrivals at the slow
+corner only, so the fast column holds the clock slew alone. The port-register
+arrival is not yet measured against an agreed figure.
 
-===========================================  =============================  ============  ============
-Quantity                                     Limit or intent                SS            FF
-===========================================  =============================  ============  ============
-Largest insertion delay at any sink          380 ps or less at SS           not measured  not measured
-Skew among flops with no scheduled offset    60 ps or less                  not measured  not measured
-Macro clock pins, mean offset                -40 ps, within 15 ps at SS     not measured  not measured
-Macro clock pins, worst offset               Within 15 ps of -40 ps at SS   not measured  not measured
-Port registers, mean arrival                 Agreed figure (section 3)      not measured  not measured
-===========================================  =============================  ============  ============
+===========================================  =============================  ================  ============
+Quantity                                     Limit or intent                SS                FF
+===========================================  =============================  ================  ============
+Largest insertion delay at any sink          380 ps or less at SS           353.4 ps          not measured
+Skew among flops with no scheduled offset    60 ps or less                  26.7 ps           not measured
+Macro clock pins, offsets                    +70 ps, within 15 ps at SS     +64 to +82 ps      not measured
+Clock-pin slew, both modes                   60 ps or less                  55.4 ps           45.2 ps
+Port registers, mean arrival                 Agreed figure (section 3)      not measured      not measured
+===========================================  =============================  ================  ============

@@ -129,7 +129,7 @@ lzd_history, lzd_history_bank          Complete-word write path and written boun
                                        around the macro
 lzd_read_align                         Read data registers (1,024 bits), merged with the recent bytes by
                                        bank
-lzd_overlap_fwd                        Copy remainders and source class of each slot, final byte select,
+lzd_overlap_fwd                        Source offset and class of each slot, decoded final byte select,
                                        result register, OUT stage, recent-byte buffer (128 bytes)
 lzd_egress                             Two-word valid/ready skid buffer
 lzd_regs                               Four-phase register port, control and status, crossings
@@ -308,6 +308,21 @@ cells the core area is (14,000 + 4,494) / 0.60 = 30,823 um2, and a 1.25:1
 rectangle of that area is 196 um wide and 157 um tall. The first synthesis
 replaces the cell area, and the outline is fixed at RTL freeze.
 
+At RTL freeze the synthesized cells take 14,893 um2, and the outline is fixed
+as the table gives. Cells and macros fill 60.4% of the core.
+
+==============  ============================  ===============
+Outline         Width x height                Area
+==============  ============================  ===============
+Die             205.200 x 164.160 um          33,685.6 um2
+Core            200.880 x 159.840 um (2.16    32,108.7 um2
+                um margin)
+==============  ============================  ===============
+
+The macro pin columns are kept free of M5 over their first 0.12 um. Without
+that, the router drops M5 vias straight onto the M4 pins, whose landings crowd
+the macro's own M4 supply bars 48 nm inside the edge.
+
 The macros stand upright in two bands of eight, one along the north core edge
 and one along the south core edge. A band is four face-to-face pairs, 8 x 8.36 =
 66.9 um of macro width out of 196 um. The macro has 210 signal pins on M4 along
@@ -354,10 +369,13 @@ The core_clk tree is rooted near the core centre and fed from the core_clk pin o
 the north edge. The macro clock pins are balanced on the same tree as the
 registers, with their own scheduled offset. The limits on insertion delay, skew
 and offsets, and every scheduled offset with its path and reason, are listed in
-the Kohala-LZD Skew Schedule. The first intent is to clock the macros 40 ps early
-to lend read data time from the bank address path. Scheduled offsets are also
-allowed at the loop registers (boundary loop, window scheduler), and the placed
-timing decides the final figures.
+the Kohala-LZD Skew Schedule. The first intent was to clock the macros 40 ps
+early to lend read data time from the bank address path. The placed timing
+showed the opposite need (the write data into the macros short by 37 ps, the
+read data 320 ps to spare), so the macros are clocked 70 ps late, where the
+tree builder puts them. Scheduled
+offsets are also allowed at the loop registers (boundary loop, window
+scheduler), and the placed timing decides the final figures.
 
 The port budgets count from one port-register clock arrival for each corner.
 That figure is agreed with both neighbours, lies under the insertion cap, and is
@@ -379,6 +397,9 @@ The macro's supply pins are M4 stripes across its full width at a pitch of
 0.768 um, and the macro blocks M1 to M4 only, so an M5 strap can cross it
 anywhere. Since an upright macro is 8.36 um wide, the M5 strap pitch over the
 bands must stay below that width so that every macro gets straps of both nets.
+The via stacks from M5 to the 1.6 um M8 straps take four rows of cuts at most,
+so that their M6 landings stay within the deck's 640 nm limit on the height of
+an M6 shape.
 
 Each macro draws 3 mW at full rate, 48 mW for all 16. Static IR drop stays within
 3% of the supply on each rail with that macro power and the cell power of the
@@ -404,10 +425,10 @@ Path                                     Terms                                  
 =======================================  ===========================================================  =====  ======
 Boundary loop                            95 clock-to-QN + 230 select of next4 + 90 end of flit and     485    193
                                          head select + 25 setup + 20 uncertainty + 25 OCV
-Bank address to macro (estimate)         95 + 60 wire + 55 macro setup (50 typical, 10% derate) +      278    400
-                                         20 uncertainty + 8 OCV + 40 lost to the early macro clock
-Read data to centre (estimate)           240 access (218 typical, 10% derate) + 60 wire + 25 setup +   320    358
-                                         20 uncertainty + 15 OCV - 40 lent by the early macro clock
+Bank address to macro (estimate)         95 + 60 wire + 55 macro setup (50 typical, 10% derate) +      168    510
+                                         20 uncertainty + 8 OCV - 70 lent by the late macro clock
+Read data to centre (estimate)           240 access (218 typical, 10% derate) + 60 wire + 25 setup +   430    248
+                                         20 uncertainty + 15 OCV + 70 lost to the late macro clock
 FWD loop, result to next result          95 + 280 select of about 300 inputs (one-hot select           505    173
                                          registered) + 60 wire + 25 setup + 20 uncertainty + 25 OCV
 =======================================  ===========================================================  =====  ======
@@ -433,8 +454,8 @@ credit_return, out outputs  678 - 270 output delay - 20 - 95            293 ps
 Every port budget has a minimum of 0 ps, so each input path must be longer than
 the hold of its port register plus 8 ps of hold uncertainty and the register's
 arrival above the agreed figure. The macro inputs need 50 ps of hold (an
-estimate, typical view) plus 8 ps of uncertainty, of which the early macro clock
-covers 40 ps at SS. The fast-corner hold buffers come from the placed timing at
+estimate, typical view) plus 8 ps of uncertainty, and the late macro clock adds
+70 ps to that need. The fast-corner hold buffers come from the placed timing at
 FF and must stay under 7% of the cell area.
 
 
@@ -476,6 +497,12 @@ regs        Register port, both crossings, the HIST_SIZE change protocol with it
 resets      Each reset alone in mid-traffic with an access in the first cycle after
             it ends, both resets together at minimum length, in each cycle of a
             register transfer
+cuts        Replays into a pipeline held by acknowledgements, from a refill and from
+            steady traffic, with out_ready falling shortly after the
+            acknowledgements stop
+stalls      out_ready falling while 0 to 120 acknowledged bytes are left around a
+            replay, and replays while a window spanning two flits is still on its
+            way to OUT
 ==========  ==========================================================================
 
 The latency bound of the Kohala-LZD Interface, section 6, is asserted on every

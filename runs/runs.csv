@@ -3,3 +3,9 @@ synthesis-1,c7088b1,synthesis,-118,,,,,18659,estimate by the synthesizer; 104280
 placement-1,c7088b1,detailed placement,-80,-16.5,,4829,,21057,ideal clocks at SS; trial global route over adjusted capacity
 bench-1,e84ae4b,testbench,,,,,,,10 runs pass; 32.00 bytes per cycle
 mutants-1,d18b843,mutants and coverage,,,,,,,27/30 and 17/20 caught; lines 98.7% branches 97.9%
+synthesis-2,6ffbe44,synthesis,-4,,,,,19296,estimate by the synthesizer; 103135 cells
+function-2,96ff500,testbench mutants and coverage,,,,,,,11 runs pass; 32.00 bytes per cycle; mutants 29/30 and 19/20; lines and branches 100%
+placement-2,6ffbe44,detailed placement,-34,,,,,,ideal clocks at SS; before the M5 to M8 stack change (working tree)
+route-1,none (working tree before 17d8291),detailed route,1,0,10,,0,,first full pass; macro clocks on gated tree nets (equivalence failed at sign-off); single-mode repair
+placement-3,6a899fd,detailed placement,-38,-0.90,,,,17335,ideal clocks at SS
+route-2,6a899fd,detailed route,1,0,8,0,0,18410,router's own extraction; both modes at SS and FF; 1299 tracks over adjusted capacity at global route and none over real capacity
