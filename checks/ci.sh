@@ -47,8 +47,9 @@ step floorplan make -s floorplan-check
 step route     make -s route build/pnr/routed.png
 
 # The routed layout against the sign-off command's layout and timing checks:
-# legal macros and cells, supplies, unrouted nets, router DRC and slack. A
-# failure that signoff/pending lists leaves the run open and passes.
+# legal cells and macros, supplies, unrouted nets, router DRC and slack in both
+# modes at every corner. A failure that signoff/pending lists leaves the run
+# open and passes.
 step routed    make -s routed-checks
 step equiv     make -s equiv EQUIV_NETLIST=build/pnr/final.v
 
