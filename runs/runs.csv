@@ -9,4 +9,4 @@ placement-2,6ffbe44,detailed placement,-34,,,,,,ideal clocks at SS; before the M
 route-1,none (working tree before 17d8291),detailed route,1,0,10,,0,,first full pass; macro clocks on gated tree nets (equivalence failed at sign-off); single-mode repair
 placement-3,6a899fd,detailed placement,-38,-0.90,,,,17335,ideal clocks at SS
 route-2,6a899fd,detailed route,1,0,8,0,0,18410,router's own extraction; both modes at SS and FF; 1299 tracks over adjusted capacity at global route and none over real capacity
-signoff-1,6a899fd,whole sign-off,0,0,,,0,,slack and drc pass; ir 6.51% and 48 port buffers fail; clocks sdc constrained exceptions not finished at 77 minutes
+signoff-1,6a899fd,whole sign-off,8,0,5,,0,18252,SIGNOFF FAIL: ir 6.51% and 48 port buffers; slack drc lvs gatesim clocks pass; 244.8 mW

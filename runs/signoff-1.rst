@@ -4,13 +4,12 @@ Run signoff-1: whole sign-off
 
 The whole sign-off command ran on the routed layout of run route-2 (commit
 6a899fd, sign-off configuration of commit fa8e00f) in both modes (func and
-shift) at every corner, with its own extracted parasitics, on 3 jobs, started with --record. The
-table lists every check that had reported when this record was written, 77
-minutes into the run. The timing audits of clocks, sdc, constrained and
-exceptions were then still running (the shift mode's audit at SS had taken
-over 40 minutes on one core), and the checks that follow them (goals, faults,
-levels, record) had not reported, so the run has no verdict line and
-runs/signoff.csv was not written by this run.
+shift) at every corner, with its own extracted parasitics, on 3 jobs, in 112 minutes, and recorded its
+figures in runs/signoff.csv (written by the sign-off command's --record). The
+verdict was SIGNOFF FAIL: 23 checks passed, and electrical, ir, and the stale
+pending rows of gatesim, drc and slack failed. Sign-off read setup slack
++7.8 ps and hold slack +4.9 ps over both modes and all corners, 62,564 timed
+endpoints, 18,252 um2 of cell area and 244.8 mW for the workload.
 
 1. Results by check
 ===================
@@ -43,9 +42,17 @@ routing      pass
 gatesim      pass      22 of 22 runs; only the stale pending row failed
 drc          pass      only the stale pending row failed
 mutants      pass      29 of 30 and 19 of 20
+exceptions   pass
+constrained  pass      both resets timed by set_max_delay alone
+clocks       pass
+sdc          pass
+goals        pass      32.00 bytes per cycle against 32.0
 antenna      n/a       the kit has no antenna rules
 rebuilt      n/a       no rebuilt view is listed
 frozen       n/a       the configuration freezes nothing
+levels       n/a       no hardened block
+faults       n/a       no fault is listed
+record       n/a       figures written, nothing to compare with
 ===========  ========  ==========================================================
 
 2. Failures and their causes
