@@ -82,3 +82,18 @@ pending rows
 No ECO stage was run, since the router left no marker and routed timing met.
 The hand-off views were written once (make views) and were not read back by
 any check.
+
+4. Worst setup path
+===================
+
+The worst core_clk setup path of the run, in func at SS, from the sign-off
+command's report (times in ns)::
+
+    Startpoint: u_back_end.u_copy_agen.bank_start_phase[33]$_DFF_P_
+    Endpoint: u_back_end.u_overlap_fwd.rd_index[13][6]$_DFF_P_
+                                            0.8804   data required time
+                                           -0.8726   data arrival time
+                                            0.0078   slack (MET)
+
+It is the AGEN to RD source offset path of the back end, which the timing
+round of commit 6ffbe44 shortened from -80 ps at placement.
