@@ -391,19 +391,25 @@ its inputs would lose 130 ps of setup.
 ==============
 
 Signals use M1 to M7, and M8 and M9 carry power. The grid has M1 and M2 rails
-under the cell rows, M5 straps that also cross the macros and reach their M4
-supply pins, M6 straps, and M8 and M9 straps that carry the block's supply pins.
-The macro's supply pins are M4 stripes across its full width at a pitch of
-0.768 um, and the macro blocks M1 to M4 only, so an M5 strap can cross it
-anywhere. Since an upright macro is 8.36 um wide, the M5 strap pitch over the
-bands must stay below that width so that every macro gets straps of both nets.
-The via stacks from M5 to the 1.6 um M8 straps take four rows of cuts at most,
-so that their M6 landings stay within the deck's 640 nm limit on the height of
-an M6 shape.
+under the cell rows, M5 straps every 3.6 um that feed the rails, M6 straps every
+5.4 um, and M8 and M9 straps 1.6 um wide every 10.8 um that carry the block's
+supply pins. The rails are 18 nm wide, so the M5 strap pitch sets most of the
+drop in the cell rows. The M5 straps reach M8 through via stacks of four rows
+of cuts at most, so that their M6 landings stay within the deck's 640 nm limit
+on the height of an M6 shape.
 
-Each macro draws 3 mW at full rate, 48 mW for all 16. Static IR drop stays within
-3% of the supply on each rail with that macro power and the cell power of the
-workload run.
+Each macro has a grid of its own. Its supply pins are M4 stripes across its
+full width at a pitch of 0.768 um, and it blocks M1 to M4 only. Over each macro,
+four pairs of 0.312 um M5 straps take the M4 stripes, and 0.544 um M6 and M7
+straps every 4.32 um join them to every M8 strap that crosses the macro. The
+M5 straps keep 0.35 um clear of both macro edges, where the signal pins lie.
+With the core grid alone, the first whole sign-off run (run signoff-1) read a
+static drop of 6.05% on VDD and 6.51% on VSS at the macros: each macro's
+current (about 16 mA in that analysis) climbed through one or two 0.12 um M5
+straps and a few four-row stacks.
+
+Static IR drop stays within 3% of the supply on each rail with the macro power
+and the cell power of the workload run.
 
 
 11. Timing budgets at SS

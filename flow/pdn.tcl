@@ -24,9 +24,10 @@ set_voltage_domain -name CORE -power $power_net -ground $ground_net
 # =============================================================================
 
 # M5 and M6 straps run over the macros as well, since the macros block only
-# M1 to M4. M7 carries no strap and stays free for signals, so M8 joins the
-# M5 straps where it crosses them, through small M6 and M7 landings. Joined
-# to M6 instead, the parallel straps would need M7 bars across the die.
+# M1 to M4. Outside the macros M7 carries no strap and stays free for
+# signals, so M8 joins the M5 straps where it crosses them, through small M6
+# and M7 landings. Joined to M6 instead, the parallel straps would need M7
+# bars across the die.
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layers
 
 foreach rail $rail_straps {
@@ -50,10 +51,19 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $cut_pitch_m8_m9
 # =============================================================================
 
 # The macro supply pins are M4 bars across the whole macro; the M5 straps
-# above them take vias down to every bar they cross.
+# above them take vias down to every bar they cross, and the M6 and M7 straps
+# join them to the core grid's M8.
 define_pdn_grid -name history_macros -macro -cells $macro_master \
   -voltage_domains CORE -halo [lrepeat 4 $macro_halo]
+foreach strap $macro_straps {
+  lassign $strap layer width spacing pitch offset
+  add_pdn_stripe -grid history_macros -layer $layer -width $width -spacing $spacing \
+    -pitch $pitch -offset $offset
+}
 add_pdn_connect -grid history_macros -layers {M4 M5}
+add_pdn_connect -grid history_macros -layers {M5 M6} -cut_pitch $cut_pitch_macro
+add_pdn_connect -grid history_macros -layers {M6 M7} -cut_pitch $cut_pitch_macro
+add_pdn_connect -grid history_macros -layers {M7 M8} -cut_pitch $cut_pitch_macro
 
 pdngen
 

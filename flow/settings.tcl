@@ -96,12 +96,25 @@ set rail_straps {
                        {M1    0.018   -        0.54    0}
                        {M2    0.018   -        0.54    0}
 }
+# The M1 and M2 rails are 18 nm wide, so the M5 straps that feed them stand
+# 3.6 um apart. M8 and M9 carry no signals and repeat every 10.8 um.
 set core_straps {
-                       {M5    0.12    0.072    5.4     0.300}
+                       {M5    0.12    0.072    3.6     0.300}
                        {M6    0.288   0.096    5.4     0.513}
-                       {M8    1.6     1.0      21.6    2.0}
-                       {M9    1.6     1.0      21.6    2.0}
+                       {M8    1.6     1.0      10.8    2.0}
+                       {M9    1.6     1.0      10.8    2.0}
 }
+
+# Each history macro draws about 16 mA through its M4 supply bars. Over the
+# macros, wide M5 straps take the bars, and M6 and M7 straps carry the current
+# up to every M8 strap that crosses the macro. The M5 straps keep 0.35 um
+# clear of both macro edges, where the signal pins lie.
+set macro_straps {
+                       {M5    0.312   0.688    2.0     0.7}
+                       {M6    0.544   1.616    4.32    0.3}
+                       {M7    0.544   1.616    4.32    0.6}
+}
+set cut_pitch_macro    0.078
 set supply_pin_layers  {M8 M9}
 
 # Stacked vias above M5 keep the deck's cut spacing (V6 0.045, V8 0.057).
