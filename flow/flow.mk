@@ -21,7 +21,7 @@ define run_stage
 	  || { tail -40 $(PNR_DIR)/$(1).log; exit 1; }
 endef
 
-.PHONY: floorplan pdn place picture cts grt route gds views
+.PHONY: floorplan pdn place picture cts grt route gds views risk-paths
 
 floorplan: $(PNR_DIR)/floorplan.odb
 pdn:       $(PNR_DIR)/pdn.odb
@@ -136,3 +136,10 @@ $(PNR_DIR)/placed.png: $(PNR_DIR)/placed.def $(PNR_SETTINGS)
 
 $(PNR_DIR)/routed.png: $(PNR_DIR)/final.def $(PNR_SETTINGS)
 	$(call render_def,$(PNR_DIR)/final.def,)
+
+# Placed setup of the plan's risk paths and the front stages, a report only.
+risk-paths: $(PNR_DIR)/placed.odb
+	SDC_FILE=$(PNR_SDC) RESULT_DIR=$(PNR_DIR) FLOW_HOOKS=$(FLOW_HOOKS) \
+	  $(PNR) -exit $(FLOW_DIR)/risk_paths.tcl > $(PNR_DIR)/risk_paths.rpt 2>&1 \
+	  || { tail -20 $(PNR_DIR)/risk_paths.rpt; exit 1; }
+	grep '^RISK' $(PNR_DIR)/risk_paths.rpt

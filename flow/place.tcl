@@ -45,6 +45,10 @@ global_placement -incremental -timing_driven -routability_driven -density $place
 estimate_parasitics -placement
 repair_design
 
+# Setup repair with ideal clocks: sizing and buffering on the paths that the
+# placement leaves long, ahead of the clock tree.
+repair_timing -setup -setup_margin $place_setup_margin
+
 # Every tie load gets its own tie cell beside it, instead of one net across
 # the die (the macros' write masks are tied high).
 set tie_ports {}

@@ -148,6 +148,7 @@ set sync_first_stage   {*sync_stage1*}
 set signal_layers      M2-M7
 set clock_layers       M4-M7
 set place_density      0.65
+set place_setup_margin 0
 set routing_adjustment 0.25
 
 # =============================================================================
