@@ -11,6 +11,50 @@ set result_dir $::env(RESULT_DIR)
 open_layout $result_dir/cts.odb 1
 
 # =============================================================================
+# Input port buffers
+# =============================================================================
+
+# An input port whose net reaches any cell other than a buffer or an inverter
+# gets a buffer at its pin, driving all of the port's former loads. The buffer
+# stands inside the core next to the pin, and is kept from the repair steps so
+# that the port never meets logic again.
+proc port_pin_location {bterm inset} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDefUnits]
+  set core  [$block getCoreArea]
+  set box   [[lindex [$bterm getBPins] 0] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set x [expr {min(max($x, [$core xMin] / double($dbu) + $inset), [$core xMax] / double($dbu) - $inset)}]
+  set y [expr {min(max($y, [$core yMin] / double($dbu) + $inset), [$core yMax] / double($dbu) - $inset)}]
+  return [list $x $y]
+}
+
+set port_buffers 0
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"
+      || [$bterm getName] in $port_buffer_skip} {
+    continue
+  }
+  set net [$bterm getNet]
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![regexp {^(BUF|HB|INV)} [$master getName]]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] \
+    -location [port_pin_location $bterm $port_buffer_inset] \
+    -buffer_name port_buf_[incr port_buffers]]
+  set_dont_touch $buffer
+}
+puts "Input port buffers inserted: $port_buffers"
+
+# =============================================================================
 # Repair on the placement
 # =============================================================================
 

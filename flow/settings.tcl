@@ -177,6 +177,13 @@ set clock_offsets {
 
 set setup_margin       5
 set hold_margin        10
+
+# Each switching input meets a buffer of its own at the pin before any logic,
+# so that the neighbour's driver sees one known load. Clock inputs keep their
+# tree roots, and inputs whose loads are all buffers already need none.
+set port_buffer_cell   BUFx4_ASAP7_75t_R
+set port_buffer_skip   {core_clk cfg_clk scan_clk}
+set port_buffer_inset  1.0
 set diode_cell         ""
 # Plain fill only, since decap cells added after routing can break spacing
 # to the wires around them.
