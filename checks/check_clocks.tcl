@@ -20,6 +20,10 @@ set work_dir         [env_value CLOCK_WORK .]
 set insertion_limit  [env_value INSERTION_LIMIT 380]
 set skew_limit       [env_value SKEW_LIMIT 60]
 set offset_tolerance [env_value OFFSET_TOLERANCE 15]
+# Agreed clock arrival at the port registers, as corner and ps pairs, and the
+# allowed distance from it.
+set port_arrival     [env_value PORT_ARRIVAL {}]
+set port_tolerance   [env_value PORT_ARRIVAL_TOLERANCE 15]
 
 set failures 0
 proc figure {name value limit verdict source} {
@@ -139,6 +143,85 @@ if {$mode eq "func"} {
       $pattern [llength $pins] $low $high $worst_pin]
     figure "offset $intent ps" [format "%+.1f..%+.1f" $low $high] "$intent +- $offset_tolerance ps" \
       [expr {$worst_miss <= $offset_tolerance ? "PASS" : "FAIL"}] $source
+  }
+}
+
+# =============================================================================
+# Port-register arrival, functional mode at every corner
+# =============================================================================
+
+# The port budgets count from the mean clock arrival at the core_clk
+# registers, midway between early and late. The neighbours balance their own
+# trees to one agreed arrival for each corner, so both that mean and the mean
+# over the registers on port paths are held to it.
+proc corner_arrivals {pins corner} {
+  set found [dict create]
+  foreach pin $pins {
+    sta::redirect_string_begin
+    report_arrival -scene $corner -digits 6 $pin
+    set text [sta::redirect_string_end]
+    if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+      puts "CLOCK CHECK FAIL unread arrival of [get_full_name $pin] at $corner: $text"
+      exit 1
+    }
+    dict set found [get_full_name $pin] [expr {($early + $late) / 2.0}]
+  }
+  return $found
+}
+
+proc mean_of {values} {
+  expr {[tcl::mathop::+ {*}$values] / double([llength $values])}
+}
+
+if {$mode eq "func"} {
+  if {[llength $port_arrival] == 0 || [llength $port_arrival] % 2} {
+    figure "port-register arrival" "no figure" "corner ps pairs" FAIL $source
+  } else {
+    # Registers of core_clk that a clock tree buffer drives: clock gates and
+    # the macros are no sinks of the tree.
+    set registers {}
+    foreach pin [all_registers -clock core_clk -rise_clock core_clk -edge_triggered -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell ref_name] eq $macro_master || [string match ICG* [get_property $cell ref_name]]} {
+        continue
+      }
+      lappend registers $pin
+    }
+    # Registers on port paths: data inputs and outputs, neither clocks, scan
+    # nor resets.
+    set data_inputs {}
+    foreach port [all_inputs -no_clocks] {
+      if {![regexp {^(scan_|.*rst)} [get_full_name $port]]} {
+        lappend data_inputs $port
+      }
+    }
+    set port_cells [dict create]
+    foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
+      dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+    }
+    foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+      if {![get_property $pin is_port]} {
+        dict set port_cells [get_full_name [get_cells -of_objects $pin]] 1
+      }
+    }
+    set port_registers {}
+    foreach pin $registers {
+      if {[dict exists $port_cells [get_full_name [get_cells -of_objects $pin]]]} {
+        lappend port_registers $pin
+      }
+    }
+    puts [format "  port registers: %d of %d core_clk registers" [llength $port_registers] [llength $registers]]
+    if {[llength $port_registers] == 0 || [llength $registers] == 0} {
+      figure "port-register arrival" "no registers" "" FAIL $source
+    }
+    foreach {corner agreed} $port_arrival {
+      set all_mean  [mean_of [dict values [corner_arrivals $registers $corner]]]
+      set port_mean [mean_of [dict values [corner_arrivals $port_registers $corner]]]
+      foreach {name value} [list "mean arrival, $corner" $all_mean "port-register mean, $corner" $port_mean] {
+        figure $name [format %.1f $value] "$agreed +- $port_tolerance ps" \
+          [expr {abs($value - $agreed) <= $port_tolerance ? "PASS" : "FAIL"}] $source
+      }
+    }
   }
 }
 

@@ -22,6 +22,10 @@ CLOCK_TIMEOUT    ?= 1800
 INSERTION_LIMIT  ?= 380
 SKEW_LIMIT       ?= 60
 OFFSET_TOLERANCE ?= 15
+# Agreed core_clk arrival at the port registers, in ps at each corner
+# (Kohala-LZD Integration Notes, clock arrival at the ports).
+PORT_ARRIVAL     ?= slow 250 fast 160
+PORT_ARRIVAL_TOLERANCE ?= 15
 
 .PHONY: scan-shift cell-check clock-check
 
@@ -59,4 +63,5 @@ clock-check:
 	PNR="$(PNR)" CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_TIMEOUT=$(CLOCK_TIMEOUT) \
 	  CLOCK_FUNC_SDC=$(CLOCK_FUNC_SDC) CLOCK_SHIFT_SDC=$(CLOCK_SHIFT_SDC) \
 	  INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) OFFSET_TOLERANCE=$(OFFSET_TOLERANCE) \
+	  PORT_ARRIVAL="$(PORT_ARRIVAL)" PORT_ARRIVAL_TOLERANCE=$(PORT_ARRIVAL_TOLERANCE) \
 	  bash checks/check_clocks.sh $(CLOCK_DB) $(CHECK_DIR)/clocks
