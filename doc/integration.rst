@@ -29,7 +29,8 @@ scan_clk   100 MHz    Test controller       South  Scan shift only
 
 core_clk is balanced inside the block so that the port registers receive it at
 one agreed arrival for each corner, the figure to which both neighbours balance
-their own port registers (Kohala-LZD Skew Schedule, section 3). The chip tree
+their own port registers: 250 ps at SS and 160 ps at FF, each within 15 ps
+(Kohala-LZD Skew Schedule, section 3). The chip tree
 delivers core_clk to the block's pin. cfg_clk may have any phase against
 core_clk. Both functional clocks must run while a reset is asserted, since the
 minimum reset lengths count their cycles.
@@ -166,7 +167,10 @@ scan_in                                       scan_clk   in         shift   2.0 
 scan_out                                      scan_clk   out        shift   2.0 ns
 ============================================  =========  =========  ======  =======
 
-Every input is driven by BUFx4_ASAP7_75t_R and every output loads 10 fF. The clock
+Every input is driven by BUFx4_ASAP7_75t_R and every output loads 10 fF.
+Inside the block each switching input meets a buffer of its own
+(BUFx4_ASAP7_75t_R) at its pin before any logic, so that the neighbour's driver
+sees one known load; the clock inputs lead straight to their tree roots. The clock
 uncertainty is 20 ps for setup and 8 ps for hold on every clock. scan_en and
 scan_mode are held constant in each mode, and the resets are asynchronous, so
 none of them carries a budget.
@@ -175,9 +179,10 @@ none of them carries a budget.
 8. Power
 ========
 
-Each history macro draws 3 mW at full rate, 48 mW for the 16 macros. The block's
-total power comes from the workload run on the routed netlist and is not measured
-yet. The supply pins are M8 and M9 straps. Static IR drop within the block stays
+The block's total power comes from the workload run on the routed netlist:
+244.8 mW in the first whole sign-off run (run signoff-1), of which the 16
+history macros take the larger part. The supply pins are M8 and M9 straps
+1.6 um wide, every 10.8 um. Static IR drop within the block stays
 within 3% of the supply on each rail, measured from those pins. The drop of the
 chip grid up to the pins adds to it, so the chip's own budget must leave room for
 both.
