@@ -73,7 +73,7 @@ model:
 # Own checks
 # =============================================================================
 
-.PHONY: xcheck floorplan-check early
+.PHONY: xcheck floorplan-check early early-placed
 xcheck:
 	FOURSTATE_SIM="$(FOURSTATE_SIM)" bash checks/xcheck.sh
 
@@ -81,6 +81,12 @@ floorplan-check: $(PNR_DIR)/placed.def
 	$(PYTHON) checks/check_floorplan.py --def $(PNR_DIR)/placed.def --settings flow/settings.tcl
 
 early: $(PNR_DIR)/placed.def
+	$(MAKE) -s early-placed
+
+# The early run on the placed DEF as it stands, without looking at the flow's
+# stages, so that it can run beside them.
+early-placed:
+	@test -s $(PNR_DIR)/placed.def || { echo "no placed DEF $(PNR_DIR)/placed.def"; exit 1; }
 	signoff run $(CONFIG) --early $(PNR_DIR)/placed.def -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/early
 
 # Unconstrained endpoints and constraints that match nothing are judged by the

@@ -27,12 +27,36 @@ step() {
   fi
 }
 
+# A step in the background: its name, then the command. collect waits for it
+# and counts it like a step.
+declare -A jobs starts
+background() {
+  local name=$1
+  shift
+  starts[$name]=$SECONDS
+  ( "$@" > "$logs/$name.log" 2>&1; echo $? > "$logs/$name.status" ) &
+  jobs[$name]=$!
+}
+
+collect() {
+  local name=$1
+  wait "${jobs[$name]}"
+  if [ "$(cat "$logs/$name.status" 2>/dev/null)" = "0" ]; then
+    passed=$((passed + 1))
+    echo "PASS  $name ($((SECONDS - starts[$name])) s, in the background)"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name, last lines of $logs/$name.log:"
+    tail -n 40 "$logs/$name.log" | sed 's/^/      /'
+  fi
+}
+
 # =============================================================================
 # Function, in the background while the layout runs
 # =============================================================================
 # The testbench, its mutants and the lock are judged by the sign-off command.
-( make -s signoff-function > "$logs/function.log" 2>&1; echo $? > "$logs/function.status" ) &
-function_job=$!
+background function make -s signoff-function
 
 step model     make -s modeltest
 step xcheck    make -s xcheck
@@ -42,8 +66,10 @@ step xcheck    make -s xcheck
 # =============================================================================
 step synth     make -s synth
 step place     make -s place build/pnr/placed.png
-step early     make -s early
 step floorplan make -s floorplan-check
+
+# The early sign-off reads the placed DEF while the layout goes on to routing.
+background early make -s early-placed
 step route     make -s route build/pnr/routed.png
 
 # The routed layout against the sign-off command's layout and timing checks:
@@ -53,16 +79,8 @@ step route     make -s route build/pnr/routed.png
 step routed    make -s routed-checks
 step equiv     make -s equiv EQUIV_NETLIST=build/pnr/final.v
 
-wait "$function_job"
-if [ "$(cat "$logs/function.status" 2>/dev/null)" = "0" ]; then
-  passed=$((passed + 1))
-  echo "PASS  function"
-else
-  failed=$((failed + 1))
-  failures+=("function")
-  echo "FAIL  function, last lines of $logs/function.log:"
-  tail -n 40 "$logs/function.log" | sed 's/^/      /'
-fi
+collect early
+collect function
 
 # =============================================================================
 # Verdict
