@@ -25,7 +25,7 @@ proc hook_cts_options {} {
 proc hook_routed_repair {} {
   repair_routed_timing \
     -extract_args [list -ext_model_file $::extraction_rules] \
-    -setup_margin 0 \
-    -hold_margin  0
+    -setup_margin $::routed_setup_margin \
+    -hold_margin  $::routed_hold_margin
   return done
 }
