@@ -28,8 +28,8 @@ detailed_route \
 if {[flow_hook routed_repair] ne "done"} {
   extract_parasitics -ext_model_file $extraction_rules
   global_route -start_incremental
-  repair_timing -setup -setup_margin 0
-  repair_timing -hold  -hold_margin  0
+  repair_timing -setup -setup_margin $routed_setup_margin
+  repair_timing -hold  -hold_margin  $routed_hold_margin
   detailed_placement
   global_route -end_incremental
   detailed_route \

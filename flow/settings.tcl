@@ -178,6 +178,11 @@ set clock_offsets {
 set setup_margin       5
 set hold_margin        10
 
+# Sign-off's extraction read an input path 1.4 ps slower than the router's
+# (run route-3), so the routed repair keeps a setup margin too.
+set routed_setup_margin 5
+set routed_hold_margin  0
+
 # Each switching input meets a buffer of its own at the pin before any logic,
 # so that the neighbour's driver sees one known load. Clock inputs keep their
 # tree roots, and inputs whose loads are all buffers already need none.
