@@ -104,12 +104,12 @@ routed-checks: $(PNR_DIR)/final.def
 
 # The whole sign-off run, then the project's own checks. Every check runs, and
 # the target fails if any of them failed.
-OWN_CHECKS    := xcheck floorplan-check scan-shift cell-check clock-check
+OWN_CHECKS    := xcheck floorplan-check scan-shift cell-check clock-check views-check
 # SIGNOFF_FLAGS=--record makes the whole run renew runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff own-checks signoff-record
-signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def
+signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def views
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \

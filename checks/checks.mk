@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# checks.mk   Scan shift, cell and clock checks of the layout
+# checks.mk   Scan shift, cell, clock and view checks of the layout
 # -----------------------------------------------------------------------------
 
 # PNR, FOURSTATE_SIM and PYTHON come from the including Makefile.
@@ -26,6 +26,12 @@ OFFSET_TOLERANCE ?= 15
 # (Kohala-LZD Integration Notes, clock arrival at the ports).
 PORT_ARRIVAL     ?= slow 250 fast 160
 PORT_ARRIVAL_TOLERANCE ?= 15
+
+VIEW_DIR         ?= build/views
+VIEW_DEF         ?= $(PNR_DIR)/final.def
+VIEW_NETLIST     ?= $(PNR_DIR)/final.v
+VIEW_DB          ?= $(PNR_DIR)/route.odb
+KLAYOUT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: scan-shift cell-check clock-check
 
@@ -65,3 +71,14 @@ clock-check:
 	  INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) OFFSET_TOLERANCE=$(OFFSET_TOLERANCE) \
 	  PORT_ARRIVAL="$(PORT_ARRIVAL)" PORT_ARRIVAL_TOLERANCE=$(PORT_ARRIVAL_TOLERANCE) \
 	  bash checks/check_clocks.sh $(CLOCK_DB) $(CHECK_DIR)/clocks
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+# The views are read as they stand and never rebuilt from here. The GDS is
+# read through KLayout, so the check runs in KLayout's Python.
+.PHONY: views-check
+views-check:
+	$(KLAYOUT_PYTHON) checks/check_views.py --view-dir $(VIEW_DIR) --def $(VIEW_DEF) \
+	  --pnr-netlist $(VIEW_NETLIST) --route-db $(VIEW_DB)
