@@ -185,8 +185,10 @@ set routed_hold_margin  0
 
 # Each switching input meets a buffer of its own at the pin before any logic,
 # so that the neighbour's driver sees one known load. Clock inputs keep their
-# tree roots, and inputs whose loads are all buffers already need none.
-set port_buffer_cell   BUFx4_ASAP7_75t_R
+# tree roots, and inputs whose loads are all buffers already need none. The
+# buffers are kept from repair, so they are SLVT from the start: an RVT BUFx4
+# took 43 ps at SS on the retry inputs, whose paths then missed (run route-3).
+set port_buffer_cell   BUFx4_ASAP7_75t_SL
 set port_buffer_skip   {core_clk cfg_clk scan_clk}
 set port_buffer_inset  1.0
 set diode_cell         ""
