@@ -10,3 +10,6 @@ route-1,none (working tree before 17d8291),detailed route,1,0,10,,0,,first full 
 placement-3,6a899fd,detailed placement,-38,-0.90,,,,17335,ideal clocks at SS
 route-2,6a899fd,detailed route,1,0,8,0,0,18410,router's own extraction; both modes at SS and FF; 1299 tracks over adjusted capacity at global route and none over real capacity
 signoff-1,6a899fd,whole sign-off,8,0,5,,0,18252,SIGNOFF FAIL: ir 6.51% and 48 port buffers; slack drc lvs gatesim clocks pass; 244.8 mW
+placement-4,4408827,detailed placement,1.5,0,,0,,21870,ideal clocks at SS after setup repair (-44.2 ps and TNS -0.95 ns before it); design area as the placer reports it (68%); trial global route 2605 tracks over adjusted capacity and none over real capacity
+route-3,4408827,detailed route,0.3,0,9.4,0,0,18289,router's own extraction; both modes at SS and FF; 282 input port buffers (RVT)
+check-3,4408827,sign-off checks grid routing electrical slack ir drc,-1.1,,9.0,,0,,slack fails at func SS on two endpoints behind the RVT port buffer of retry_ack_seq[1]; ir 1.66% VDD and 2.03% VSS; drc grid routing electrical pass
