@@ -102,18 +102,19 @@ counts the port budgets, and that of the registers on port paths alone.
 4. Measured figures
 ===================
 
-The figures are read from the routed layout of run route-2 (commit 6a899fd)
-with extracted wires by the project's clock check, which reads the limits
-and intents from the layout settings. The check reads arrivals at the slow
-corner only, so the fast column holds the clock slew alone. The port-register
-arrival is not yet measured against an agreed figure.
+The figures are read from the routed layout of run route-4 (commit 857afe0)
+with extracted wires by the project's clock check, which reads the limits,
+intents and agreed arrivals from the layout settings and the check's make
+file. Insertion, skew and offsets are read at the slow corner only, as the
+limits ask; the mean arrivals and the clock slew at both corners.
 
-===========================================  =============================  ================  ============
-Quantity                                     Limit or intent                SS                FF
-===========================================  =============================  ================  ============
-Largest insertion delay at any sink          380 ps or less at SS           353.4 ps          not measured
-Skew among flops with no scheduled offset    60 ps or less                  26.7 ps           not measured
-Macro clock pins, offsets                    +70 ps, within 15 ps at SS     +64 to +82 ps      not measured
-Clock-pin slew, both modes                   60 ps or less                  55.4 ps           45.2 ps
-Port registers, mean arrival                 Agreed figure (section 3)      not measured      not measured
-===========================================  =============================  ================  ============
+===========================================  =============================  ==================  ============
+Quantity                                     Limit or intent                SS                  FF
+===========================================  =============================  ==================  ============
+Largest insertion delay at any sink          380 ps or less at SS           343.0 ps            not measured
+Skew among flops with no scheduled offset    60 ps or less                  22.5 ps             not measured
+Macro clock pins, offsets                    +70 ps, within 15 ps at SS     +57.8 to +77.8 ps   not measured
+Clock-pin slew, both modes                   60 ps or less                  55.8 ps             48.8 ps
+Mean arrival, all core_clk registers         Agreed figure (section 3)      245.4 ps            156.2 ps
+Port registers (815), mean arrival           Agreed figure (section 3)      244.7 ps            156.4 ps
+===========================================  =============================  ==================  ============
