@@ -92,7 +92,7 @@ early-placed:
 # Unconstrained endpoints and constraints that match nothing are judged by the
 # early run on the placed DEF; routing adds only buffers to the netlist, and
 # the audit of both modes on the routed layout takes over half an hour alone.
-ROUTED_CHECKS := placement,macros,grid,routing,slack
+ROUTED_CHECKS ?= placement,macros,grid,routing,slack
 
 .PHONY: routed-checks
 routed-checks: $(PNR_DIR)/final.def

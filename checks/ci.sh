@@ -33,17 +33,18 @@ declare -A jobs starts
 background() {
   local name=$1
   shift
-  starts[$name]=$SECONDS
-  ( "$@" > "$logs/$name.log" 2>&1; echo $? > "$logs/$name.status" ) &
+  starts[$name]=$(date +%s)
+  ( "$@" > "$logs/$name.log" 2>&1; echo $? > "$logs/$name.status"; date +%s > "$logs/$name.end" ) &
   jobs[$name]=$!
 }
 
 collect() {
   local name=$1
   wait "${jobs[$name]}"
+  local took=$(( $(cat "$logs/$name.end" 2>/dev/null || date +%s) - starts[$name] ))
   if [ "$(cat "$logs/$name.status" 2>/dev/null)" = "0" ]; then
     passed=$((passed + 1))
-    echo "PASS  $name ($((SECONDS - starts[$name])) s, in the background)"
+    echo "PASS  $name ($took s, in the background)"
   else
     failed=$((failed + 1))
     failures+=("$name")
@@ -72,13 +73,16 @@ step floorplan make -s floorplan-check
 background early make -s early-placed
 step route     make -s route build/pnr/routed.png
 
-# The routed layout against the sign-off command's layout and timing checks:
-# legal cells and macros, supplies, unrouted nets, router DRC and slack in both
-# modes at every corner. A failure that signoff/pending lists leaves the run
-# open and passes.
-step routed    make -s routed-checks
+# The routed layout against the sign-off command's placement and supply checks,
+# beside the equivalence proof: legal cells and macros, and every supply
+# connected. Routed slack, macro timing and the routing check take over half an
+# hour together (run ci-6), so they are left to the whole sign-off run of
+# make signoff. A failure that signoff/pending lists leaves the run open and
+# passes.
+background routed make -s routed-checks ROUTED_CHECKS=placement,grid
 step equiv     make -s equiv EQUIV_NETLIST=build/pnr/final.v
 
+collect routed
 collect early
 collect function
 
