@@ -180,10 +180,11 @@ none of them carries a budget.
 ========
 
 The block's total power comes from the workload run on the routed netlist:
-244.8 mW in the first whole sign-off run (run signoff-1), of which the 16
-history macros take the larger part. The supply pins are M8 and M9 straps
-1.6 um wide, every 10.8 um. Static IR drop within the block stays
-within 3% of the supply on each rail, measured from those pins. The drop of the
+245.5 mW at TT in the whole sign-off run signoff-2, of which the 16 history
+macros take 177.4 mW as their views state it. The supply pins are M8 and M9
+straps 1.6 um wide, every 10.8 um. Static IR drop within the block stays
+within 3% of the supply on each rail, measured from those pins: 1.63% on VDD
+and 2.23% on VSS in run signoff-2. The drop of the
 chip grid up to the pins adds to it, so the chip's own budget must leave room for
 both.
 

@@ -409,7 +409,8 @@ current (about 16 mA in that analysis) climbed through one or two 0.12 um M5
 straps and a few four-row stacks.
 
 Static IR drop stays within 3% of the supply on each rail with the macro power
-and the cell power of the workload run.
+and the cell power of the workload run. With the macro grids the whole sign-off
+run signoff-2 read 1.63% on VDD and 2.23% on VSS.
 
 
 11. Timing budgets at SS

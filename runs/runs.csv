@@ -13,3 +13,7 @@ signoff-1,6a899fd,whole sign-off,8,0,5,,0,18252,SIGNOFF FAIL: ir 6.51% and 48 po
 placement-4,4408827,detailed placement,1.5,0,,0,,21870,ideal clocks at SS after setup repair (-44.2 ps and TNS -0.95 ns before it); design area as the placer reports it (68%); trial global route 2605 tracks over adjusted capacity and none over real capacity
 route-3,4408827,detailed route,0.3,0,9.4,0,0,18289,router's own extraction; both modes at SS and FF; 282 input port buffers (RVT)
 check-3,4408827,sign-off checks grid routing electrical slack ir drc,-1.1,,9.0,,0,,slack fails at func SS on two endpoints behind the RVT port buffer of retry_ack_seq[1]; ir 1.66% VDD and 2.03% VSS; drc grid routing electrical pass
+route-4,857afe0,detailed route,6.06,0,8.49,0,0,18303,router's own extraction; both modes at SS and FF; SLVT input port buffers; hold buffers 4.31% and SLVT 24.25%
+check-6,857afe0,sign-off checks slack electrical,4.6,0,3.2,,,,slack 42 of 42 and electrical 13 of 13 pass on the route-4 layout
+ci-6,857afe0,CI on a clean clone,4.6,0,3.2,,,18303,10 of 10 steps pass in 67 minutes at 4 layout threads beside other runs; routed checks 38 minutes
+signoff-2,857afe0,whole sign-off,4.6,0,3.2,,0,18303,SIGNOFF PASS: 28 checks pass and 6 do not apply; ir 1.63% VDD and 2.23% VSS; 245.5 mW; own checks pass; 140 minutes at 4 jobs
