@@ -18,11 +18,13 @@ PYTHON        ?= python3
 # redone on a real edit and never on a new checkout or a touched file.
 STAMPS        := $(BUILD)/stamps
 
-# STAMP_VARS adds the commands and settings that a stage takes from make.
+# STAMP_VARS adds the commands and settings that a stage takes from make. The
+# new stamp is written under the shell's process number, so that two make
+# runs side by side (CI's background steps) never take each other's file.
 define content_stamp
 	@mkdir -p $(dir $@)
-	@{ sha256sum $(filter-out FORCE,$^); echo '$(STAMP_VARS)'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+	@{ sha256sum $(filter-out FORCE,$^); echo '$(STAMP_VARS)'; } | sha256sum > $@.new.$$$$; \
+	if cmp -s $@.new.$$$$ $@; then rm -f $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 .PHONY: FORCE
