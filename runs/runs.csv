@@ -17,3 +17,5 @@ route-4,857afe0,detailed route,6.06,0,8.49,0,0,18303,router's own extraction; bo
 check-6,857afe0,sign-off checks slack electrical,4.6,0,3.2,,,,slack 42 of 42 and electrical 13 of 13 pass on the route-4 layout
 ci-6,857afe0,CI on a clean clone,4.6,0,3.2,,,18303,10 of 10 steps pass in 67 minutes at 4 layout threads beside other runs; routed checks 38 minutes
 signoff-2,857afe0,whole sign-off,4.6,0,3.2,,0,18303,SIGNOFF PASS: 28 checks pass and 6 do not apply; ir 1.63% VDD and 2.23% VSS; 245.5 mW; own checks pass; 140 minutes at 4 jobs
+ci-7,65bfa96,CI on a clean clone,,,,,,,9 of 10 steps; the routed checks failed when they and the equivalence step took each other's stamp file; 25 minutes
+ci-8,2009c6f,CI on a clean clone,,,,,,18303,10 of 10 steps pass in 27 minutes at 8 layout threads; routed placement and grid checks only
