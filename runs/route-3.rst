@@ -1,6 +1,6 @@
-=====================================================
+======================================================
 Runs placement-4 and route-3: power grid, port buffers
-=====================================================
+======================================================
 
 The layout was made again from the power grid on, at commit 4408827, after the
 first whole sign-off run (run signoff-1) failed static IR drop and the buffers
@@ -14,12 +14,12 @@ routing 686 s, and detailed routing 81 s.
 
 Power grid
   Over each history macro four pairs of 0.312 um M5 straps take the macro's M4
-  supply bars, and 0.544 um M6 and M7 straps every 4.32 um join them to each
+  supply bars, and 0.544 um M6 and M7 straps  every 4.32 um join them to each
   M8 strap that crosses the macro. The core's M5 straps stand 3.6 um apart
   (5.4 before), and M8 and M9 10.8 um (21.6 before). Trial solutions on the
   placement of run route-2 with the cell powers of run signoff-1 put the cause
   of the 6% drop in two places: each macro's current (about 16 mA) climbed
-  through one or two 0.12 um M5 straps and a few four-row stacks to M8, and
+  through one or two 0.12 um M5 straps and a  few four-row stacks to M8, and
   the cell rows drew through 18 nm M2 rails between M5 straps 5.4 um apart.
   Those trials do not repeat sign-off's own analysis, and read 7.0% where
   sign-off read 6.05% on VDD; with the new grid they read 2.0% on both rails.
@@ -67,16 +67,16 @@ The global route's repair left three endpoints of the AGEN phase registers at
 four risk paths and of the PRE1 and PRE2 stages, at SS with ideal clocks, on
 the placement of run placement-4.
 
-=================================  ========  ============================================================
-Path                               Slack     Worst path
-=================================  ========  ============================================================
-PRE1 (into the pre1 registers)     +48.2 ps  ingress head_entry[194] to parser pre1_next2[69]
-PRE2 (into the pre2 registers)     +28.8 ps  parser pre1_next2[125] to pre2_loop_end[7]
-Boundary loop (token start)        +96.5 ps  token_start[4] to token_start[3]
-Bank address to macro              +250.7 ps copy_agen bank_word[6][5] to bank 6 raddr_in[5]
-Read data to centre                +323.8 ps bank 3 rdata_out[63] to read_align merged[255]
-FWD loop, result to next result    +50.6 ps  result slot 6 byte 4 to result slot 23 byte 4
-=================================  ========  ============================================================
+=================================  =========  ============================================================
+Path                               Slack      Worst path
+=================================  =========  ============================================================
+PRE1 (into the pre1 registers)     +48.2 ps   ingress head_entry[194] to parser pre1_next2[69]
+PRE2 (into the pre2 registers)     +28.8 ps   parser pre1_next2[125] to pre2_loop_end[7]
+Boundary loop (token start)        +96.5 ps   token_start[4] to token_start[3]
+Bank address to macro              +250.7 ps  copy_agen bank_word[6][5] to bank 6 raddr_in[5]
+Read data to centre                +323.8 ps  bank 3 rdata_out[63] to read_align merged[255]
+FWD loop, result to next result    +50.6 ps   result slot 6 byte 4 to result slot 23 byte 4
+=================================  =========  ============================================================
 
 The macro paths rest on the macro's typical view with a 10% derate, so they
 are estimates.
