@@ -19,3 +19,4 @@ ci-6,857afe0,CI on a clean clone,4.6,0,3.2,,,18303,10 of 10 steps pass in 67 min
 signoff-2,857afe0,whole sign-off,4.6,0,3.2,,0,18303,SIGNOFF PASS: 28 checks pass and 6 do not apply; ir 1.63% VDD and 2.23% VSS; 245.5 mW; own checks pass; 140 minutes at 4 jobs
 ci-7,65bfa96,CI on a clean clone,,,,,,,9 of 10 steps; the routed checks failed when they and the equivalence step took each other's stamp file; 25 minutes
 ci-8,2009c6f,CI on a clean clone,,,,,,18303,10 of 10 steps pass in 27 minutes at 8 layout threads; routed placement and grid checks only
+ci-9,93ce4d8,CI on a clean clone,,,,,,18303,10 of 10 steps pass in 28 minutes at 8 layout threads; documents only changed since ci-8

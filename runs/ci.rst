@@ -1,0 +1,26 @@
+=====================================
+Runs ci-6 to ci-9: CI on clean clones
+=====================================
+
+Each run cloned the repository into an empty folder, with an empty HOME, and
+ran ``.ci/run``, which installs what it uses and calls ``make ci``.
+
+=====  =======  ======  =======  ===========================================================
+Run    Commit   Steps   Time     What it decided
+=====  =======  ======  =======  ===========================================================
+ci-6   857afe0  10/10   67 min   At 4 layout threads beside other runs. The routed slack,
+                                 macro and routing checks took 38 minutes, so CI keeps only
+                                 the routed placement and supply checks (commit f4203ef).
+ci-7   65bfa96  9/10    25 min   Failed: the routed checks, now in the background, and the
+                                 equivalence step each rewrote the routing stage's content
+                                 stamp through one file name, and one lost it ("mv: cannot
+                                 stat 'build/stamps/route.new'"). Each make run now writes its
+                                 stamp under its own process number (commit 2009c6f).
+ci-8   2009c6f  10/10   27 min   Synthesis 3, placement 3, routing to GDS 17, equivalence 2
+                                 and routed checks 4 minutes; early run and function checks
+                                 in the background.
+ci-9   93ce4d8  10/10   28 min   Documents only changed since ci-8.
+=====  =======  ======  =======  ===========================================================
+
+The routed slack, macro and routing checks that CI leaves out passed in the
+whole sign-off run signoff-2 on the same layout.
