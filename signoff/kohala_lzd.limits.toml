@@ -81,3 +81,9 @@ macro_mw.fakeregfile_128x64 = 3.0
 [[goal]]
 figure = "bench_bytes_per_cycle"
 min = 32.0
+
+# Outline fixed at RTL freeze: 205.200 x 164.160 um die, 1.25 times wider
+# than tall, from the starting utilization of 60%
+[[goal]]
+figure = "die_area_um2"
+max = 33690.0
