@@ -68,7 +68,8 @@ The run passes with thin margins, which a later change of layout can lose:
 * Hold +3.2 ps in shift mode at FF, from scan_in[9] into the scan input of
   bank_rbase[1] of the address generator, where the capture flop's gated
   clock branch arrives 33 ps after the launch reference.
-* The DRC deck ran on 72 of the die's 357 windows, as configured; 63,637
+* The DRC deck ran on 72 of the die's 357 windows, by the command's own sample
+  rule for an ASAP7 die of this size; 63,637
   markers in 14 rules that stock blocks also break were not judged by the
   command.
 * The macro paths rest on the macro's typical view, and the macro power on
