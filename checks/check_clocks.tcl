@@ -27,7 +27,7 @@ set port_tolerance   [env_value PORT_ARRIVAL_TOLERANCE 15]
 
 set failures 0
 proc figure {name value limit verdict source} {
-  if {$verdict ne "PASS"} {
+  if {$verdict ni {PASS info}} {
     incr ::failures
   }
   puts [format "FIGURE %-5s %-26s %13s  %-14s %-7s %s" $::mode $name $value $limit $verdict $source]
@@ -154,17 +154,21 @@ if {$mode eq "func"} {
 # registers, midway between early and late. The neighbours balance their own
 # trees to one agreed arrival for each corner, so both that mean and the mean
 # over the registers on port paths are held to it.
-proc corner_arrivals {pins corner} {
+proc corner_arrivals {pins corner {pick middle}} {
   set found [dict create]
   foreach pin $pins {
     sta::redirect_string_begin
     report_arrival -scene $corner -digits 6 $pin
     set text [sta::redirect_string_end]
-    if {![regexp {\(core_clk \^\) r ([-\d.]+):([-\d.]+)} $text -> early late]} {
+    if {![regexp {\(core_clk \^\) r (-?\d+(?:\.\d+)?):(-?\d+(?:\.\d+)?)} $text -> early late]} {
       puts "CLOCK CHECK FAIL unread arrival of [get_full_name $pin] at $corner: $text"
       exit 1
     }
-    dict set found [get_full_name $pin] [expr {($early + $late) / 2.0}]
+    if {$pick eq "late"} {
+      dict set found [get_full_name $pin] $late
+    } else {
+      dict set found [get_full_name $pin] [expr {($early + $late) / 2.0}]
+    }
   }
   return $found
 }
@@ -220,6 +224,60 @@ if {$mode eq "func"} {
       foreach {name value} [list "mean arrival, $corner" $all_mean "port-register mean, $corner" $port_mean] {
         figure $name [format %.1f $value] "$agreed +- $port_tolerance ps" \
           [expr {abs($value - $agreed) <= $port_tolerance ? "PASS" : "FAIL"}] $source
+      }
+    }
+  }
+}
+
+# =============================================================================
+# Insertion, skew and scheduled offsets, functional mode at FF
+# =============================================================================
+
+# The limits bind at SS only, so these figures are printed for the
+# neighbours alone. Each sink is read as at SS, by its late rising arrival,
+# and the offsets count from the fast mean of the sinks without offset.
+if {$mode eq "func"} {
+  set fast_corner fast
+  set fast_limit  "no limit at FF"
+  if {$fast_corner ni [dict keys $corner_libraries]} {
+    figure "insertion delay, max, fast" "no corner" $fast_limit FAIL $source
+  } else {
+    set sink_pins [concat [all_registers -clock core_clk -clock_pins] $macro_pins]
+    set fast [corner_arrivals $sink_pins $fast_corner late]
+    if {[dict size $fast] != [dict size $arrivals]} {
+      figure "insertion delay, max, fast" "[dict size $fast] sinks" \
+        "[dict size $arrivals] at SS" FAIL $source
+    }
+
+    set latest [lindex [lsort -real -decreasing -stride 2 -index 1 $fast] 0]
+    figure "insertion delay, max, fast" [format %.1f [dict get $fast $latest]] \
+      $fast_limit info $source
+    puts "  latest sink at $fast_corner $latest"
+
+    set fast_plain [dict filter $fast script {name value} {dict exists $plain $name}]
+    set values [lsort -real [dict values $fast_plain]]
+    if {[llength $values] == 0} {
+      figure "skew without offset, fast" "no sinks" $fast_limit FAIL $source
+    } else {
+      set fast_mean [mean_of $values]
+      puts [format "  %d sinks without offset at %s: arrival %.1f to %.1f ps, mean %.1f ps" \
+        [llength $values] $fast_corner [lindex $values 0] [lindex $values end] $fast_mean]
+      figure "skew without offset, fast" [format %.1f [expr {[lindex $values end] - [lindex $values 0]}]] \
+        $fast_limit info $source
+
+      foreach {pattern intent} $offsets {
+        set low  Inf
+        set high -Inf
+        foreach pin [get_pins $pattern] {
+          set offset [expr {[dict get $fast [get_full_name $pin]] - $fast_mean}]
+          set low    [expr {min($low, $offset)}]
+          set high   [expr {max($high, $offset)}]
+        }
+        if {$low == Inf} {
+          figure "offset $intent ps, fast" "no pins" $fast_limit FAIL $source
+        } else {
+          figure "offset $intent ps, fast" [format "%+.1f..%+.1f" $low $high] $fast_limit info $source
+        }
       }
     }
   }
