@@ -105,16 +105,21 @@ counts the port budgets, and that of the registers on port paths alone.
 The figures are read from the routed layout of run route-4 (commit 857afe0)
 with extracted wires by the project's clock check, which reads the limits,
 intents and agreed arrivals from the layout settings and the check's make
-file. Insertion, skew and offsets are read at the slow corner only, as the
-limits ask; the mean arrivals and the clock slew at both corners.
+file. The SS column and the mean arrivals and slews at FF are from run
+route-4. Insertion, skew and offsets at FF are from run clocks-ff-1, the same
+check on the same layout, which reads each sink's late arrival at FF as it
+does at SS. The limits on these three bind at SS only, so the FF figures are
+given for the neighbours, which balance their own trees at FF as well. The
+macro offsets shrink with the tree at FF and stay about a quarter of the mean
+flop arrival (168.0 ps at FF, 265.2 ps at SS).
 
-===========================================  =============================  ==================  ============
+===========================================  =============================  ==================  ==================
 Quantity                                     Limit or intent                SS                  FF
-===========================================  =============================  ==================  ============
-Largest insertion delay at any sink          380 ps or less at SS           343.0 ps            not measured
-Skew among flops with no scheduled offset    60 ps or less                  22.5 ps             not measured
-Macro clock pins, offsets                    +70 ps, within 15 ps at SS     +57.8 to +77.8 ps   not measured
+===========================================  =============================  ==================  ==================
+Largest insertion delay at any sink          380 ps or less at SS           343.0 ps            220.7 ps
+Skew among flops with no scheduled offset    60 ps or less at SS            22.5 ps             20.1 ps
+Macro clock pins, offsets                    +70 ps, within 15 ps at SS     +57.8 to +77.8 ps   +36.3 to +52.7 ps
 Clock-pin slew, both modes                   60 ps or less                  55.8 ps             48.8 ps
 Mean arrival, all core_clk registers         Agreed figure (section 3)      245.4 ps            156.2 ps
 Port registers (815), mean arrival           Agreed figure (section 3)      244.7 ps            156.4 ps
-===========================================  =============================  ==================  ============
+===========================================  =============================  ==================  ==================
