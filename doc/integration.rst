@@ -169,11 +169,11 @@ scan_out                                      scan_clk   out        shift   2.0 
 
 Every input is driven by BUFx4_ASAP7_75t_R and every output loads 10 fF.
 Inside the block each switching input meets a buffer of its own
-(BUFx4_ASAP7_75t_R) at its pin before any logic, so that the neighbour's driver
-sees one known load; the clock inputs lead straight to their tree roots. The clock
-uncertainty is 20 ps for setup and 8 ps for hold on every clock. scan_en and
-scan_mode are held constant in each mode, and the resets are asynchronous, so
-none of them carries a budget.
+(BUFx4_ASAP7_75t_SL, 282 in all) at its pin before any logic, so that the
+neighbour's driver sees one known load. The clock inputs lead straight to their
+tree roots. The clock uncertainty is 20 ps for setup and 8 ps for hold on every
+clock. scan_en and scan_mode are held constant in each mode, and the resets are
+asynchronous, so none of them carries a budget.
 
 
 8. Power
