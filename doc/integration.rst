@@ -27,13 +27,42 @@ cfg_clk    200 MHz    Management fabric     South  Asynchronous to core_clk
 scan_clk   100 MHz    Test controller       South  Scan shift only
 =========  =========  ====================  =====  ==============================================
 
-core_clk is balanced inside the block so that the port registers receive it at
-one agreed arrival for each corner, the figure to which both neighbours balance
-their own port registers: 250 ps at SS and 160 ps at FF, each within 15 ps
-(Kohala-LZD Skew Schedule, section 3). The chip tree
-delivers core_clk to the block's pin. cfg_clk may have any phase against
-core_clk. Both functional clocks must run while a reset is asserted, since the
-minimum reset lengths count their cycles.
+cfg_clk may have any phase against core_clk. Both functional clocks must run
+while a reset is asserted, since the minimum reset lengths count their cycles.
+
+core_clk is balanced inside the block so that the registers on its ports
+receive it at one agreed arrival for each corner (Kohala-LZD Skew Schedule,
+section 3). The arrival counts from the block's core_clk pin and lies midway
+between the early and the late arrival. The table gives the agreed figures and
+the routed means of run route-4.
+
+=======  =======  =========  ====================  ======================
+Corner   Agreed   Tolerance  Port registers (815)  All core_clk registers
+=======  =======  =========  ====================  ======================
+SS       250 ps   15 ps      244.7 ps              245.4 ps
+FF       160 ps   15 ps      156.4 ps              156.2 ps
+=======  =======  =========  ====================  ======================
+
+Each neighbour must balance its registers on the ports it shares with this
+block to the same figure at each corner, within the same 15 ps, counted from
+its own core_clk pin. The chip tree must deliver core_clk to the pins of the
+block and of both neighbours in phase. A skew between those pins moves setup
+and hold at every port by its full size, as a difference of arrivals does.
+
+The neighbours balance their trees at FF as well, so the figures of the whole
+tree are given at both corners in the next table. Insertion and skew are read
+from the late arrival at every sink, and each macro offset counts from the mean
+late arrival of the flops with no scheduled offset. The SS column is from run route-4 and the FF column from run
+clocks-ff-1, both with extracted wires on the layout of run route-4. The limits
+bind at SS only.
+
+=========================================  ====================  ==================  ==================
+Quantity                                   Limit at SS           SS                  FF
+=========================================  ====================  ==================  ==================
+Largest insertion delay at any sink        380 ps                343.0 ps            220.7 ps
+Skew among flops with no scheduled offset  60 ps                 22.5 ps             20.1 ps
+History macro clock pins, offset           +70 ps, within 15 ps  +57.8 to +77.8 ps   +36.3 to +52.7 ps
+=========================================  ====================  ==================  ==================
 
 
 3. Resets
