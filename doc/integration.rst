@@ -166,11 +166,46 @@ size.
 The block has two modes. In functional mode scan_mode and scan_en are 0. In shift
 mode both are 1, every register is clocked by scan_clk through the block's clock
 muxes, the clock gates pass the clock, and the reset synchronizers are bypassed.
-The 16 chains run from scan_in to scan_out bit for bit. Fifteen chains hold the
-core_clk registers and one the cfg_clk registers. The chains are stitched after
-placement, and the netlist and views show them. The functional port budgets also
-bind in shift mode, where the shift constraints time those ports against
+The scan ports are scan_clk, scan_mode, scan_en, scan_in[15:0] and
+scan_out[15:0], all on the south edge (section 9). The functional port budgets
+also bind in shift mode, where the shift constraints time those ports against
 scan_clk or cut them with a written reason.
+
+Chain k runs from scan_in[k] to scan_out[k]. Fifteen chains hold the core_clk
+registers and one the cfg_clk registers, 14,865 flops in all, as the table
+shows for the layout of run route-4. The chains are stitched by location after
+placement, and the netlist view gives the order of the flops in each chain. The
+ASAP7 scan flop has only an inverted output, so the netlist also gives where a
+chain inverts its data.
+
+=================================  ===================  ============
+Chains                             Functional clock     Flops each
+=================================  ===================  ============
+0, 3, 6, 9, 12                     core_clk             986
+1, 2, 4, 5, 7, 8, 10, 11, 13, 14   core_clk             987
+15                                 cfg_clk              65
+=================================  ===================  ============
+
+The reset synchronizers, the ENABLE register and the 16 history macros are in
+no chain. The macro read data is therefore unknown at capture and must be
+masked in the patterns. A test runs as follows:
+
+1. With core_clk, cfg_clk and scan_clk low, set scan_mode to 1, and hold
+   core_rst_n and cfg_rst_n at 1. The clock mux is a plain AND-OR select, so
+   scan_mode must change only while the clocks at both of its inputs are low,
+   to avoid a clock glitch.
+2. Set scan_en to 1 and shift for 987 scan_clk cycles, at 100 MHz at most, to
+   load every chain. The shorter chains are padded at the head of their
+   pattern.
+3. Set scan_en to 0 and give one scan_clk pulse to capture. The clock gates
+   then follow the stage load enables as in functional mode.
+4. Set scan_en to 1 and shift the result out on scan_out while the next pattern
+   shifts in.
+5. After the last pattern, set scan_en and then scan_mode to 0 with the clocks
+   low, and apply both resets before functional traffic (section 3).
+
+scan_en and scan_mode carry no timing budget, so they change only between
+scan_clk pulses, with scan_clk low.
 
 
 7. Port timing budgets
