@@ -245,12 +245,38 @@ asynchronous, so none of them carries a budget.
 
 The block's total power comes from the workload run on the routed netlist:
 245.5 mW at TT in the whole sign-off run signoff-2, of which the 16 history
-macros take 177.4 mW as their views state it. The supply pins are M8 and M9
-straps 1.6 um wide, every 10.8 um. Static IR drop within the block stays
-within 3% of the supply on each rail, measured from those pins: 1.63% on VDD
-and 2.23% on VSS in run signoff-2. The drop of the
-chip grid up to the pins adds to it, so the chip's own budget must leave room for
-both.
+macros take 177.4 mW as their views state it.
+
+The supply pins VDD and VSS are the block's M8 and M9 straps over the core. The
+table gives them as the LEF view and the routed DEF hold them. The straps of
+each net repeat at the pitch, a VDD strap 1.0 um beside each VSS strap, and
+positions are the lower or left edge of the first strap, in um from the die's
+lower-left corner.
+
+=====  ==========  ==========  ==========  =========  =========  =======  ================
+Layer  Direction   Width (um)  Pitch (um)  First VSS  First VDD  Per net  Extent (um)
+=====  ==========  ==========  ==========  =========  =========  =======  ================
+M8     Horizontal  1.6         10.8        y 3.36     y 5.96     15       x 2.16 to 203.04
+M9     Vertical    1.6         10.8        x 3.36     x 5.96     19       y 2.151 to 162.009
+=====  ==========  ==========  ==========  =========  =========  =======  ================
+
+The LEF view blocks M1 to M9 over the whole outline, so the chip grid reaches
+the block only through these pin shapes. Its M8 and M9 straps must continue
+them with the same direction, width, pitch and positions.
+
+Static IR drop within the block is measured from the supply pins, and the chip
+grid's drop up to the pins adds to it. The 3% limit covers both together, so the
+table gives the share that the block used in run signoff-2 and what it leaves
+for the chip grid, at 0.70 V (TT).
+
+=====  =============  ================  =======================
+Rail   Limit          Block, signoff-2  Left for the chip grid
+=====  =============  ================  =======================
+VDD    3% (21.0 mV)   1.63% (11.4 mV)   1.37% (9.6 mV)
+VSS    3% (21.0 mV)   2.23% (15.6 mV)   0.77% (5.4 mV)
+=====  =============  ================  =======================
+
+The block's share rests on the estimated macro power (section 11).
 
 
 9. Outline and pins
