@@ -283,9 +283,10 @@ The block's share rests on the estimated macro power (section 11).
 ===================
 
 The outline is a rectangle 1.25 times wider than tall. The first estimate of the
-core is 196 x 157 um, and the outline is fixed at RTL freeze from the first
-synthesis (Kohala-LZD Specification, section 8). Signals use M1 to M7, and M8 and
-M9 carry power. The pins are grouped by neighbour, as the table shows.
+core was 196 x 157 um, and the outline was fixed at RTL freeze from the first
+synthesis at 205.200 x 164.160 um (Kohala-LZD Specification, section 8).
+Signals use M1 to M7, and M8 and M9 carry power. The pins are grouped by
+neighbour, as the table shows.
 
 =====  ==========================================  ==============================================
 Edge   Neighbour                                   Ports
@@ -299,6 +300,41 @@ South  Management fabric and test controller       reg_req, reg_write, reg_addr,
                                                    scan_mode, scan_clk, cfg_clk, cfg_rst_n
 North  Port clock generator and reset              core_clk, core_rst_n
 =====  ==========================================  ==============================================
+
+The coordinates of every pin are those of the LEF view (kohala_lzd.lef), which
+the routed DEF matches. Each signal pin is 0.024 um wide and 0.084 um deep at
+the die edge, and neighbouring pins stand at least 0.144 um (three tracks)
+apart. The five data buses keep their bit order, while the pin placement set
+the other pins for short wires. The table gives each group's layer, order and
+span, as pin centres in um from the die's lower-left corner, along y on the
+west and east edges and along x on the south and north edges.
+
+=====  =====  ==================================  ===============================  ======================
+Edge   Layer  Ports                               Order                            Span (um)
+=====  =====  ==================================  ===============================  ======================
+West   M4     retry_ack_valid, retry_ack_seq,     Mixed, as in the LEF view        27.660 to 30.972
+              credit_return, flit_seq,
+              flit_replay
+West   M4     retry_replay                        Single pin                       32.268
+West   M4     flit_valid                          Single pin                       65.820
+West   M4     flit_data                           Bit 0 south                      114.636 to 151.356
+East   M4     out_valid, out_ready                South to north as listed         43.788 to 43.932
+East   M4     out_count                           Bits 3 to 0 south of out_data,   44.076 to 44.508,
+                                                  bits 4 and 5 north of it         81.516 to 81.660
+East   M4     out_data                            Bit 0 south                      44.652 to 81.372
+South  M5     reg_write, reg_req, reg_ack,        West to east as listed           19.020 to 19.596
+              cfg_rst_n, cfg_clk
+South  M5     reg_rdata                           Bit 0 west                       19.740 to 24.204
+South  M5     reg_addr                            Bit 0 west                       24.348 to 26.508
+South  M5     reg_wdata                           Bit 0 west                       26.652 to 31.116
+South  M5     scan_clk, scan_en, scan_mode        West to east as listed           174.108 to 174.396
+South  M5     scan_in                             Bits 0, 10 to 15 and 1 to 7      174.540 to 176.412,
+                                                  west to east, bits 8 and 9 at    202.764 to 202.908
+                                                  the east end
+South  M5     scan_out                            Bits 0, 10 to 15 and 1 to 9      180.300 to 182.748
+                                                  west to east
+North  M5     core_clk, core_rst_n                West to east as listed           97.644 to 97.788
+=====  =====  ==================================  ===============================  ======================
 
 
 10. Hand-off views
