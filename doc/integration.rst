@@ -11,7 +11,13 @@ link layer and its retry logic on the west and the protocol layer on the east,
 with the register port and scan on the south. Its behaviour at the ports is
 specified in the Kohala-LZD Interface, and its design in the Kohala-LZD
 Specification. These notes give what chip integration must provide and what it
-receives.
+receives. The block is delivered as the views of section 10: the layout
+(kohala_lzd.gds), its abstract (kohala_lzd.lef), a timing model for each mode
+and corner (kohala_lzd_func_slow.lib, kohala_lzd_func_fast.lib,
+kohala_lzd_shift_slow.lib, kohala_lzd_shift_fast.lib), the netlist
+(kohala_lzd.v), its parasitics (kohala_lzd_nominal_rc.spef) and the constraints
+of both modes (kohala_lzd_func.sdc, kohala_lzd_shift.sdc). The figures that rest
+on estimates are listed in section 11.
 
 
 2. Clocks
@@ -361,3 +367,37 @@ The macro's arcs in both Liberty views rest on its typical view with a 10% derat
 so the timing of paths through the history macros is an estimate. The skew
 schedule, with each scheduled offset, its path and its reason, is handed over as
 the Kohala-LZD Skew Schedule.
+
+
+11. Estimates and unchecked figures
+===================================
+
+Some figures of these notes rest on estimates. The table lists them with the
+reason for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - Reason
+   * - Timing of every path into or out of the history macros, at SS and FF,
+       in the timing models and in the slack of run signoff-2
+     - The kit gives the macro a typical timing view only, which serves both
+       corners with a 10% derate each way.
+   * - Macro power (177.4 mW) and the total power (245.5 mW, run signoff-2)
+     - The macro states no power of its own beyond its timing view. The total
+       also holds for the workload run at TT alone.
+   * - Static IR drop (1.63% VDD, 2.23% VSS, run signoff-2) and the share left
+       to the chip grid (section 8)
+     - The macros draw 72% of the power, so the drop follows their estimate.
+   * - Clock figures of section 2 (runs route-4 and clocks-ff-1)
+     - They are read with the router's extraction, not with that of sign-off.
+       On the layout of run route-4, sign-off read setup 1.5 ps below the
+       router's figure.
+
+Some properties were not checked. No mode of the constraints times the capture
+cycle of a scan test (scan_mode 1, scan_en 0), so capture timing is unchecked.
+The GDS holds no layout of the macros, and the layout-versus-schematic check
+treats them as black boxes. The sign-off DRC deck ran on 72 of the die's 357
+windows, as configured. The parasitics view holds the nominal RC corner only.
