@@ -255,9 +255,9 @@ macros take 177.4 mW as their views state it.
 
 The supply pins VDD and VSS are the block's M8 and M9 straps over the core. The
 table gives them as the LEF view and the routed DEF hold them. The straps of
-each net repeat at the pitch, a VDD strap 1.0 um beside each VSS strap, and
-positions are the lower or left edge of the first strap, in um from the die's
-lower-left corner.
+each net repeat at the pitch, and each VDD strap lies 1.0 um above or to the
+right of a VSS strap. Positions are the lower or left edge of the first strap,
+in um from the die's lower-left corner.
 
 =====  ==========  ==========  ==========  =========  =========  =======  ================
 Layer  Direction   Width (um)  Pitch (um)  First VSS  First VDD  Per net  Extent (um)
