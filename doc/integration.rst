@@ -11,7 +11,13 @@ link layer and its retry logic on the west and the protocol layer on the east,
 with the register port and scan on the south. Its behaviour at the ports is
 specified in the Kohala-LZD Interface, and its design in the Kohala-LZD
 Specification. These notes give what chip integration must provide and what it
-receives.
+receives. The block is delivered as the views of section 10: the layout
+(kohala_lzd.gds), its abstract (kohala_lzd.lef), a timing model for each mode
+and corner (kohala_lzd_func_slow.lib, kohala_lzd_func_fast.lib,
+kohala_lzd_shift_slow.lib, kohala_lzd_shift_fast.lib), the netlist
+(kohala_lzd.v), its parasitics (kohala_lzd_nominal_rc.spef) and the constraints
+of both modes (kohala_lzd_func.sdc, kohala_lzd_shift.sdc). The figures that rest
+on estimates are listed in section 11.
 
 
 2. Clocks
@@ -27,13 +33,42 @@ cfg_clk    200 MHz    Management fabric     South  Asynchronous to core_clk
 scan_clk   100 MHz    Test controller       South  Scan shift only
 =========  =========  ====================  =====  ==============================================
 
-core_clk is balanced inside the block so that the port registers receive it at
-one agreed arrival for each corner, the figure to which both neighbours balance
-their own port registers: 250 ps at SS and 160 ps at FF, each within 15 ps
-(Kohala-LZD Skew Schedule, section 3). The chip tree
-delivers core_clk to the block's pin. cfg_clk may have any phase against
-core_clk. Both functional clocks must run while a reset is asserted, since the
-minimum reset lengths count their cycles.
+cfg_clk may have any phase against core_clk. Both functional clocks must run
+while a reset is asserted, since the minimum reset lengths count their cycles.
+
+core_clk is balanced inside the block so that the registers on its ports
+receive it at one agreed arrival for each corner (Kohala-LZD Skew Schedule,
+section 3). The arrival counts from the block's core_clk pin and lies midway
+between the early and the late arrival. The table gives the agreed figures and
+the routed means of run route-4.
+
+=======  =======  =========  ====================  ======================
+Corner   Agreed   Tolerance  Port registers (815)  All core_clk registers
+=======  =======  =========  ====================  ======================
+SS       250 ps   15 ps      244.7 ps              245.4 ps
+FF       160 ps   15 ps      156.4 ps              156.2 ps
+=======  =======  =========  ====================  ======================
+
+Each neighbour must balance its registers on the ports it shares with this
+block to the same figure at each corner, within the same 15 ps, counted from
+its own core_clk pin. The chip tree must deliver core_clk to the pins of the
+block and of both neighbours in phase. A skew between those pins moves setup
+and hold at every port by its full size, as a difference of arrivals does.
+
+The neighbours balance their trees at FF as well, so the figures of the whole
+tree are given at both corners in the next table. Insertion and skew are read
+from the late arrival at every sink, and each macro offset counts from the mean
+late arrival of the flops with no scheduled offset. The SS column is from run route-4 and the FF column from run
+clocks-ff-1, both with extracted wires on the layout of run route-4. The limits
+bind at SS only.
+
+=========================================  ====================  ==================  ==================
+Quantity                                   Limit at SS           SS                  FF
+=========================================  ====================  ==================  ==================
+Largest insertion delay at any sink        380 ps                343.0 ps            220.7 ps
+Skew among flops with no scheduled offset  60 ps                 22.5 ps             20.1 ps
+History macro clock pins, offset           +70 ps, within 15 ps  +57.8 to +77.8 ps   +36.3 to +52.7 ps
+=========================================  ====================  ==================  ==================
 
 
 3. Resets
@@ -137,11 +172,46 @@ size.
 The block has two modes. In functional mode scan_mode and scan_en are 0. In shift
 mode both are 1, every register is clocked by scan_clk through the block's clock
 muxes, the clock gates pass the clock, and the reset synchronizers are bypassed.
-The 16 chains run from scan_in to scan_out bit for bit. Fifteen chains hold the
-core_clk registers and one the cfg_clk registers. The chains are stitched after
-placement, and the netlist and views show them. The functional port budgets also
-bind in shift mode, where the shift constraints time those ports against
+The scan ports are scan_clk, scan_mode, scan_en, scan_in[15:0] and
+scan_out[15:0], all on the south edge (section 9). The functional port budgets
+also bind in shift mode, where the shift constraints time those ports against
 scan_clk or cut them with a written reason.
+
+Chain k runs from scan_in[k] to scan_out[k]. Fifteen chains hold the core_clk
+registers and one the cfg_clk registers, 14,865 flops in all, as the table
+shows for the layout of run route-4. The chains are stitched by location after
+placement, and the netlist view gives the order of the flops in each chain. The
+ASAP7 scan flop has only an inverted output, so the netlist also gives where a
+chain inverts its data.
+
+=================================  ===================  ============
+Chains                             Functional clock     Flops each
+=================================  ===================  ============
+0, 3, 6, 9, 12                     core_clk             986
+1, 2, 4, 5, 7, 8, 10, 11, 13, 14   core_clk             987
+15                                 cfg_clk              65
+=================================  ===================  ============
+
+The reset synchronizers, the ENABLE register and the 16 history macros are in
+no chain. The macro read data is therefore unknown at capture and must be
+masked in the patterns. A test runs as follows:
+
+1. With core_clk, cfg_clk and scan_clk low, set scan_mode to 1, and hold
+   core_rst_n and cfg_rst_n at 1. The clock mux is a plain AND-OR select, so
+   scan_mode must change only while the clocks at both of its inputs are low,
+   to avoid a clock glitch.
+2. Set scan_en to 1 and shift for 987 scan_clk cycles, at 100 MHz at most, to
+   load every chain. The shorter chains are padded at the head of their
+   pattern.
+3. Set scan_en to 0 and give one scan_clk pulse to capture. The clock gates
+   then follow the stage load enables as in functional mode.
+4. Set scan_en to 1 and shift the result out on scan_out while the next pattern
+   shifts in.
+5. After the last pattern, set scan_en and then scan_mode to 0 with the clocks
+   low, and apply both resets before functional traffic (section 3).
+
+scan_en and scan_mode carry no timing budget, so they change only between
+scan_clk pulses, with scan_clk low.
 
 
 7. Port timing budgets
@@ -169,11 +239,11 @@ scan_out                                      scan_clk   out        shift   2.0 
 
 Every input is driven by BUFx4_ASAP7_75t_R and every output loads 10 fF.
 Inside the block each switching input meets a buffer of its own
-(BUFx4_ASAP7_75t_R) at its pin before any logic, so that the neighbour's driver
-sees one known load; the clock inputs lead straight to their tree roots. The clock
-uncertainty is 20 ps for setup and 8 ps for hold on every clock. scan_en and
-scan_mode are held constant in each mode, and the resets are asynchronous, so
-none of them carries a budget.
+(BUFx4_ASAP7_75t_SL, 282 in all) at its pin before any logic, so that the
+neighbour's driver sees one known load. The clock inputs lead straight to their
+tree roots. The clock uncertainty is 20 ps for setup and 8 ps for hold on every
+clock. scan_en and scan_mode are held constant in each mode, and the resets are
+asynchronous, so none of them carries a budget.
 
 
 8. Power
@@ -181,21 +251,48 @@ none of them carries a budget.
 
 The block's total power comes from the workload run on the routed netlist:
 245.5 mW at TT in the whole sign-off run signoff-2, of which the 16 history
-macros take 177.4 mW as their views state it. The supply pins are M8 and M9
-straps 1.6 um wide, every 10.8 um. Static IR drop within the block stays
-within 3% of the supply on each rail, measured from those pins: 1.63% on VDD
-and 2.23% on VSS in run signoff-2. The drop of the
-chip grid up to the pins adds to it, so the chip's own budget must leave room for
-both.
+macros take 177.4 mW as their views state it.
+
+The supply pins VDD and VSS are the block's M8 and M9 straps over the core. The
+table gives them as the LEF view and the routed DEF hold them. The straps of
+each net repeat at the pitch, and each VDD strap lies 1.0 um above or to the
+right of a VSS strap. Positions are the lower or left edge of the first strap,
+in um from the die's lower-left corner.
+
+=====  ==========  ==========  ==========  =========  =========  =======  ================
+Layer  Direction   Width (um)  Pitch (um)  First VSS  First VDD  Per net  Extent (um)
+=====  ==========  ==========  ==========  =========  =========  =======  ================
+M8     Horizontal  1.6         10.8        y 3.36     y 5.96     15       x 2.16 to 203.04
+M9     Vertical    1.6         10.8        x 3.36     x 5.96     19       y 2.151 to 162.009
+=====  ==========  ==========  ==========  =========  =========  =======  ================
+
+The LEF view blocks M1 to M9 over the whole outline, so the chip grid reaches
+the block only through these pin shapes. Its M8 and M9 straps must continue
+them with the same direction, width, pitch and positions.
+
+Static IR drop within the block is measured from the supply pins, and the chip
+grid's drop up to the pins adds to it. The 3% limit covers both together, so the
+table gives the share that the block used in run signoff-2 and what it leaves
+for the chip grid, at 0.70 V (TT).
+
+=====  =============  ================  =======================
+Rail   Limit          Block, signoff-2  Left for the chip grid
+=====  =============  ================  =======================
+VDD    3% (21.0 mV)   1.63% (11.4 mV)   1.37% (9.6 mV)
+VSS    3% (21.0 mV)   2.23% (15.6 mV)   0.77% (5.4 mV)
+=====  =============  ================  =======================
+
+The block's share rests on the estimated macro power (section 11).
 
 
 9. Outline and pins
 ===================
 
 The outline is a rectangle 1.25 times wider than tall. The first estimate of the
-core is 196 x 157 um, and the outline is fixed at RTL freeze from the first
-synthesis (Kohala-LZD Specification, section 8). Signals use M1 to M7, and M8 and
-M9 carry power. The pins are grouped by neighbour, as the table shows.
+core was 196 x 157 um, and the outline was fixed at RTL freeze from the first
+synthesis at 205.200 x 164.160 um (Kohala-LZD Specification, section 8).
+Signals use M1 to M7, and M8 and M9 carry power. The pins are grouped by
+neighbour, as the table shows.
 
 =====  ==========================================  ==============================================
 Edge   Neighbour                                   Ports
@@ -209,6 +306,41 @@ South  Management fabric and test controller       reg_req, reg_write, reg_addr,
                                                    scan_mode, scan_clk, cfg_clk, cfg_rst_n
 North  Port clock generator and reset              core_clk, core_rst_n
 =====  ==========================================  ==============================================
+
+The coordinates of every pin are those of the LEF view (kohala_lzd.lef), which
+the routed DEF matches. Each signal pin is 0.024 um wide and 0.084 um deep at
+the die edge, and neighbouring pins stand at least 0.144 um (three tracks)
+apart. The five data buses keep their bit order, while the pin placement set
+the other pins for short wires. The table gives each group's layer, order and
+span, as pin centres in um from the die's lower-left corner, along y on the
+west and east edges and along x on the south and north edges.
+
+=====  =====  ==================================  ===============================  ======================
+Edge   Layer  Ports                               Order                            Span (um)
+=====  =====  ==================================  ===============================  ======================
+West   M4     retry_ack_valid, retry_ack_seq,     Mixed, as in the LEF view        27.660 to 30.972
+              credit_return, flit_seq,
+              flit_replay
+West   M4     retry_replay                        Single pin                       32.268
+West   M4     flit_valid                          Single pin                       65.820
+West   M4     flit_data                           Bit 0 south                      114.636 to 151.356
+East   M4     out_valid, out_ready                South to north as listed         43.788 to 43.932
+East   M4     out_count                           Bits 3 to 0 south of out_data,   44.076 to 44.508,
+                                                  bits 4 and 5 north of it         81.516 to 81.660
+East   M4     out_data                            Bit 0 south                      44.652 to 81.372
+South  M5     reg_write, reg_req, reg_ack,        West to east as listed           19.020 to 19.596
+              cfg_rst_n, cfg_clk
+South  M5     reg_rdata                           Bit 0 west                       19.740 to 24.204
+South  M5     reg_addr                            Bit 0 west                       24.348 to 26.508
+South  M5     reg_wdata                           Bit 0 west                       26.652 to 31.116
+South  M5     scan_clk, scan_en, scan_mode        West to east as listed           174.108 to 174.396
+South  M5     scan_in                             Bits 0, 10 to 15 and 1 to 7      174.540 to 176.412,
+                                                  west to east, bits 8 and 9 at    202.764 to 202.908
+                                                  the east end
+South  M5     scan_out                            Bits 0, 10 to 15 and 1 to 9      180.300 to 182.748
+                                                  west to east
+North  M5     core_clk, core_rst_n                West to east as listed           97.644 to 97.788
+=====  =====  ==================================  ===============================  ======================
 
 
 10. Hand-off views
@@ -235,3 +367,37 @@ The macro's arcs in both Liberty views rest on its typical view with a 10% derat
 so the timing of paths through the history macros is an estimate. The skew
 schedule, with each scheduled offset, its path and its reason, is handed over as
 the Kohala-LZD Skew Schedule.
+
+
+11. Estimates and unchecked figures
+===================================
+
+Some figures of these notes rest on estimates. The table lists them with the
+reason for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Figure
+     - Reason
+   * - Timing of every path into or out of the history macros, at SS and FF,
+       in the timing models and in the slack of run signoff-2
+     - The kit gives the macro a typical timing view only, which serves both
+       corners with a 10% derate each way.
+   * - Macro power (177.4 mW) and the total power (245.5 mW, run signoff-2)
+     - The macro states no power of its own beyond its timing view. The total
+       also holds for the workload run at TT alone.
+   * - Static IR drop (1.63% VDD, 2.23% VSS, run signoff-2) and the share left
+       to the chip grid (section 8)
+     - The macros draw 72% of the power, so the drop follows their estimate.
+   * - Clock figures of section 2 (runs route-4 and clocks-ff-1)
+     - They are read with the router's extraction, not with that of sign-off.
+       On the layout of run route-4, sign-off read setup 1.5 ps below the
+       router's figure.
+
+Some properties were not checked. No mode of the constraints times the capture
+cycle of a scan test (scan_mode 1, scan_en 0), so capture timing is unchecked.
+The GDS holds no layout of the macros, and the layout-versus-schematic check
+treats them as black boxes. The sign-off DRC deck ran on 72 of the die's 357
+windows, as configured. The parasitics view holds the nominal RC corner only.
