@@ -95,24 +95,48 @@ $(PNR_DIR)/final.gds: $(STAMPS)/gds
 # Hand-off views
 # =============================================================================
 
-# Each corner's timing view comes from a session of its own, and from an SDC
-# without set_driving_cell, whose slow driver would otherwise be counted into
-# every arc of the view.
+# Each timing model comes from a session of its own, with one corner's
+# libraries and an SDC without set_driving_cell, whose slow driver would
+# otherwise be counted into every arc of the model.
 VIEW_DIR     ?= build/views
+VIEW_MODES   := func shift
 VIEW_CORNERS := slow fast
-VIEW_FILES   := $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/kohala_lzd_$(corner).lib) \
-                $(VIEW_DIR)/kohala_lzd.gds
+VIEW_MODELS  := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(mode)_$(corner)))
+VIEW_LAYOUT  := $(addprefix $(VIEW_DIR)/kohala_lzd,.v .lef _nominal_rc.spef)
+VIEW_FILES   := $(VIEW_LAYOUT) $(VIEW_DIR)/kohala_lzd.gds \
+                $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/kohala_lzd_$(mode).sdc) \
+                $(foreach model,$(VIEW_MODELS),$(VIEW_DIR)/kohala_lzd_$(model).lib)
+VIEW_SDC_func  := $(PNR_SDC)
+VIEW_SDC_shift := $(PNR_SHIFT_SDC)
+
+define run_views
+	RESULT_DIR=$(PNR_DIR) VIEW_DIR=$(VIEW_DIR) FLOW_HOOKS=$(FLOW_HOOKS) $(2) \
+	  $(PNR) -exit $(FLOW_DIR)/views.tcl > $(VIEW_DIR)/views_$(1).log 2>&1 \
+	  || { tail -20 $(VIEW_DIR)/views_$(1).log; exit 1; }
+endef
 
 views: $(VIEW_FILES)
+	@echo "views written to $(VIEW_DIR)"
 
-$(VIEW_DIR)/view.sdc: $(PNR_SDC)
+$(VIEW_DIR)/view_%.sdc: $(PNR_SDC) $(PNR_SHIFT_SDC)
 	@mkdir -p $(VIEW_DIR)
-	grep -v '^ *set_driving_cell' $< > $@
+	grep -v '^ *set_driving_cell' $(VIEW_SDC_$*) > $@
 
-$(VIEW_DIR)/kohala_lzd_%.lib: $(PNR_DIR)/route.odb $(VIEW_DIR)/view.sdc $(FLOW_DIR)/views.tcl
-	RESULT_DIR=$(PNR_DIR) VIEW_DIR=$(VIEW_DIR) VIEW_SDC=$(VIEW_DIR)/view.sdc VIEW_CORNER=$* \
-	  FLOW_HOOKS=$(FLOW_HOOKS) $(PNR) -exit $(FLOW_DIR)/views.tcl > $(VIEW_DIR)/views_$*.log 2>&1 \
-	  || { tail -20 $(VIEW_DIR)/views_$*.log; exit 1; }
+$(VIEW_LAYOUT) &: $(PNR_DIR)/route.odb $(FLOW_DIR)/views.tcl
+	@mkdir -p $(VIEW_DIR)
+	$(call run_views,layout,VIEW_STEP=layout)
+
+$(VIEW_DIR)/kohala_lzd_func.sdc $(VIEW_DIR)/kohala_lzd_shift.sdc: \
+$(VIEW_DIR)/kohala_lzd_%.sdc: $(VIEW_DIR)/kohala_lzd_nominal_rc.spef $(PNR_SDC) $(PNR_SHIFT_SDC) \
+  $(FLOW_DIR)/views.tcl
+	$(call run_views,sdc_$*,VIEW_STEP=sdc VIEW_MODE=$* VIEW_SDC=$(VIEW_SDC_$*))
+
+# The session that writes a model also reports the routed port paths that
+# the views check holds it against.
+$(VIEW_DIR)/kohala_lzd_%.lib $(VIEW_DIR)/port_timing_%.txt: $(VIEW_DIR)/kohala_lzd_nominal_rc.spef \
+  $(VIEW_DIR)/view_func.sdc $(VIEW_DIR)/view_shift.sdc $(FLOW_DIR)/views.tcl
+	$(call run_views,$*,VIEW_STEP=model VIEW_MODE=$(firstword $(subst _, ,$*)) \
+	  VIEW_CORNER=$(lastword $(subst _, ,$*)) VIEW_SDC=$(VIEW_DIR)/view_$(firstword $(subst _, ,$*)).sdc)
 
 $(VIEW_DIR)/kohala_lzd.gds: $(PNR_DIR)/final.gds
 	@mkdir -p $(VIEW_DIR)

@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# views.tcl   Hand-off views of the routed block, one corner a session
+# views.tcl   Hand-off views of the routed block
 # -----------------------------------------------------------------------------
 
 set flow_dir [file dirname [file normalize [info script]]]
@@ -8,8 +8,9 @@ set_thread_count $thread_count
 
 set result_dir $::env(RESULT_DIR)
 set view_dir   $::env(VIEW_DIR)
-set view_sdc   $::env(VIEW_SDC)
-set corner     $::env(VIEW_CORNER)
+set step       $::env(VIEW_STEP)
+set corner     [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "slow"}]
+set spef_file  $view_dir/${design_name}_nominal_rc.spef
 
 # One corner a session: with several loaded, every timing view takes the slow
 # corner's clock-to-output and hides hold at the level above.
@@ -18,18 +19,81 @@ foreach liberty [dict get $corner_libraries $corner] {
 }
 read_db $result_dir/route.odb
 set ::clock_tree_built 1
-read_sdc $view_sdc
-set_propagated_clock [all_clocks]
-set_extraction_rules_file $extraction_rules
-extract_parasitics -ext_model_file $extraction_rules
-
 file mkdir $view_dir
-write_timing_model -library_name kohala_lzd_$corner $view_dir/kohala_lzd_$corner.lib
 
-# Corner-free views come with the slow corner's session.
-if {$corner eq "slow"} {
-  write_spef    $view_dir/kohala_lzd.spef
-  write_verilog $view_dir/kohala_lzd.v
-  write_sdc     $view_dir/kohala_lzd.sdc
-  write_abstract_lef -bloat_occupied_layers $view_dir/kohala_lzd.lef
+# =============================================================================
+# Layout views
+# =============================================================================
+
+# ASAP7 has one extraction rule set, so a single SPEF serves both corners.
+if {$step eq "layout"} {
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef    $spef_file
+  write_verilog $view_dir/$design_name.v
+  write_abstract_lef -bloat_occupied_layers $view_dir/$design_name.lef
+  exit
+}
+
+# The extraction reaches the timer only through a SPEF that is read back.
+read_spef $spef_file
+
+# =============================================================================
+# Constraints
+# =============================================================================
+
+# The signed-off constraints are written out as plain numbers, with each port
+# budget counted from the reference register that the sign-off helper picks.
+set mode $::env(VIEW_MODE)
+if {$step eq "sdc"} {
+  read_sdc $::env(VIEW_SDC)
+  write_sdc -digits 4 $view_dir/${design_name}_$mode.sdc
+  exit
+}
+
+# =============================================================================
+# Timing model
+# =============================================================================
+
+read_sdc $::env(VIEW_SDC)
+set_propagated_clock [all_clocks]
+
+set model_name ${design_name}_${mode}_$corner
+write_timing_model -library_name $model_name $view_dir/$model_name.lib
+
+# =============================================================================
+# Port timing for the views check
+# =============================================================================
+
+# Each record is a line naming the arc, then the routed path as JSON. Input
+# setup arcs carry the derates, as the model's do. Output delays are reported
+# without them, because the chip derates the model's delay arcs itself.
+set port_file $view_dir/port_timing_${mode}_$corner.txt
+set stream [open $port_file w]
+puts $stream "# Routed port paths of $model_name, written by flow/views.tcl"
+close $stream
+
+proc report_port {kind port edge load args} {
+  set stream [open $::port_file a]
+  puts $stream "arc $kind $port $edge $load"
+  close $stream
+  report_checks {*}$args -path_delay max -format json -digits 4 >> $::port_file
+}
+
+set input_ports  {flit_data[0] retry_ack_valid out_ready reg_addr[0] scan_in[0]}
+set output_ports {credit_return out_data[0] reg_rdata[0] scan_out[0]}
+
+foreach port $input_ports {
+  foreach edge {rise fall} {
+    report_port setup $port $edge 0 -${edge}_from [get_ports $port]
+  }
+}
+
+unset_timing_derate
+foreach port $output_ports {
+  foreach load {0 10} {
+    set_load $load [get_ports $port]
+    foreach edge {rise fall} {
+      report_port delay $port $edge $load -${edge}_to [get_ports $port]
+    }
+  }
 }
