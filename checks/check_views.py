@@ -5,22 +5,38 @@
 
 import argparse
 import filecmp
+import fnmatch
 import functools
 import itertools
+import json
 import os
 import re
 import sys
 
 TOP = "kohala_lzd"
-# The views time the functional mode, whose clocks these are; scan_clk
-# exists in shift only.
-CLOCK_PINS = ["core_clk", "cfg_clk"]
+MODES = {"func": ["core_clk", "cfg_clk"], "shift": ["scan_clk"]}
+CORNERS = {"slow": 0.63, "fast": 0.77}
 SUPPLY_PINS = {"VDD": "POWER", "VSS": "GROUND"}
+SUPPLY_LAYERS = ["M8", "M9"]
+OBSTRUCTION_LAYERS = [f"M{level}" for level in range(1, 8)]
+# Outline frozen at RTL freeze, in um
+OUTLINE = (205.200, 164.160)
 LEF_TOLERANCE = 0.001
 GDS_TOLERANCE = 0.005
-VIEW_FILES = {"lef": f"{TOP}.lef", "slow_lib": f"{TOP}_slow.lib", "fast_lib": f"{TOP}_fast.lib",
-              "netlist": f"{TOP}.v", "spef": f"{TOP}.spef", "sdc": f"{TOP}.sdc",
-              "gds": f"{TOP}.gds", "view_sdc": "view.sdc"}
+# The routed report gives four significant digits, which is 1 ps on the 2 ns
+# budgets of cfg_clk and scan_clk, and the model times each path again at its
+# own table points. The four models came within 0.9 ps.
+ARC_TOLERANCE = 2.0
+# Port arcs compared, by edge: input setup arcs, then output delay arcs
+PORT_ARCS = {"west": (["flit_data[0]", "retry_ack_valid"], ["credit_return"]),
+             "east": (["out_ready"], ["out_data[0]"]),
+             "south": (["reg_addr[0]", "scan_in[0]"], ["reg_rdata[0]", "scan_out[0]"])}
+VIEW_FILES = {"lef": f"{TOP}.lef", "netlist": f"{TOP}.v", "spef": f"{TOP}_nominal_rc.spef", "gds": f"{TOP}.gds",
+              **{f"{mode}_sdc": f"{TOP}_{mode}.sdc" for mode in MODES},
+              **{f"{mode}_{corner}_lib": f"{TOP}_{mode}_{corner}.lib" for mode in MODES for corner in CORNERS}}
+INTERNAL_FILES = {**{f"{mode}_view_sdc": f"view_{mode}.sdc" for mode in MODES},
+                  **{f"{mode}_{corner}_ports": f"port_timing_{mode}_{corner}.txt"
+                     for mode in MODES for corner in CORNERS}}
 
 
 class CheckError(Exception):
@@ -94,6 +110,21 @@ def lef_blocks(kind, text):
     return re.findall(rf"^\s*{kind}\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.M | re.S)
 
 
+def lef_shapes(block):
+    shapes, layer = {}, None
+    for words in (line.split() for line in block.splitlines()):
+        if words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif words[:1] == ["RECT"] and layer:
+            numbers = [float(word) for word in words[1:] if word not in (";", "MASK")][-4:]
+            shapes.setdefault(layer, []).append(tuple(numbers))
+        elif words[:1] == ["POLYGON"] and layer:
+            numbers = [float(word) for word in words[1:] if word != ";"]
+            xs, ys = numbers[0::2], numbers[1::2]
+            shapes.setdefault(layer, []).append((min(xs), min(ys), max(xs), max(ys)))
+    return shapes
+
+
 @functools.cache
 def read_lef(path):
     text = open(path).read()
@@ -105,11 +136,34 @@ def read_lef(path):
     body = macros[0][1]
     head = re.split(r"^\s*PIN\s", body, maxsplit=1, flags=re.M)[0]
     statements = dict(re.findall(r"^\s*(CLASS|SIZE)\s+([^;]*?)\s*;", head, re.M))
-    pins = {name: dict(re.findall(r"^\s*(DIRECTION|USE)\s+(\S+)\s*;", pin, re.M))
+    pins = {name: dict(re.findall(r"^\s*(DIRECTION|USE)\s+(\S+)\s*;", pin, re.M), shapes=lef_shapes(pin))
             for name, pin in lef_blocks("PIN", body)}
     signals = {name: pin.get("DIRECTION", "?").lower() for name, pin in pins.items()
                if pin.get("USE", "SIGNAL") == "SIGNAL"}
+    obstructions = re.findall(r"^\s*OBS\s*$(.*?)^\s*END\s*$", body, re.M | re.S)
+    statements["OBS"] = lef_shapes("".join(obstructions))
     return statements, pins, signals
+
+
+# Pin plan: edge and port patterns from the floorplan, layers from the settings
+@functools.cache
+def read_pin_plan(floorplan, settings):
+    text = re.sub(r"\\\n\s*", " ", open(floorplan).read())
+    plan = re.findall(r"^\s*set_io_pin_constraint\s+-region\s+(left|right|bottom|top):[^\n]*?\s"
+                      r"-pin_names\s+\[get_ports\s+\{([^}]*)\}\]", text, re.M)
+    require(plan, f"{floorplan}: no set_io_pin_constraint with a region")
+    layers = dict(re.findall(r"^\s*set\s+pin_layer_(horizontal|vertical)\s+(\S+)", open(settings).read(), re.M))
+    require(set(layers) == {"horizontal", "vertical"}, f"{settings}: pin layers {layers}")
+    edges = {"left": "west", "right": "east", "bottom": "south", "top": "north"}
+    return [(edges[side], layers["horizontal" if side in ("left", "right") else "vertical"], patterns.split())
+            for side, patterns in plan]
+
+
+def pin_edge(box, width, height):
+    left, bottom, right, top = box
+    touches = {"west": left <= LEF_TOLERANCE, "east": right >= width - LEF_TOLERANCE,
+               "south": bottom <= LEF_TOLERANCE, "north": top >= height - LEF_TOLERANCE}
+    return [edge for edge, touching in touches.items() if touching]
 
 
 # =============================================================================
@@ -174,8 +228,8 @@ def read_liberty(path):
     templates = {name: group["attributes"] for name, group in kinds["lu_table_template"].items()}
     require(TOP in kinds["cell"], f"{path}: no cell {TOP}")
 
-    # Pins and clock-to-output arcs
-    pins, arcs = {}, {}
+    # Pins, clock-to-output and setup arcs
+    pins, arcs, setups = {}, {}, {}
     for group in kinds["cell"][TOP]["groups"]:
         members = [group] if group["kind"] == "pin" else []
         if group["kind"] == "bus":
@@ -188,14 +242,61 @@ def read_liberty(path):
             pins[name] = dict(pins.get(name, {}), **pin["attributes"])
             for timing in pin["groups"]:
                 attributes = timing["attributes"]
-                if timing["kind"] != "timing" or attributes.get("timing_type") != "rising_edge":
+                kind = attributes.get("timing_type")
+                if timing["kind"] != "timing" or kind not in ("rising_edge", "setup_rising"):
                     continue
                 # Early tables stand in the groups with an sdf_cond, so it names the arc too.
                 key = (name, attributes.get("related_pin"), attributes.get("sdf_cond", ""))
-                require(key not in arcs, f"{path}: arc {key} twice")
-                arcs[key] = {delay["kind"]: table(delay, templates) for delay in timing["groups"]
-                             if delay["kind"] in ("cell_rise", "cell_fall")}
-    return pins, arcs
+                found = arcs if kind == "rising_edge" else setups
+                require(key not in found, f"{path}: {kind} arc {key} twice")
+                found[key] = {value["kind"]: table(value, templates) for value in timing["groups"]
+                              if value["kind"] in ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint")}
+    library = dict(top["groups"][0]["attributes"], name=top["groups"][0]["arguments"][0])
+    return pins, arcs, setups, library
+
+
+def interpolate(values, point):
+    # Bilinear between the two breakpoints around each coordinate, or beyond the outer two
+    axes = [sorted({key[axis] for key in values}) for axis in range(len(point))]
+    spans = []
+    for axis, coordinate in zip(axes, point):
+        upper = min(max(1, sum(value <= coordinate for value in axis)), len(axis) - 1) if len(axis) > 1 else 0
+        low, high = axis[max(upper - 1, 0)], axis[upper]
+        weight = (coordinate - low) / (high - low) if high != low else 0.0
+        spans.append(((low, 1 - weight), (high, weight)) if high != low else ((low, 1.0),))
+    return sum(values[tuple(corner for corner, _ in combination)] *
+               functools.reduce(lambda product, pair: product * pair[1], combination, 1.0)
+               for combination in itertools.product(*spans))
+
+
+# =============================================================================
+# Routed port timing
+# =============================================================================
+
+@functools.cache
+def read_port_timing(path):
+    text = open(path).read()
+    parts = re.split(r"^arc (setup|delay) (\S+) (rise|fall) (\S+)\n", text, flags=re.M)
+    require(len(parts) > 1, f"{path}: no arc records")
+    records = {}
+    for kind, port, edge, load, body in zip(*[iter(parts[1:])] * 5):
+        try:
+            paths = json.loads(body)["checks"]
+        except (ValueError, KeyError) as error:
+            raise CheckError(f"{path}: {kind} {port} {edge}: unparsed report ({error})")
+        records[kind, port, edge, float(load)] = paths[0] if paths else None
+    return records
+
+
+def routed_figure(kind, path):
+    # Times in ps; a setup arc counts from the capture clock at the block's clock pin.
+    source, clock = path["source_path"], path["source_clock_path"]
+    if kind == "delay":
+        return (path["data_arrival_time"] - clock[0]["arrival"]) * 1e12, clock[0]["slew"] * 1e12
+    capture = path["target_clock_path"]
+    latency = capture[-1]["arrival"] - capture[0]["arrival"]
+    setup = path["data_arrival_time"] - source[0]["arrival"] + path["margin"] - latency
+    return setup * 1e12, capture[0]["slew"] * 1e12, source[0]["slew"] * 1e12
 
 
 # =============================================================================
@@ -204,14 +305,15 @@ def read_liberty(path):
 
 def check_files(args):
     views = [getattr(args, option) for option in VIEW_FILES]
-    empty = [path for path in views if not os.path.isfile(path) or os.path.getsize(path) == 0]
+    internal = [getattr(args, option) for option in INTERNAL_FILES]
+    empty = [path for path in views + internal if not os.path.isfile(path) or os.path.getsize(path) == 0]
     require(not empty, f"missing or empty: {' '.join(empty)}")
 
-    # view.sdc is made from the constraints alone, so its age is not judged.
+    # The SDC copies without drivers are made from the constraints alone, so their age is not judged.
     routed = os.path.getmtime(args.route_db)
-    stale = [path for path in views if path != args.view_sdc and os.path.getmtime(path) < routed]
+    stale = [path for path in views if os.path.getmtime(path) < routed]
     require(not stale, f"older than {args.route_db}: {' '.join(stale)}")
-    return f"{len(views)} views present, {len(views) - 1} newer than {args.route_db}"
+    return f"{len(views)} views present and newer than {args.route_db}"
 
 
 def check_lef(args):
@@ -221,23 +323,99 @@ def check_lef(args):
     require(macro.get("CLASS") == "BLOCK", f"CLASS {macro.get('CLASS')}")
     require(max(abs(width - right + left), abs(height - top + bottom)) <= LEF_TOLERANCE,
             f"SIZE {width} x {height} um, die {right - left:.3f} x {top - bottom:.3f} um")
+    require(max(abs(width - OUTLINE[0]), abs(height - OUTLINE[1])) <= LEF_TOLERANCE,
+            f"SIZE {width} x {height} um, frozen outline {OUTLINE[0]:.3f} x {OUTLINE[1]:.3f} um")
     compare_pins("LEF pins against netlist ports", read_ports(args.netlist), signals)
+
+    # Every signal pin on the edge and layer of the pin plan
+    plan = read_pin_plan(args.floorplan, args.settings)
+    misplaced, edges = [], {}
+    for name in sorted(signals):
+        planned = [(edge, layer) for edge, layer, patterns in plan
+                   if any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)]
+        shapes = [(layer, box) for layer, boxes in pins[name]["shapes"].items() for box in boxes]
+        found = {(edge, layer) for layer, box in shapes for edge in pin_edge(box, width, height)}
+        if len(planned) != 1 or not shapes or found != set(planned):
+            misplaced.append(f"{name} planned {planned} found {sorted(found)}")
+        else:
+            edges.setdefault(planned[0][0], []).append(name)
+    require(not misplaced, f"{len(misplaced)} pins off the plan: {'; '.join(misplaced[:3])}")
+
+    # South: the register port and cfg_clk west of the scan pins
+    south = {name: min(box[0] for boxes in pins[name]["shapes"].values() for box in boxes)
+             for name in edges.get("south", [])}
+    scan = [x for name, x in south.items() if name.startswith("scan_")]
+    other = [x for name, x in south.items() if not name.startswith("scan_")]
+    require(scan and other and max(other) < min(scan),
+            f"south pins: register port up to x {max(other, default=0):.3f}, scan from x {min(scan, default=0):.3f}")
+
     for name, use in SUPPLY_PINS.items():
-        require(pins.get(name, {}).get("USE") == use, f"no {use} pin {name}")
-    return f"SIZE {width} x {height} um, {len(signals)} signal pins, VDD and VSS"
+        pin = pins.get(name, {})
+        missing = [layer for layer in SUPPLY_LAYERS if not pin.get("shapes", {}).get(layer)]
+        require(pin.get("USE") == use and not missing,
+                f"supply pin {name}: USE {pin.get('USE')}, no shapes on {' '.join(missing)}")
+    missing = [layer for layer in OBSTRUCTION_LAYERS if not macro["OBS"].get(layer)]
+    require(not missing, f"no obstruction on {' '.join(missing)}")
+    counts = " ".join(f"{edge} {len(names)}" for edge, names in sorted(edges.items()))
+    supplies = " and ".join(f"{name} {sum(len(pins[name]['shapes'][layer]) for layer in SUPPLY_LAYERS)}"
+                            for name in SUPPLY_PINS)
+    return (f"SIZE {width} x {height} um, {len(signals)} signal pins on plan ({counts}), "
+            f"supply shapes on {'/'.join(SUPPLY_LAYERS)}: {supplies}, OBS on M1 to M7")
 
 
-def check_liberty(path, args):
-    pins, arcs = read_liberty(path)
+def check_liberty(mode, corner, args):
+    path = getattr(args, f"{mode}_{corner}_lib")
+    pins, arcs, setups, library = read_liberty(path)
+    name = f"{TOP}_{mode}_{corner}"
+    require(library["name"] == name, f"library {library['name']}, expected {name}")
+    require(abs(float(library.get("nom_voltage", 0)) - CORNERS[corner]) < 1e-6,
+            f"nom_voltage {library.get('nom_voltage')}, {corner} corner is {CORNERS[corner]} V")
     compare_pins("Liberty pins against LEF", read_lef(args.lef)[2],
-                 {name: pin.get("direction", "?") for name, pin in pins.items()})
-    unmarked = [name for name in CLOCK_PINS if pins.get(name, {}).get("clock") != "true"]
+                 {pin: attributes.get("direction", "?") for pin, attributes in pins.items()})
+    unmarked = [clock for clock in MODES[mode] if pins.get(clock, {}).get("clock") != "true"]
     require(not unmarked, f"{len(pins)} pins, clock not marked on {' '.join(unmarked)}")
-    return f"{len(pins)} pins, {len(arcs)} clock-to-output arcs, clocks {' '.join(CLOCK_PINS)}"
+
+    # Each chosen port arc against the routed path of the same session
+    records = read_port_timing(getattr(args, f"{mode}_{corner}_ports"))
+    compared, extra, faults, edges, worst = 0, 0, [], set(), 0.0
+    for edge, (inputs, outputs) in PORT_ARCS.items():
+        for kind, ports in (("setup", inputs), ("delay", outputs)):
+            for (record_kind, port, transition, load), path_found in records.items():
+                if record_kind != kind or port not in ports:
+                    continue
+                clock = path_found and path_found["source_clock" if kind == "delay" else "target_clock"]
+                found = arcs if kind == "delay" else setups
+                tables = found.get((port, clock, ""), {}) if clock else {}
+                arc = f"{kind} {port} {transition}" + (f" at {load:g} fF" if kind == "delay" else "")
+                # The model drops exceptions given with -to, so an arc that the constraints cut
+                # (the func scan outputs) stays in it; such arcs are counted, not failed.
+                if path_found is None:
+                    extra += any(key[0] == port and key[2] == "" for key in found)
+                    continue
+                table_name = f"cell_{transition}" if kind == "delay" else f"{transition}_constraint"
+                if table_name not in tables:
+                    faults.append(f"{arc}: routed path on {clock}, no {table_name} in the model")
+                    continue
+                routed, *slews = routed_figure(kind, path_found)
+                # The load axis counts the pin's own capacitance, which holds the routed port net.
+                own = float(pins[port].get(f"{transition}_capacitance", pins[port].get("capacitance", 0)))
+                point = (slews[0], load + own) if kind == "delay" else tuple(slews)
+                model = interpolate(tables[table_name], point)
+                compared += 1
+                worst = max(worst, abs(model - routed))
+                edges.add((edge, kind))
+                if abs(model - routed) > ARC_TOLERANCE:
+                    faults.append(f"{arc}: model {model:.2f} ps, routed {routed:.2f} ps")
+    require(compared and not faults, f"{compared} arcs within {ARC_TOLERANCE} ps, {len(faults)} not: "
+            f"{'; '.join(faults[:3])}")
+    return (f"{name}, {len(pins)} pins, clocks {' '.join(MODES[mode])}, {compared} port arcs within "
+            f"{worst:.2f} ps of the routed paths on {', '.join(sorted({edge for edge, _ in edges}))}"
+            f"{f', {extra} cut by the constraints but kept in the model' if extra else ''}")
 
 
-def check_corners(args):
-    slow, fast = read_liberty(args.slow_lib)[1], read_liberty(args.fast_lib)[1]
+def check_corners(mode, args):
+    slow = read_liberty(getattr(args, f"{mode}_slow_lib"))[1]
+    fast = read_liberty(getattr(args, f"{mode}_fast_lib"))[1]
     common = sorted(set(slow) & set(fast))
     unshared, points = 0, []
     # Every breakpoint that both views tabulate must give a smaller delay at the fast corner.
@@ -257,18 +435,43 @@ def check_corners(args):
     return figure
 
 
-def check_view_sdc(args):
-    lines = [line.split("#", 1)[0] for line in open(args.view_sdc)]
-    driving = [number for number, line in enumerate(lines, 1) if re.search(r"\bset_driving_cell\b", line)]
+def sdc_clocks(lines):
     clocks = set()
     for line in lines:
         if re.search(r"\bcreate_clock\b", line):
             port = re.search(r"get_ports\s+\{?\s*(\w+)", line)
             require(port, f"create_clock on no port: {line.strip()}")
             clocks.add(port.group(1))
-    missing = [name for name in CLOCK_PINS if name not in clocks]
+    return clocks
+
+
+def check_sdc(mode, args):
+    path = getattr(args, f"{mode}_sdc")
+    lines = [line.split("#", 1)[0] for line in open(path)]
+    missing = [clock for clock in MODES[mode] if clock not in sdc_clocks(lines)]
+    # Braces hold names, whose $ is literal (u_x.flag$_DFF_P_), so only text outside them is searched.
+    bare = [re.sub(r"\{[^{}]*\}", "{}", line) for line in lines]
+    sourced = [number for number, line in enumerate(bare, 1) if re.search(r"(^|[\s\[;])source\b", line)]
+    variables = [number for number, line in enumerate(bare, 1) if re.search(r"\$\{?\w", line)]
+    repository = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+    paths = [number for number, line in enumerate(lines, 1)
+             if repository in line or re.search(r"(^|[\s{\"])(/|\.\./|\./)[\w.-]+/", line)]
+    delays = {command: sum(bool(re.match(rf"\s*{command}\b", line)) for line in lines)
+              for command in ("set_input_delay", "set_output_delay")}
+    require(not (missing or sourced or variables or paths) and all(delays.values()),
+            f"clocks missing {missing}, source on lines {sourced[:3]}, $ on lines {variables[:3]}, "
+            f"paths on lines {paths[:3]}, port delays {delays}")
+    return (f"clocks {' '.join(MODES[mode])}, {delays['set_input_delay']} input and "
+            f"{delays['set_output_delay']} output delays, no source, variable or path")
+
+
+def check_view_sdc(mode, args):
+    path = getattr(args, f"{mode}_view_sdc")
+    lines = [line.split("#", 1)[0] for line in open(path)]
+    driving = [number for number, line in enumerate(lines, 1) if re.search(r"\bset_driving_cell\b", line)]
+    missing = [clock for clock in MODES[mode] if clock not in sdc_clocks(lines)]
     require(not driving and not missing, f"set_driving_cell on lines {driving}, clocks missing {missing}")
-    return f"no set_driving_cell, clocks {' '.join(sorted(clocks))}"
+    return f"no set_driving_cell, clocks {' '.join(MODES[mode])}"
 
 
 def check_spef(args):
@@ -311,20 +514,22 @@ def check_netlist(args):
 
 
 def check_gds(args):
+    # The view is the file that sign-off DRC and LVS read, so it must be that file byte for byte.
+    require(filecmp.cmp(args.gds, args.pnr_gds, shallow=False), f"differs from {args.pnr_gds}")
     try:
         import klayout.db
     except ImportError as error:
         raise CheckError(f"no klayout module in {sys.executable}: {error}")
     layout = klayout.db.Layout()
     layout.read(args.gds)
-    tops = [cell for cell in layout.top_cells() if cell.name == TOP]
-    require(tops, f"top cells {[cell.name for cell in layout.top_cells()][:4]}, none {TOP}")
-    box = tops[0].dbbox()
+    names = [cell.name for cell in layout.top_cells()]
+    require(names == [TOP], f"top cells {names[:4]} ({len(names)}), expected {TOP} alone")
+    box = layout.top_cells()[0].dbbox()
     found, die = (box.left, box.bottom, box.right, box.top), read_die(args.def_file)
     corners = " ".join(f"{value:.3f}" for value in found)
     require(max(abs(edge - limit) for edge, limit in zip(found, die)) <= GDS_TOLERANCE,
             f"box {corners} um, die {' '.join(f'{value:.3f}' for value in die)} um")
-    return f"top cell {TOP} of {len(layout.top_cells())}, box {corners} um on the die"
+    return f"equal to {args.pnr_gds}, one top cell {TOP}, box {corners} um on the die"
 
 
 # =============================================================================
@@ -334,28 +539,33 @@ def check_gds(args):
 def main():
     parser = argparse.ArgumentParser(description="Hand-off views against the routed layout")
     parser.add_argument("--view-dir", default="build/views")
-    for option, name in VIEW_FILES.items():
+    for option, name in {**VIEW_FILES, **INTERNAL_FILES}.items():
         parser.add_argument("--" + option.replace("_", "-"), help=f"default VIEW_DIR/{name}")
     parser.add_argument("--def", dest="def_file", default="build/pnr/final.def")
     parser.add_argument("--pnr-netlist", default="build/pnr/final.v")
+    parser.add_argument("--pnr-gds", default="build/pnr/final.gds")
     parser.add_argument("--route-db", default="build/pnr/route.odb")
+    parser.add_argument("--floorplan", default="flow/floorplan.tcl")
+    parser.add_argument("--settings", default="flow/settings.tcl")
     args = parser.parse_args()
-    for option, name in VIEW_FILES.items():
+    for option, name in {**VIEW_FILES, **INTERNAL_FILES}.items():
         setattr(args, option, getattr(args, option) or os.path.join(args.view_dir, name))
 
-    checks = [("files", check_files), ("lef", check_lef),
-              ("slow lib", functools.partial(check_liberty, args.slow_lib)),
-              ("fast lib", functools.partial(check_liberty, args.fast_lib)),
-              ("corners", check_corners), ("view sdc", check_view_sdc), ("spef", check_spef),
-              ("netlist", check_netlist), ("gds", check_gds)]
+    checks = [("files", check_files), ("lef", check_lef)]
+    for mode in MODES:
+        checks += [(f"{mode} {corner} lib", functools.partial(check_liberty, mode, corner)) for corner in CORNERS]
+        checks += [(f"{mode} corners", functools.partial(check_corners, mode)),
+                   (f"{mode} sdc", functools.partial(check_sdc, mode)),
+                   (f"{mode} view sdc", functools.partial(check_view_sdc, mode))]
+    checks += [("spef", check_spef), ("netlist", check_netlist), ("gds", check_gds)]
     failed = []
     for name, check in checks:
         try:
-            print(f"PASS {name:9} {check(args)}", flush=True)
+            print(f"PASS {name:16} {check(args)}", flush=True)
         except Exception as error:
             failed.append(name)
             reason = error if isinstance(error, CheckError) else f"{type(error).__name__}: {error}"
-            print(f"FAIL {name:9} {reason}", flush=True)
+            print(f"FAIL {name:16} {reason}", flush=True)
     print(f"VIEWS CHECK FAIL {len(failed)} of {len(checks)}: {', '.join(failed)}" if failed else "VIEWS CHECK PASS")
     return 1 if failed else 0
 

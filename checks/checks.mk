@@ -31,6 +31,7 @@ VIEW_DIR         ?= build/views
 VIEW_DEF         ?= $(PNR_DIR)/final.def
 VIEW_NETLIST     ?= $(PNR_DIR)/final.v
 VIEW_DB          ?= $(PNR_DIR)/route.odb
+VIEW_GDS         ?= $(PNR_DIR)/final.gds
 KLAYOUT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 
 .PHONY: scan-shift cell-check clock-check
@@ -81,4 +82,4 @@ clock-check:
 .PHONY: views-check
 views-check:
 	$(KLAYOUT_PYTHON) checks/check_views.py --view-dir $(VIEW_DIR) --def $(VIEW_DEF) \
-	  --pnr-netlist $(VIEW_NETLIST) --route-db $(VIEW_DB)
+	  --pnr-netlist $(VIEW_NETLIST) --pnr-gds $(VIEW_GDS) --route-db $(VIEW_DB)
