@@ -85,3 +85,16 @@ reason = "the raw register port reset enters its two-stage synchronizer"
 scheme = "other"
 from   = ["cfg_rst_n"]
 reason = "the register port reset is asserted asynchronously through the synchronizer's set pin, and ENABLE has an asynchronous clear from the synchronized reset so that the core sees it fall with cfg_clk stopped; every cfg_clk register is released by the synchronizer's second stage, on cfg_clk"
+
+# =============================================================================
+# Faults
+# =============================================================================
+[[fault]]
+name    = "lef_pin_off_plan"
+build   = "python3 tests/cases/faults/lef_pin_east.py"
+command = "make views-check"
+says    = "1 pins off the plan: flit_valid planned [('west', 'M4')] found [('east', 'M4')]"
+needs   = ["build/pnr/final.def", "build/pnr/final.gds", "build/pnr/final.v", "build/pnr/route.odb",
+           "build/views/kohala_lzd.gds", "build/views/kohala_lzd.v", "build/views/kohala_lzd_nominal_rc.spef",
+           "build/views/kohala_lzd_func_slow.lib", "build/views/kohala_lzd_func_fast.lib",
+           "build/views/kohala_lzd_shift_slow.lib", "build/views/kohala_lzd_shift_fast.lib"]
