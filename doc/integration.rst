@@ -214,24 +214,70 @@ North  Port clock generator and reset              core_clk, core_rst_n
 10. Hand-off views
 ==================
 
-The project's Makefile builds every view from a clean checkout. The table lists
-them.
+Every view is built by ``make views`` from the routed database and is read back
+by ``make views-check``. The timing models and the parasitics come from the
+router's own extraction, with one rule set that serves both corners, because
+ASAP7 has only nominal extraction rules. The table lists the views in
+build/views.
 
-===============  ===========================================================================
-View             Content
-===============  ===========================================================================
-GDS              Final layout. The kit provides the history macro as an abstract only (LEF
-                 and a typical timing view), so the GDS references its 16 instances without
-                 layout.
-LEF              Outline, pins and obstructions of the block
-Liberty, SS      Timing model at the slow corner, written in a session with that corner only
-Liberty, FF      Timing model at the fast corner, written in a session with that corner only
-Netlist          Final gate-level Verilog, with the scan chains stitched
-SPEF             Extracted parasitics of the routed layout
-SDC              Constraints of the func and shift modes
-===============  ===========================================================================
+============================  ======  =====  =========================================  ==========================================
+File                          Corner  Mode   Use                                        Read back by the views check
+============================  ======  =====  =========================================  ==========================================
+kohala_lzd.gds                any     any    Merged and filled layout, as read by       Equal byte for byte to the GDS of
+                                             sign-off DRC and LVS; the history macros   sign-off; one top cell, kohala_lzd, on
+                                             are the kit's abstracts                    the die area of the DEF
+kohala_lzd.lef                any     any    Abstract for chip floorplan and routing    SIZE against the DEF and 205.200 x
+                                                                                        164.160 um; every signal pin on the
+                                                                                        edge and layer of the pin plan; VDD and
+                                                                                        VSS shapes on M8 and M9; obstructions
+                                                                                        on M1 to M7
+kohala_lzd_func_slow.lib      SS      func   Timing model for chip timing               Port arcs against routed paths
+kohala_lzd_func_fast.lib      FF      func   Timing model for chip timing               Port arcs against routed paths
+kohala_lzd_shift_slow.lib     SS      shift  Timing model for scan shift timing         Port arcs against routed paths
+kohala_lzd_shift_fast.lib     FF      shift  Timing model for scan shift timing         Port arcs against routed paths
+kohala_lzd.v                  any     any    Routed netlist with the scan chains        Equal to the routed netlist of the flow
+kohala_lzd_nominal_rc.spef    SS, FF  any    Parasitics of the routed netlist           Header, design name, every port
+kohala_lzd_func.sdc           any     func   Signed-off constraints as plain numbers    Clocks, port delays, no source,
+                                                                                        variable or file path
+kohala_lzd_shift.sdc          any     shift  Signed-off constraints as plain numbers    Clocks, port delays, no source,
+                                                                                        variable or file path
+============================  ======  =====  =========================================  ==========================================
 
-The macro's arcs in both Liberty views rest on its typical view with a 10% derate,
-so the timing of paths through the history macros is an estimate. The skew
-schedule, with each scheduled offset, its path and its reason, is handed over as
-the Kohala-LZD Skew Schedule.
+Each timing model is written in a session of its own with only its corner's
+libraries loaded, because with both corners loaded the fast model takes the
+slow clock-to-output delays and hides hold at the chip level. The model
+constraints are the signed-off constraints without set_driving_cell, so that no
+port arc holds the delay of the assumed driver. The chip adds its own drivers.
+Setup and hold arcs keep the block's derates. Delay arcs do not, because the
+chip derates the model's delay arcs itself. The load axis of each output arc
+starts at the pin capacitance, which holds the routed port net (26 fF on
+out_data[0], for example). The chip's timer must add the external load to that
+capacitance, or the arc will be read below its table.
+
+The check compares the model with the routed timing of the same session for one
+input setup arc and one output delay arc on each edge, rising and falling. The
+ports are flit_data[0] and retry_ack_valid with credit_return on the west edge,
+out_ready with out_data[0] on the east edge, and reg_addr[0] with reg_rdata[0]
+on the south edge. In shift mode, scan_in[0] and scan_out[0] are compared as
+well. Each output arc is compared at 0 fF and at the 10 fF of the constraints.
+A model figure must lie within 2 ps of the routed figure. The routed report
+gives four significant digits, which is 1 ps on the 2 ns budgets, and the model
+times each path again at its own table points. The four models came within
+0.9 ps.
+
+The func models keep arcs to scan_out, which the func constraints cut, because
+the model writer drops exceptions given with -to. The chip must cut them again
+in functional mode. The macro paths in every Liberty model rest on the history
+macro's typical-only timing view with a 10% derate, so their figures are
+estimates.
+
+Integration also needs the following, which the views check does not cover:
+
+* the hold and early delay arcs of the models, and all arcs of ports other than
+  those listed above
+* the minimum period and clock tree arcs of the models
+* the parasitic values in the SPEF, of which only the header and ports are read
+* the exceptions, case analysis and numbers in the SDC views, of which only the form is
+  read
+* the obstruction shapes in the LEF, beyond their presence on M1 to M7
+* the skew schedule, handed over as the Kohala-LZD Skew Schedule
