@@ -15,6 +15,7 @@ work="${2:-build/checks/clocks}"
 limit="${CLOCK_TIMEOUT:-1800}"
 modes=("func:${CLOCK_FUNC_SDC:-constraints/kohala_lzd_func.sdc}"
        "shift:${CLOCK_SHIFT_SDC:-constraints/kohala_lzd_shift.sdc}")
+wanted=" ${CLOCK_MODES:-func shift} "
 
 # =============================================================================
 # Inputs
@@ -29,12 +30,15 @@ mkdir -p "$work" || fail "cannot create $work"
 # One run per mode
 # =============================================================================
 failed=0
+logs=()
 table="$work/figures.txt"
 : > "$table"
 for entry in "${modes[@]}"; do
   mode=${entry%%:*}
   sdc=${entry#*:}
+  [[ "$wanted" == *" $mode "* ]] || continue
   log="$work/$mode.log"
+  logs+=("$log")
   CLOCK_DB="$database" CLOCK_SDC="$sdc" CLOCK_MODE="$mode" CLOCK_WORK="$work" \
     timeout "$limit" $PNR -exit checks/check_clocks.tcl > "$log" 2>&1
   status=$?
@@ -55,9 +59,10 @@ done
 # =============================================================================
 # Verdict
 # =============================================================================
+[ "${#logs[@]}" -gt 0 ] || fail "no mode of CLOCK_MODES ($wanted) is known"
 printf '%-5s %-26s %13s  %-14s %-7s %s\n' mode figure "value (ps)" limit verdict input
 cat "$table"
-grep -h '^  ' "$work"/func.log "$work"/shift.log 2>/dev/null
+grep -h '^  ' "${logs[@]}"
 [ "$failed" -eq 0 ] || fail "see $work"
 grep -q ' FAIL ' "$table" && fail "see $table"
 echo "CLOCK CHECK PASS ($database)"

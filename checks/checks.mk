@@ -19,6 +19,8 @@ CLOCK_PARASITICS ?= extract
 CLOCK_FUNC_SDC   ?= constraints/kohala_lzd_func.sdc
 CLOCK_SHIFT_SDC  ?= constraints/kohala_lzd_shift.sdc
 CLOCK_TIMEOUT    ?= 1800
+# CLOCK_MODES=func or shift runs one mode alone, which halves a fault's run.
+CLOCK_MODES      ?= func shift
 INSERTION_LIMIT  ?= 380
 SKEW_LIMIT       ?= 60
 OFFSET_TOLERANCE ?= 15
@@ -66,7 +68,7 @@ cell-check:
 # =============================================================================
 
 clock-check:
-	PNR="$(PNR)" CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_TIMEOUT=$(CLOCK_TIMEOUT) \
+	PNR="$(PNR)" CLOCK_MODES="$(CLOCK_MODES)" CLOCK_PARASITICS=$(CLOCK_PARASITICS) CLOCK_TIMEOUT=$(CLOCK_TIMEOUT) \
 	  CLOCK_FUNC_SDC=$(CLOCK_FUNC_SDC) CLOCK_SHIFT_SDC=$(CLOCK_SHIFT_SDC) \
 	  INSERTION_LIMIT=$(INSERTION_LIMIT) SKEW_LIMIT=$(SKEW_LIMIT) OFFSET_TOLERANCE=$(OFFSET_TOLERANCE) \
 	  PORT_ARRIVAL="$(PORT_ARRIVAL)" PORT_ARRIVAL_TOLERANCE=$(PORT_ARRIVAL_TOLERANCE) \
