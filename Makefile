@@ -130,3 +130,21 @@ signoff-record: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def
 .PHONY: ci
 ci:
 	bash checks/ci.sh
+
+# =============================================================================
+# Planted faults
+# =============================================================================
+
+# Moves clock cells of the routed database to another threshold flavour, for
+# the faults of the clock check. The database is written beside DAMAGE_OUT and
+# renamed, so that a linked file is never overwritten in place.
+DAMAGE_INSTS  ?=
+DAMAGE_VT     ?= R
+DAMAGE_OUT    ?=
+
+.PHONY: damage-clock-vt
+damage-clock-vt:
+	@test -n "$(DAMAGE_INSTS)" -a -n "$(DAMAGE_OUT)" || { echo "DAMAGE_INSTS and DAMAGE_OUT must be given"; exit 1; }
+	DAMAGE_DB=$(CLOCK_DB) DAMAGE_INSTS='$(DAMAGE_INSTS)' DAMAGE_VT=$(DAMAGE_VT) DAMAGE_OUT=$(DAMAGE_OUT).new \
+	  $(PNR) -exit tests/cases/faults/swap_clock_vt.tcl
+	mv $(DAMAGE_OUT).new $(DAMAGE_OUT)
