@@ -85,3 +85,96 @@ reason = "the raw register port reset enters its two-stage synchronizer"
 scheme = "other"
 from   = ["cfg_rst_n"]
 reason = "the register port reset is asserted asynchronously through the synchronizer's set pin, and ENABLE has an asynchronous clear from the synchronized reset so that the core sees it fall with cfg_clk stopped; every cfg_clk register is released by the synchronizer's second stage, on cfg_clk"
+
+# =============================================================================
+# Faults
+# =============================================================================
+# Each fault damages the RTL or a built file in sign-off's own copy of the
+# project, by a relative path, and its command runs one own check alone. The
+# views check has no fault here yet.
+
+# Four-state reset check
+[[fault]]
+name    = "xcheck_dropped_reset"
+patch   = "tests/cases/faults/xcheck_dropped_reset.patch"
+command = "make xcheck"
+says    = "XCHECK FAIL 200 of 200 cycles with an unknown control output, first at 23.034 ns credit_return=0 out_valid=0 out_count=xxxxxx reg_ack=0 scan_out=0000"
+
+# Floorplan check
+# make -o keeps the placed DEF as it is. Without it, make would look at the
+# placement's stamps, and a damaged or partly copied build could be remade.
+[[fault]]
+name    = "floorplan_macro_orient"
+build   = "python3 tests/cases/faults/damage_def.py macro-orient build/pnr/placed.def"
+command = "make -o build/pnr/placed.def floorplan-check"
+says    = "u_back_end.u_history.g_bank[5].u_bank.u_macro in the north band is FN, expected N"
+needs   = ["build/pnr/placed.def", "build/synth/kohala_lzd.v"]
+
+[[fault]]
+name    = "floorplan_pin_edge"
+build   = "python3 tests/cases/faults/damage_def.py pin-edge build/pnr/placed.def"
+command = "make -o build/pnr/placed.def floorplan-check"
+says    = "core_rst_n is on the south edge, expected north"
+needs   = ["build/pnr/placed.def", "build/synth/kohala_lzd.v"]
+
+# Scan shift simulation
+[[fault]]
+name    = "scan_enable_tied"
+build   = "python3 tests/cases/faults/tie_scan_enable.py build/pnr/final.v build/pnr/scan_chains.txt"
+command = "make scan-shift"
+says    = "SCAN FAIL 2106 errors (build/pnr/final.v), see build/checks/scan_shift/scan_shift.log"
+needs   = ["build/pnr/final.v"]
+
+# Cell check
+[[fault]]
+name    = "cells_hold_share"
+build   = "python3 tests/cases/faults/damage_def.py hold-masters build/pnr/final.def"
+command = "make cell-check THREADS=2"
+says    = "hold buffer area          12.97 %  < 7.0 %        FAIL     build/pnr/final.def"
+needs   = ["build/pnr/final.def", "build/pnr/floorplan.odb"]
+
+[[fault]]
+name    = "cells_slvt_share"
+build   = "python3 tests/cases/faults/damage_def.py slvt-masters build/pnr/final.def"
+command = "make cell-check THREADS=2"
+says    = "SLVT share                77.77 %  <= 35.0 %      FAIL     build/pnr/final.def"
+needs   = ["build/pnr/final.def", "build/pnr/floorplan.odb"]
+
+# Clock check
+# Each damage moves clock buffers of the routed database to their regular-Vt
+# twins. A cell of another drive strength would leave the routed wires short
+# of its pins, and the extraction stops on such an open net.
+[[fault]]
+name    = "clock_insertion"
+build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clkbuf_0_core_clk clkbuf_0__1112_ clock_offset_1624555 clock_offset_1724556 clock_offset_1824557' DAMAGE_OUT=build/pnr/route.odb"
+command = "make clock-check THREADS=2 CLOCK_MODES=func"
+says    = "func  insertion delay, max               391.1  <= 380 ps      FAIL    build/pnr/route.odb (extracted, constraints/kohala_lzd_func.sdc)"
+needs   = ["build/pnr/route.odb"]
+
+[[fault]]
+name    = "clock_skew"
+build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clkbuf_3_0__f__1112_ clkbuf_leaf_7__1112_ clkbuf_leaf_12__1112_ clkbuf_6_12__f__1112_ clkbuf_leaf_78__1112_' DAMAGE_OUT=build/pnr/route.odb"
+command = "make clock-check THREADS=2 CLOCK_MODES=func"
+says    = "func  skew without offset                112.1  <= 60 ps       FAIL    build/pnr/route.odb (extracted, constraints/kohala_lzd_func.sdc)"
+needs   = ["build/pnr/route.odb"]
+
+[[fault]]
+name    = "clock_offset"
+build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clock_offset_024539 clock_offset_124540' DAMAGE_OUT=build/pnr/route.odb"
+command = "make clock-check THREADS=2 CLOCK_MODES=func"
+says    = "func  offset 70 ps                +57.8..+89.8  70 +- 15 ps    FAIL    build/pnr/route.odb (extracted, constraints/kohala_lzd_func.sdc)"
+needs   = ["build/pnr/route.odb"]
+
+[[fault]]
+name    = "clock_port_arrival"
+build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clkbuf_0_core_clk clkbuf_0__1112_' DAMAGE_OUT=build/pnr/route.odb"
+command = "make clock-check THREADS=2 CLOCK_MODES=func"
+says    = "func  port-register mean, slow           268.7  250 +- 15 ps   FAIL    build/pnr/route.odb (extracted, constraints/kohala_lzd_func.sdc)"
+needs   = ["build/pnr/route.odb"]
+
+[[fault]]
+name    = "clock_slew"
+build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS=clock_offset_624545 DAMAGE_OUT=build/pnr/route.odb"
+command = "make clock-check THREADS=2 CLOCK_MODES=shift"
+says    = "shift clock slew, slow                    76.6  <= 60 ps       FAIL    build/pnr/route.odb (extracted, constraints/kohala_lzd_shift.sdc)"
+needs   = ["build/pnr/route.odb"]
