@@ -236,6 +236,73 @@ mutant netlist of the tool. With mutant 7 the resets run fails at core cycle
 run at cycle 1,892. With mutant 106 the stalls run fails at cycle 1,786
 ("output stopped at byte 17590 of 17593").
 
+6.4 Own checks shown to fail
+----------------------------
+
+Every own check that the sign-off target runs, except the views check, has
+faults of its own in the Faults section of the sign-off configuration. The
+faults check of the sign-off plants each fault in a fresh copy of the project
+and its build, runs the check there and requires it to fail with the given
+line. The same command must pass on a clean copy. A fault is either a patch to the RTL or
+a script under tests/cases/faults that rewrites one built file of the copy.
+
+The clock faults move chosen clock buffers of the routed database to their
+regular-Vt twins. A twin has the same footprint and pin shapes, so the routed
+wires still reach its pins. With a buffer of another drive strength the
+extraction stops on the open clock net. The clock faults run one mode each
+(CLOCK_MODES), which halves their run.
+
+Run faults-1 (commit 570c97d) ran the faults check alone on 2 jobs and took
+988 s. All 11 faults passed: each check passed on a clean copy and failed on
+its damaged copy with the expected line. The clock check took about 3 minutes
+for each fault and for each clean mode, and the other checks under a minute.
+
+The table gives every fault, what it plants and the line that the check
+printed for it in run faults-1.
+
+================  ======================  ==================================  ==================================
+Check             Fault                   Planted                             Printed
+================  ======================  ==================================  ==================================
+Four-state reset  xcheck_dropped_reset    out_count of the egress keeps no    ``XCHECK FAIL 200 of 200 cycles``,
+                                          reset on either path (mutant 7      with ``out_count=xxxxxx`` from
+                                          drops it on the pop path only)      23.034 ns
+Floorplan         floorplan_macro_orient  History macro g_bank[5] mirrored,   ``g_bank[5].u_bank.u_macro in the
+                                          N to FN, in the placed DEF          north band is FN, expected N``
+Floorplan         floorplan_pin_edge      core_rst_n moved to the south edge  ``core_rst_n is on the south edge,
+                                          of the placed DEF                   expected north``
+Scan shift        scan_enable_tied        SE of flop 500 of chain 3 tied low  ``SCAN FAIL 2106 errors``, all on
+                                          in the final netlist                chain 3
+Cells             cells_hold_share        Every hold buffer made a BUFx12f    ``hold buffer area 12.97 %``,
+                                          in the routed DEF                   FAIL against 7.0 %
+Cells             cells_slvt_share        Every RVT cell made SLVT in the     ``SLVT share 77.77 %``, FAIL
+                                          routed DEF                          against 35.0 %
+Clocks            clock_insertion         clkbuf_0_core_clk, clkbuf_0__1112_  ``func insertion delay, max
+                                          and the first three offset          391.1``, FAIL against 380 ps
+                                          buffers of g_bank[14] in RVT
+Clocks            clock_skew              The five buffers from               ``func skew without offset
+                                          clkbuf_3_0__f__1112_ down to        112.1``, FAIL against 60 ps
+                                          clkbuf_leaf_78__1112_ in RVT
+Clocks            clock_offset            The first two offset buffers of     ``func offset 70 ps
+                                          g_bank[0] in RVT                    +57.8..+89.8``, FAIL against
+                                                                              70 +- 15 ps
+Clocks            clock_port_arrival      clkbuf_0_core_clk and               ``func port-register mean, slow
+                                          clkbuf_0__1112_ in RVT              268.7``, FAIL against 250 +- 15 ps
+Clocks            clock_slew              clock_offset_624545, the last       ``shift clock slew, slow 76.6``,
+                                          offset buffer of g_bank[10], in     FAIL against 60 ps (fast 48.8 ps
+                                          RVT                                 passes)
+================  ======================  ==================================  ==================================
+
+Some damages fail more than the figure that they aim at. The insertion fault
+also moves the offset of g_bank[14] to +99.8 ps and both slow mean arrivals
+past 265 ps. The skew fault also fails the offsets (+54.9 to +90.7 ps) and the
+slow clock slew (66.0 ps). The port-register fault fails the slow mean arrival
+of all registers (269.4 ps) beside the port-register mean, as any shift of the
+whole tree does, while the insertion delay (369.0 ps) still passes.
+
+The faults hold the instance names and figures of the route-4 layout. After a
+new layout they must be chosen and measured again, because the expected lines
+hold the measured values. The views check has no fault yet.
+
 
 7. Not verified
 ===============

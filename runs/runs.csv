@@ -20,3 +20,4 @@ signoff-2,857afe0,whole sign-off,4.6,0,3.2,,0,18303,SIGNOFF PASS: 28 checks pass
 ci-7,65bfa96,CI on a clean clone,,,,,,,9 of 10 steps; the routed checks failed when they and the equivalence step took each other's stamp file; 25 minutes
 ci-8,2009c6f,CI on a clean clone,,,,,,18303,10 of 10 steps pass in 27 minutes at 8 layout threads; routed placement and grid checks only
 ci-9,93ce4d8,CI on a clean clone,,,,,,18303,10 of 10 steps pass in 28 minutes at 8 layout threads; documents only changed since ci-8
+faults-1,570c97d,sign-off faults check,,,,,,,11 of 11 faults fail their own check with the expected line and pass clean; views check has no fault; 988 s at 2 jobs
