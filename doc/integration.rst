@@ -403,6 +403,11 @@ in functional mode. The macro paths in every Liberty model rest on the history
 macro's typical-only timing view with a 10% derate, so their figures are
 estimates.
 
+The func SS model states a minimum_period of 685.6 ps on core_clk, above the
+678 ps period, while every internal path met the period in sign-off. The source
+of that figure was not traced, so chip timing should rely on the port arcs and
+not on the model's minimum period.
+
 Integration also needs the following, which the views check does not cover:
 
 * the hold and early delay arcs of the models, and all arcs of ports other than
