@@ -314,6 +314,25 @@ def case_resets(seed):
     return stream
 
 
+def case_drains(seed):
+    # Every copy of a conflict flit reads the same bank lane at another row,
+    # so that its window leaves AGEN in several sub-windows. Offsets stay
+    # within 1024 so any HIST_SIZE of 1024 or more decodes alike.
+    stream = Stream(seed)
+    stream.literal_fill(1024)
+    while len(stream.flits) < 1200:
+        choice = stream.random.random()
+        if choice < 0.6:
+            length = stream.random.choice((4, 8))
+            rows = stream.random.sample(range(1, 8), 4)
+            stream.tokens([Copy(length, 128 * row + length * index) for index, row in enumerate(rows)])
+        elif choice < 0.7:
+            stream.empty()
+        else:
+            stream.random_flit(max_offset=1024)
+    return stream
+
+
 CASES = {
     "workload":   case_workload,
     "random":     case_random,
@@ -324,6 +343,7 @@ CASES = {
     "malformed":  case_malformed,
     "regs":       case_regs,
     "resets":     case_resets,
+    "drains":     case_drains,
 }
 
 
