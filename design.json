@@ -69,7 +69,8 @@
       "+test=regs",
       "+test=resets",
       "+test=cuts",
-      "+test=stalls"
+      "+test=stalls",
+      "+test=drains"
     ],
     "timescale": "1ns/1ps"
   },

@@ -22,6 +22,7 @@ module kohala_lzd_tb;
   localparam int          CoreResetCycles  = 4;
   localparam int          CfgResetCycles   = 4;
   localparam int          DisableSettle    = 20;
+  localparam int          DrainGuard       = 32;
   localparam int          WindowCycles     = 1024;
   localparam int          StuckCycles      = 3000;
   localparam real         CfgPeriodNs      = 5.0;
@@ -363,6 +364,12 @@ module kohala_lzd_tb;
   bit           credit_seen_since_enable = 1'b0;
   int           quiet_cycles             = 0;
 
+  // Drain checks: no output once IDLE has read 1, and the start of a
+  // re-enabled core with nothing left to output
+  bit           quiet_after_idle         = 1'b0;
+  bit           start_check_pending      = 1'b0;
+  int           start_checks             = 0;
+
   // Throughput window: the last WindowCycles cycles before the input stops
   // being saturated, when every earlier flit has filled the pipeline
   longint     bytes_transferred  = 0;
@@ -619,6 +626,8 @@ module kohala_lzd_tb;
       acked_end = stream_end(acked);
 
       if (out_valid === 1'b1 && out_ready) begin
+        if (quiet_after_idle)
+          fail($sformatf("output word at byte %0d after IDLE read 1 with no flit sent since", out_position));
         check_word();
         last_word_count = out_count;
         quiet_cycles    = 0;
@@ -690,6 +699,7 @@ module kohala_lzd_tb;
           send_index++;
           replay_pending  = 1'b0;
           last_send_cycle = cycle;
+          quiet_after_idle = 1'b0;
           if (last_sent == replay_trigger) begin
             replay_at      = cycle + replay_offset;
             replay_trigger = -1;
@@ -720,6 +730,15 @@ module kohala_lzd_tb;
           fail("credit returned while ENABLE is 0");
         if (enable_reg) credit_seen_since_enable = 1'b1;
         credit_start_pending = 1'b0;
+        // A credit needs a running core, which starts only when its FIFO,
+        // pipeline and egress are empty
+        if (start_check_pending) begin
+          start_checks++;
+          if (out_valid === 1'b1 || out_position != acked_end)
+            fail($sformatf("first credit after ENABLE with output left: out_valid %0d, %0d of %0d acknowledged bytes output",
+                           out_valid, out_position, acked_end));
+          start_check_pending = 1'b0;
+        end
       end
       if (credit_start_pending && cycle > release_cycle + CreditStart) begin
         fail($sformatf("no credit within %0d cycles after core_rst_n rose with ENABLE set", CreditStart));
@@ -784,6 +803,7 @@ module kohala_lzd_tb;
   // ===========================================================================
 
   bit  cfg_reset_seen       = 1'b0;
+  int  ack_position         = 0;
   int  cfg_edges_in_reset   = 0;
   bit  size_reject_expected = 1'b0;
 
@@ -824,7 +844,8 @@ module kohala_lzd_tb;
         $finish;
       end
     end while (reg_ack !== 1'b1);
-    data    = reg_rdata;
+    data         = reg_rdata;
+    ack_position = out_position;
     reg_req = 1'b0;
     waited  = 0;
     do begin
@@ -1303,6 +1324,165 @@ module kohala_lzd_tb;
     finish_run();
   endtask
 
+  // Replays timed to ENABLE changes and register accesses. IDLE and a
+  // HIST_SIZE write are judged only once the last flit is DrainGuard cycles
+  // older than the access, because IDLE reaches STATUS through a two-stage
+  // synchronizer and may show the core as it was before that flit arrived.
+  bit drain_flits_done = 1'b0;
+  int hist_size_now    = HistSizeReset;
+
+  task automatic drain_status(output bit idle_judged, output int start);
+    logic [31:0] data;
+    start = cycle;
+    reg_read(AddrStatus, data);
+    idle_judged = data[StatusIdle] === 1'b1 && last_send_cycle < start - DrainGuard;
+    if (data[StatusSizeReject] !== size_reject_expected)
+      fail($sformatf("STATUS.SIZE_REJECT is %0d, expected %0d", data[StatusSizeReject], size_reject_expected));
+    if (idle_judged) begin
+      if (ack_position != stream_end(acked))
+        fail($sformatf("IDLE read 1 with %0d of %0d acknowledged bytes output", ack_position, stream_end(acked)));
+      quiet_after_idle = 1'b1;
+    end
+  endtask
+
+  // STATUS and HIST_SIZE in turn until a write is accepted after the flits
+  task automatic drain_registers();
+    logic [31:0] data;
+    bit          idle_judged;
+    int          read_start;
+    int          size;
+    int          start;
+    int          write_position;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      drain_status(idle_judged, read_start);
+      size  = (hist_size_now == HistSizeReset) ? 2048 : HistSizeReset;
+      start = cycle;
+      reg_write_value(AddrHistSize, size);
+      write_position = ack_position;
+      reg_read(AddrHistSize, data);
+      if (data[14:0] == 15'(size)) begin
+        hist_size_now = size;
+        if (last_send_cycle < start - DrainGuard) begin
+          if (write_position != stream_end(acked))
+            fail($sformatf("HIST_SIZE accepted with %0d of %0d acknowledged bytes output", write_position,
+                           stream_end(acked)));
+          quiet_after_idle = 1'b1;
+        end
+        if (drain_flits_done && last_send_cycle < start - DrainGuard) return;
+      end else begin
+        if (data[14:0] != 15'(hist_size_now))
+          fail($sformatf("HIST_SIZE reads %0d after a rejected write, expected %0d", data[14:0], hist_size_now));
+        size_reject_expected = 1'b1;
+        if (idle_judged && last_send_cycle < read_start - DrainGuard)
+          fail("HIST_SIZE rejected after IDLE read 1 with ENABLE at 0 and no flit sent since");
+      end
+    end
+    fail("no HIST_SIZE write accepted after the drain");
+  endtask
+
+  // One or two flits, the last of them replayed `offset` cycles after its
+  // transfer and never acknowledged. With two the first is acknowledged one
+  // cycle after its transfer, and out_ready is low for `ready_low` cycles
+  // from `ready_at` cycles after the replay edge.
+  task automatic drain_flits(input int count, input int offset, input int ready_at, input int ready_low);
+    ack_mode       = AckFixed;
+    ack_fixed      = 1;
+    ack_limit      = (count == 2) ? send_index : acked;
+    send_limit     = send_index + count;
+    replay_offset  = offset;
+    replay_trigger = send_index + count - 1;
+    send_hold      = 1'b0;
+    wait (replay_trigger < 0);
+    send_hold      = 1'b1;
+    wait (replay_at < 0);
+    ack_limit      = -1;
+    if (ready_at >= 0) begin
+      wait_core(ready_at);
+      ready_mode = ReadyLow;
+      wait_core(ready_low);
+      ready_mode = ReadyHigh;
+    end
+    drain_flits_done = 1'b1;
+  endtask
+
+  // A few flits of normal traffic, the replayed one first
+  task automatic drain_resume();
+    send_limit = (send_index + 2 < flit_count) ? send_index + 2 : flit_count;
+    ack_mode   = AckRandom;
+    send_hold  = 1'b0;
+    wait_stream(send_limit);
+    send_hold  = 1'b1;
+  endtask
+
+  // ENABLE falls while the flits are on their way and are replayed
+  task automatic drain_disable(input int delay, input int count, input int offset, input int ready_at,
+                               input int ready_low);
+    drain_flits_done = 1'b0;
+    fork
+      begin
+        disable_core();
+        drain_registers();
+      end
+      begin
+        wait_core(delay);
+        drain_flits(count, offset, ready_at, ready_low);
+      end
+    join
+    enable_core(HistSizeReset);
+    drain_resume();
+  endtask
+
+  // ENABLE rises while the flit is on its way and is replayed
+  task automatic drain_enable(input int delay, input int count, input int offset, input int ready_at,
+                              input int ready_low);
+    int start;
+    disable_core();
+    wait_core(DisableSettle + 40);
+    wait_idle("idle before a re-enable sweep step");
+    status_since_clear   = '0;
+    injected_since_clear = '0;
+    start_check_pending  = 1'b1;
+    fork
+      reg_write_value(AddrCtrl, 32'h1);
+      begin
+        wait_core(delay);
+        drain_flits(count, offset, ready_at, ready_low);
+      end
+    join
+    start = cycle;
+    while (start_check_pending && cycle - start < 400) @(posedge core_clk);
+    if (start_check_pending) fail("no credit after ENABLE rose");
+    start_check_pending = 1'b0;
+    drain_resume();
+  endtask
+
+  task automatic run_drains();
+    enable_core(case_hist_size);
+    ack_mode      = AckRandom;
+    send_enable   = 1'b1;
+    send_limit    = 20;
+    wait_stream(20);
+    send_hold     = 1'b1;
+    for (int offset = 3; offset <= 9; offset++) begin
+      for (int delay = 0; delay < 24; delay += 1) drain_disable(delay, 1, offset, -1, 0);
+      $display("drains: disable sweep at offset %0d ends at flit %0d", offset, send_index);
+    end
+    for (int ready_at = 0; ready_at <= 6; ready_at++) begin
+      for (int offset = 4; offset <= 8; offset++) drain_disable(2 * ready_at, 2, offset, ready_at, 2);
+      drain_disable(2 * ready_at, 2, 6, ready_at, 80);
+    end
+    $display("drains: out_ready sweep ends at flit %0d", send_index);
+    for (int offset = 3; offset <= 9; offset++) begin
+      for (int delay = 0; delay < 24; delay += 2) drain_enable(delay, 1, offset, -1, 0);
+      drain_enable(4, 2, offset, 0, 80);
+      $display("drains: enable sweep at offset %0d ends at flit %0d", offset, send_index);
+    end
+    send_hold  = 1'b0;
+    send_limit = flit_count;
+    $display("drains: %0d start checks", start_checks);
+    finish_run();
+  endtask
+
   task automatic run_longoffset();
     int  long_seen;
     enable_core(case_hist_size);
@@ -1593,6 +1773,7 @@ module kohala_lzd_tb;
       "malformed":  begin cfg_phase_ns = 1.21; max_cycles = 20000; end
       "regs":       begin cfg_phase_ns = 3.83; max_cycles = 20000; end
       "resets":     begin cfg_phase_ns = 0.47; max_cycles = 40000; end
+      "drains":     begin cfg_phase_ns = 2.93; max_cycles = 80000; end
       default: begin
         $display("BENCH FAIL: unknown run %s", test_name);
         $finish;
@@ -1638,6 +1819,7 @@ module kohala_lzd_tb;
       "malformed":  run_malformed();
       "regs":       run_regs();
       "resets":     run_resets();
+      "drains":     run_drains();
       default: ;
     endcase
 
