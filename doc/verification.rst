@@ -53,7 +53,7 @@ are listed in Testbench case files, section 2.
 3. Runs
 =======
 
-The bench has eleven runs. The cuts and stalls runs take the overlap case,
+The bench has twelve runs. The cuts and stalls runs take the overlap case,
 every other run takes the case of its own name. The table gives the content of
 each run and its length in the function run of 2026-12-24.
 
@@ -99,7 +99,16 @@ stalls      Replays with out_ready falling once 0 to 120 acknowledged bytes    9
             are left to output and kept low 2 to 5 cycles past the replay
             edge, and replays made once 0 to 120 acknowledged bytes are left,
             while the straddling window is still on its way to OUT
+drains      Conflict flits replayed 3 to 9 cycles after their transfer, sent    1,200   73,693
+            0 to 23 cycles after a write that clears ENABLE or 0 to 22
+            cycles after one that sets it, out_ready low for 2 or 80 cycles
+            from 0 to 6 cycles after the replay edge, STATUS and HIST_SIZE
+            accessed back to back through each drain (section 6.2)
 ==========  =================================================================  ======  =======
+
+The drains run was added after that function run. Its length is from the
+function run of 2026-12-25 (command as in section 5, with -j 3), in which it
+took 2.3 s of simulation.
 
 The sign-off tool reported 1.7 s of simulation for the eleven runs together in
 that function run, well inside the 40 s budget.
@@ -211,21 +220,107 @@ a replay it is set only while a sub-window is in BANK, so be_empty is
 unchanged. After a replay, AGEN issues nothing until BANK to OUT are empty, and
 the last window to leave them is either pushed into the egress, which keeps
 be_empty low, or dropped together with every newer sub-window. The flag can
-therefore stand alone only for one cycle after a replay: a window taken at the replay edge and
-dropped, or a sub-window issued at that edge and cut, leaves the flag set with
-no slot below the cut limit. The cycle after, AGEN finds no cut and clears the
-flag without issuing anything. A traced run of all eleven runs found two such
-cycles (both in the stalls run, with the core running) and no sub-window ever
-issued after one.
+therefore stand alone only for one cycle after a replay: a window taken at the
+replay edge and dropped, or a sub-window issued at that edge and cut, leaves
+the flag set with no slot below the cut limit. The cycle after, AGEN finds no
+cut and clears the flag without issuing anything. A traced run of the first
+eleven runs found two such cycles (both in the stalls run, with the core
+running) and no sub-window ever issued after one.
 
 The mutant therefore makes the core count as empty one core_clk cycle earlier
-after such a replay, with nothing left to issue. This can reach the ports only
-as a one-cycle earlier rise of IDLE or of the start of a re-enabled core (its
-first credit and the clear of the sticky bits), when the replay falls just
-before a disable or an enable. The Kohala-LZD Interface, section 8, ties these
-events to the empty pipeline but not to a cycle, and every output byte, credit
-count and status bit stays as specified. No check written from the
-specification can tell the mutant from the design, so it stays open.
+after such a replay, with nothing left to issue. This reaches the ports only as
+a one-cycle earlier rise of IDLE, or an earlier start of a re-enabled core (its
+first credit and the clear of the sticky bits), when the replay falls next to
+a disable or an enable.
+
+The drains run (section 3) was added to reach exactly these cycles. Its case
+is made of flits whose four copies read one bank lane at four rows, so that
+every such window leaves AGEN in several sub-windows. It runs three sweeps,
+given in the table below.
+
+=================  ==========================================================  =====
+Sweep              Sequence                                                    Steps
+=================  ==========================================================  =====
+ENABLE falling     One conflict flit sent 0 to 23 cycles after a write that      168
+                   clears ENABLE starts, never acknowledged and replayed 3 to
+                   9 cycles after its transfer. STATUS, a HIST_SIZE write of
+                   2,048 or 16,384 and a HIST_SIZE read run back to back from
+                   the write until a HIST_SIZE write is accepted after the
+                   drain.
+out_ready          The same with an acknowledged flit ahead of the replayed       42
+                   one and out_ready low for 2 cycles from 0 to 6 cycles
+                   after the replay edge (35 steps), or for 80 cycles (7
+                   steps).
+ENABLE rising      From a disabled and idle core, the conflict flit sent 0 to     91
+                   22 cycles after a write that sets ENABLE starts, replayed
+                   3 to 9 cycles after its transfer (84 steps), and an
+                   acknowledged flit held by 80 cycles of out_ready low (7
+                   steps).
+=================  ==========================================================  =====
+
+The checks of the run come from the Kohala-LZD Interface, sections 4 and 8.
+IDLE at 1 means that the FIFO, the pipeline and the egress are empty, and a
+HIST_SIZE write is accepted only while IDLE reads 1. A credit needs a running
+core, which starts only when the same three are empty. IDLE is judged only
+when the last flit is more than 32 core_clk cycles older than the access,
+because IDLE reaches STATUS through a two-stage synchronizer.
+
+=================================  ================================================================
+Check                              Rule
+=================================  ================================================================
+IDLE read 1                        Every acknowledged byte has been output when reg_ack rises, and
+                                   no word is output until the next flit is sent
+HIST_SIZE accepted                 The same, at the write's reg_ack
+HIST_SIZE rejected                 Fails when the previous STATUS read gave IDLE 1, ENABLE is 0 and
+                                   no flit has been sent since
+SIZE_REJECT                        Equal to the bench's own record of rejected writes at every
+                                   STATUS read
+First credit after ENABLE rises    out_valid low and every acknowledged byte output
+=================================  ================================================================
+
+The results are given in the table below. Two copies of the RTL with a
+deliberate fault stand in for a bad input, and show that the checks can fail.
+Neither copy is part of the project.
+
+=======================================================  ==========================================
+Design                                                   drains run
+=======================================================  ==========================================
+kohala_lzd as written                                    Pass, 73,693 cycles
+Mutant 104 (be_empty without agen_busy)                  Pass
+IDLE formed without core_empty                           Fail at core cycle 44,524: "HIST_SIZE
+                                                         accepted with 13376 of 13423 acknowledged
+                                                         bytes output"
+Core started without waiting for core_empty              Fail at core cycle 56,981: "first credit
+                                                         after ENABLE with output left: out_valid
+                                                         1, 18425 of 18457 acknowledged bytes
+                                                         output"
+=======================================================  ==========================================
+
+The run reaches the mutant. A probe outside the bench counted 78 cycles in
+which agen_busy alone kept be_empty low, 46 of them with the synchronized
+enable at 0 and 9 with the core enabled but not yet running. With the port
+values of the design and of the mutant recorded in every cycle of an earlier
+version of the run, the two differed in two STATUS reads, which gave IDLE 1 in
+the mutant and 0 in the design, and in nine re-enables, where the first credit
+came one core_clk cycle earlier in the mutant. Every other port value, every
+output byte and the total length of the run were the same.
+
+Mutant 104 is therefore visible at the ports, but only in the cycle at which
+the core counts as empty after a replay. The Kohala-LZD Interface, section 8,
+ties IDLE and the start of the core to the empty pipeline and gives no cycle for
+it, and every difference seen keeps to the rules that the bench checks. No
+check written from the specification can separate the mutant from the design,
+so it stays open. Closing it needs a bound in the specification on the cycle
+at which the pipeline is empty after a replay, which the bench would then
+assert.
+
+A bounded formal comparison of the design and the mutant at the ports was not
+run. The smallest unit that holds be_empty and its users is the whole block,
+whose two clocks, clock gates and 16 history macros must be modelled for it,
+and the first difference lies more than 30 core_clk cycles from reset (reset
+release, an ENABLE write, a credit, a flit through the front end and a replay).
+The simulation above already gives inputs under which the ports differ, so a
+counterexample would not add a check.
 
 6.3 Checks shown to fail
 ------------------------
