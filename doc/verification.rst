@@ -305,6 +305,10 @@ the mutant and 0 in the design, and in nine re-enables, where the first credit
 came one core_clk cycle earlier in the mutant. Every other port value, every
 output byte and the total length of the run were the same.
 
+In the function run of 2026-12-25 the mutant passed all twelve runs in the
+mutant netlist of the sign-off tool, the drains run among them, and the bench
+again caught 29 of 30 and 19 of 20 mutants.
+
 Mutant 104 is therefore visible at the ports, but only in the cycle at which
 the core counts as empty after a replay. The Kohala-LZD Interface, section 8,
 ties IDLE and the start of the core to the empty pipeline and gives no cycle for
