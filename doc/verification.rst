@@ -106,8 +106,8 @@ drains      Conflict flits replayed 3 to 9 cycles after their transfer, sent    
             accessed back to back through each drain (section 6.2)
 ==========  =================================================================  ======  =======
 
-The drains run was added after that function run. Its length is from the
-function run of 2026-12-25 (command as in section 5, with -j 3), in which it
+The drains run was added after that function run. Its length is from run
+function-3 (command as in section 5, with -j 3), in which it
 took 2.3 s of simulation.
 
 The sign-off tool reported 1.7 s of simulation for the eleven runs together in
@@ -305,7 +305,7 @@ the mutant and 0 in the design, and in nine re-enables, where the first credit
 came one core_clk cycle earlier in the mutant. Every other port value, every
 output byte and the total length of the run were the same.
 
-In the function run of 2026-12-25 the mutant passed all twelve runs in the
+In run function-3 the mutant passed all twelve runs in the
 mutant netlist of the sign-off tool, the drains run among them, and the bench
 again caught 29 of 30 and 19 of 20 mutants.
 
