@@ -68,7 +68,11 @@ def main():
         if cell.cell_index() != top.cell_index():
             layout.prune_cell(cell.cell_index(), -1)
 
-    layout.write(gds_out)
+    # Without dates in the records, a rebuild of the same layout gives the
+    # same file.
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    layout.write(gds_out, options)
     print(f"GDS: {gds_out}, {len(used)} cells under {top.name}")
 
 
