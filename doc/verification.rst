@@ -338,8 +338,8 @@ run at cycle 1,892. With mutant 106 the stalls run fails at cycle 1,786
 6.4 Own checks shown to fail
 ----------------------------
 
-Every own check that the sign-off target runs, except the views check, has
-faults of its own in the Faults section of the sign-off configuration. The
+Every own check that the sign-off target runs has faults of its own in the
+Faults section of the sign-off configuration. The
 faults check of the sign-off plants each fault in a fresh copy of the project
 and its build, runs the check there and requires it to fail with the given
 line. The same command must pass on a clean copy. A fault is either a patch to the RTL or
@@ -352,12 +352,14 @@ extraction stops on the open clock net. The clock faults run one mode each
 (CLOCK_MODES), which halves their run.
 
 Run faults-1 (commit 570c97d) ran the faults check alone on 2 jobs and took
-988 s. All 11 faults passed: each check passed on a clean copy and failed on
-its damaged copy with the expected line. The clock check took about 3 minutes
-for each fault and for each clean mode, and the other checks under a minute.
+988 s. All 11 faults of that commit passed: each check passed on a clean copy
+and failed on its damaged copy with the expected line. The clock check took
+about 3 minutes for each fault and for each clean mode, and the other checks
+under a minute. Run faults-2 (commit 15d151c, with the views check's fault
+added) passed all 12 in 920 s on 3 jobs.
 
 The table gives every fault, what it plants and the line that the check
-printed for it in run faults-1.
+printed for it in run faults-1, and in run faults-2 for the views check.
 
 ================  ======================  ==================================  ==================================
 Check             Fault                   Planted                             Printed
@@ -389,6 +391,9 @@ Clocks            clock_port_arrival      clkbuf_0_core_clk and               ``
 Clocks            clock_slew              clock_offset_624545, the last       ``shift clock slew, slow 76.6``,
                                           offset buffer of g_bank[10], in     FAIL against 60 ps (fast 48.8 ps
                                           RVT                                 passes)
+Hand-off views    lef_pin_off_plan        flit_valid mirrored to the east     ``1 pins off the plan: flit_valid
+                                          edge of the LEF view                planned [('west', 'M4')] found
+                                                                              [('east', 'M4')]``
 ================  ======================  ==================================  ==================================
 
 Some damages fail more than the figure that they aim at. The insertion fault
@@ -400,7 +405,7 @@ whole tree does, while the insertion delay (369.0 ps) still passes.
 
 The faults hold the instance names and figures of the route-4 layout. After a
 new layout they must be chosen and measured again, because the expected lines
-hold the measured values. The views check has no fault yet.
+hold the measured values.
 
 
 7. Not verified

@@ -23,3 +23,4 @@ ci-9,93ce4d8,CI on a clean clone,,,,,,18303,10 of 10 steps pass in 28 minutes at
 clocks-ff-1,4672556,clock check,,,,,,,layout of route-4 (857afe0) with extracted wires; FF insertion 220.7 ps; skew 20.1 ps; macro offsets +36.3 to +52.7 ps; SS figures as in route-4; 6.5 minutes at 2 threads
 faults-1,570c97d,sign-off faults check,,,,,,,11 of 11 faults fail their own check with the expected line and pass clean; views check has no fault; 988 s at 2 jobs
 function-3,98e03ca,testbench mutants and coverage,,,,,,,12 runs pass with the drains run; mutants 29/30 and 19/20 (0 and 104 survive); lines and branches 100%; 909 s for mutants at 3 jobs
+faults-2,15d151c,sign-off faults check,,,,,,,12 of 12 faults fail their own check with the expected line and pass clean (the views check's fault added); 920 s at 3 jobs
