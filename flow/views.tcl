@@ -42,7 +42,7 @@ read_spef $spef_file
 # =============================================================================
 
 # The signed-off constraints are written out as plain numbers, with each port
-# budget counted from the reference register that the sign-off helper picks.
+# budget counted from the reference register that the sign-off procedures pick.
 set mode $::env(VIEW_MODE)
 if {$step eq "sdc"} {
   read_sdc $::env(VIEW_SDC)
