@@ -356,11 +356,14 @@ def check_lef(args):
                 f"supply pin {name}: USE {pin.get('USE')}, no shapes on {' '.join(missing)}")
     missing = [layer for layer in OBSTRUCTION_LAYERS if not macro["OBS"].get(layer)]
     require(not missing, f"no obstruction on {' '.join(missing)}")
+    other = sorted(layer for layer, shapes in macro["OBS"].items()
+                   if shapes and layer not in OBSTRUCTION_LAYERS)
+    require(not other, f"obstructions beyond M1 to M7, on {' '.join(other)}")
     counts = " ".join(f"{edge} {len(names)}" for edge, names in sorted(edges.items()))
     supplies = " and ".join(f"{name} {sum(len(pins[name]['shapes'][layer]) for layer in SUPPLY_LAYERS)}"
                             for name in SUPPLY_PINS)
     return (f"SIZE {width} x {height} um, {len(signals)} signal pins on plan ({counts}), "
-            f"supply shapes on {'/'.join(SUPPLY_LAYERS)}: {supplies}, OBS on M1 to M7")
+            f"supply shapes on {'/'.join(SUPPLY_LAYERS)}: {supplies}, OBS on M1 to M7 only")
 
 
 def check_liberty(mode, corner, args):

@@ -266,9 +266,10 @@ M8     Horizontal  1.6         10.8        y 3.36     y 5.96     15       x 2.16
 M9     Vertical    1.6         10.8        x 3.36     x 5.96     19       y 2.151 to 162.009
 =====  ==========  ==========  ==========  =========  =========  =======  ================
 
-The LEF view blocks M1 to M9 over the whole outline, so the chip grid reaches
-the block only through these pin shapes. Its M8 and M9 straps must continue
-them with the same direction, width, pitch and positions.
+The LEF view obstructs M1 to M7 over the whole outline and leaves M8 and M9
+free but for these pin shapes, so the chip grid crosses the block on M8 and M9
+and lands on the pins. Its straps there must continue them with the same
+direction, width, pitch and positions.
 
 Static IR drop within the block is measured from the supply pins, and the chip
 grid's drop up to the pins adds to it. The 3% limit covers both together, so the
@@ -362,7 +363,7 @@ kohala_lzd.lef                any     any    Abstract for chip floorplan and rou
                                                                                         164.160 um; every signal pin on the
                                                                                         edge and layer of the pin plan; VDD and
                                                                                         VSS shapes on M8 and M9; obstructions
-                                                                                        on M1 to M7
+                                                                                        on M1 to M7 and no other layer
 kohala_lzd_func_slow.lib      SS      func   Timing model for chip timing               Port arcs against routed paths
 kohala_lzd_func_fast.lib      FF      func   Timing model for chip timing               Port arcs against routed paths
 kohala_lzd_shift_slow.lib     SS      shift  Timing model for scan shift timing         Port arcs against routed paths

@@ -30,7 +30,34 @@ if {$step eq "layout"} {
   extract_parasitics -ext_model_file $extraction_rules
   write_spef    $spef_file
   write_verilog $view_dir/$design_name.v
-  write_abstract_lef -bloat_occupied_layers $view_dir/$design_name.lef
+  set lef_file $view_dir/$design_name.lef
+  write_abstract_lef -bloat_occupied_layers $lef_file
+
+  # The chip grid crosses the block on M8 and M9 and lands on the supply pins
+  # there, so the abstract keeps obstructions on the signal layers only.
+  set obstruction_layers {M1 M2 M3 M4 M5 M6 M7}
+  set stream [open $lef_file]
+  set lines [split [read -nonewline $stream] "\n"]
+  close $stream
+  set kept {}
+  set in_obs 0
+  set keep_layer 1
+  foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+      set in_obs 1
+    } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+      set in_obs 0
+      set keep_layer 1
+    } elseif {$in_obs && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+      set keep_layer [expr {$layer in $obstruction_layers}]
+    }
+    if {$keep_layer} {
+      lappend kept $line
+    }
+  }
+  set stream [open $lef_file w]
+  puts $stream [join $kept "\n"]
+  close $stream
   exit
 }
 
