@@ -395,8 +395,8 @@ on the south edge. In shift mode, scan_in[0] and scan_out[0] are compared as
 well. Each output arc is compared at 0 fF and at the 10 fF of the constraints.
 A model figure must lie within 2 ps of the routed figure. The routed report
 gives four significant digits, which is 1 ps on the 2 ns budgets, and the model
-times each path again at its own table points. The four models came within
-0.9 ps.
+times each path again at its own table points. In run signoff-3 the four
+models came within 0.9 ps.
 
 The func models keep arcs to scan_out, which the func constraints cut, because
 the model writer drops exceptions given with -to. The chip must cut them again
@@ -404,8 +404,9 @@ in functional mode. The macro paths in every Liberty model rest on the history
 macro's typical-only timing view with a 10% derate, so their figures are
 estimates.
 
-The func SS model states a minimum_period of 685.6 ps on core_clk, above the
-678 ps period, while every internal path met the period in sign-off. The source
+The func SS model of run signoff-3 states a minimum_period of 685.6 ps on
+core_clk, above the 678 ps period, while every internal path met the period in
+that run. The source
 of that figure was not traced, so chip timing should rely on the port arcs and
 not on the model's minimum period.
 

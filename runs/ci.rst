@@ -1,6 +1,6 @@
-=====================================
-Runs ci-6 to ci-9: CI on clean clones
-=====================================
+======================================
+Runs ci-6 to ci-10: CI on clean clones
+======================================
 
 Each run cloned the repository into an empty folder, with an empty HOME, and
 ran ``.ci/run``, which installs what it uses and calls ``make ci``.
@@ -20,7 +20,12 @@ ci-8   2009c6f  10/10   27 min   Synthesis 3, placement 3, routing to GDS 17, eq
                                  and routed checks 4 minutes; early run and function checks
                                  in the background.
 ci-9   93ce4d8  10/10   28 min   Documents only changed since ci-8.
+ci-10  6c4b9d5  10/10   21 min   The release commit. Synthesis 2, placement 2, routing to GDS
+                                 14 and equivalence 1 minute, routed checks 3 minutes; the
+                                 early run (14) and function checks (11, twelve testbench
+                                 runs) in the background. It ran beside the release
+                                 sign-off run signoff-3.
 =====  =======  ======  =======  ===========================================================
 
 The routed slack, macro and routing checks that CI leaves out passed in the
-whole sign-off run signoff-2 on the same layout.
+whole sign-off runs signoff-2 and signoff-3 on the same layout.
