@@ -195,7 +195,7 @@ No.    Pool        Change                                                       
                    chooses its row for a later sub-window
 7      all         In lzd_egress, the reset of out_count lost on the pop path       Caught by the credits run (idle count
                    (count_if_pop)                                                   check), also fails the resets run
-104    control     be_empty no longer waits for agen_busy                           Open, see 6.2
+104    control     be_empty no longer waits for agen_busy                           Survives the drains run, see 6.2
 106    control     In lzd_overlap_fwd, a replay cut leaves out_need_b at 1          Caught by the stalls run (output stops
                                                                                     short of the acknowledged bytes)
 =====  ==========  ===============================================================  ======================================
@@ -356,7 +356,8 @@ Run faults-1 (commit 570c97d) ran the faults check alone on 2 jobs and took
 and failed on its damaged copy with the expected line. The clock check took
 about 3 minutes for each fault and for each clean mode, and the other checks
 under a minute. Run faults-2 (commit 15d151c, with the views check's fault
-added) passed all 12 in 920 s on 3 jobs.
+added) passed all 12 in 920 s on 3 jobs, and the release run signoff-3
+(commit 6c4b9d5) caught all 12 again in 638 s on 5 jobs.
 
 The table gives every fault, what it plants and the line that the check
 printed for it in run faults-1, and in run faults-2 for the views check.
@@ -428,7 +429,8 @@ The bench leaves the following to other checks or leaves them open.
   throughput with bank conflicts is not checked.
 * The instant at which the core counts as empty (IDLE, the start of a
   re-enabled core) is not checked to the cycle, which leaves mutant 104 open.
-* Streams are decoded with HIST_SIZE 16,384 and 4,096 only. Other values are
-  written and read back in the regs run, but no stream is decoded with them.
+* Streams are decoded with HIST_SIZE 16,384 and 4,096, and in the drains run
+  also 2,048. Other values are written and read back in the regs run, but no
+  stream is decoded with them.
 
 No run fails at present, so no miss is listed.
