@@ -1,5 +1,5 @@
 ======================================
-Runs ci-6 to ci-10: CI on clean clones
+Runs ci-6 to ci-11: CI on clean clones
 ======================================
 
 Each run cloned the repository into an empty folder, with an empty HOME, and
@@ -25,6 +25,9 @@ ci-10  6c4b9d5  10/10   21 min   The release commit. Synthesis 2, placement 2, r
                                  early run (14) and function checks (11, twelve testbench
                                  runs) in the background. It ran beside the release
                                  sign-off run signoff-3.
+ci-11  122ea5a  10/10   30 min   Documents and run records only changed since ci-10. Run
+                                 alone; routing to GDS took 19 minutes and the early run 21,
+                                 against 14 each in ci-10. The cause was not looked into.
 =====  =======  ======  =======  ===========================================================
 
 The routed slack, macro and routing checks that CI leaves out passed in the
