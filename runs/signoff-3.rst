@@ -18,6 +18,13 @@ rebuilt and levels did not apply. Every own check passed. The record check
 found all 18 recorded figures within its bound of runs/signoff.csv, so the
 file was not renewed.
 
+Two earlier starts of this run were stopped during the layout stages, so they
+gave no figures. The start at commit 18c4975 was stopped to take a comment
+change of the views script into the release commit. The start at commit
+25118a9 was stopped when the LEF view was found to obstruct M8, M9 and the
+implant layers over the whole outline. The LEF now keeps obstructions on M1
+to M7 only, and the views check fails on any other layer (commit 6c4b9d5).
+
 
 1. Repeatability
 ================
