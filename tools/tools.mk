@@ -59,13 +59,33 @@ $(STAMPS)/synth: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl FORCE
 	$(content_stamp)
 
 # The stage folder beside the netlist guides the equivalence check.
+define run_synthesis
+	rm -rf $(1)
+	mkdir -p $(1)
+	$(SYNTH) --run-record $(1)/run.json tools/synth.tcl \
+	  $(1) $(LIB_DIR) $(FUNC_SDC) $(LANES) $(SYNTH_THREADS) $(2) \
+	  > $(1)/synth.log 2>&1 || { tail -30 $(1)/synth.log; exit 1; }
+	grep -E 'FLOW-040|PROOF-001' $(1)/synth.log
+endef
+
 $(files.synth): $(STAMPS)/synth
-	rm -rf $(SYNTH_DIR)
-	mkdir -p $(SYNTH_DIR)
-	$(SYNTH) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
-	  $(SYNTH_DIR) $(LIB_DIR) $(FUNC_SDC) $(LANES) $(SYNTH_THREADS) $(RTL_FILES) \
-	  > $(SYNTH_DIR)/synth.log 2>&1 || { tail -30 $(SYNTH_DIR)/synth.log; exit 1; }
-	grep -E 'FLOW-040|PROOF-001' $(SYNTH_DIR)/synth.log
+	$(call run_synthesis,$(SYNTH_DIR),$(RTL_FILES))
+
+# The ECO's patched copy is synthesized alone with the same script. Its cones
+# are brought into the frozen layout, and sign-off compares the ECO layout
+# with this netlist.
+ECO_SYNTH_DIR  ?= $(ECO_DIR)/synth
+eco.synth      := $(ECO_SYNTH_DIR)/$(TOP).v
+
+.PHONY: eco-synth
+eco-synth: $(eco.synth)
+
+$(STAMPS)/eco_synth: STAMP_VARS = $(SYNTH) $(LIB_DIR) $(LANES) $(SYNTH_THREADS)
+$(STAMPS)/eco_synth: $(ECO_RTL) $(FUNC_SDC) tools/synth.tcl FORCE
+	$(content_stamp)
+
+$(eco.synth): $(STAMPS)/eco_synth
+	$(call run_synthesis,$(ECO_SYNTH_DIR),$(ECO_RTL))
 
 # =============================================================================
 # Equivalence
