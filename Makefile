@@ -30,6 +30,7 @@ endef
 .PHONY: FORCE
 FORCE:
 
+include eco/eco.mk
 include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
