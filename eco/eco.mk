@@ -24,4 +24,4 @@ $(ECO_SRC)/applied $(ECO_RTL) $(ECO_TB) &: $(STAMPS)/eco_src
 	for patch in $(ECO_PATCHES); do \
 	  patch -d $(ECO_SRC) -p1 --forward --no-backup-if-mismatch -s < $$patch || exit 1; \
 	done
-	printf '%s\n' $(ECO_PATCHES) > $@
+	printf '%s\n' $(ECO_PATCHES) > $(ECO_SRC)/applied
