@@ -267,11 +267,13 @@ table lists them.
 One copy can set both UNWRITTEN and BEYOND_SIZE. The zero bytes that such a copy
 outputs enter the history and the byte count like any other output byte.
 
-The sticky bits live in the core_clk domain. They are cleared by core reset and
-when the core starts running after ENABLE rises (section 8). An event in the
-cycle in which the core starts is kept, and only the older bits are cleared.
-Each bit crosses to cfg_clk through its own two-stage synchronizer, which is
-safe because each bit only rises until it is cleared.
+The sticky bits live in the core_clk domain. They are cleared by core reset,
+when the core starts running after ENABLE rises, and by a write to STATUS with
+a 1 in the bit's position (section 8). An event is never lost. An event in the
+cycle in which the core starts, or in which a clear takes effect, is kept, and
+only the older bits are cleared. Each bit crosses to cfg_clk through its own
+two-stage synchronizer, which is safe because each bit changes alone and holds
+each value for many cycles.
 
 
 8. Registers
@@ -300,15 +302,17 @@ Address  Name       Access  Reset       Fields
 =======  =========  ======  ==========  =============================================================
 0x0000   CTRL       rw      0x0000      Bit 0 ENABLE
 0x0004   HIST_SIZE  rw      0x4000      Bits 14:0 history size in bytes, 1 to 16,384
-0x0008   STATUS     ro      0x0000      Bits 5:0 sticky malformed bits (section 7), bit 8 IDLE,
-                                        bit 9 SIZE_REJECT
+0x0008   STATUS     rw1c    0x0000      Bits 5:0 sticky malformed bits (section 7), cleared by
+                                        writing 1, bit 8 IDLE, bit 9 SIZE_REJECT
 0x000C   ID         ro      0x4C5A4401  Constant
 Others                                  Read 0, writes ignored, acknowledged normally
 =======  =========  ======  ==========  =============================================================
 
 Any other address, including an unaligned one such as 0x0002, reads 0, ignores
-writes and is acknowledged like a mapped one. Writes to STATUS and ID are ignored
-in the same way. Reserved bits read 0 and are ignored on writes. A write to
+writes and is acknowledged like a mapped one. Writes to ID are ignored in the
+same way. A write to STATUS clears sticky bits as described below and ignores
+its other bits, IDLE and SIZE_REJECT included. Reserved bits read 0 and are
+ignored on writes. A write to
 CTRL uses bit 0 alone. A write to HIST_SIZE is checked and stored on bits 14:0
 alone, and bits 31:15 are ignored, so 0x0001_0200 is accepted as 512 and
 0x0000_8000 is rejected as 0.
@@ -335,6 +339,57 @@ own copy of HIST_SIZE, which changes only when it starts running as above. All
 16,384 bytes of the history are usable, so a copy at offset 16,384 is legal
 while HIST_SIZE is 16,384.
 
+A write to STATUS clears each sticky bit (5:0) whose reg_wdata bit is 1, while
+the core keeps running. The write is made at the cfg_clk edge at which reg_ack
+rises, called the write edge below. At that edge the register port flips a
+clear toggle (clear_toggle) and loads reg_wdata[5:0] into a clear mask
+(clear_mask), which it holds until the next write to STATUS. The toggle
+crosses to core_clk through a two-stage synchronizer (clear_sync), and a
+register (clear_seen) holds the synchronizer's value of the cycle before. At a
+core_clk edge where the two differ, the core clears the bits of the mask, and
+only those. That edge is called the clear edge. An event at the clear edge
+sets its bit as usual, so the bit stays 1. Bits set before the clear edge are
+cleared.
+
+The toggle and the mask reach the core within one core_clk period (678 ps) of
+the write edge, since the crossing is constrained to that delay. The table
+derives the latency of a clear and of its sight at the register port.
+
+=========================================  ==================================  ===========
+Step                                       Edge                                Latest time
+=========================================  ==================================  ===========
+Toggle at the first stage of clear_sync    Write edge and path                 0.68 ns
+First stage takes the toggle               Next core_clk edge, or one more     2.03 ns
+                                           if it resolves late
+Clear edge                                 Two core_clk edges later            3.39 ns
+Cleared bits at the status synchronizer    Clear edge and path                 4.07 ns
+Status synchronizer takes them             First cfg_clk edge after the write  10 ns
+                                           edge, or the second if it resolves
+                                           late
+STATUS copy shows them                     One cfg_clk edge later              15 ns
+=========================================  ==================================  ===========
+
+A requester lowers reg_req after reg_ack rises at the write edge, so reg_ack
+falls at the second cfg_clk edge after the write edge at the earliest. A read
+whose reg_req rises after that is first sampled at the third edge, and its data
+are loaded at the fourth edge from the STATUS copy as it stands after the
+third. The copy is cleared by then even when both synchronizers resolve late.
+A read whose request rises after the clearing write's reg_ack has fallen
+therefore returns the bits cleared, unless an event at or after the clear edge
+set them again.
+
+The next write edge comes four cfg_clk edges (20 ns) after the last at the
+earliest, and a clear edge comes at most 3.39 ns after its write edge. Clears
+therefore take effect one at a time, in the order of their writes, each with
+its own mask. A write to STATUS with reg_wdata[5:0] equal to 0 flips the toggle
+and clears nothing.
+
+If the clear edge is the edge at which the core starts running, the start
+clears every older bit as in section 7, an event at that edge is kept, and the
+clear has nothing left to do. The synchronizer, clear_seen and the sticky bits
+are clocked by an ungated core_clk branch, so a clear takes effect whether the
+core runs, drains or is idle, and with ENABLE at 0.
+
 
 9. Resets
 =========
@@ -358,8 +413,10 @@ core_rst_n  Clears every core_clk state, which is the FIFO, the pipeline,
 cfg_rst_n   Clears ENABLE at once, without a cfg_clk edge. Clears SIZE_REJECT,
             reg_ack and reg_rdata at the first cfg_clk edge of the reset, and
             sets HIST_SIZE to 16,384 at the second. Clears the cfg_clk copies of
-            the status bits and of IDLE. The core's own sticky bits are kept,
-            and the core sees ENABLE fall and drains as in section 8.
+            the status bits and of IDLE. Clears the clear toggle and the clear
+            mask at the first cfg_clk edge of the reset. The core's own sticky
+            bits are kept, and the core sees ENABLE fall and drains as in
+            section 8.
 ==========  ======================================================================
 
 ENABLE is cleared asynchronously because the two resets can be applied together
@@ -390,6 +447,34 @@ The first transfers after a release follow these rules:
 core_rst_n does not reset the register port, so a register request in the first
 cfg_clk cycle after core_rst_n rises is served normally. When scan_mode is 1 the
 reset synchronizers are bypassed.
+
+The resets and the STATUS clear meet as follows.
+
+* core_rst_n. The sticky bits are 0 after the reset. Neither clear_sync nor
+  clear_seen is reset, and clear_seen keeps following clear_sync, so a toggle
+  change that reaches clear_sync while the core is in reset is used up there
+  and clears nothing. A clear written before core_rst_n rises reaches the first
+  stage of clear_sync by the second core_clk edge after the rise, so its clear
+  edge comes by the fourth. The first edge at which an event can set a sticky
+  bit is the fifth, because inputs are first sampled into the port registers at
+  the third edge, the status stage takes an event at the fourth and the sticky
+  bit at the fifth. No clear written before
+  the core reset ended therefore changes a bit after it. A clear written after
+  core_rst_n rises is applied as in section 8.
+* cfg_rst_n. The reset applies no clear. It clears the toggle and the mask at
+  the same cfg_clk edge, so a change of the toggle that it causes reaches the
+  core with an empty mask. A clear whose write edge came before the reset
+  asserted takes effect, since its clear edge comes at most 3.39 ns after the
+  write edge, before the next cfg_clk edge, which is the first at which the
+  reset can clear the mask. A write to STATUS cut by the reset before reg_ack
+  rose is not made.
+* Both resets together, at their minimum lengths and from any state of the
+  crossing. No clear is applied that was not written after both resets ended.
+  A clear written before is used up in the core reset or reaches the sticky
+  bits before the fifth edge, as above, and the toggle change that the register
+  port reset may cause carries an empty mask, whether the core is still in
+  reset or already running. At power-up the toggle and the mask hold random
+  values until the first cfg_clk edge of the reset clears both.
 
 
 10. Requests that meet
@@ -442,6 +527,31 @@ shows, or the order is free.
        runs.
    * - Malformed event in the cycle in which the core starts running
      - Its sticky bit is kept. Only the older bits are cleared.
+   * - Event in the core_clk cycle in which a STATUS clear of its bit takes
+       effect
+     - The bit stays 1. The clear removes only events of earlier cycles.
+   * - STATUS read after a STATUS write, with the read's reg_req rising after
+       the write's reg_ack has fallen
+     - Returns the cleared bits as 0, unless an event at or after the clear
+       edge set them again (section 8).
+   * - Two STATUS writes at the fastest four-phase timing
+     - Both clears take effect, in the order of the writes, each with its own
+       mask.
+   * - STATUS write while the core is idle and ENABLE is 0
+     - The clear takes effect as in section 8, since its registers are on an
+       ungated clock branch.
+   * - STATUS clear taking effect at the edge at which the core starts running
+     - The start clears every older bit, and an event at that edge is kept.
+   * - STATUS write and core_rst_n
+     - The bits are 0 after the reset, and no clear written before
+       core_rst_n rose changes a bit after it (section 9).
+   * - STATUS write and cfg_rst_n
+     - The reset applies no clear and leaves the core's bits as they are. A
+       clear whose reg_ack rose before the reset asserted takes effect
+       (section 9).
+   * - STATUS write and both resets together
+     - No clear is applied that was not written after both resets ended
+       (section 9).
    * - Register access in the first cfg_clk cycle after cfg_rst_n rises
      - Served, with reg_ack at the fifth cfg_clk edge after the release.
    * - Register transfer cut by cfg_rst_n
