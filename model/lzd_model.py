@@ -321,3 +321,148 @@ class Encoder:
         self.stream += data
         for position in range(max(0, start - 2), len(self.stream)):
             self._index(position)
+
+
+# -----------------------------------------------------------------------------
+# Sticky status and its clear (release 1.1)
+# -----------------------------------------------------------------------------
+
+CORE_PERIOD_PS  = 678
+CFG_PERIOD_PS   = 5000
+CROSSING_PS     = 678
+STATUS_BITS     = 0x3F
+
+
+class StatusCrossing:
+    """Sticky bits, the STATUS clear and the cfg_clk copy, edge by edge on both clocks.
+
+    Times are in ps. A write is given by its write edge (the cfg_clk edge at
+    which reg_ack rises), an event or a start by the core_clk edge at which the
+    sticky register takes it. Every crossing path takes path_ps. A first
+    synchronizer stage named in late_core or late_cfg (by edge index) resolves
+    to the old value when its input changed within the period before the edge.
+    A reset is a (assert, release) pair of pin times.
+    """
+
+    def __init__(self, core_phase=0.0, cfg_phase=0.0, path_ps=CROSSING_PS,
+                 late_core=(), late_cfg=(), power_up=None):
+        self.core_phase = core_phase
+        self.cfg_phase = cfg_phase
+        self.path_ps = path_ps
+        self.late_core = set(late_core)
+        self.late_cfg = set(late_cfg)
+        start = power_up or {}
+        self.toggle = [(float("-inf"), start.get("toggle", 0))]
+        self.mask = [(float("-inf"), start.get("mask", 0))]
+        self.status = [(float("-inf"), start.get("status", 0))]
+        self.clear_stage = [start.get("stage1", 0), start.get("stage2", 0)]
+        self.clear_seen = start.get("seen", 0)
+        self.copy_stage = [0, 0]
+        self.copies = {}
+        self.clear_edges = []
+
+    def core_edge(self, index):
+        return self.core_phase + index * CORE_PERIOD_PS
+
+    def cfg_edge(self, index):
+        return self.cfg_phase + index * CFG_PERIOD_PS
+
+    @staticmethod
+    def _value(history, time):
+        value = history[0][1]
+        for changed, new in history:
+            if changed <= time:
+                value = new
+        return value
+
+    def _sample(self, history, edge_time, period, late):
+        arrival = edge_time - self.path_ps
+        value = self._value(history, arrival)
+        if late and self._value(history, arrival - period) != value:
+            return self._value(history, arrival - period)
+        return value
+
+    @staticmethod
+    def _in_reset(resets, edge_time, edges_after):
+        """A synchronized reset: asserted at the pin at once, released at the
+        second edge after the pin rises (edges_after gives edge times)."""
+        for asserted, released in resets:
+            if asserted < edge_time:
+                later = [edge for edge in edges_after if edge > released]
+                if len(later) < 2 or edge_time <= later[1]:
+                    return True
+        return False
+
+    def run(self, end_ps, writes=(), events=None, starts=(), core_resets=(), cfg_resets=()):
+        events = events or {}
+        writes = dict(writes)
+        core_count = int((end_ps - self.core_phase) // CORE_PERIOD_PS) + 1
+        cfg_count = int((end_ps - self.cfg_phase) // CFG_PERIOD_PS) + 1
+        core_times = [self.core_edge(index) for index in range(core_count)]
+        cfg_times = [self.cfg_edge(index) for index in range(cfg_count)]
+        edges = sorted([(time, "core", index) for index, time in enumerate(core_times)]
+                       + [(time, "cfg", index) for index, time in enumerate(cfg_times)])
+
+        for time, clock, index in edges:
+            if clock == "cfg":
+                self._cfg_edge(time, index, writes, cfg_resets, cfg_times)
+            else:
+                self._core_edge(time, index, events, starts, core_resets, core_times)
+        return self
+
+    def _cfg_edge(self, time, index, writes, cfg_resets, cfg_times):
+        status = self._sample(self.status, time, CFG_PERIOD_PS, index in self.late_cfg)
+        if self._in_reset(cfg_resets, time, cfg_times):
+            self.copy_stage = [0, 0]
+            if self._value(self.toggle, time) != 0:
+                self.toggle.append((time, 0))
+            if self._value(self.mask, time) != 0:
+                self.mask.append((time, 0))
+        else:
+            self.copy_stage = [status, self.copy_stage[0]]
+            if index in writes:
+                self.toggle.append((time, 1 - self._value(self.toggle, time)))
+                self.mask.append((time, writes[index] & STATUS_BITS))
+        self.copies[index] = self.copy_stage[1]
+
+    def _core_edge(self, time, index, events, starts, core_resets, core_times):
+        toggle = self._sample(self.toggle, time, CORE_PERIOD_PS, index in self.late_core)
+        mask = self._value(self.mask, time - self.path_ps)
+        stage1, stage2 = self.clear_stage
+        clear = mask if stage2 != self.clear_seen else 0
+        old = self._value(self.status, time)
+        event = events.get(index, 0) & STATUS_BITS
+        if self._in_reset(core_resets, time, core_times):
+            new = 0
+        elif index in starts:
+            new = event
+        else:
+            new = (old & ~clear & STATUS_BITS) | event
+            if stage2 != self.clear_seen:
+                self.clear_edges.append(index)
+        if new != old:
+            self.status.append((time, new))
+        self.clear_seen = stage2
+        self.clear_stage = [toggle, stage1]
+
+    def read(self, load_edge):
+        """STATUS bits 5:0 as a read loads them at this cfg_clk edge."""
+        return self.copies[load_edge - 1]
+
+    def sticky_after(self, core_index):
+        return self._value(self.status, self.core_edge(core_index))
+
+
+def clear_latency_ps(core_period=CORE_PERIOD_PS, path=CROSSING_PS, stages=2, late=1):
+    """Latest clear edge after the write edge: the path, the wait for the first
+    stage (one period, one more if it resolves late) and the other stages."""
+    return path + (1 + late) * core_period + stages * core_period
+
+
+def read_margin_ps(core_period=CORE_PERIOD_PS, cfg_period=CFG_PERIOD_PS, path=CROSSING_PS, late=1):
+    """Time to spare before the status synchronizer's last chance to take the
+    cleared bits for the earliest read (loaded at the fourth cfg_clk edge
+    after the write edge, from the copy after the third)."""
+    cleared_at_copy_input = clear_latency_ps(core_period, path) + path
+    last_chance = (2 - late) * cfg_period
+    return last_chance - cleared_at_copy_input

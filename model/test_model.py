@@ -9,8 +9,10 @@ import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from lzd_model import (BEYOND_SIZE, OVERRUN, UNWRITTEN, Copy, Decoder,  # noqa: E402
-                       Encoder, Literal, decode_stream, flit_bytes, parse_flit)
+from lzd_model import (BAD_ACK, BEYOND_SIZE, CFG_PERIOD_PS, CORE_PERIOD_PS,  # noqa: E402
+                       NO_CREDIT, OVERRUN, UNWRITTEN, Copy, Decoder, Encoder,
+                       Literal, StatusCrossing, clear_latency_ps, decode_stream,
+                       flit_bytes, parse_flit, read_margin_ps)
 
 
 def flit(*parts):
@@ -208,3 +210,132 @@ def test_encoder_round_trip(max_tokens):
     assert len(flits) < len(data) // 32
     if max_tokens:
         assert all(len(parse_flit(item)[0]) <= max_tokens for item in flits)
+
+
+# -----------------------------------------------------------------------------
+# STATUS clear
+# -----------------------------------------------------------------------------
+
+PHASES = [0.0, 1.0, 170.0, 339.0, 500.0, 677.0]
+WRITE_EDGE = 4
+
+
+def first_core_edge_after(model, time):
+    index = 0
+    while model.core_edge(index) <= time:
+        index += 1
+    return index
+
+
+def clear_edge(model):
+    assert len(model.clear_edges) >= 1
+    return model.clear_edges[0]
+
+
+def test_clear_latency_fits_the_earliest_read():
+    assert clear_latency_ps() == 3390
+    assert read_margin_ps() > 0
+    assert read_margin_ps(late=0) > CFG_PERIOD_PS
+
+
+@pytest.mark.parametrize("phase", PHASES)
+@pytest.mark.parametrize("late", [False, True])
+def test_read_after_ack_reads_cleared(phase, late):
+    first = first_core_edge_after(StatusCrossing(core_phase=phase), WRITE_EDGE * CFG_PERIOD_PS)
+    model = StatusCrossing(core_phase=phase, late_core={first, first + 1} if late else (),
+                           late_cfg={WRITE_EDGE + 1} if late else ())
+    model.run(12 * CFG_PERIOD_PS, writes={WRITE_EDGE: NO_CREDIT}, events={2: NO_CREDIT | BAD_ACK})
+    assert model.read(WRITE_EDGE) == NO_CREDIT | BAD_ACK
+    assert model.read(WRITE_EDGE + 4) == BAD_ACK
+    assert model.core_edge(clear_edge(model)) - WRITE_EDGE * CFG_PERIOD_PS <= clear_latency_ps()
+
+
+@pytest.mark.parametrize("phase", PHASES)
+@pytest.mark.parametrize("offset, kept", [(-1, False), (0, True), (1, True)])
+def test_event_at_clear_edge_is_kept(phase, offset, kept):
+    probe = StatusCrossing(core_phase=phase).run(12 * CFG_PERIOD_PS, writes={WRITE_EDGE: OVERRUN})
+    edge = clear_edge(probe)
+    model = StatusCrossing(core_phase=phase)
+    model.run(12 * CFG_PERIOD_PS, writes={WRITE_EDGE: OVERRUN}, events={edge + offset: OVERRUN})
+    assert bool(model.sticky_after(edge + 2) & OVERRUN) == kept
+
+
+@pytest.mark.parametrize("phase", PHASES)
+def test_two_writes_at_fastest_timing_clear_in_order(phase):
+    second = WRITE_EDGE + 4
+    between = first_core_edge_after(StatusCrossing(core_phase=phase), (WRITE_EDGE + 1) * CFG_PERIOD_PS)
+    model = StatusCrossing(core_phase=phase)
+    model.run(16 * CFG_PERIOD_PS, writes={WRITE_EDGE: OVERRUN | UNWRITTEN, second: UNWRITTEN},
+              events={2: OVERRUN | UNWRITTEN, between: OVERRUN | UNWRITTEN})
+    assert len(model.clear_edges) == 2
+    assert model.read(second) == OVERRUN | UNWRITTEN
+    assert model.read(second + 4) == OVERRUN
+
+
+@pytest.mark.parametrize("phase", PHASES)
+def test_clear_at_start_edge_keeps_the_event(phase):
+    probe = StatusCrossing(core_phase=phase).run(12 * CFG_PERIOD_PS, writes={WRITE_EDGE: OVERRUN})
+    edge = clear_edge(probe)
+    model = StatusCrossing(core_phase=phase)
+    model.run(12 * CFG_PERIOD_PS, writes={WRITE_EDGE: OVERRUN}, events={2: BAD_ACK, edge: OVERRUN},
+              starts={edge})
+    assert model.sticky_after(edge + 1) == OVERRUN
+
+
+@pytest.mark.parametrize("phase", PHASES)
+@pytest.mark.parametrize("write_to_rise_ps", [3000, 700, 300, 1, -1, -400, -1500, -4000])
+def test_core_reset_drops_older_clears(phase, write_to_rise_ps):
+    write_time = WRITE_EDGE * CFG_PERIOD_PS
+    rise = write_time + write_to_rise_ps
+    assert_time = rise - 4 * CORE_PERIOD_PS
+    model = StatusCrossing(core_phase=phase)
+    rise_edge = first_core_edge_after(model, rise)
+    early_event = rise_edge + 4
+    model.run(14 * CFG_PERIOD_PS, writes={WRITE_EDGE: NO_CREDIT}, events={2: BAD_ACK, early_event: NO_CREDIT},
+              core_resets=[(assert_time, rise)])
+    assert model.sticky_after(early_event - 1) == 0
+    assert model.sticky_after(early_event) == NO_CREDIT
+    if write_to_rise_ps > 0:
+        assert model.sticky_after(early_event + 10) == NO_CREDIT
+    if write_to_rise_ps <= -4000:
+        assert model.sticky_after(early_event + 10) == 0
+
+
+@pytest.mark.parametrize("phase", PHASES)
+@pytest.mark.parametrize("reset_after_ps", [1, 2500, 4999, 12000])
+def test_cfg_reset_keeps_bits_and_completed_clear(phase, reset_after_ps):
+    write_time = WRITE_EDGE * CFG_PERIOD_PS
+    resets = [(write_time + reset_after_ps, write_time + reset_after_ps + 4 * CFG_PERIOD_PS)]
+    model = StatusCrossing(core_phase=phase)
+    model.run(20 * CFG_PERIOD_PS, writes={WRITE_EDGE: OVERRUN}, events={2: OVERRUN | BAD_ACK},
+              cfg_resets=resets)
+    assert model.sticky_after(first_core_edge_after(model, 19 * CFG_PERIOD_PS)) == BAD_ACK
+    assert len(model.clear_edges) == 2
+
+
+@pytest.mark.parametrize("phase", PHASES)
+def test_cfg_reset_applies_no_clear(phase):
+    model = StatusCrossing(core_phase=phase)
+    model.run(20 * CFG_PERIOD_PS, writes={1: OVERRUN}, events={12: OVERRUN | BAD_ACK},
+              cfg_resets=[(6.5 * CFG_PERIOD_PS, 10.5 * CFG_PERIOD_PS)])
+    assert model.sticky_after(first_core_edge_after(model, 19 * CFG_PERIOD_PS)) == OVERRUN | BAD_ACK
+
+
+@pytest.mark.parametrize("phase", PHASES)
+@pytest.mark.parametrize("cfg_phase", [0.0, 2500.0, 4900.0])
+@pytest.mark.parametrize("start", [dict(toggle=1, mask=0x3F, stage1=0, stage2=1, seen=0, status=0x3F),
+                                   dict(toggle=0, mask=0x3F, stage1=1, stage2=0, seen=1, status=0x15),
+                                   dict(toggle=1, mask=0x2A, stage1=1, stage2=1, seen=1, status=0)])
+def test_both_resets_apply_no_unwritten_clear(phase, cfg_phase, start):
+    core_rise = 4 * CORE_PERIOD_PS + 10
+    model = StatusCrossing(core_phase=phase, cfg_phase=cfg_phase, power_up=start)
+    rise_edge = first_core_edge_after(model, core_rise)
+    events = {edge: STATUS_ALL for edge in range(rise_edge + 4, rise_edge + 40)}
+    model.run(12 * CFG_PERIOD_PS, events=events,
+              core_resets=[(0, core_rise)], cfg_resets=[(0, 4 * CFG_PERIOD_PS)])
+    assert model.sticky_after(rise_edge + 3) == 0
+    for edge in range(rise_edge + 4, rise_edge + 40):
+        assert model.sticky_after(edge) == STATUS_ALL
+
+
+STATUS_ALL = OVERRUN | UNWRITTEN | BEYOND_SIZE | NO_CREDIT | BAD_ACK | (1 << 3)
