@@ -352,34 +352,38 @@ sets its bit as usual, so the bit stays 1. Bits set before the clear edge are
 cleared.
 
 The toggle and the mask reach the core within one core_clk period (678 ps) of
-the write edge, since the crossing is constrained to that delay. The table
-derives the latency of a clear and of its sight at the register port.
+the write edge, and the sticky bits reach the status synchronizers within one
+core_clk period of a clear edge, since every path between the two clocks is
+constrained to that delay. A first synchronizer stage takes a changed input at
+the next edge, or at the edge after it when the change falls in the capture
+window of the first and the stage resolves late. The table derives the latency
+of a clear and of its sight at the register port.
 
 =========================================  ==================================  ===========
 Step                                       Edge                                Latest time
 =========================================  ==================================  ===========
 Toggle at the first stage of clear_sync    Write edge and path                 0.68 ns
-First stage takes the toggle               Next core_clk edge, or one more     2.03 ns
+First stage takes the toggle               Next core_clk edge, or one more     1.36 ns
                                            if it resolves late
-Clear edge                                 Two core_clk edges later            3.39 ns
-Cleared bits at the status synchronizer    Clear edge and path                 4.07 ns
-Status synchronizer takes them             First cfg_clk edge after the write  10 ns
-                                           edge, or the second if it resolves
-                                           late
-STATUS copy shows them                     One cfg_clk edge later              15 ns
+Clear edge                                 Two core_clk edges later            2.71 ns
+Cleared bits at the status synchronizer    Clear edge and path                 3.39 ns
+Status synchronizer takes them             First cfg_clk edge after the write  5 ns
+                                           edge
+STATUS copy shows them                     One cfg_clk edge later              10 ns
 =========================================  ==================================  ===========
 
 A requester lowers reg_req after reg_ack rises at the write edge, so reg_ack
 falls at the second cfg_clk edge after the write edge at the earliest. A read
 whose reg_req rises after that is first sampled at the third edge, and its data
 are loaded at the fourth edge from the STATUS copy as it stands after the
-third. The copy is cleared by then even when both synchronizers resolve late.
+third. The copy is cleared one cfg_clk cycle before that, with 1.6 ns to spare
+at the status synchronizer, whose input therefore never changes near its edge.
 A read whose request rises after the clearing write's reg_ack has fallen
 therefore returns the bits cleared, unless an event at or after the clear edge
 set them again.
 
 The next write edge comes four cfg_clk edges (20 ns) after the last at the
-earliest, and a clear edge comes at most 3.39 ns after its write edge. Clears
+earliest, and a clear edge comes at most 2.71 ns after its write edge. Clears
 therefore take effect one at a time, in the order of their writes, each with
 its own mask. A write to STATUS with reg_wdata[5:0] equal to 0 flips the toggle
 and clears nothing.
@@ -413,8 +417,9 @@ core_rst_n  Clears every core_clk state, which is the FIFO, the pipeline,
 cfg_rst_n   Clears ENABLE at once, without a cfg_clk edge. Clears SIZE_REJECT,
             reg_ack and reg_rdata at the first cfg_clk edge of the reset, and
             sets HIST_SIZE to 16,384 at the second. Clears the cfg_clk copies of
-            the status bits and of IDLE. Clears the clear toggle and the clear
-            mask at the first cfg_clk edge of the reset. The core's own sticky
+            the status bits and of IDLE. Clears the clear mask at the first
+            cfg_clk edge of the reset and the clear toggle at the second. The
+            core's own sticky
             bits are kept, and the core sees ENABLE fall and drains as in
             section 8.
 ==========  ======================================================================
@@ -440,9 +445,17 @@ The first transfers after a release follow these rules:
   bits and IDLE.
 * A transfer cut by cfg_rst_n is lost. reg_ack and reg_rdata fall at the first
   cfg_clk edge of the reset, and a write whose reg_ack had not yet risen is not
-  made. The requester lowers reg_req during the reset and starts the transfer
-  again after it. A request that is still high when the reset ends is served
-  after the release as a new transfer.
+  made. A write whose reg_ack rose was made, and is not repeated. The requester
+  lowers reg_req during the reset and starts again after it only a transfer
+  whose reg_ack never rose. A request that is still high when the reset ends is
+  served after the release as a new transfer. This matters for STATUS, where a
+  repeated clear would also clear the events that came after the first.
+* The reset asserts asynchronously. A write whose write edge falls in the
+  capture window of that assertion may be made or not, and reg_ack may rise or
+  not, independently of each other. After such a reset the requester reads the
+  register back before it relies on the write.
+* Each edge count in this section can grow by one when a release falls in the
+  capture window of a synchronizer stage and it resolves late.
 
 core_rst_n does not reset the register port, so a register request in the first
 cfg_clk cycle after core_rst_n rises is served normally. When scan_mode is 1 the
@@ -454,27 +467,34 @@ The resets and the STATUS clear meet as follows.
   clear_seen is reset, and clear_seen keeps following clear_sync, so a toggle
   change that reaches clear_sync while the core is in reset is used up there
   and clears nothing. A clear written before core_rst_n rises reaches the first
-  stage of clear_sync by the second core_clk edge after the rise, so its clear
-  edge comes by the fourth. The first edge at which an event can set a sticky
+  stage of clear_sync by the second core_clk edge after the rise, or the third
+  if it resolves late, so its clear edge comes by the fifth. The first edge at which an event can set a sticky
   bit is the fifth, because inputs are first sampled into the port registers at
   the third edge, the status stage takes an event at the fourth and the sticky
-  bit at the fifth. No clear written before
-  the core reset ended therefore changes a bit after it. A clear written after
-  core_rst_n rises is applied as in section 8.
-* cfg_rst_n. The reset applies no clear. It clears the toggle and the mask at
-  the same cfg_clk edge, so a change of the toggle that it causes reaches the
-  core with an empty mask. A clear whose write edge came before the reset
-  asserted takes effect, since its clear edge comes at most 3.39 ns after the
+  bit at the fifth. An event at the clear edge is kept, so no clear written
+  before the core reset ended changes a bit after it. This holds while the
+  cfg_clk insertion delay at clear_toggle and the toggle path together stay
+  under one core_clk period, which the layout meets (Kohala-LZD Integration
+  Notes, section 3). A clear written after core_rst_n rises is applied as
+  in section 8.
+* cfg_rst_n. The reset applies no clear. It clears the mask at its first
+  cfg_clk edge and the toggle from its second, when the port's ready register
+  has already taken the reset, so the toggle never changes at the edge where
+  the reset asserts, and a change of the toggle that the reset causes reaches
+  the core with an empty mask. A clear whose write edge came before the reset
+  asserted takes effect, since its clear edge comes at most 2.71 ns after the
   write edge, before the next cfg_clk edge, which is the first at which the
   reset can clear the mask. A write to STATUS cut by the reset before reg_ack
-  rose is not made.
+  rose is not made, and one whose write edge falls in the capture window of
+  the assertion applies its own mask or nothing.
 * Both resets together, at their minimum lengths and from any state of the
   crossing. No clear is applied that was not written after both resets ended.
   A clear written before is used up in the core reset or reaches the sticky
   bits before the fifth edge, as above, and the toggle change that the register
   port reset may cause carries an empty mask, whether the core is still in
   reset or already running. At power-up the toggle and the mask hold random
-  values until the first cfg_clk edge of the reset clears both.
+  values until the reset clears the mask at its first cfg_clk edge and the
+  toggle at its second.
 
 
 10. Requests that meet

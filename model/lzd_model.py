@@ -330,6 +330,7 @@ class Encoder:
 CORE_PERIOD_PS  = 678
 CFG_PERIOD_PS   = 5000
 CROSSING_PS     = 678
+CAPTURE_WINDOW  = 30
 STATUS_BITS     = 0x3F
 
 
@@ -340,17 +341,20 @@ class StatusCrossing:
     which reg_ack rises), an event or a start by the core_clk edge at which the
     sticky register takes it. Every crossing path takes path_ps. A first
     synchronizer stage named in late_core or late_cfg (by edge index) resolves
-    to the old value when its input changed within the period before the edge.
-    A reset is a (assert, release) pair of pin times.
+    to the old value when its input changed within its capture window.
+    A reset is a (assert, release) pair of pin times. mask_misses_reset
+    makes the mask take the register-port reset one edge late, as it may when
+    the reset asserts in its capture window.
     """
 
     def __init__(self, core_phase=0.0, cfg_phase=0.0, path_ps=CROSSING_PS,
-                 late_core=(), late_cfg=(), power_up=None):
+                 late_core=(), late_cfg=(), power_up=None, mask_misses_reset=False):
         self.core_phase = core_phase
         self.cfg_phase = cfg_phase
         self.path_ps = path_ps
         self.late_core = set(late_core)
         self.late_cfg = set(late_cfg)
+        self.mask_misses_reset = mask_misses_reset
         start = power_up or {}
         self.toggle = [(float("-inf"), start.get("toggle", 0))]
         self.mask = [(float("-inf"), start.get("mask", 0))]
@@ -375,11 +379,11 @@ class StatusCrossing:
                 value = new
         return value
 
-    def _sample(self, history, edge_time, period, late):
+    def _sample(self, history, edge_time, late):
         arrival = edge_time - self.path_ps
         value = self._value(history, arrival)
-        if late and self._value(history, arrival - period) != value:
-            return self._value(history, arrival - period)
+        if late and self._value(history, arrival - CAPTURE_WINDOW) != value:
+            return self._value(history, arrival - CAPTURE_WINDOW)
         return value
 
     @staticmethod
@@ -411,13 +415,15 @@ class StatusCrossing:
         return self
 
     def _cfg_edge(self, time, index, writes, cfg_resets, cfg_times):
-        status = self._sample(self.status, time, CFG_PERIOD_PS, index in self.late_cfg)
+        status = self._sample(self.status, time, index in self.late_cfg)
         if self._in_reset(cfg_resets, time, cfg_times):
             self.copy_stage = [0, 0]
-            if self._value(self.toggle, time) != 0:
-                self.toggle.append((time, 0))
-            if self._value(self.mask, time) != 0:
+            second_edge = self._in_reset(cfg_resets, time - CFG_PERIOD_PS, cfg_times)
+            missed = self.mask_misses_reset and not second_edge
+            if not missed and self._value(self.mask, time) != 0:
                 self.mask.append((time, 0))
+            if second_edge and self._value(self.toggle, time) != 0:
+                self.toggle.append((time, 0))
         else:
             self.copy_stage = [status, self.copy_stage[0]]
             if index in writes:
@@ -426,7 +432,7 @@ class StatusCrossing:
         self.copies[index] = self.copy_stage[1]
 
     def _core_edge(self, time, index, events, starts, core_resets, core_times):
-        toggle = self._sample(self.toggle, time, CORE_PERIOD_PS, index in self.late_core)
+        toggle = self._sample(self.toggle, time, index in self.late_core)
         mask = self._value(self.mask, time - self.path_ps)
         stage1, stage2 = self.clear_stage
         clear = mask if stage2 != self.clear_seen else 0
@@ -453,16 +459,17 @@ class StatusCrossing:
         return self._value(self.status, self.core_edge(core_index))
 
 
-def clear_latency_ps(core_period=CORE_PERIOD_PS, path=CROSSING_PS, stages=2, late=1):
+def clear_latency_ps(core_period=CORE_PERIOD_PS, path=CROSSING_PS, stages=2):
     """Latest clear edge after the write edge: the path, the wait for the first
-    stage (one period, one more if it resolves late) and the other stages."""
-    return path + (1 + late) * core_period + stages * core_period
+    stage (one period, which a late resolution does not lengthen beyond its
+    capture window) and the other stages."""
+    return path + core_period + stages * core_period
 
 
-def read_margin_ps(core_period=CORE_PERIOD_PS, cfg_period=CFG_PERIOD_PS, path=CROSSING_PS, late=1):
-    """Time to spare before the status synchronizer's last chance to take the
-    cleared bits for the earliest read (loaded at the fourth cfg_clk edge
-    after the write edge, from the copy after the third)."""
+def read_margin_ps(core_period=CORE_PERIOD_PS, cfg_period=CFG_PERIOD_PS, path=CROSSING_PS):
+    """Time by which the cleared bits settle at the status synchronizer before
+    the first cfg_clk edge after the write edge. The earliest read is loaded at
+    the fourth edge from the copy after the third, so one more cfg_clk cycle
+    is to spare beyond this."""
     cleared_at_copy_input = clear_latency_ps(core_period, path) + path
-    last_chance = (2 - late) * cfg_period
-    return last_chance - cleared_at_copy_input
+    return cfg_period - cleared_at_copy_input

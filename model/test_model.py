@@ -9,7 +9,7 @@ import pytest
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
-from lzd_model import (BAD_ACK, BEYOND_SIZE, CFG_PERIOD_PS, CORE_PERIOD_PS,  # noqa: E402
+from lzd_model import (BAD_ACK, BEYOND_SIZE, CAPTURE_WINDOW, CFG_PERIOD_PS, CORE_PERIOD_PS,  # noqa: E402
                        NO_CREDIT, OVERRUN, UNWRITTEN, Copy, Decoder, Encoder,
                        Literal, StatusCrossing, clear_latency_ps, decode_stream,
                        flit_bytes, parse_flit, read_margin_ps)
@@ -233,9 +233,8 @@ def clear_edge(model):
 
 
 def test_clear_latency_fits_the_earliest_read():
-    assert clear_latency_ps() == 3390
-    assert read_margin_ps() > 0
-    assert read_margin_ps(late=0) > CFG_PERIOD_PS
+    assert clear_latency_ps() == 2712
+    assert read_margin_ps() == 1610
 
 
 @pytest.mark.parametrize("phase", PHASES)
@@ -247,7 +246,7 @@ def test_read_after_ack_reads_cleared(phase, late):
     model.run(12 * CFG_PERIOD_PS, writes={WRITE_EDGE: NO_CREDIT}, events={2: NO_CREDIT | BAD_ACK})
     assert model.read(WRITE_EDGE) == NO_CREDIT | BAD_ACK
     assert model.read(WRITE_EDGE + 4) == BAD_ACK
-    assert model.core_edge(clear_edge(model)) - WRITE_EDGE * CFG_PERIOD_PS <= clear_latency_ps()
+    assert model.core_edge(clear_edge(model)) - WRITE_EDGE * CFG_PERIOD_PS <= clear_latency_ps() + CAPTURE_WINDOW
 
 
 @pytest.mark.parametrize("phase", PHASES)
@@ -314,8 +313,9 @@ def test_cfg_reset_keeps_bits_and_completed_clear(phase, reset_after_ps):
 
 
 @pytest.mark.parametrize("phase", PHASES)
-def test_cfg_reset_applies_no_clear(phase):
-    model = StatusCrossing(core_phase=phase)
+@pytest.mark.parametrize("mask_misses_reset", [False, True])
+def test_cfg_reset_applies_no_clear(phase, mask_misses_reset):
+    model = StatusCrossing(core_phase=phase, mask_misses_reset=mask_misses_reset)
     model.run(20 * CFG_PERIOD_PS, writes={1: OVERRUN}, events={12: OVERRUN | BAD_ACK},
               cfg_resets=[(6.5 * CFG_PERIOD_PS, 10.5 * CFG_PERIOD_PS)])
     assert model.sticky_after(first_core_edge_after(model, 19 * CFG_PERIOD_PS)) == OVERRUN | BAD_ACK
