@@ -34,18 +34,22 @@
  
    // Read select
    always_comb begin
-@@ -141,6 +148,20 @@
+@@ -141,6 +148,24 @@
      end
    end
  
 +  // Status clear request
 +  // Each STATUS write flips the toggle and holds its bit mask until the next
-+  // write. The reset clears both at one edge, so a toggle change made by the
-+  // reset carries an empty mask and clears no bit.
++  // write. The reset is asserted asynchronously, so at its first edge some of
++  // these flops may take it and others not. The toggle is therefore cleared
++  // only from the second edge on, once port_ready is low and the mask has
++  // been cleared, and a toggle change made by the reset never carries a mask.
 +  always_ff @(posedge cfg_clk) begin
 +    if (!cfg_rst_n) begin
-+      clear_toggle <= 1'b0;
-+      clear_mask   <= 6'b0;
++      clear_mask <= 6'b0;
++      if (!port_ready) begin
++        clear_toggle <= 1'b0;
++      end
 +    end else if (status_write) begin
 +      clear_toggle <= ~clear_toggle;
 +      clear_mask   <= reg_wdata[5:0];
@@ -55,7 +59,7 @@
    // Status into cfg_clk
    // Each sticky bit only rises until the core clears it, so the bits are
    // synchronized one by one.
-@@ -200,15 +221,35 @@
+@@ -200,15 +225,35 @@
      end
    end
  
