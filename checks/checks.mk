@@ -10,6 +10,8 @@ CHECK_SETTINGS   ?= flow/settings.tcl
 SCAN_NETLIST     ?= $(PNR_DIR)/final.v
 SCAN_CHAINS      ?= $(PNR_DIR)/scan_chains.txt
 SCAN_TIMEOUT     ?= 1800
+# Shift cycles of the test sequence (Kohala-LZD Integration Notes, scan)
+SCAN_SHIFT_COUNT ?= 987
 
 CELL_DEF         ?= $(PNR_DIR)/final.def
 FLOORPLAN_DB     ?= $(PNR_DIR)/floorplan.odb
@@ -43,7 +45,7 @@ KLAYOUT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 # =============================================================================
 
 scan-shift:
-	FOURSTATE_SIM="$(FOURSTATE_SIM)" SCAN_TIMEOUT=$(SCAN_TIMEOUT) \
+	FOURSTATE_SIM="$(FOURSTATE_SIM)" SCAN_TIMEOUT=$(SCAN_TIMEOUT) SCAN_SHIFT_COUNT=$(SCAN_SHIFT_COUNT) \
 	  bash checks/scan_shift.sh $(SCAN_NETLIST) $(SCAN_CHAINS) $(CHECK_DIR)/scan_shift
 
 # =============================================================================

@@ -14,6 +14,7 @@ netlist="${1:-build/pnr/final.v}"
 chains="${2:-build/pnr/scan_chains.txt}"
 work="${3:-build/checks/scan_shift}"
 limit="${SCAN_TIMEOUT:-1800}"
+shift_count="${SCAN_SHIFT_COUNT:-}"
 cells="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell"
 top=scan_shift_tb
 
@@ -23,6 +24,7 @@ top=scan_shift_tb
 [ -s "$netlist" ] || fail "no netlist $netlist"
 [ -s "$chains" ]  || fail "no chain list $chains"
 [ -d "$cells" ]   || fail "no cell models in $cells"
+[[ "$shift_count" =~ ^[1-9][0-9]*$ ]] || fail "no shift count of the test sequence (SCAN_SHIFT_COUNT)"
 
 FOURSTATE_SIM="${FOURSTATE_SIM:-}"
 [ -n "${FOURSTATE_SIM// /}" ] || fail "no simulator command"
@@ -39,10 +41,11 @@ echo "chains  $chains"
 # to the flop before it, which gives the inversion at every flop. The kit
 # models only the regular threshold cells, so the low and super-low ones are
 # copies under their own names.
-python3 - "$netlist" "$chains" "$work" "$cells" <<'PY' || fail "cannot trace the chains of $netlist against $chains"
+python3 - "$netlist" "$chains" "$work" "$cells" "$shift_count" <<'PY' || fail "cannot trace the chains of $netlist against $chains"
 import os, re, sys
 
 netlist, chain_path, work, cells = sys.argv[1:5]
+shift_count = int(sys.argv[5])
 CHAINS = 16
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 
@@ -73,6 +76,12 @@ if [c["index"] for c in chains] != list(range(CHAINS)):
 for c in chains:
     if len(c["flops"]) != c["length"] or c["length"] < 2:
         sys.exit(f"chain {c['index']} lists {len(c['flops'])} flops, its header says {c['length']}")
+
+# A chain longer than the test sequence's shift is loaded and unloaded out of
+# step, which a shift of each chain's own length would not see.
+for c in chains:
+    if c["length"] > shift_count:
+        sys.exit(f"chain {c['index']} holds {c['length']} flops, more than the {shift_count} cycles that the test sequence shifts")
 
 # Netlist connections
 text = open(netlist).read()

@@ -12,7 +12,9 @@ fail() {
 
 top=kohala_lzd_xcheck_tb
 seed="${XCHECK_SEED:-1}"
-work=build/checks/xcheck
+work="${XCHECK_WORK:-build/checks/xcheck}"
+design="${XCHECK_DESIGN:-design.json}"
+tb_dir="${XCHECK_TB_DIR:-tb}"
 cells="${FLOW_HOME:-}/platforms/asap7/verilog/stdcell"
 
 # =============================================================================
@@ -29,11 +31,11 @@ command -v "${FOURSTATE_SIM%% *}" > /dev/null || fail "simulator not found: ${FO
 mkdir -p "$work" || fail "cannot create $work"
 list="$work/files.f"
 
-python3 - "$list" "$cells" "$top" <<'PY' || fail "cannot build the file list"
+python3 - "$list" "$cells" "$top" "$design" "$tb_dir" <<'PY' || fail "cannot build the file list"
 import json, os, sys
 
-list_path, cells, top = sys.argv[1:4]
-design = json.load(open("design.json"))
+list_path, cells, top, design_path, tb_dir = sys.argv[1:6]
+design = json.load(open(design_path))
 lines = []
 
 for name in sorted(os.listdir(cells)):
@@ -42,7 +44,7 @@ for name in sorted(os.listdir(cells)):
 
 lines += [path for path in design["bench"]["files"] if "/models/" in path]
 lines += design["files"]
-lines.append("tb/" + top + ".sv")
+lines.append(os.path.join(tb_dir, top + ".sv"))
 
 missing = [line for line in lines if not os.path.isfile(line.split()[-1])]
 if missing:
