@@ -167,3 +167,35 @@ risk-paths: $(PNR_DIR)/placed.odb
 	  $(PNR) -exit $(FLOW_DIR)/risk_paths.tcl > $(PNR_DIR)/risk_paths.rpt 2>&1 \
 	  || { tail -20 $(PNR_DIR)/risk_paths.rpt; exit 1; }
 	grep '^RISK' $(PNR_DIR)/risk_paths.rpt
+
+# =============================================================================
+# Scan capture timing
+# =============================================================================
+
+# The capture cycle is timed on the routed database as it stands, a report
+# only, so the target never asks for the layout stages to be rebuilt.
+CAPTURE_DIR         ?= build/capture
+CAPTURE_SDC         ?= constraints/kohala_lzd_capture.sdc
+CAPTURE_SLACK_LIMIT ?= 0
+# Sign-off's own extraction is read where a sign-off run has left it, and the
+# router extracts the wires otherwise.
+CAPTURE_SPEF_slow   ?= $(wildcard build/signoff/kohala_lzd/parasitics/SS.spef)
+CAPTURE_SPEF_fast   ?= $(wildcard build/signoff/kohala_lzd/parasitics/FF.spef)
+
+define run_capture
+	RESULT_DIR=$(PNR_DIR) CAPTURE_DIR=$(CAPTURE_DIR) CAPTURE_SDC=$(CAPTURE_SDC) FUNC_SDC=$(PNR_SDC) \
+	  CAPTURE_SLACK_LIMIT=$(CAPTURE_SLACK_LIMIT) FLOW_HOOKS=$(FLOW_HOOKS) $(2) \
+	  $(PNR) -exit $(FLOW_DIR)/capture_timing.tcl > $(CAPTURE_DIR)/capture_$(1).log 2>&1 \
+	  || { tail -20 $(CAPTURE_DIR)/capture_$(1).log; exit 1; }
+endef
+
+.PHONY: capture-timing
+capture-timing:
+	@test -s $(PNR_DIR)/route.odb || { echo "CAPTURE FAIL no routed database $(PNR_DIR)/route.odb"; exit 1; }
+	@mkdir -p $(CAPTURE_DIR)
+	rm -f $(CAPTURE_DIR)/summary_*.txt $(CAPTURE_DIR)/endpoints_*.txt
+	$(call run_capture,domains,CAPTURE_STEP=domains)
+	$(call run_capture,slow,CAPTURE_STEP=timing CAPTURE_CORNER=slow CAPTURE_SPEF=$(CAPTURE_SPEF_slow))
+	$(call run_capture,fast,CAPTURE_STEP=timing CAPTURE_CORNER=fast CAPTURE_SPEF=$(CAPTURE_SPEF_fast))
+	grep -h '^CAPTURE' $(CAPTURE_DIR)/capture_slow.log $(CAPTURE_DIR)/capture_fast.log | grep -v crossing
+	$(PYTHON) $(FLOW_DIR)/capture_groups.py $(CAPTURE_DIR)
