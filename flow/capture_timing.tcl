@@ -184,3 +184,10 @@ foreach {from to} {cfg_clk core_clk core_clk cfg_clk} {
       -to [get_cells [dict get $registers $to]] -digits 2 >> $crossing_file
   }
 }
+
+# Clock gate enables
+set enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "name == ENA"]
+foreach delay {max min} {
+  puts "CAPTURE clock gate enables, $delay"
+  report_checks -path_delay $delay -to $enables -format end -group_path_count 3 -digits 2
+}

@@ -197,5 +197,5 @@ capture-timing:
 	$(call run_capture,domains,CAPTURE_STEP=domains)
 	$(call run_capture,slow,CAPTURE_STEP=timing CAPTURE_CORNER=slow CAPTURE_SPEF=$(CAPTURE_SPEF_slow))
 	$(call run_capture,fast,CAPTURE_STEP=timing CAPTURE_CORNER=fast CAPTURE_SPEF=$(CAPTURE_SPEF_fast))
-	grep -h '^CAPTURE' $(CAPTURE_DIR)/capture_slow.log $(CAPTURE_DIR)/capture_fast.log | grep -v crossing
+	grep -hE '^CAPTURE (slow|fast)' $(CAPTURE_DIR)/capture_slow.log $(CAPTURE_DIR)/capture_fast.log
 	$(PYTHON) $(FLOW_DIR)/capture_groups.py $(CAPTURE_DIR)
