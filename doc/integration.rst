@@ -213,6 +213,67 @@ masked in the patterns. A test runs as follows:
 scan_en and scan_mode carry no timing budget, so they change only between
 scan_clk pulses, with scan_clk low.
 
+6.1 Capture timing
+------------------
+
+In the capture cycle (step 3 above) scan_mode is 1 and scan_en 0, and one
+scan_clk pulse reaches every register and history macro through the clock
+muxes. The core_clk and cfg_clk registers are then launched and captured by the
+same edge, so the crossings between the two domains, which the functional
+constraints bound or cut, are timed here with setup and hold. The capture
+constraints (kohala_lzd_capture.sdc) keep the shift mode's port budgets,
+uncertainty and derates, hold both resets released and cut no path. The test
+sequence gives the capture pulse no period of its own, so the cycle is timed at
+the 10 ns shift period. A tester that gives the capture pulse a shorter period
+must have the cycle timed again at that period.
+
+The cycle was timed on the routed layout of release 1.0 in run capture-1, by
+``make capture-timing``, with the router's own extraction and again with that of
+sign-off. It is an analysis outside the sign-off run, and the layout was not
+changed for it. The table gives the worst slack of each corner and check. The
+total negative slack is 0 in every case.
+
+======  =====  =====================  ====================  =================
+Corner  Check  Router's extraction    Sign-off extraction   Failing endpoints
+======  =====  =====================  ====================  =================
+SS      setup  +7,155.2 ps            +7,157.6 ps           0
+SS      hold   +16.9 ps               +15.3 ps              0
+FF      setup  +7,562.6 ps            +7,562.6 ps           0
+FF      hold   +3.6 ps                +2.0 ps               0
+======  =====  =====================  ====================  =================
+
+No endpoint fails, so the next table groups by cause the FF hold endpoints that
+lie within 20 ps of failing, with the sign-off extraction. The crossings and the
+clock gate enables have no endpoint within 20 ps and are given with their worst
+path. At SS only two input port endpoints lie within 20 ps, and no setup
+endpoint within 7 ns.
+
+===================================  =========  ===========  ==========================================
+Cause                                Endpoints  Worst slack  Worst endpoint
+===================================  =========  ===========  ==========================================
+Scan input port                      6          +2.0 ps      scan_in[9] to a scan input (SI) in the
+                                                             copy address generator
+Functional input port                154        +3.9 ps      flit_data[174] to the ingress head entry
+Chain link (SI of the next flop)     3,797      +8.8 ps      Between two ingress entries
+Into a history macro                 29         +9.3 ps      Write data of bank 3
+Within core_clk                      300        +10.2 ps     Copy address generator to overlap forward
+Reset synchronizer                   2          +16.6 ps     cfg_rst_n synchronizer, stage 1 to 2
+Crossing cfg_clk to core_clk         0          +30.3 ps     HIST_SIZE held value
+Clock gate enable                    0          +51.0 ps     Ingress input gate
+Crossing core_clk to cfg_clk         0          +127.6 ps    Status synchronizer, first stage
+===================================  =========  ===========  ==========================================
+
+The timer keeps the scan input checks of every scan flop although scan_en is 0,
+so the scan input port and chain link groups are pessimistic in this cycle.
+The same paths are timed in shift mode.
+
+A chain flop must be masked in every pattern when any of its capture setup or
+hold checks has negative slack at SS or FF. ``make capture-timing`` writes that
+list (build/capture/mask.txt), with any failing endpoint that is no chain flop
+(a port, a macro pin or a clock gate) listed apart, because masking one flop
+does not cover it. On the release 1.0 layout the list is empty, so capture
+timing adds no mask to that of the macro read data.
+
 
 7. Port timing budgets
 ======================
@@ -449,8 +510,9 @@ reason for each.
        On the layout of run route-4, sign-off read setup 1.5 ps below the
        router's figure.
 
-Some properties were not checked. No mode of the constraints times the capture
-cycle of a scan test (scan_mode 1, scan_en 0), so capture timing is unchecked.
+Some properties were not checked. The capture cycle of a scan test (scan_mode
+1, scan_en 0) is timed by analysis only, at the shift period and outside the
+sign-off run (section 6.1), and at-speed capture is not timed.
 The GDS holds no layout of the macros, and the layout-versus-schematic check
 treats them as black boxes. The sign-off DRC deck ran on 72 of the die's 357
 windows, by the sign-off command's own sample rule for an ASAP7 die of this
