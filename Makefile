@@ -51,9 +51,13 @@ all: gds picture
 SIGNOFF_OUT   := $(BUILD)/signoff
 SIGNOFF_JOBS  ?= 4
 
-.PHONY: bench signoff-function lock modeltest model cases
+.PHONY: bench eco-bench signoff-function lock modeltest model cases
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench
+
+# The lock and the testbench of release 1.1, on the patched copy.
+eco-bench: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco_bench
 
 # Lock, testbench, coverage and mutants: the function checks that CI runs.
 signoff-function:
@@ -77,11 +81,18 @@ model:
 # =============================================================================
 
 .PHONY: xcheck floorplan-check early early-placed
-xcheck:
-	FOURSTATE_SIM="$(FOURSTATE_SIM)" bash checks/xcheck.sh
+XCHECK_DESIGN  ?= design.json
+XCHECK_TB_DIR  ?= tb
+XCHECK_WORK    ?= $(BUILD)/checks/xcheck
 
-floorplan-check: $(PNR_DIR)/placed.def
-	$(PYTHON) checks/check_floorplan.py --def $(PNR_DIR)/placed.def --settings flow/settings.tcl
+xcheck:
+	FOURSTATE_SIM="$(FOURSTATE_SIM)" XCHECK_DESIGN=$(XCHECK_DESIGN) XCHECK_TB_DIR=$(XCHECK_TB_DIR) \
+	  XCHECK_WORK=$(XCHECK_WORK) bash checks/xcheck.sh
+
+FLOORPLAN_DEF  ?= $(PNR_DIR)/placed.def
+
+floorplan-check: $(FLOORPLAN_DEF)
+	$(PYTHON) checks/check_floorplan.py --def $(FLOORPLAN_DEF) --settings flow/settings.tcl
 
 early: $(PNR_DIR)/placed.def
 	$(MAKE) -s early-placed
@@ -106,19 +117,54 @@ routed-checks: $(PNR_DIR)/final.def
 # =============================================================================
 
 # The whole sign-off run, then the project's own checks. Every check runs, and
-# the target fails if any of them failed.
+# the target fails if any of them failed. signoff signs off release 1.1, the
+# STATUS clear ECO on the rebuilt layout of release 1.0, and signoff-1.0 signs
+# off release 1.0 alone.
 OWN_CHECKS    := xcheck floorplan-check scan-shift cell-check clock-check views-check
 # SIGNOFF_FLAGS=--record makes the whole run renew runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff own-checks signoff-record
-signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def views
+.PHONY: signoff signoff-1.0 own-checks own-checks-eco signoff-record base-compare
+signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def views eco-gds eco-views
+	status=0; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k own-checks-eco || status=1; \
+	exit $$status
+
+signoff-1.0: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def views
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
+
+# The ECO's own checks are release 1.0's, pointed at the ECO layout and the
+# patched copy, with the ECO's targets and the base rebuild compared with
+# release 1.0.
+ECO_CONFIG    := signoff/kohala_lzd_eco.toml
+ECO_PNR_DIR   ?= $(ECO_DIR)/pnr
+ECO_VIEW_DIR  ?= $(ECO_DIR)/views
+ECO_CHECK_DIR ?= $(ECO_DIR)/checks
+ECO_CHECK_VARS = CHECK_DIR=$(ECO_CHECK_DIR) \
+  SCAN_NETLIST=$(ECO_PNR_DIR)/final.v SCAN_CHAINS=$(ECO_PNR_DIR)/scan_chains.txt \
+  CELL_DEF=$(ECO_PNR_DIR)/final.def CLOCK_DB=$(ECO_PNR_DIR)/route.odb \
+  VIEW_DIR=$(ECO_VIEW_DIR) VIEW_DEF=$(ECO_PNR_DIR)/final.def VIEW_NETLIST=$(ECO_PNR_DIR)/final.v \
+  VIEW_DB=$(ECO_PNR_DIR)/route.odb VIEW_GDS=$(ECO_PNR_DIR)/final.gds \
+  FLOORPLAN_DEF=$(ECO_PNR_DIR)/final.def \
+  XCHECK_DESIGN=eco/design.json XCHECK_TB_DIR=$(ECO_SRC)/tb XCHECK_WORK=$(ECO_CHECK_DIR)/xcheck
+ECO_OWN_CHECKS := $(addprefix eco-,$(OWN_CHECKS))
+
+.PHONY: $(ECO_OWN_CHECKS)
+own-checks-eco: base-compare eco-check $(ECO_OWN_CHECKS)
+
+eco-xcheck: eco-src
+$(ECO_OWN_CHECKS):
+	$(MAKE) $(patsubst eco-%,%,$@) $(ECO_CHECK_VARS)
+
+# The layout that make rebuilds must equal release 1.0's, file for file.
+base-compare: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def
+	sha256sum --check --strict runs/release-1.0.sha256
 
 # Renews runs/signoff.csv from a whole run.
 signoff-record: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def
