@@ -85,7 +85,47 @@ read_sdc $::env(VIEW_SDC)
 set_propagated_clock [all_clocks]
 
 set model_name ${design_name}_${mode}_$corner
-write_timing_model -library_name $model_name $view_dir/$model_name.lib
+set model_file $view_dir/$model_name.lib
+write_timing_model -library_name $model_name $model_file
+
+# Minimum period of each clock pin
+# The writer takes the period less the worst register-to-register setup slack
+# of this session, which times the router's extraction with the router's delay
+# calculation. Sign-off times the same paths with more slack (the func SS model
+# read 685.6 ps on core_clk against a signed-off 678 ps), so each clock pin is
+# given the period of its signed-off constraints instead, the fastest clock that
+# sign-off has judged.
+set clock_periods {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    dict set clock_periods [get_full_name $source] [get_property $clock period]
+  }
+}
+
+set stream [open $model_file]
+set lines [split [read -nonewline $stream] "\n"]
+close $stream
+set written {}
+set related ""
+set pending 0
+foreach line $lines {
+  if {[regexp {^\s*related_pin\s*:\s*"([^"]+)"} $line -> related]} {
+    set pending 0
+  } elseif {[regexp {^\s*timing_type\s*:\s*minimum_period\s*;} $line]} {
+    if {![dict exists $clock_periods $related]} {
+      error "$model_file: minimum_period on $related, which no clock of $mode starts at"
+    }
+    set period [dict get $clock_periods $related]
+    set pending 2
+  } elseif {$pending > 0 && [regexp {^(\s*values\(")[^"]*("\);.*)$} $line -> head tail]} {
+    set line $head[format %.5f $period]$tail
+    incr pending -1
+  }
+  lappend written $line
+}
+set stream [open $model_file w]
+puts $stream [join $written "\n"]
+close $stream
 
 # =============================================================================
 # Port timing for the views check
