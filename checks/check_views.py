@@ -228,8 +228,8 @@ def read_liberty(path):
     templates = {name: group["attributes"] for name, group in kinds["lu_table_template"].items()}
     require(TOP in kinds["cell"], f"{path}: no cell {TOP}")
 
-    # Pins, clock-to-output and setup arcs
-    pins, arcs, setups = {}, {}, {}
+    # Pins, clock-to-output, setup arcs and minimum periods
+    pins, arcs, setups, periods = {}, {}, {}, {}
     for group in kinds["cell"][TOP]["groups"]:
         members = [group] if group["kind"] == "pin" else []
         if group["kind"] == "bus":
@@ -243,6 +243,11 @@ def read_liberty(path):
             for timing in pin["groups"]:
                 attributes = timing["attributes"]
                 kind = attributes.get("timing_type")
+                if timing["kind"] == "timing" and kind == "minimum_period":
+                    key = (name, attributes.get("related_pin"))
+                    require(key not in periods, f"{path}: minimum_period {key} twice")
+                    periods[key] = {value["kind"]: minimum_period(path, name, value, templates)
+                                    for value in timing["groups"]}
                 if timing["kind"] != "timing" or kind not in ("rising_edge", "setup_rising"):
                     continue
                 # Early tables stand in the groups with an sdf_cond, so it names the arc too.
@@ -252,7 +257,16 @@ def read_liberty(path):
                 found[key] = {value["kind"]: table(value, templates) for value in timing["groups"]
                               if value["kind"] in ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint")}
     library = dict(top["groups"][0]["attributes"], name=top["groups"][0]["arguments"][0])
-    return pins, arcs, setups, library
+    return pins, arcs, setups, library, periods
+
+
+def minimum_period(path, pin, group, templates):
+    try:
+        values = table(group, templates)
+    except (ValueError, KeyError, IndexError, CheckError) as error:
+        raise CheckError(f"{path}: minimum_period of {pin}: unparsed {group['kind']} ({error})")
+    require(list(values) == [()], f"{path}: minimum_period of {pin}: {group['kind']} is not one value")
+    return values[()]
 
 
 def interpolate(values, point):
@@ -368,7 +382,7 @@ def check_lef(args):
 
 def check_liberty(mode, corner, args):
     path = getattr(args, f"{mode}_{corner}_lib")
-    pins, arcs, setups, library = read_liberty(path)
+    pins, arcs, setups, library, _ = read_liberty(path)
     name = f"{TOP}_{mode}_{corner}"
     require(library["name"] == name, f"library {library['name']}, expected {name}")
     require(abs(float(library.get("nom_voltage", 0)) - CORNERS[corner]) < 1e-6,
@@ -436,6 +450,45 @@ def check_corners(mode, args):
     require(common and not unshared and not faults,
             f"{figure}, {unshared} tables without a shared breakpoint, {faults} breakpoints not faster")
     return figure
+
+
+def clock_periods(path):
+    periods = {}
+    for line in (line.split("#", 1)[0] for line in open(path)):
+        if re.match(r"\s*create_clock\b", line):
+            period = re.search(r"-period\s+(\S+)", line)
+            port = re.search(r"get_ports\s+\{?\s*(\w+)", line)
+            require(period and port and re.fullmatch(r"\d+(\.\d*)?", period.group(1)),
+                    f"{path}: unparsed create_clock: {line.strip()}")
+            periods[port.group(1)] = float(period.group(1))
+    return periods
+
+
+def check_period(mode, corner, args):
+    path = getattr(args, f"{mode}_{corner}_lib")
+    found = read_liberty(path)[4]
+    constraints = getattr(args, f"{mode}_constraints")
+    periods = clock_periods(constraints)
+    missing = [clock for clock in MODES[mode] if clock not in periods]
+    require(not missing, f"{constraints}: no create_clock period for {' '.join(missing)}")
+
+    # Every clock pin needs a minimum period within its signed-off clock period.
+    faults, figures = [], []
+    for clock in MODES[mode]:
+        if not any(pin == clock for pin, _ in found):
+            faults.append(f"no minimum_period on {clock}")
+    for (pin, related), tables in sorted(found.items()):
+        if pin not in MODES[mode] or related != pin:
+            faults.append(f"minimum_period on {pin} related to {related}, not a clock pin of {mode}")
+            continue
+        for table_name in ("rise_constraint", "fall_constraint"):
+            if table_name not in tables:
+                faults.append(f"{pin}: minimum_period without {table_name}")
+            elif tables[table_name] > periods[pin]:
+                faults.append(f"{pin} {table_name} {tables[table_name]:.2f} ps above the {periods[pin]:g} ps period")
+        figures.append(f"{pin} {max(tables.values(), default=0):.2f} ps within {periods[pin]:g} ps")
+    require(not faults, "; ".join(faults))
+    return f"minimum period {', '.join(figures)}"
 
 
 def sdc_clocks(lines):
@@ -550,6 +603,8 @@ def main():
     parser.add_argument("--route-db", default="build/pnr/route.odb")
     parser.add_argument("--floorplan", default="flow/floorplan.tcl")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    for mode in MODES:
+        parser.add_argument(f"--{mode}-constraints", default=f"constraints/{TOP}_{mode}.sdc")
     args = parser.parse_args()
     for option, name in {**VIEW_FILES, **INTERNAL_FILES}.items():
         setattr(args, option, getattr(args, option) or os.path.join(args.view_dir, name))
@@ -557,6 +612,7 @@ def main():
     checks = [("files", check_files), ("lef", check_lef)]
     for mode in MODES:
         checks += [(f"{mode} {corner} lib", functools.partial(check_liberty, mode, corner)) for corner in CORNERS]
+        checks += [(f"{mode} {corner} period", functools.partial(check_period, mode, corner)) for corner in CORNERS]
         checks += [(f"{mode} corners", functools.partial(check_corners, mode)),
                    (f"{mode} sdc", functools.partial(check_sdc, mode)),
                    (f"{mode} view sdc", functools.partial(check_view_sdc, mode))]
