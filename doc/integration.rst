@@ -364,10 +364,14 @@ kohala_lzd.lef                any     any    Abstract for chip floorplan and rou
                                                                                         edge and layer of the pin plan; VDD and
                                                                                         VSS shapes on M8 and M9; obstructions
                                                                                         on M1 to M7 and no other layer
-kohala_lzd_func_slow.lib      SS      func   Timing model for chip timing               Port arcs against routed paths
-kohala_lzd_func_fast.lib      FF      func   Timing model for chip timing               Port arcs against routed paths
-kohala_lzd_shift_slow.lib     SS      shift  Timing model for scan shift timing         Port arcs against routed paths
-kohala_lzd_shift_fast.lib     FF      shift  Timing model for scan shift timing         Port arcs against routed paths
+kohala_lzd_func_slow.lib      SS      func   Timing model for chip timing               Port arcs against routed paths, and the
+                                                                                        minimum period against the clock period
+kohala_lzd_func_fast.lib      FF      func   Timing model for chip timing               Port arcs against routed paths, and the
+                                                                                        minimum period against the clock period
+kohala_lzd_shift_slow.lib     SS      shift  Timing model for scan shift timing         Port arcs against routed paths, and the
+                                                                                        minimum period against the clock period
+kohala_lzd_shift_fast.lib     FF      shift  Timing model for scan shift timing         Port arcs against routed paths, and the
+                                                                                        minimum period against the clock period
 kohala_lzd.v                  any     any    Routed netlist with the scan chains        Equal to the routed netlist of the flow
 kohala_lzd_nominal_rc.spef    SS, FF  any    Parasitics of the routed netlist           Header, design name, every port
 kohala_lzd_func.sdc           any     func   Signed-off constraints as plain numbers    Clocks, port delays, no source,
@@ -404,17 +408,38 @@ in functional mode. The macro paths in every Liberty model rest on the history
 macro's typical-only timing view with a 10% derate, so their figures are
 estimates.
 
-The func SS model of run signoff-3 states a minimum_period of 685.6 ps on
-core_clk, above the 678 ps period, while every internal path met the period in
-that run. The source
-of that figure was not traced, so chip timing should rely on the port arcs and
-not on the model's minimum period.
+The minimum period of each clock pin is the clock's period in the signed-off
+constraints, at both corners. It is the fastest clock at which the block is
+signed off, and not a limit found in the block. The model writer's own figure is
+the period less the worst register-to-register setup slack of its session,
+which times the routed database with the router's extraction and delay
+calculation. At SS in func that path runs from pre1_next2[182] to
+pre2_loop_end[1] in the token parser. It arrives at 865.6 ps against a required
+time of 858.0 ps (the 678 ps edge, 210.3 ps of capture clock, 20 ps of
+uncertainty, 19.6 ps of reconvergence credit and 29.9 ps of setup), which gives
+-7.6 ps of slack and 685.6 ps. Sign-off gives the same endpoint at least 33.6 ps
+of slack, and no register-to-register path of core_clk less than 20.2 ps (run
+signoff-3), so the writer's figures are replaced. The table compares them.
+
+======  ======  ========  ================  ===========
+Mode    Corner  Clock     Writer's figure   Stated
+======  ======  ========  ================  ===========
+func    SS      core_clk  685.6 ps          678 ps
+func    SS      cfg_clk   877.0 ps          5,000 ps
+func    FF      core_clk  428.3 ps          678 ps
+func    FF      cfg_clk   379.7 ps          5,000 ps
+shift   SS      scan_clk  877.0 ps          10,000 ps
+shift   FF      scan_clk  428.3 ps          10,000 ps
+======  ======  ========  ================  ===========
+
+The views check fails a model whose minimum period on a clock pin is missing,
+unparsed or above the clock's period.
 
 Integration also needs the following, which the views check does not cover:
 
 * the hold and early delay arcs of the models, and all arcs of ports other than
   those listed above
-* the minimum period and clock tree arcs of the models
+* the clock tree arcs of the models
 * the parasitic values in the SPEF, of which only the header and ports are read
 * the exceptions, case analysis and numbers in the SDC views, of which only the form is
   read
