@@ -6,7 +6,7 @@
    localparam real         CfgPeriodNs      = 5.0;
 +  localparam int          EventStages      = 2;
 +  localparam int          ClearStages      = 2;
-+  localparam real         ClearLatestNs    = 3.39;
++  localparam real         ClearLatestNs    = 2.71;
 +  localparam int          ReleaseIgnored   = 2;
 +  localparam int          ModelDepth       = 4096;
  
