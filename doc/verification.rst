@@ -409,7 +409,166 @@ new layout they must be chosen and measured again, because the expected lines
 hold the measured values.
 
 
-7. Not verified
+7. STATUS clear of release 1.1
+==============================
+
+Release 1.1 makes STATUS bits 5:0 write-one-to-clear (Kohala-LZD Interface,
+sections 7 to 10). The testbench of release 1.0 stays as it is, and the ECO's
+testbench patch adds the cases of this section to the patched copy that the
+ECO's sign-off runs. The sign-off allows twelve runs, which release 1.0 already
+uses, so the directed cases extend the regs and resets runs after their own
+final checks, and the random clears go into the random run. The plusargs
++test=status_clear and +test=status_resets run the same directed cases alone
+after the power-up resets.
+
+7.1 Clear edge and status model
+-------------------------------
+
+The bench reaches no signal inside the design, so it derives every edge from
+its own clocks. Rising core_clk edge n lies at 2n+1 half periods and is the
+edge that the bench's core cycle count names. The write edge is the cfg_clk
+edge at which reg_ack rises for a STATUS write. In a simulation without delays
+the first stage of clear_sync takes the toggle at the first core_clk edge
+after the write edge, and the clear edge is the second edge after that one. An
+injected event (NO_CREDIT, BAD_ACK, BAD_SEQ) sets its sticky bit at the second
+edge after the edge that samples its input (Kohala-LZD Interface, section 9).
+The first credit after ENABLE rises is granted at the edge after the start
+edge, which gives the start edge. A core reset removes every event before the
+second edge after its release.
+
+The bench records each event with its edge and each STATUS write with its
+clear edge. A bit is expected at 1 when one of its events lies at or after the
+last clear edge whose mask holds the bit, and at or after the last start or
+core reset. A read shows the core's bits as the status synchronizer took them
+two cfg_clk edges before reg_ack rises, or three if it resolved late, so an
+event in that window may be seen or not. A directed case places its events by
+the same arithmetic before the write is made, and the clear edge found at
+reg_ack is compared with the one the events were placed for.
+
+The random run judges every read with the crossing windows instead. Each clear
+edge may lie anywhere from the edge above to the last core_clk edge within
+2.71 ns of the write edge (Kohala-LZD Interface, section 8). A bit must read 1
+when an event of it lies before the read window and no clear of the bit can
+fall after that event. It must read 0 when every one of its events lies before
+the first possible edge of a later clear. Otherwise it may read either value,
+and the final check after the stream uses the same rule.
+
+7.2 Cases
+---------
+
+The table gives each case, the run that holds it and the edge that it aims at.
+Events are placed by the bench's clock arithmetic and swept over the edges
+named, which the bench checks were met. A sweep that misses its target fails
+the run.
+
+=====  ======  =============================================================  ===========================
+Case   Run     Sequence                                                       Edge aimed at
+=====  ======  =============================================================  ===========================
+a      regs    Core idle, ENABLE 0. NO_CREDIT or BAD_ACK placed -3 to +3      Clear edge, one edge before
+               edges from the clear edge of a write that clears that bit      and one after
+               alone, after older events of both bits (14 steps)
+b      regs    A read whose reg_req rises at the falling cfg_clk edge where   Fourth cfg_clk edge after
+               reg_ack is seen low, after every write of a and d, and after   the write edge
+               8 clears in traffic with random out_ready (BAD_ACK and
+               BAD_SEQ before each, masks 0x3F, 0x28, 0x08)
+c      regs    After the stream, with IDLE read 1 and ENABLE 0, BAD_ACK, a    As b
+               write of 0x3F and a read right after it, which must also give
+               IDLE 1
+d      regs    Write edges 20 ns apart with masks 0x30 then 0x20, 0x20 then   Both clear edges
+               0x30, and 0x10 then 0x00. NO_CREDIT placed -1 to +1 edges
+               from the first clear edge, BAD_ACK from the second (9 steps)
+e      resets  4-cycle core reset released from 12 edges before to 5 after    Fifth edge after the
+               the first core_clk edge after the write edge of a NO_CREDIT    release
+               clear, BAD_ACK older, NO_CREDIT sampled at the third edge
+               after the release (18 steps). The clear edges must fall in
+               the reset, between the release and the event, and after it
+f      resets  4-cycle cfg reset asserted 0.3 to 4.3 ns after the write edge  First cfg_clk edges of the
+               of a BAD_ACK clear, with the toggle even and odd (12 steps),   reset
+               2.0 and 6.5 ns after reg_req of a write of 0x3F rose (write
+               cut), and alone with the toggle odd, mask 0x30 held and
+               NO_CREDIT and BAD_ACK set
+g      resets  Both resets at minimum length, asserted 3.5 ns after reg_req   Fifth edge after the core
+               of a write of 0x3F rose (write cut) and 0.1, 0.9, 1.7, 2.5     release
+               and 4.5 ns after its write edge, with NO_CREDIT at the third
+               edge after the core release and a clear written after both
+               resets. From power-up, NO_CREDIT at the third edge after the
+               core release, read after the first ID read
+h      regs    A flit of at most 32 bytes sent with ENABLE 0 and held by      Start edge equal to the
+               out_ready low, BAD_SEQ and BAD_ACK older, ENABLE written 1, a  clear edge
+               BAD_ACK clear, out_ready raised 0 to 8 edges before the clear
+               edge until the start edge meets it, then BAD_ACK one edge
+               before and one after the clear edge
+Mixed  random  Between traffic blocks, BAD_ACK (40%), BAD_SEQ (30%),          Windows of 7.1
+               NO_CREDIT in half the out_ready low spells, and 0 to 3 STATUS
+               writes with random masks, chained or 0 to 2 cfg_clk cycles
+               apart, 60% of them followed by a chained read
+=====  ======  =============================================================  ===========================
+
+7.3 Results
+-----------
+
+The sign-off tool ran the ECO configuration with the testbench patch on the
+patched copy. Run eco-bench-1 (commit d13c789, ``signoff run
+signoff/kohala_lzd_eco.toml --only lock,design,bench -j 3``) passed all twelve
+runs. Run eco-function-1 (commit 0789f01, the same command with mutants added,
+after the random window was narrowed to the revised interface's 2.71 ns)
+passed them again and gave the mutant figures below. The table gives the three
+runs that hold the new cases, in run eco-function-1.
+
+======  ======  ===================  =============  ============  ================
+Run     Result  Cycles (new from)    STATUS writes  Judged reads  Simulation time
+======  ======  ===================  =============  ============  ================
+regs    Pass    9,194 (3,156)        47             67            0.25 s
+resets  Pass    16,866 (12,325)      48             46            0.49 s
+random  Pass    7,244                21             29            0.30 s
+======  ======  ===================  =============  ============  ================
+
+In the regs run the start case met the clear edge with out_ready raised one
+edge ahead of it. The random run injected 12 events.
+
+With the same bench on the RTL of release 1.0, where a STATUS write clears
+nothing, three runs fail and the other nine pass. Four copies of the patched
+RTL with a fault in the clear stand in for further bad inputs. None of these
+copies is part of the project. The table gives the first line that each failed
+run printed.
+
+==============================  ======  ==============================================================
+Design                          Run     First failure
+==============================  ======  ==============================================================
+Release 1.0 RTL                 regs    Core cycle 3,235: "read right after a clear of bit 4 with an
+                                        event -3 edges from the clear edge: STATUS sticky bits 30,
+                                        expected 20 with 00 free (bits 10 wrong)"
+Release 1.0 RTL                 resets  Core cycle 12,412: "core reset released -12 edges from the
+                                        write edge, clear edge 10 from the first event: STATUS sticky
+                                        bits 10, expected 00 with 00 free (bits 10 wrong)"
+Release 1.0 RTL                 random  Core cycle 2,183: "read after a random clear: STATUS sticky
+                                        bits 28, expected 00 with 00 free (bits 28 wrong)"
+Clear applied after the set     regs    Core cycle 4,076: "read right after a clear of bit 4 with an
+                                        event 0 edges from the clear edge: STATUS sticky bits 20,
+                                        expected 30 with 00 free (bits 10 wrong)"
+Clear applied after the set     resets  Core cycle 13,289: "core reset released -2 edges from the write
+                                        edge, clear edge 0 from the first event: STATUS sticky bits
+                                        00, expected 10 with 00 free (bits 10 wrong)"
+Clear ahead of the core start   regs    Core cycle 8,368: "clear 0 edges from the start edge, BAD_ACK
+                                        0 edges from the clear edge: STATUS sticky bits 28, expected
+                                        20 with 00 free (bits 08 wrong)"
+Mask kept through cfg reset     resets  Core cycle 15,679: "cfg reset with the toggle odd and
+                                        NO_CREDIT and BAD_ACK set: STATUS sticky bits 00, expected 30
+                                        with 00 free (bits 30 wrong)"
+Three-stage clear_sync          regs    Core cycle 4,076, the same line as the clear applied after the
+                                        set
+Three-stage clear_sync          resets  Core cycle 13,289, the same line as the clear applied after
+                                        the set
+==============================  ======  ==============================================================
+
+In run eco-function-1 the bench caught 29 of 30 mutants and
+19 of 20 in control logic, with one control mutant (99) proved
+equivalent and replaced. The survivors are mutant 0 and mutant 104 of release
+1.0 (sections 6.1 and 6.2), whose reasons stand. The draw placed one mutant in
+lzd_regs (2, clear_seen inverted), and the regs run caught it.
+
+
+8. Not verified
 ===============
 
 The bench leaves the following to other checks or leaves them open.
@@ -429,6 +588,12 @@ The bench leaves the following to other checks or leaves them open.
   throughput with bank conflicts is not checked.
 * The instant at which the core counts as empty (IDLE, the start of a
   re-enabled core) is not checked to the cycle, which leaves mutant 104 open.
+* The STATUS clear cases take the clear edge of a simulation without delays.
+  A late-resolving synchronizer stage, and a write edge in the capture window
+  of a reset assertion, are not simulated. The random run's windows allow for
+  a late clear edge at its reads, but no run produces one.
+* The mutant draw placed one mutant in the clear logic, so the four faulty
+  copies of section 7.3 stand in for the rest.
 * Streams are decoded with HIST_SIZE 16,384 and 4,096, and in the drains run
   also 2,048. Other values are written and read back in the regs run, but no
   stream is decoded with them.
