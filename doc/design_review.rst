@@ -198,3 +198,127 @@ covers the case.
      - AGEN stores each window with its pair conflict matrix, and BANK finds the
        sub-window end from it in a few gates.
      - Trial synthesis, setup at SS
+
+
+Release 1.1: STATUS clear
+=========================
+
+The STATUS write-one-to-clear of release 1.1 is an ECO on the frozen layout of
+release 1.0. Its plan was reviewed before the change was specified, which gave
+E1 to E3. The crossing was then specified in the Kohala-LZD Interface and
+reviewed once more by a reviewer who had only the requirements, the plan of the
+change and the new interface text, and who worked each case of the plan's
+table cycle by cycle at several clock phases. That review gave C1 to C6. Its
+cases that showed no fault were an event at the clear edge, the hold time of
+the mask, the read after reg_ack falls, two writes at the fastest timing, a
+core reset and a register-port reset alone at three points of a write, both
+resets at their minimum lengths, a clear at the core start, the idle core, a
+random power-up state and an all-zero mask.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - E1
+     - New core_clk flops on the nearest leaf near the register unit, a
+       bank-address leaf behind a stage-valid clock gate or a macro leaf at
+       +70 ps. With the core idle the gate is closed, so a clear written at one
+       cfg_clk edge was still unapplied at the read four edges later and later
+       wiped a newer event. An unscheduled flop on a +70 ps leaf spreads the
+       unscheduled skew past 60 ps.
+     - High
+     - The new core_clk flops are hung on the ungated, offset-free leaf of the
+       register unit's core_clk flops, and the new cfg_clk flops on the leaf of
+       the status synchronizers. Each new sink is named in the ECO's frozen
+       table.
+     - regs run, case c (clear with the core drained and ENABLE 0, read right
+       after reg_ack falls); clock check on the ECO layout
+   * - E2
+     - The routed database is filled, so there are no free rows. Each new cell
+       displaces fillers, which the frozen placement check counts as removed
+       base cells, about 200 to 390 fillers for a 40-cell patch.
+     - Medium
+     - The ECO removes the fillers and fills again. Fillers are excepted in the
+       frozen table with that reason and kept out of the cell targets, which
+       count logic cells.
+     - Frozen and goals checks of the ECO sign-off; ECO check (added, removed
+       and moved cells, rerouted nets) in run eco-1
+   * - E3
+     - Three new core_clk flops in one chain make it 989 or 990 flops long,
+       while the test sequence shifts exactly 987 cycles. The balance rule and
+       the shift simulation, which follows the chain list, would not see it.
+     - Medium
+     - No chain grows past 987 flops: at most one new flop in each 986-flop
+       chain, the cfg_clk flops in the cfg_clk chain. The scan shift check
+       fails any chain longer than the test sequence's shift.
+     - Scan shift check on the ECO netlist, with a planted 988-flop chain;
+       chain table in the Kohala-LZD Integration Notes, section 6
+   * - C1
+     - The register-port reset asserts asynchronously. With the toggle at 1
+       and the mask at 0x10, the reset reached the toggle's synchronous clear
+       before the first cfg_clk edge of the reset and the mask's after it. The
+       toggle fell under the old mask, the core cleared bit 4 at about
+       2.7 ns, and a NO_CREDIT event was lost, although the reset must apply
+       no clear.
+     - High
+     - The mask takes the reset at every edge, and the toggle only once the
+       port's ready register has taken it, one edge later. The toggle never
+       changes at the edge where the reset asserts, so a change that the reset
+       causes always carries an empty mask.
+     - Model test of the register-port reset with a mask that misses the
+       first edge (fails on the first design); resets run, case f
+   * - C2
+     - A STATUS write whose write edge falls in the capture window of the
+       register-port reset's assertion. reg_ack may stay 0 while the clear is
+       made, or rise while it is not, against the text that a write whose
+       reg_ack had not risen is not made.
+     - Low
+     - No design change, because reg_ack keeps the reset timing of release
+       1.0 for every register. The interface states that such a write may be
+       made or not, independently of reg_ack, and that the clear then applies
+       its own mask or nothing.
+     - Not simulated, since a simulation without delays cannot place an
+       assertion in a capture window
+   * - C3
+     - A write whose reg_ack rose just before a register-port reset was made,
+       but the text called the transfer lost and had the requester repeat it.
+       The repeated clear also removed a later event.
+     - Low
+     - The interface states that a write whose reg_ack rose was made and is
+       not repeated, and that only a transfer whose reg_ack never rose starts
+       again.
+     - Interface text, section 9
+   * - C4
+     - The core reset bound said the first stage takes a toggle written before
+       core_rst_n rises by the second edge after the rise. With the toggle
+       arriving in the capture window of that edge and the stage resolving
+       late, the clear edge is the fifth, the same edge as the first event
+       that can set a bit.
+     - Low
+     - The text counts the late stage, so the clear edge comes by the fifth
+       edge, where an event is kept, and states that the cfg_clk insertion and
+       the toggle path stay under one core_clk period.
+     - Model test of the core reset; resets run, case e (release swept 12
+       edges before to 5 after the write)
+   * - C5
+     - The latency table applied late resolution at edges whose input had
+       already settled, and gave no constraint for the path from the sticky
+       bits to the status synchronizers.
+     - Low
+     - The table takes late resolution only at the edge in the capture window
+       (clear edge by 2.71 ns, 1.6 ns to spare at the status synchronizer) and
+       states that every path between the two clocks is constrained to one
+       core_clk period.
+     - Model test of the latency; regs run, case b; sign-off slack of the
+       func constraints
+   * - C6
+     - The edges that section 9 gives after a release can come one later when
+       a synchronizer stage resolves late.
+     - Low
+     - The interface states that each edge count of section 9 can grow by one.
+     - Interface text, section 9

@@ -475,7 +475,7 @@ The resets and the STATUS clear meet as follows.
   before the core reset ended changes a bit after it. This holds while the
   cfg_clk insertion delay at clear_toggle and the toggle path together stay
   under one core_clk period, which the layout meets (Kohala-LZD Integration
-  Notes, section 3). A clear written after core_rst_n rises is applied as
+  Notes, section 2). A clear written after core_rst_n rises is applied as
   in section 8.
 * cfg_rst_n. The reset applies no clear. It clears the mask at its first
   cfg_clk edge and the toggle from its second, when the port's ready register
