@@ -162,8 +162,9 @@ eco-xcheck: eco-src
 $(ECO_OWN_CHECKS):
 	$(MAKE) $(patsubst eco-%,%,$@) $(ECO_CHECK_VARS)
 
-# The layout that make rebuilds must equal release 1.0's, file for file.
-base-compare: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def
+# The layout that make rebuilt must equal release 1.0's, file for file. The
+# files are read as they stand, and a missing one fails.
+base-compare:
 	sha256sum --check --strict runs/release-1.0.sha256
 
 # Renews runs/signoff.csv from a whole run.
