@@ -205,6 +205,9 @@ def main():
         verdict = "PASS" if passes(value) else "FAIL"
         failed += verdict == "FAIL"
         print(f"{name:22} {value:8.2f} %  {limit:14} {verdict:8} {source}")
+    for name, value, limit, passes, source in results:
+        if not passes(value):
+            print(f"CELL CHECK FAIL {name}")
     print("CELL CHECK " + ("PASS" if not failed else f"FAIL {failed} of {len(results)} figures"))
     return 1 if failed else 0
 

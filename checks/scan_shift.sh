@@ -201,6 +201,7 @@ case "$status:$last" in
     ;;
   *":SCAN FAIL"*)
     grep -m 20 -E ': chain [0-9]+: ' "$log"
+    echo "SCAN FAIL chains with errors: $(awk '/^chain / && $(NF - 1) != 0 { printf "%s%s", sep, $2; sep = " " }' "$log")"
     fail "${last#SCAN FAIL } ($netlist), see $log"
     ;;
   *)

@@ -160,6 +160,15 @@ A change of the history size runs as follows:
 5. Write CTRL with ENABLE set. This clears SIZE_REJECT, and the core loads the new
    size when it starts.
 
+From release 1.1 the sticky bits of STATUS (5:0) are write-one-to-clear, while
+the core keeps running. Software reads STATUS, handles the bits that are set,
+and writes the same value back to clear them. An event after that read sets its
+bit again and is never lost. The clear takes effect in the core at most 2.71 ns
+after the write's reg_ack rises, so a read started after reg_ack falls already
+shows it. A write whose reg_ack rose is never repeated after a register-port
+reset, because a second clear would remove newer events. IDLE and SIZE_REJECT
+are not changed by a write to STATUS (Kohala-LZD Interface, sections 8 and 9).
+
 Credits that the link still holds when ENABLE falls stay valid. A flit sent under
 one of them after the core has started again is decoded with the new size, so
 the link layer and the sender must agree on the first flit sent under the new
