@@ -34,6 +34,7 @@ include eco/eco.mk
 include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
+include flow/eco.mk
 
 export FLOW_HOME
 

@@ -84,12 +84,17 @@ $(PNR_DIR)/route.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: $(STAMPS)/route
 # KLayout streams the routed DEF and merges the kit's cell layouts.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
-$(STAMPS)/gds: $(PNR_DIR)/final.def $(FLOW_DIR)/gds.py FORCE
+# The GDS and views are made from the layout in LAYOUT_DIR, the flow's own
+# unless another routed layout (an ECO's) is named, with its own GDS stamp.
+LAYOUT_DIR   ?= $(PNR_DIR)
+GDS_STAMP    ?= $(STAMPS)/gds
+
+$(GDS_STAMP): $(LAYOUT_DIR)/final.def $(FLOW_DIR)/gds.py FORCE
 	$(content_stamp)
 
-$(PNR_DIR)/final.gds: $(STAMPS)/gds
-	$(KLAYOUT_PYTHON) $(FLOW_DIR)/gds.py $(FLOW_HOME)/platforms/asap7 $(PNR_DIR)/final.def $@ \
-	  > $(PNR_DIR)/gds.log 2>&1 || { tail -20 $(PNR_DIR)/gds.log; exit 1; }
+$(LAYOUT_DIR)/final.gds: $(GDS_STAMP)
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/gds.py $(FLOW_HOME)/platforms/asap7 $(LAYOUT_DIR)/final.def $@ \
+	  > $(LAYOUT_DIR)/gds.log 2>&1 || { tail -20 $(LAYOUT_DIR)/gds.log; exit 1; }
 
 # =============================================================================
 # Hand-off views
@@ -110,7 +115,7 @@ VIEW_SDC_func  := $(PNR_SDC)
 VIEW_SDC_shift := $(PNR_SHIFT_SDC)
 
 define run_views
-	RESULT_DIR=$(PNR_DIR) VIEW_DIR=$(VIEW_DIR) FLOW_HOOKS=$(FLOW_HOOKS) $(2) \
+	RESULT_DIR=$(LAYOUT_DIR) VIEW_DIR=$(VIEW_DIR) FLOW_HOOKS=$(FLOW_HOOKS) $(2) \
 	  $(PNR) -exit $(FLOW_DIR)/views.tcl > $(VIEW_DIR)/views_$(1).log 2>&1 \
 	  || { tail -20 $(VIEW_DIR)/views_$(1).log; exit 1; }
 endef
@@ -122,7 +127,7 @@ $(VIEW_DIR)/view_%.sdc: $(PNR_SDC) $(PNR_SHIFT_SDC)
 	@mkdir -p $(VIEW_DIR)
 	grep -v '^ *set_driving_cell' $(VIEW_SDC_$*) > $@
 
-$(VIEW_LAYOUT) &: $(PNR_DIR)/route.odb $(FLOW_DIR)/views.tcl
+$(VIEW_LAYOUT) &: $(LAYOUT_DIR)/route.odb $(FLOW_DIR)/views.tcl
 	@mkdir -p $(VIEW_DIR)
 	$(call run_views,layout,VIEW_STEP=layout)
 
@@ -138,7 +143,7 @@ $(VIEW_DIR)/kohala_lzd_%.lib $(VIEW_DIR)/port_timing_%.txt: $(VIEW_DIR)/kohala_l
 	$(call run_views,$*,VIEW_STEP=model VIEW_MODE=$(firstword $(subst _, ,$*)) \
 	  VIEW_CORNER=$(lastword $(subst _, ,$*)) VIEW_SDC=$(VIEW_DIR)/view_$(firstword $(subst _, ,$*)).sdc)
 
-$(VIEW_DIR)/kohala_lzd.gds: $(PNR_DIR)/final.gds
+$(VIEW_DIR)/kohala_lzd.gds: $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(VIEW_DIR)
 	cp $< $@
 
