@@ -96,3 +96,18 @@ reason = "the raw register port reset enters its two-stage synchronizer"
 scheme = "other"
 from   = ["cfg_rst_n"]
 reason = "the register port reset is asserted asynchronously through the synchronizer's set pin, and ENABLE has an asynchronous clear from the synchronized reset so that the core sees it fall with cfg_clk stopped; every cfg_clk register is released by the synchronizer's second stage, on cfg_clk"
+
+# =============================================================================
+# Frozen layout
+# =============================================================================
+[frozen]
+start  = "build/pnr/final.def"
+keep   = ["pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+          "u_regs._326_", "u_regs._327_", "u_regs._328_", "u_regs._344_", "u_regs._345_", "u_regs._346_",
+          "u_regs.clear_toggle$_DFFE_PP_",
+          "u_regs.clear_mask[0]$_DFFE_PP_", "u_regs.clear_mask[1]$_DFFE_PP_", "u_regs.clear_mask[2]$_DFFE_PP_",
+          "u_regs.clear_mask[3]$_DFFE_PP_", "u_regs.clear_mask[4]$_DFFE_PP_", "u_regs.clear_mask[5]$_DFFE_PP_",
+          "u_regs.u_clear_sync.data_sync_stage1$_SDFF_PP0_", "u_regs.u_clear_sync.data_sync_stage2$_SDFF_PP0_",
+          "u_regs.clear_seen$_DFF_P_"]
+reason = "The STATUS clear ECO changes the frozen layout in three ways. The six status_core data gates of u_regs that lost all their loads to the new data cone were swept. The ten new flops of the clear (clear_toggle, clear_mask, both u_clear_sync stages and clear_seen) are new sinks on existing u_regs leaf nets, and no tree cell was added or moved. The fill cells around u_regs were taken out for the new cells and laid again afterwards. The placement item does not count fill, so the fillers need no entry."
