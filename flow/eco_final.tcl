@@ -69,9 +69,9 @@ proc report_endpoints {title} {
 # =============================================================================
 
 # Both modes at both corners are timed, with scan_en free as in the flow.
-# Every base cell stays where it is and keeps its size; hold is mended with
-# delay buffers in front of the ECO's endpoints only, so that the base
-# layout's own figures stay as released.
+# Every base cell stays where it is and keeps its size. Hold is mended with
+# delay buffers in front of the ECO's endpoints only, so the release
+# layout's own paths keep their signed-off figures.
 set locked {}
 foreach inst [$block getInsts] {
   if {![info exists new([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -126,13 +126,19 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 report_endpoints "repaired"
+set short 0
 foreach endpoint $endpoints {
   if {[endpoint_slack $endpoint max] < $routed_setup_margin} {
     puts [format "ECO: setup of %s %.2f ps, under the margin" $endpoint [endpoint_slack $endpoint max]]
+    incr short
   }
   if {[endpoint_slack $endpoint min] < $routed_hold_margin} {
     puts [format "ECO: hold of %s %.2f ps, under the margin" $endpoint [endpoint_slack $endpoint min]]
+    incr short
   }
+}
+if {$short > 0} {
+  error "ECO: $short endpoint checks under the routed margins"
 }
 
 # =============================================================================
@@ -195,14 +201,11 @@ write_verilog $result_dir/final.v
 
 extract_parasitics -ext_model_file $extraction_rules
 write_spef $result_dir/final.spef
-foreach mode {func shift} {
-  set_mode $mode
-  puts "ECO: timing of mode $mode"
-  report_worst_slack -max
-  report_worst_slack -min
+report_endpoints "final"
+foreach scene {func_slow func_fast shift_slow shift_fast} {
+  puts "ECO: worst paths of scene $scene"
+  report_checks -scenes $scene -path_delay min_max -group_path_count 1 -format end
 }
-set_mode func
-report_tns
 report_checks -path_delay min -sort_by_slack -group_path_count 10 -format end
 report_checks -path_delay max -sort_by_slack -group_path_count 10 -format end
 report_check_types -max_slew -max_capacitance -max_fanout
