@@ -2,12 +2,6 @@
 # -----------------------------------------------------------------------------
 # eco_cones.py   Register fan-in cones for the functional ECO
 # -----------------------------------------------------------------------------
-"""Write the edit script that copies the ECO's register cones into the layout.
-
-The cones of the new and changed registers are traced in the ECO netlist back
-to register outputs and ports. Their gates are copied under new names, and
-their leaves are joined to the layout's nets of the same registers and ports.
-"""
 
 import argparse
 import re
