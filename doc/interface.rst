@@ -267,11 +267,13 @@ table lists them.
 One copy can set both UNWRITTEN and BEYOND_SIZE. The zero bytes that such a copy
 outputs enter the history and the byte count like any other output byte.
 
-The sticky bits live in the core_clk domain. They are cleared by core reset and
-when the core starts running after ENABLE rises (section 8). An event in the
-cycle in which the core starts is kept, and only the older bits are cleared.
-Each bit crosses to cfg_clk through its own two-stage synchronizer, which is
-safe because each bit only rises until it is cleared.
+The sticky bits live in the core_clk domain. They are cleared by core reset,
+when the core starts running after ENABLE rises, and by a write to STATUS with
+a 1 in the bit's position (section 8). An event is never lost. An event in the
+cycle in which the core starts, or in which a clear takes effect, is kept, and
+only the older bits are cleared. Each bit crosses to cfg_clk through its own
+two-stage synchronizer, which is safe because each bit changes alone and holds
+each value for many cycles.
 
 
 8. Registers
@@ -300,15 +302,17 @@ Address  Name       Access  Reset       Fields
 =======  =========  ======  ==========  =============================================================
 0x0000   CTRL       rw      0x0000      Bit 0 ENABLE
 0x0004   HIST_SIZE  rw      0x4000      Bits 14:0 history size in bytes, 1 to 16,384
-0x0008   STATUS     ro      0x0000      Bits 5:0 sticky malformed bits (section 7), bit 8 IDLE,
-                                        bit 9 SIZE_REJECT
+0x0008   STATUS     rw1c    0x0000      Bits 5:0 sticky malformed bits (section 7), cleared by
+                                        writing 1, bit 8 IDLE, bit 9 SIZE_REJECT
 0x000C   ID         ro      0x4C5A4401  Constant
 Others                                  Read 0, writes ignored, acknowledged normally
 =======  =========  ======  ==========  =============================================================
 
 Any other address, including an unaligned one such as 0x0002, reads 0, ignores
-writes and is acknowledged like a mapped one. Writes to STATUS and ID are ignored
-in the same way. Reserved bits read 0 and are ignored on writes. A write to
+writes and is acknowledged like a mapped one. Writes to ID are ignored in the
+same way. A write to STATUS clears sticky bits as described below and ignores
+its other bits, IDLE and SIZE_REJECT included. Reserved bits read 0 and are
+ignored on writes. A write to
 CTRL uses bit 0 alone. A write to HIST_SIZE is checked and stored on bits 14:0
 alone, and bits 31:15 are ignored, so 0x0001_0200 is accepted as 512 and
 0x0000_8000 is rejected as 0.
@@ -335,6 +339,61 @@ own copy of HIST_SIZE, which changes only when it starts running as above. All
 16,384 bytes of the history are usable, so a copy at offset 16,384 is legal
 while HIST_SIZE is 16,384.
 
+A write to STATUS clears each sticky bit (5:0) whose reg_wdata bit is 1, while
+the core keeps running. The write is made at the cfg_clk edge at which reg_ack
+rises, called the write edge below. At that edge the register port flips a
+clear toggle (clear_toggle) and loads reg_wdata[5:0] into a clear mask
+(clear_mask), which it holds until the next write to STATUS. The toggle
+crosses to core_clk through a two-stage synchronizer (clear_sync), and a
+register (clear_seen) holds the synchronizer's value of the cycle before. At a
+core_clk edge where the two differ, the core clears the bits of the mask, and
+only those. That edge is called the clear edge. An event at the clear edge
+sets its bit as usual, so the bit stays 1. Bits set before the clear edge are
+cleared.
+
+The toggle and the mask reach the core within one core_clk period (678 ps) of
+the write edge, and the sticky bits reach the status synchronizers within one
+core_clk period of a clear edge, since every path between the two clocks is
+constrained to that delay. A first synchronizer stage takes a changed input at
+the next edge, or at the edge after it when the change falls in the capture
+window of the first and the stage resolves late. The table derives the latency
+of a clear and of its sight at the register port.
+
+=========================================  ==================================  ===========
+Step                                       Edge                                Latest time
+=========================================  ==================================  ===========
+Toggle at the first stage of clear_sync    Write edge and path                 0.68 ns
+First stage takes the toggle               Next core_clk edge, or one more     1.36 ns
+                                           if it resolves late
+Clear edge                                 Two core_clk edges later            2.71 ns
+Cleared bits at the status synchronizer    Clear edge and path                 3.39 ns
+Status synchronizer takes them             First cfg_clk edge after the write  5 ns
+                                           edge
+STATUS copy shows them                     One cfg_clk edge later              10 ns
+=========================================  ==================================  ===========
+
+A requester lowers reg_req after reg_ack rises at the write edge, so reg_ack
+falls at the second cfg_clk edge after the write edge at the earliest. A read
+whose reg_req rises after that is first sampled at the third edge, and its data
+are loaded at the fourth edge from the STATUS copy as it stands after the
+third. The copy is cleared one cfg_clk cycle before that, with 1.6 ns to spare
+at the status synchronizer, whose input therefore never changes near its edge.
+A read whose request rises after the clearing write's reg_ack has fallen
+therefore returns the bits cleared, unless an event at or after the clear edge
+set them again.
+
+The next write edge comes four cfg_clk edges (20 ns) after the last at the
+earliest, and a clear edge comes at most 2.71 ns after its write edge. Clears
+therefore take effect one at a time, in the order of their writes, each with
+its own mask. A write to STATUS with reg_wdata[5:0] equal to 0 flips the toggle
+and clears nothing.
+
+If the clear edge is the edge at which the core starts running, the start
+clears every older bit as in section 7, an event at that edge is kept, and the
+clear has nothing left to do. The synchronizer, clear_seen and the sticky bits
+are clocked by an ungated core_clk branch, so a clear takes effect whether the
+core runs, drains or is idle, and with ENABLE at 0.
+
 
 9. Resets
 =========
@@ -358,8 +417,11 @@ core_rst_n  Clears every core_clk state, which is the FIFO, the pipeline,
 cfg_rst_n   Clears ENABLE at once, without a cfg_clk edge. Clears SIZE_REJECT,
             reg_ack and reg_rdata at the first cfg_clk edge of the reset, and
             sets HIST_SIZE to 16,384 at the second. Clears the cfg_clk copies of
-            the status bits and of IDLE. The core's own sticky bits are kept,
-            and the core sees ENABLE fall and drains as in section 8.
+            the status bits and of IDLE. Clears the clear mask at the first
+            cfg_clk edge of the reset and the clear toggle at the second. The
+            core's own sticky
+            bits are kept, and the core sees ENABLE fall and drains as in
+            section 8.
 ==========  ======================================================================
 
 ENABLE is cleared asynchronously because the two resets can be applied together
@@ -383,13 +445,56 @@ The first transfers after a release follow these rules:
   bits and IDLE.
 * A transfer cut by cfg_rst_n is lost. reg_ack and reg_rdata fall at the first
   cfg_clk edge of the reset, and a write whose reg_ack had not yet risen is not
-  made. The requester lowers reg_req during the reset and starts the transfer
-  again after it. A request that is still high when the reset ends is served
-  after the release as a new transfer.
+  made. A write whose reg_ack rose was made, and is not repeated. The requester
+  lowers reg_req during the reset and starts again after it only a transfer
+  whose reg_ack never rose. A request that is still high when the reset ends is
+  served after the release as a new transfer. This matters for STATUS, where a
+  repeated clear would also clear the events that came after the first.
+* The reset asserts asynchronously. A write whose write edge falls in the
+  capture window of that assertion may be made or not, and reg_ack may rise or
+  not, independently of each other. After such a reset the requester reads the
+  register back before it relies on the write.
+* Each edge count in this section can grow by one when a release falls in the
+  capture window of a synchronizer stage and it resolves late.
 
 core_rst_n does not reset the register port, so a register request in the first
 cfg_clk cycle after core_rst_n rises is served normally. When scan_mode is 1 the
 reset synchronizers are bypassed.
+
+The resets and the STATUS clear meet as follows.
+
+* core_rst_n. The sticky bits are 0 after the reset. Neither clear_sync nor
+  clear_seen is reset, and clear_seen keeps following clear_sync, so a toggle
+  change that reaches clear_sync while the core is in reset is used up there
+  and clears nothing. A clear written before core_rst_n rises reaches the first
+  stage of clear_sync by the second core_clk edge after the rise, or the third
+  if it resolves late, so its clear edge comes by the fifth. The first edge at which an event can set a sticky
+  bit is the fifth, because inputs are first sampled into the port registers at
+  the third edge, the status stage takes an event at the fourth and the sticky
+  bit at the fifth. An event at the clear edge is kept, so no clear written
+  before the core reset ended changes a bit after it. This holds while the
+  cfg_clk insertion delay at clear_toggle and the toggle path together stay
+  under one core_clk period, which the layout meets (Kohala-LZD Integration
+  Notes, section 2). A clear written after core_rst_n rises is applied as
+  in section 8.
+* cfg_rst_n. The reset applies no clear. It clears the mask at its first
+  cfg_clk edge and the toggle from its second, when the port's ready register
+  has already taken the reset, so the toggle never changes at the edge where
+  the reset asserts, and a change of the toggle that the reset causes reaches
+  the core with an empty mask. A clear whose write edge came before the reset
+  asserted takes effect, since its clear edge comes at most 2.71 ns after the
+  write edge, before the next cfg_clk edge, which is the first at which the
+  reset can clear the mask. A write to STATUS cut by the reset before reg_ack
+  rose is not made, and one whose write edge falls in the capture window of
+  the assertion applies its own mask or nothing.
+* Both resets together, at their minimum lengths and from any state of the
+  crossing. No clear is applied that was not written after both resets ended.
+  A clear written before is used up in the core reset or reaches the sticky
+  bits before the fifth edge, as above, and the toggle change that the register
+  port reset may cause carries an empty mask, whether the core is still in
+  reset or already running. At power-up the toggle and the mask hold random
+  values until the reset clears the mask at its first cfg_clk edge and the
+  toggle at its second.
 
 
 10. Requests that meet
@@ -442,6 +547,31 @@ shows, or the order is free.
        runs.
    * - Malformed event in the cycle in which the core starts running
      - Its sticky bit is kept. Only the older bits are cleared.
+   * - Event in the core_clk cycle in which a STATUS clear of its bit takes
+       effect
+     - The bit stays 1. The clear removes only events of earlier cycles.
+   * - STATUS read after a STATUS write, with the read's reg_req rising after
+       the write's reg_ack has fallen
+     - Returns the cleared bits as 0, unless an event at or after the clear
+       edge set them again (section 8).
+   * - Two STATUS writes at the fastest four-phase timing
+     - Both clears take effect, in the order of the writes, each with its own
+       mask.
+   * - STATUS write while the core is idle and ENABLE is 0
+     - The clear takes effect as in section 8, since its registers are on an
+       ungated clock branch.
+   * - STATUS clear taking effect at the edge at which the core starts running
+     - The start clears every older bit, and an event at that edge is kept.
+   * - STATUS write and core_rst_n
+     - The bits are 0 after the reset, and no clear written before
+       core_rst_n rose changes a bit after it (section 9).
+   * - STATUS write and cfg_rst_n
+     - The reset applies no clear and leaves the core's bits as they are. A
+       clear whose reg_ack rose before the reset asserted takes effect
+       (section 9).
+   * - STATUS write and both resets together
+     - No clear is applied that was not written after both resets ended
+       (section 9).
    * - Register access in the first cfg_clk cycle after cfg_rst_n rises
      - Served, with reg_ack at the fifth cfg_clk edge after the release.
    * - Register transfer cut by cfg_rst_n
