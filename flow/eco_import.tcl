@@ -55,6 +55,11 @@ proc eco_leaf_register {name register pin} {
   set ::eco_net($name) $net
 }
 
+# A cone net that a layout gate already computes is taken from its output.
+proc eco_leaf_gate {name gate pin} {
+  eco_leaf_register $name $gate $pin
+}
+
 # An input port meets its buffer at the pin, and the logic reads the
 # buffer's output, so the cone is joined there and the port keeps one load.
 proc eco_leaf_port {name port} {
