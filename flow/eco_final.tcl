@@ -50,8 +50,15 @@ foreach name [array names new] {
 set endpoints [lsort -unique $endpoints]
 puts "ECO: [llength $endpoints] endpoints of the ECO's paths"
 
+# Worst slack of an endpoint over every scene, both modes at both corners.
 proc endpoint_slack {endpoint kind} {
-  return [get_property [get_pins $endpoint] slack_$kind]
+  set worst 1e9
+  foreach scene {func_slow func_fast shift_slow shift_fast} {
+    foreach path [find_timing_paths -to [get_pins $endpoint] -path_delay $kind -scenes $scene] {
+      set worst [expr {min($worst, [get_property $path slack])}]
+    }
+  }
+  return $worst
 }
 
 proc report_endpoints {title} {
@@ -65,12 +72,11 @@ proc report_endpoints {title} {
 }
 
 # =============================================================================
-# Hold repair on the ECO's paths
+# Repair on the ECO's paths
 # =============================================================================
 
 # Both modes at both corners are timed, with scan_en free as in the flow.
-# Every base cell stays where it is and keeps its size. Hold is mended with
-# delay buffers in front of the ECO's endpoints only, so the release
+# Every base cell stays where it is and keeps its size, so the release
 # layout's own paths keep their signed-off figures.
 set locked {}
 foreach inst [$block getInsts] {
@@ -88,9 +94,49 @@ foreach inst [$block getInsts] {
 extract_parasitics -ext_model_file $extraction_rules
 report_endpoints "routed"
 
-# Each round puts about one buffer for each 10 ps missing in front of every
-# short endpoint, routes the new nets and extracts again, since extraction
-# refuses a layout with unrouted nets.
+# Setup is repaired on the new cells alone: every other cell is held from
+# sizing and removal for the round, so buffers go only in front of the ECO's
+# own pins.
+set held {}
+foreach inst [$block getInsts] {
+  if {![info exists new([$inst getName])] && ![$inst isDoNotTouch]} {
+    $inst setDoNotTouch 1
+    lappend held $inst
+  }
+}
+global_route -start_incremental
+repair_timing -setup -setup_margin $routed_setup_margin
+detailed_placement
+global_route -end_incremental
+detailed_route \
+  -output_drc     $result_dir/eco_route_drc.rpt \
+  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
+  -top_routing_layer    [lindex [split $signal_layers -] 1]
+foreach inst $held {
+  $inst setDoNotTouch 0
+}
+extract_parasitics -ext_model_file $extraction_rules
+report_endpoints "setup repaired"
+
+# Hold is short only on the crossings from the new cfg_clk flops, timed under
+# scan_clk in the capture cycle. The delay goes on the output of the new flop
+# that launches the worst hold path, so the core_clk setup paths into the
+# same endpoint keep their time. Other endpoints get it at the pin. Each
+# round adds one buffer for about each 10 ps missing, routes and extracts
+# again, since extraction refuses a layout with unrouted nets.
+proc hold_start {endpoint} {
+  set worst ""
+  foreach scene {func_slow func_fast shift_slow shift_fast} {
+    foreach path [find_timing_paths -to [get_pins $endpoint] -path_delay min -scenes $scene] {
+      if {$worst eq "" || [get_property $path slack] < $worst_slack} {
+        set worst $path
+        set worst_slack [get_property $path slack]
+      }
+    }
+  }
+  return [sta::sta_to_db_inst [get_property [get_property $worst startpoint] instance]]
+}
+
 set hold_cell  BUFx2_ASAP7_75t_R
 set hold_index 0
 for {set round 0} {$round < 8} {incr round} {
@@ -104,10 +150,23 @@ for {set round 0} {$round < 8} {incr round} {
   if {[llength $short] == 0} {
     break
   }
+  set buffered {}
   global_route -start_incremental
   foreach {endpoint count} $short {
+    set start_inst [hold_start $endpoint]
+    set start [$start_inst getName]
+    if {[info exists new($start)] && [[$start_inst getMaster] isSequential]} {
+      if {$start in $buffered} {
+        continue
+      }
+      lappend buffered $start
+      set net [[$start_inst findITerm QN] getNet]
+      set loads [get_pins -of_objects [get_nets [$net getName]] -filter "direction == input"]
+    } else {
+      set loads [get_pins $endpoint]
+    }
     for {set buffer 0} {$buffer < $count} {incr buffer} {
-      insert_buffer -buffer_cell $hold_cell -load_pins [get_pins $endpoint] \
+      insert_buffer -buffer_cell $hold_cell -load_pins $loads \
         -buffer_name eco_hold_$hold_index -net_name eco_hold_net_$hold_index
       incr hold_index
     }
@@ -119,7 +178,7 @@ for {set round 0} {$round < 8} {incr round} {
     -bottom_routing_layer [lindex [split $signal_layers -] 0] \
     -top_routing_layer    [lindex [split $signal_layers -] 1]
   extract_parasitics -ext_model_file $extraction_rules
-  report_endpoints "repair round [expr {$round + 1}], $hold_index hold buffers"
+  report_endpoints "hold round [expr {$round + 1}], $hold_index hold buffers"
 }
 
 foreach inst $locked {
