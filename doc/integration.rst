@@ -187,19 +187,28 @@ also bind in shift mode, where the shift constraints time those ports against
 scan_clk or cut them with a written reason.
 
 Chain k runs from scan_in[k] to scan_out[k]. Fifteen chains hold the core_clk
-registers and one the cfg_clk registers, 14,865 flops in all, as the table
-shows for the layout of run route-4. The chains are stitched by location after
-placement, and the netlist view gives the order of the flops in each chain. The
-ASAP7 scan flop has only an inverted output, so the netlist also gives where a
-chain inverts its data.
+registers and one the cfg_clk registers. The table gives the chains of release
+1.0 (the layout of run route-4, 14,865 flops) and of release 1.1, whose ECO
+adds ten flops (14,875). The chains are stitched by location after placement,
+and the netlist view gives the order of the flops in each chain. The ASAP7 scan
+flop has only an inverted output, so the netlist also gives where a chain
+inverts its data.
 
-=================================  ===================  ============
-Chains                             Functional clock     Flops each
-=================================  ===================  ============
-0, 3, 6, 9, 12                     core_clk             986
-1, 2, 4, 5, 7, 8, 10, 11, 13, 14   core_clk             987
-15                                 cfg_clk              65
-=================================  ===================  ============
+======================================  ================  ===========  ===========
+Chains                                  Functional clock  Release 1.0  Release 1.1
+======================================  ================  ===========  ===========
+0, 3, 6                                 core_clk          986          987
+9, 12                                   core_clk          986          986
+1, 2, 4, 5, 7, 8, 10, 11, 13, 14        core_clk          987          987
+15                                      cfg_clk           65           72
+======================================  ================  ===========  ===========
+
+The ECO of release 1.1 puts each new core_clk flop into a chain of 986 flops,
+one a chain, so that no chain outgrows the 987 shift cycles of the test
+sequence: the second stage of clear_sync into chain 0, clear_seen into chain 3
+and the first stage of clear_sync into chain 6, each in the middle of its chain.
+The seven new cfg_clk flops (clear_toggle and clear_mask) join chain 15. The
+test sequence below is unchanged.
 
 The reset synchronizers, the ENABLE register and the 16 history macros are in
 no chain. The macro read data is therefore unknown at capture and must be
@@ -421,7 +430,9 @@ Every view is built by ``make views`` from the routed database and is read back
 by ``make views-check``. The timing models and the parasitics come from the
 router's own extraction, with one rule set that serves both corners, because
 ASAP7 has only nominal extraction rules. The table lists the views in
-build/views.
+build/views. The views of release 1.1 are the same files, written from the ECO
+layout by ``make eco-views`` into build/eco/views and read back by
+``make eco-views-check``.
 
 ============================  ======  =====  =========================================  ==========================================
 File                          Corner  Mode   Use                                        Read back by the views check
