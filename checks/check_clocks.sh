@@ -63,8 +63,8 @@ done
 printf '%-5s %-26s %13s  %-14s %-7s %s\n' mode figure "value (ps)" limit verdict input
 cat "$table"
 grep -h '^  ' "${logs[@]}"
-[ "$failed" -eq 0 ] || fail "see $work"
 # Each failing figure by mode and name, without its value, then the verdict
 awk '/ FAIL / { name = substr($0, 7, 26); sub(/ +$/, "", name); print "CLOCK CHECK FAIL " $1 " " name }' "$table"
+[ "$failed" -eq 0 ] || fail "see $work"
 grep -q ' FAIL ' "$table" && fail "see $table"
 echo "CLOCK CHECK PASS ($database)"
