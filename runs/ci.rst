@@ -28,6 +28,10 @@ ci-10  6c4b9d5  10/10   21 min   The release commit. Synthesis 2, placement 2, r
 ci-11  122ea5a  10/10   30 min   Documents and run records only changed since ci-10. Run
                                  alone; routing to GDS took 19 minutes and the early run 21,
                                  against 14 each in ci-10. The cause was not looked into.
+ci-12  bb58aa7  11/11   27 min   Release 1.1: the eleventh step judges the lock, design and
+                                 testbench of the patched copy (3 minutes, in the
+                                 background). Routing to GDS 16 minutes, early run 17. It
+                                 ran beside the release run of release 1.1.
 =====  =======  ======  =======  ===========================================================
 
 The routed slack, macro and routing checks that CI leaves out passed in the

@@ -29,3 +29,5 @@ ci-10,6c4b9d5,CI on a clean clone,,,,,,18303,10 of 10 steps pass in 21 minutes a
 signoff-3,6c4b9d5,whole sign-off with the release bars on a clean clone,4.6,0,3.2,,0,18302.9,SIGNOFF PASS 30 checks (frozen antenna rebuilt levels not applicable); faults 12 of 12; die 33686 um2; IR 1.63% VDD 2.23% VSS; 245.5 mW; all own checks pass; 146 minutes at 8 layout threads and 5 jobs
 ci-11,122ea5a,CI on a clean clone,,,,,,18303,10 of 10 steps pass in 30 minutes at 8 layout threads; documents only changed since ci-10
 capture-1,6149c99,scan capture timing analysis,7155.2,0,3.56,,,,release 1.0 layout unchanged; scan_clk at the 10 ns shift period; router extraction at SS and FF; 0 failing endpoints and an empty mask list; sign-off extraction reads hold +1.99 ps at FF (scan_in[9]); worst crossing hold +30.3 ps
+eco-1,8c15961,STATUS clear ECO on the release 1.0 database,6.1,0,8.8,,,,161 logic cells added (bound 172) and 6 removed (bound 50); 0 base cells moved; 353 nets rerouted (0.26%); sign-off func SS setup and func FF hold with only frozen placement routing slack run; routing and shift FF not finished
+ci-12,bb58aa7,CI on a clean clone,,,,,,,11 of 11 steps pass in 27 minutes at 8 layout threads beside the release 1.1 run; the ECO's lock and bench added
