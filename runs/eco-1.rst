@@ -100,10 +100,16 @@ and the views check. The ECO check printed::
 
 It was seen to fail on a copy of the ECO DEF with u_regs.request moved by one
 site (base cells moved 1, ECO CHECK FAIL) and on a DEF cut short (no
-COMPONENTS section). Eleven of the sixteen planted faults of the ECO sign-off
-configuration were run by hand on this layout at commit bb58aa7, and each
-failed its check with the line that the configuration expects. The five clock
-faults were left to the faults check of the release run.
+COMPONENTS section). The sixteen planted faults of the ECO sign-off
+configuration were then run by hand on this layout, each damage on a fresh copy
+of its file. At commit bb58aa7 eleven failed their check with the line that the
+configuration expects, but the five clock faults did not: the clock check
+stopped on the failed mode before it printed the names of the failing figures,
+which those faults match. With that order mended (commit d4fc3d5)
+all five printed their line too, for example::
+
+  CLOCK CHECK FAIL func insertion delay, max
+  CLOCK CHECK FAIL func skew without offset
 
 5. Not checked
 ==============
