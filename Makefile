@@ -126,7 +126,7 @@ OWN_CHECKS    := xcheck floorplan-check scan-shift cell-check clock-check views-
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff signoff-1.0 own-checks own-checks-eco signoff-record base-compare
-signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def eco-gds eco-views
+signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def eco eco-gds eco-views
 	status=0; \
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks-eco || status=1; \
