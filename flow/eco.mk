@@ -19,6 +19,9 @@ ECO_BASE_SYNTH  ?= $(abspath $(files.synth))
 ECO_CHANGED     ?= u_regs\.status_core\[\d+\].*
 ECO_ADDED       ?= u_regs\.(clear_toggle|clear_mask\[\d+\]|u_clear_sync\..*|clear_seen).*
 ECO_CLOCK_REFS  ?= u_regs\.(status_core\[|u_enable_sync\.|g_status_sync\[).*
+# Cells of the reset synchronizers, which keep their names and shape, end a
+# cone. A copy of the scan bypass would let the raw reset reach the new logic.
+ECO_BOUNDARY    ?= u_(core|cfg)_reset_sync\..*
 
 ECO_STAGE_VARS   = $(PNR) $(PNR_SDC) $(PNR_SHIFT_SDC) $(FLOW_HOOKS) \
                    $(call settings_sections,$(LAYOUT_SECTIONS)|Scan)
@@ -43,7 +46,7 @@ eco:        $(ECO_PNR_DIR)/final.def $(ECO_PNR_DIR)/eco_counts.rpt
 # Cone import
 # =============================================================================
 
-$(STAMPS)/eco_cones: STAMP_VARS = $(ECO_CHANGED) $(ECO_ADDED) $(ECO_CLOCK_REFS)
+$(STAMPS)/eco_cones: STAMP_VARS = $(ECO_CHANGED) $(ECO_ADDED) $(ECO_CLOCK_REFS) $(ECO_BOUNDARY)
 $(STAMPS)/eco_cones: $(eco.synth) $(ECO_BASE_SYNTH) $(ECO_BASE_DIR)/final.v $(FLOW_DIR)/eco_cones.py FORCE
 	$(content_stamp)
 
@@ -51,7 +54,7 @@ $(ECO_PNR_DIR)/eco_edit.tcl $(ECO_PNR_DIR)/eco_synth.rpt &: $(STAMPS)/eco_cones
 	@mkdir -p $(ECO_PNR_DIR)
 	$(PYTHON) $(FLOW_DIR)/eco_cones.py --eco-netlist $(eco.synth) --base-synth $(ECO_BASE_SYNTH) \
 	  --base-layout $(ECO_BASE_DIR)/final.v --changed '$(ECO_CHANGED)' --added '$(ECO_ADDED)' \
-	  --clock-references '$(ECO_CLOCK_REFS)' \
+	  --clock-references '$(ECO_CLOCK_REFS)' --boundary '$(ECO_BOUNDARY)' \
 	  --edit $(ECO_PNR_DIR)/eco_edit.tcl --report $(ECO_PNR_DIR)/eco_synth.rpt
 
 # =============================================================================

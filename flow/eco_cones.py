@@ -128,7 +128,7 @@ class Netlist:
     def registers(self, pattern):
         return sorted(inst for inst in self.master if self.sequential(inst) and re.fullmatch(pattern, inst))
 
-    def cone(self, register, pin="D"):
+    def cone(self, register, pin="D", boundary=None):
         """Gates and leaves behind one pin of a register."""
         gates, leaves, seen = [], set(), set()
         stack = [self.pins[register][pin]]
@@ -145,7 +145,7 @@ class Netlist:
             if net not in self.driver:
                 sys.exit(f"{self.path}: net {net} in the cone of {register} has no driver")
             inst, _ = self.driver[net]
-            if self.sequential(inst):
+            if self.sequential(inst) or (boundary and re.fullmatch(boundary, inst)):
                 leaves.add(net)
                 continue
             if inst not in gates:
@@ -165,6 +165,8 @@ def main():
     parser.add_argument("--added", required=True, help="pattern of the new registers")
     parser.add_argument("--clock-references", required=True,
                         help="pattern of the layout's registers whose clock leaves the new ones share")
+    parser.add_argument("--boundary", required=True,
+                        help="pattern of the wrapper cells that end a cone, taken from the layout as they are")
     parser.add_argument("--edit", required=True)
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
@@ -200,7 +202,7 @@ def main():
     for register in added + changed:
         for pin in eco.pins[register]:
             if pin in ("D", "RESETN", "SETN"):
-                cone_gates, cone_leaves = eco.cone(register, pin)
+                cone_gates, cone_leaves = eco.cone(register, pin, args.boundary)
                 gates += [gate for gate in cone_gates if gate not in gates]
                 leaves |= cone_leaves
 
@@ -231,7 +233,8 @@ def main():
             stack = [eco.pins[register][pin]]
             while stack:
                 net = stack.pop()
-                if net in shared or net in eco.inputs or eco.sequential(eco.driver[net][0]):
+                if net in shared or net in eco.inputs or eco.sequential(eco.driver[net][0]) \
+                        or re.fullmatch(args.boundary, eco.driver[net][0]):
                     leaves.add(net)
                     continue
                 gate = eco.driver[net][0]
@@ -243,7 +246,7 @@ def main():
     # Old cones
     old_gates = []
     for register in changed:
-        for gate in base.cone(in_base[register_key(register)])[0]:
+        for gate in base.cone(in_base[register_key(register)], boundary=args.boundary)[0]:
             if gate not in old_gates:
                 old_gates.append(gate)
 
@@ -277,6 +280,14 @@ def main():
             lines.append(f"eco_leaf_port     {net_of(net)} {{{net}}}")
             continue
         inst, pin = eco.driver[net]
+        # The two syntheses may map a wrapper's output gate to different
+        # cells, so the gate is matched by name, and the equivalence checks
+        # of sign-off judge the function.
+        if re.fullmatch(args.boundary, inst):
+            if inst not in layout.master or layout.sequential(inst):
+                sys.exit(f"wrapper gate {inst} is not in {args.base_layout}")
+            lines.append(f"eco_leaf_gate     {net_of(net)} {{{db_name(layout.verilog[inst])}}} {pin}")
+            continue
         if inst in added:
             continue
         if register_key(inst) not in in_layout:
