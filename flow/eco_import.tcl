@@ -77,10 +77,18 @@ proc eco_leaf_port {name port} {
   if {[llength $loads] == 1} {
     set inst [[lindex $loads 0] getInst]
     if {[[$inst getMaster] getName] eq $::port_buffer_cell} {
-      set net [[$inst findITerm Y] getNet]
+      set ::eco_net($name) [[$inst findITerm Y] getNet]
+      return
     }
   }
-  set ::eco_net($name) $net
+
+  # A port whose logic reads it through an inverter of its own has no port
+  # buffer, so the new logic gets one, and no gate meets the pin unbuffered.
+  set buffer [create_inst eco_port_buffer_$name $::port_buffer_cell]
+  [$buffer findITerm A] connect $net
+  touch_net $net
+  set ::eco_net($name) [odb::dbNet_create $::block $name]
+  [$buffer findITerm Y] connect $::eco_net($name)
 }
 
 proc connect_pins {inst pins} {
