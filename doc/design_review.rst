@@ -243,9 +243,10 @@ random power-up state and an all-zero mask.
        displaces fillers, which the frozen placement check counts as removed
        base cells, about 200 to 390 fillers for a 40-cell patch.
      - Medium
-     - The ECO removes the fillers and fills again. Fillers are excepted in the
-       frozen table with that reason and kept out of the cell targets, which
-       count logic cells.
+     - The ECO removes the fillers and fills again. The sign-off command's
+       frozen placement item counts no fill cell, so the fillers need no
+       entry of their own, and the frozen table's reason names them. The ECO
+       check counts logic cells only.
      - Frozen and goals checks of the ECO sign-off; ECO check (added, removed
        and moved cells, rerouted nets) in run eco-1
    * - E3
