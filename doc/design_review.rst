@@ -302,8 +302,9 @@ random power-up state and an all-zero mask.
        that can set a bit.
      - Low
      - The text counts the late stage, so the clear edge comes by the fifth
-       edge, where an event is kept, and states that the cfg_clk insertion and
-       the toggle path stay under one core_clk period.
+       edge, where an event is kept, and states the condition on the two
+       clocks' insertion delays at the crossing. The constraints bound the
+       toggle path, and no check compares the insertion delays.
      - Model test of the core reset; resets run, case e (release swept 12
        edges before to 5 after the write)
    * - C5

@@ -473,9 +473,11 @@ The resets and the STATUS clear meet as follows.
   the third edge, the status stage takes an event at the fourth and the sticky
   bit at the fifth. An event at the clear edge is kept, so no clear written
   before the core reset ended changes a bit after it. This holds while the
-  cfg_clk insertion delay at clear_toggle and the toggle path together stay
-  under one core_clk period, which the layout meets (Kohala-LZD Integration
-  Notes, section 2). A clear written after core_rst_n rises is applied as
+  cfg_clk insertion delay at clear_toggle and the toggle path together exceed
+  the core_clk insertion delay at the first stage of clear_sync by less than
+  one core_clk period. The constraints bound the toggle path to that period
+  from clear_toggle's clock pin, and the two insertion delays are not compared
+  by any check. A clear written after core_rst_n rises is applied as
   in section 8.
 * cfg_rst_n. The reset applies no clear. It clears the mask at its first
   cfg_clk edge and the toggle from its second, when the port's ready register

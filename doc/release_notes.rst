@@ -1,9 +1,72 @@
-=================================
-Kohala-LZD Release 1.0 Notes
-=================================
+==========================
+Kohala-LZD Release Notes
+==========================
 
-1. Release
-==========
+1. Release 1.1
+==============
+
+Release 1.1 makes the sticky bits of STATUS (5:0) write-one-to-clear while the
+core runs. A write to STATUS clears each sticky bit whose reg_wdata bit is 1,
+and ignores IDLE, SIZE_REJECT and every other bit. The clear crosses to core_clk
+as a toggle through a two-stage synchronizer with a held six-bit mask, takes
+effect at most 2.71 ns after the write's reg_ack rises, keeps an event of its
+own cycle, and is shown by every read that starts after the write's reg_ack has
+fallen (Kohala-LZD Interface, sections 7 to 10). Ports, the rest of the
+register map and the four-phase timing are unchanged.
+
+The change is an ECO on the layout of release 1.0, whose RTL, testbench,
+constraints and layout scripts stand unchanged. The RTL and testbench changes
+are the patches in eco/, the ECO is a scripted stage on the rebuilt routed
+database, and its sign-off configuration has the same locked limits, a frozen
+table whose start is release 1.0's routed DEF, and its own planted faults.
+
+1.1 State
+---------
+
+Release 1.1 is not signed off. Its release run, signoff-4, rebuilt release
+1.0's layout byte for byte and built the ECO, but its sign-off command was
+ended by the out-of-memory killer after 21 checks. Crossings and electrical
+failed on the ECO, and both faults are mended and passed the same checks in
+runs eco-2 and eco-3. Slack (+6.1 ps setup, +1.2 ps hold), equivalence, the
+RTL comparison, gate-level simulation, mutants, coverage, frozen, IR drop, DRC
+and LVS passed on the layout before the mends, as did every own check but the
+ECO check, whose count report that run did not build. The remaining checks of
+the sign-off command, and the record that a run of its own must first write,
+are open (README, section 1, and the record of run signoff-4).
+
+1.2 Views
+---------
+
+Two findings on the views of release 1.0 were closed, and both fixes also serve
+the views of release 1.1:
+
+* The func SS timing model stated a minimum period of 685.6 ps on core_clk.
+  The model writer takes it from its own timing of the parser path
+  pre1_next2[182] to pre2_loop_end[1], at -7.6 ps with the router's delay
+  calculation, where sign-off reads +33.6 ps on the same endpoint. Every model
+  now states the signed-off period of each clock as its minimum period, and
+  the views check fails a model whose minimum period lies above its clock's
+  period (Kohala-LZD Integration Notes, section 10).
+* The scan capture cycle was timed on the release layout at SS and FF (run
+  capture-1). No endpoint fails, so no flop needs masking for timing. The
+  history macros' read data stay masked, as before, because the macros are in
+  no chain (section 6).
+
+1.3 Not run
+-----------
+
+* A whole sign-off run after the fixes that followed run signoff-4, and the
+  recording run that the release bars need first.
+* A simulation with delays of a write edge inside the capture window of the
+  register-port reset's assertion (design review, C2).
+* A bounded formal comparison of mutant 104, as for release 1.0.
+
+
+2. Release 1.0
+==============
+
+2.1 Release
+-----------
 
 Release 1.0 of Kohala-LZD is the layout of run route-4 with the hand-off views
 of the Kohala-LZD Integration Notes, section 10, at commit 6c4b9d5. It was
@@ -19,8 +82,8 @@ route-4 and the release, the hand-off views, the project's own checks and
 their planted faults, the testbench (the drains run) and the documents changed.
 
 
-2. Signed off
-=============
+2.2 Signed off
+--------------
 
 The sign-off run judged the groups in the table, in both modes (func and shift)
 and at every corner, with its own extracted parasitics.
@@ -49,8 +112,8 @@ four-state reset check, the floorplan check, the scan shift simulation through
 a planted fault that the faults check saw fail.
 
 
-3. Figures that rest on estimates
-=================================
+2.3 Figures that rest on estimates
+----------------------------------
 
 The history macro comes with a typical timing view only, which serves both
 corners with a derate, and states no power of its own beyond that view. Every
@@ -61,8 +124,8 @@ macro current. The clock tree figures of the Kohala-LZD Skew Schedule are read
 with the router's extraction, not with that of the sign-off command.
 
 
-4. Not run
-==========
+2.4 Not run
+-----------
 
 The following were not run for this release:
 
@@ -78,8 +141,8 @@ The following were not run for this release:
   Notes, section 10).
 
 
-5. Known weaknesses
-===================
+2.5 Known weaknesses
+--------------------
 
 The table lists the weaknesses known at release, with their state.
 
