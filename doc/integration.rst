@@ -563,3 +563,10 @@ treats them as black boxes. The sign-off DRC deck ran on 72 of the die's 357
 windows, by the sign-off command's own sample rule for an ASAP7 die of this
 size, and the router's own check found no violation over the whole die (run
 route-4). The parasitics view holds the nominal RC corner only.
+
+For release 1.1, the capture cycle was timed on the layout of release 1.0 only.
+The STATUS clear needs the cfg_clk insertion delay at clear_toggle and the
+toggle path together to exceed the core_clk insertion delay at the first stage
+of clear_sync by less than one core_clk period (Kohala-LZD Interface, section
+9). The constraints bound the path, and no check compares the two insertion
+delays.
