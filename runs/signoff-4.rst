@@ -134,7 +134,11 @@ limited to some checks. Run eco-2 (commit 7ff234c) passed crossings, frozen,
 equiv and structure. Run eco-3 (commit 7d88191, one port buffer more) passed
 electrical, crossings, frozen, equiv and structure, and its ECO check read 158
 logic cells added against a bound of 164 and 6 removed against 46, with 343
-nets rerouted (0.26%).
+nets rerouted (0.26%). On the layout of run eco-3, at commit 3156ea4, the
+clock check (insertion 343.0 ps, skew 22.4 ps, macro offsets +57.8 to +77.8 ps,
+port-register means 244.7 and 156.4 ps, clock slew 55.8 and 48.8 ps), the cell
+check (4.31% and 24.25%), the scan shift simulation and the views check
+passed.
 
 5. Not done
 ===========
