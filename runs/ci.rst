@@ -32,6 +32,9 @@ ci-12  bb58aa7  11/11   27 min   Release 1.1: the eleventh step judges the lock,
                                  testbench of the patched copy (3 minutes, in the
                                  background). Routing to GDS 16 minutes, early run 17. It
                                  ran beside the release run of release 1.1.
+ci-13  a091975  11/11   20 min   After the ECO's mends (reset synchronizer boundary, port
+                                 buffer, count report, clock check order). Run alone:
+                                 routing to GDS 12 minutes, ECO lock and testbench 2.
 =====  =======  ======  =======  ===========================================================
 
 The routed slack, macro and routing checks that CI leaves out passed in the

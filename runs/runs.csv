@@ -34,3 +34,4 @@ ci-12,bb58aa7,CI on a clean clone,,,,,,,11 of 11 steps pass in 27 minutes at 8 l
 signoff-4,bb58aa7,release run of release 1.1 on a clean clone,6.1,0,1.2,,0,,sign-off command ended by the out-of-memory killer after 21 checks (a second sign-off session ran beside it); crossings and electrical fail; base rebuild equal to release 1.0; own checks pass but the ECO check (count report not built); 130 minutes
 eco-2,7ff234c,ECO with the reset synchronizers as cone boundary,,,,,,,sign-off crossings frozen equiv structure pass
 eco-3,7d88191,ECO with a port buffer for reg_addr[2],,,,,,,sign-off electrical crossings frozen equiv structure pass; own clock cell scan shift and views checks pass; 158 logic cells added (bound 164) and 6 removed (bound 46); 343 nets rerouted (0.26%)
+ci-13,a091975,CI on a clean clone,,,,,,,11 of 11 steps pass in 20 minutes at 8 layout threads; the ECO mends and records since ci-12
