@@ -117,3 +117,13 @@ eco-views: eco-gds
 eco-check:
 	$(PYTHON) checks/check_eco.py --start $(ECO_BASE_DIR)/final.def --eco $(ECO_PNR_DIR)/final.def \
 	  --counts $(ECO_PNR_DIR)/eco_counts.rpt
+
+# =============================================================================
+# Picture
+# =============================================================================
+
+.PHONY: eco-picture
+eco-picture: $(ECO_PNR_DIR)/routed.png
+
+$(ECO_PNR_DIR)/routed.png: $(ECO_PNR_DIR)/final.def $(PNR_SETTINGS)
+	$(call render_def,$(ECO_PNR_DIR)/final.def,)

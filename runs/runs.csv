@@ -35,3 +35,4 @@ signoff-4,bb58aa7,release run of release 1.1 on a clean clone,6.1,0,1.2,,0,,sign
 eco-2,7ff234c,ECO with the reset synchronizers as cone boundary,,,,,,,sign-off crossings frozen equiv structure pass
 eco-3,7d88191,ECO with a port buffer for reg_addr[2],,,,,,,sign-off electrical crossings frozen equiv structure pass; own clock cell scan shift and views checks pass; 158 logic cells added (bound 164) and 6 removed (bound 46); 343 nets rerouted (0.26%)
 ci-13,a091975,CI on a clean clone,,,,,,,11 of 11 steps pass in 20 minutes at 8 layout threads; the ECO mends and records since ci-12
+views-2,cd865f2,timing model minimum period traced,,,,,,,685.59 ps on core_clk from the writer's own timing of pre1_next2[182] to pre2_loop_end[1] at -7.6 ps; models now state the signed-off period; views check fails one above it
