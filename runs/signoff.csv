@@ -15,3 +15,19 @@ kohala_lzd,setup_slack_ns,0.004595
 kohala_lzd,synth_cells,103119
 kohala_lzd,timed_endpoints,62564
 kohala_lzd,wire_length_um,1.32108e+06
+kohala_lzd_eco,bench_bytes_per_cycle,32
+kohala_lzd_eco,bench_window_end_ns,1288.9
+kohala_lzd_eco,bench_window_start_ns,594.6
+kohala_lzd_eco,cell_area_um2,18318.3
+kohala_lzd_eco,core_area_um2,32108.7
+kohala_lzd_eco,die_area_um2,33685.6
+kohala_lzd_eco,excepted_endpoints,250
+kohala_lzd_eco,exceptions,16
+kohala_lzd_eco,hold_slack_ns,0.001379
+kohala_lzd_eco,max_delays_ns,5.678
+kohala_lzd_eco,period_ns,0.678
+kohala_lzd_eco,power_mw,245.548
+kohala_lzd_eco,setup_slack_ns,0.005029
+kohala_lzd_eco,synth_cells,102223
+kohala_lzd_eco,timed_endpoints,62604
+kohala_lzd_eco,wire_length_um,1.32284e+06

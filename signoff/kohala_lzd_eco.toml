@@ -128,20 +128,22 @@ build   = "make eco-src"
 command = "make eco-xcheck"
 says    = "XCHECK FAIL 200 of 200 cycles with an unknown control output"
 
-# Floorplan check, on the ECO's routed DEF
+# Floorplan check, on the ECO's routed DEF. The check also reads release
+# 1.0's synthesis netlist, from which the outline was sized, and the copy of
+# the build that the command makes for a fault leaves it out unless named.
 [[fault]]
 name    = "floorplan_macro_orient"
 build   = "python3 tests/cases/faults/damage_def.py macro-orient build/eco/pnr/final.def"
 command = "make -o build/eco/pnr/final.def floorplan-check FLOORPLAN_DEF=build/eco/pnr/final.def"
 says    = "u_back_end.u_history.g_bank[5].u_bank.u_macro in the north band is FN, expected N"
-needs   = ["build/eco/pnr/final.def"]
+needs   = ["build/eco/pnr/final.def", "build/synth/kohala_lzd.v"]
 
 [[fault]]
 name    = "floorplan_pin_edge"
 build   = "python3 tests/cases/faults/damage_def.py pin-edge build/eco/pnr/final.def"
 command = "make -o build/eco/pnr/final.def floorplan-check FLOORPLAN_DEF=build/eco/pnr/final.def"
 says    = "core_rst_n is on the south edge, expected north"
-needs   = ["build/eco/pnr/final.def"]
+needs   = ["build/eco/pnr/final.def", "build/synth/kohala_lzd.v"]
 
 # Scan shift simulation
 [[fault]]
