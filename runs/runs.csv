@@ -36,3 +36,5 @@ eco-2,7ff234c,ECO with the reset synchronizers as cone boundary,,,,,,,sign-off c
 eco-3,7d88191,ECO with a port buffer for reg_addr[2],,,,,,,sign-off electrical crossings frozen equiv structure pass; own clock cell scan shift and views checks pass; 158 logic cells added (bound 164) and 6 removed (bound 46); 343 nets rerouted (0.26%)
 ci-13,a091975,CI on a clean clone,,,,,,,11 of 11 steps pass in 20 minutes at 8 layout threads; the ECO mends and records since ci-12
 views-2,cd865f2,timing model minimum period traced,,,,,,,685.59 ps on core_clk from the writer's own timing of pre1_next2[182] to pre2_loop_end[1] at -7.6 ps; models now state the signed-off period; views check fails one above it
+signoff-5,c5e0bd2,recording run of the ECO configuration,5.0,0,1.4,,0,18318,29 checks pass; faults stops on two floorplan faults whose clean copy lacks the synthesis netlist; record fails on its own pending row; 16 figures recorded; own checks pass; 121 minutes
+faults-1,e262cf3,faults check of the ECO configuration,,,,,,,16 of 16 planted faults caught after the floorplan faults name the synthesis netlist
