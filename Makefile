@@ -157,7 +157,12 @@ ECO_CHECK_VARS = CHECK_DIR=$(ECO_CHECK_DIR) \
 ECO_OWN_CHECKS := $(addprefix eco-,$(OWN_CHECKS))
 
 .PHONY: $(ECO_OWN_CHECKS)
-own-checks-eco: base-compare eco-check $(ECO_OWN_CHECKS)
+own-checks-eco: base-compare eco-check eco-clear-bound $(ECO_OWN_CHECKS)
+
+# The STATUS clear's insertion-delay condition exists on the ECO layout only.
+.PHONY: eco-clear-bound
+eco-clear-bound:
+	$(MAKE) clear-bound $(ECO_CHECK_VARS)
 
 eco-xcheck: eco-src
 $(ECO_OWN_CHECKS):

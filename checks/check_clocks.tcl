@@ -2,15 +2,7 @@
 # check_clocks.tcl   Insertion, skew, offsets and slew of the clock trees
 # -----------------------------------------------------------------------------
 
-set flow_dir [file normalize [file join [file dirname [info script]] .. flow]]
-source $flow_dir/settings.tcl
-
-proc env_value {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  return $default
-}
+source [file join [file dirname [info script]] check_common.tcl]
 
 set database         [env_value CLOCK_DB route.odb]
 set sdc_file         [env_value CLOCK_SDC constraints/kohala_lzd_func.sdc]

@@ -31,6 +31,10 @@ OFFSET_TOLERANCE ?= 15
 PORT_ARRIVAL     ?= slow 250 fast 160
 PORT_ARRIVAL_TOLERANCE ?= 15
 
+# The STATUS clear's insertion-delay condition is read on the ECO layout.
+CLEAR_DB         ?= $(CLOCK_DB)
+CLEAR_TIMEOUT    ?= 1800
+
 VIEW_DIR         ?= build/views
 VIEW_DEF         ?= $(PNR_DIR)/final.def
 VIEW_NETLIST     ?= $(PNR_DIR)/final.v
@@ -38,7 +42,7 @@ VIEW_DB          ?= $(PNR_DIR)/route.odb
 VIEW_GDS         ?= $(PNR_DIR)/final.gds
 KLAYOUT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: scan-shift cell-check clock-check
+.PHONY: scan-shift cell-check clock-check clear-bound
 
 # =============================================================================
 # Scan shift
@@ -87,3 +91,10 @@ clock-check:
 views-check:
 	$(KLAYOUT_PYTHON) checks/check_views.py --view-dir $(VIEW_DIR) --def $(VIEW_DEF) \
 	  --pnr-netlist $(VIEW_NETLIST) --pnr-gds $(VIEW_GDS) --route-db $(VIEW_DB)
+
+# =============================================================================
+# Insertion-delay condition of the STATUS clear
+# =============================================================================
+
+clear-bound:
+	PNR="$(PNR)" CLEAR_TIMEOUT=$(CLEAR_TIMEOUT) bash checks/clear_bound.sh $(CLEAR_DB) $(CHECK_DIR)/clear_bound

@@ -304,7 +304,8 @@ random power-up state and an all-zero mask.
      - The text counts the late stage, so the clear edge comes by the fifth
        edge, where an event is kept, and states the condition on the two
        clocks' insertion delays at the crossing. The constraints bound the
-       toggle path, and no check compares the insertion delays.
+       toggle path, and the clear-bound check of the layout compares the
+       insertion delays (run clear-bound-1).
      - Model test of the core reset; resets run, case e (release swept 12
        edges before to 5 after the write)
    * - C5

@@ -568,5 +568,19 @@ For release 1.1, the capture cycle was timed on the layout of release 1.0 only.
 The STATUS clear needs the cfg_clk insertion delay at clear_toggle and the
 toggle path together to exceed the core_clk insertion delay at the first stage
 of clear_sync by less than one core_clk period (Kohala-LZD Interface, section
-9). The constraints bound the path, and no check compares the two insertion
-delays.
+9). The constraints bound the path alone. ``make eco-clear-bound`` reads the
+ECO layout with the router's extraction and timer at both corners (the
+constraints have no generated clock). It holds the late cfg_clk arrival at
+clear_toggle, plus the toggle path to the first stage and that stage's setup
+time, less the early core_clk arrival at the first stage, below the core_clk
+period. Run clear-bound-1 read:
+
+======  ============  ===========  =======  ==============  ========  =======
+Corner  cfg_clk late  Toggle path  Setup    core_clk early  Sum       Bound
+======  ============  ===========  =======  ==============  ========  =======
+SS      98.3 ps       362.2 ps     23.3 ps  232.0 ps        251.9 ps  678 ps
+FF      61.5 ps       167.2 ps     12.0 ps  152.2 ps        88.5 ps   678 ps
+======  ============  ===========  =======  ==============  ========  =======
+
+The toggle path holds six buffers that the ECO's hold repair added. The check is not part of release 1.1's
+release run, which was made before it was written.

@@ -476,9 +476,10 @@ The resets and the STATUS clear meet as follows.
   cfg_clk insertion delay at clear_toggle and the toggle path together exceed
   the core_clk insertion delay at the first stage of clear_sync by less than
   one core_clk period. The constraints bound the toggle path to that period
-  from clear_toggle's clock pin, and the two insertion delays are not compared
-  by any check. A clear written after core_rst_n rises is applied as
-  in section 8.
+  from clear_toggle's clock pin, and a check of the layout holds the whole
+  condition, with the first stage's setup time added, at both corners
+  (Kohala-LZD Integration Notes, section 11). A clear written after
+  core_rst_n rises is applied as in section 8.
 * cfg_rst_n. The reset applies no clear. It clears the mask at its first
   cfg_clk edge and the toggle from its second, when the port's ready register
   has already taken the reset, so the toggle never changes at the edge where

@@ -38,3 +38,4 @@ ci-13,a091975,CI on a clean clone,,,,,,,11 of 11 steps pass in 20 minutes at 8 l
 views-2,cd865f2,timing model minimum period traced,,,,,,,685.59 ps on core_clk from the writer's own timing of pre1_next2[182] to pre2_loop_end[1] at -7.6 ps; models now state the signed-off period; views check fails one above it
 signoff-5,c5e0bd2,recording run of the ECO configuration,5.0,0,1.4,,0,18318,29 checks pass; faults stops on two floorplan faults whose clean copy lacks the synthesis netlist; record fails on its own pending row; 16 figures recorded; own checks pass; 121 minutes
 faults-1,e262cf3,faults check of the ECO configuration,,,,,,,16 of 16 planted faults caught after the floorplan faults name the synthesis netlist
+clear-bound-1,fc34cc1,insertion-delay condition of the STATUS clear on the ECO layout,,,,,,,SS sum 251.9 ps and FF 88.5 ps against 678 ps; seen failing on release 1.0's layout and with a bound of 200 ps
