@@ -216,6 +216,15 @@ command = "make eco-clock-check THREADS=2 CLOCK_MODES=shift"
 says    = "CLOCK CHECK FAIL shift clock slew, slow"
 needs   = ["build/eco/pnr/route.odb"]
 
+# Clear-bound check, on the ECO's routed database. The planted fault stands
+# for an ECO database that lacks the clear logic: release 1.0's.
+[[fault]]
+name    = "clear_bound_no_clear"
+build   = "python3 tests/cases/faults/replace_file.py build/pnr/route.odb build/eco/pnr/route.odb"
+command = "make eco-clear-bound THREADS=2"
+says    = "CLEAR BOUND FAIL 0 cells match u_regs.clear_toggle*, expected 1"
+needs   = ["build/pnr/route.odb", "build/eco/pnr/route.odb"]
+
 # Hand-off views check, on the ECO's views
 [[fault]]
 name    = "lef_pin_off_plan"
