@@ -23,16 +23,27 @@ table whose start is release 1.0's routed DEF, and its own planted faults.
 1.1 State
 ---------
 
-Release 1.1 is not signed off. Its release run, signoff-4, rebuilt release
-1.0's layout byte for byte and built the ECO, but its sign-off command was
-ended by the out-of-memory killer after 21 checks. Crossings and electrical
-failed on the ECO, and both faults are mended and passed the same checks in
-runs eco-2 and eco-3. Slack (+6.1 ps setup, +1.2 ps hold), equivalence, the
-RTL comparison, gate-level simulation, mutants, coverage, frozen, IR drop, DRC
-and LVS passed on the layout before the mends, as did every own check but the
-ECO check, whose count report that run did not build. The remaining checks of
-the sign-off command, and the record that a run of its own must first write,
-are open (README, section 1, and the record of run signoff-4).
+Release 1.1 is commit e262cf3. It was signed off by run signoff-6, the whole
+sign-off of the ECO configuration with the release bars, made by ``make
+signoff SIGNOFF_FLAGS=--release`` on a clean clone with an empty build folder.
+The run read **SIGNOFF PASS**, with 31 checks passed, antenna, rebuilt and
+levels not applicable, and nothing open in the pending list. Every own check
+passed in the same run. The clone rebuilt release 1.0's routed DEF, routed
+netlist and GDS byte for byte, and built the same ECO layout as the recording
+run signoff-5.
+
+The ECO moved, resized and removed no base cell beyond the six swept gates,
+added 158 logic cells (bound 164) and removed 6 (bound 46), and rerouted 343
+nets (0.26%). Setup and hold in both modes stay positive (worst +5.0 ps setup
+at func SS and +1.4 ps hold at shift FF, both on release 1.0's port paths), and
+every clock, cell, IR drop and scan figure of release 1.0 holds on the ECO
+layout. The STATUS clear's insertion-delay condition, checked after the
+release commit (run clear-bound-1), sums to 251.9 ps at SS against the 678 ps
+period.
+
+An earlier release run, signoff-4, was ended by the out-of-memory killer and
+found two ECO faults (a copied reset bypass, a port without a buffer), both
+mended before run signoff-6.
 
 1.2 Views
 ---------
@@ -55,11 +66,11 @@ the views of release 1.1:
 1.3 Not run
 -----------
 
-* A whole sign-off run after the fixes that followed run signoff-4, and the
-  recording run that the release bars need first.
 * A simulation with delays of a write edge inside the capture window of the
   register-port reset's assertion (design review, C2).
 * A bounded formal comparison of mutant 104, as for release 1.0.
+* The clear-bound check and its planted fault in a release run; both ran on
+  the released layout on their own (runs clear-bound-1 and faults-2).
 
 
 2. Release 1.0

@@ -35,6 +35,9 @@ ci-12  bb58aa7  11/11   27 min   Release 1.1: the eleventh step judges the lock,
 ci-13  a091975  11/11   20 min   After the ECO's mends (reset synchronizer boundary, port
                                  buffer, count report, clock check order). Run alone:
                                  routing to GDS 12 minutes, ECO lock and testbench 2.
+ci-14  e262cf3  11/11   20 min   The release commit of release 1.1's release run signoff-6,
+                                 beside whose layout stages it ran: routing 12 minutes,
+                                 early run 13, ECO lock and testbench 2.
 =====  =======  ======  =======  ===========================================================
 
 The routed slack, macro and routing checks that CI leaves out passed in the

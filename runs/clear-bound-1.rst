@@ -39,3 +39,13 @@ The check was seen to fail on two bad inputs:
 
 The check is not part of the release run of release 1.1 (commit e262cf3),
 which was made before it was written.
+
+Planted fault
+=============
+
+The ECO configuration gained a planted fault for the check at commit
+6e2b66d: ``clear_bound_no_clear`` puts release 1.0's routed database in
+place of the ECO's in the command's copy of the project. Run faults-2 ran the
+faults check alone on the working build
+(``signoff run signoff/kohala_lzd_eco.toml --only faults -j 5``, 454 s) and
+read ``PASS faults 17 of 17 items passed``.

@@ -39,3 +39,6 @@ views-2,cd865f2,timing model minimum period traced,,,,,,,685.59 ps on core_clk f
 signoff-5,c5e0bd2,recording run of the ECO configuration,5.0,0,1.4,,0,18318,29 checks pass; faults stops on two floorplan faults whose clean copy lacks the synthesis netlist; record fails on its own pending row; 16 figures recorded; own checks pass; 121 minutes
 faults-1,e262cf3,faults check of the ECO configuration,,,,,,,16 of 16 planted faults caught after the floorplan faults name the synthesis netlist
 clear-bound-1,fc34cc1,insertion-delay condition of the STATUS clear on the ECO layout,,,,,,,SS sum 251.9 ps and FF 88.5 ps against 678 ps; seen failing on release 1.0's layout and with a bound of 200 ps
+ci-14,e262cf3,CI on a clean clone,,,,,,,11 of 11 steps pass in 20 minutes at 8 layout threads beside the layout stages of release run signoff-6
+signoff-6,e262cf3,release run of release 1.1 on a clean clone,5.0,0,1.4,,0,18318,SIGNOFF PASS with the release bars (31 checks pass; antenna rebuilt levels not applicable); base rebuild equal to release 1.0; ECO layout equal to signoff-5; every own check passes; 128 minutes
+faults-2,6e2b66d,faults check of the ECO configuration,,,,,,,17 of 17 planted faults caught with the clear-bound fault added
