@@ -38,6 +38,9 @@ ci-13  a091975  11/11   20 min   After the ECO's mends (reset synchronizer bound
 ci-14  e262cf3  11/11   20 min   The release commit of release 1.1's release run signoff-6,
                                  beside whose layout stages it ran: routing 12 minutes,
                                  early run 13, ECO lock and testbench 2.
+ci-15  fdcd1db  11/11   21 min   After the release: the clear-bound check and its fault,
+                                 run records and documents. Run alone: routing 13 minutes,
+                                 early run 14, ECO lock and testbench 2.
 =====  =======  ======  =======  ===========================================================
 
 The routed slack, macro and routing checks that CI leaves out passed in the

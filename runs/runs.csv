@@ -42,3 +42,4 @@ clear-bound-1,fc34cc1,insertion-delay condition of the STATUS clear on the ECO l
 ci-14,e262cf3,CI on a clean clone,,,,,,,11 of 11 steps pass in 20 minutes at 8 layout threads beside the layout stages of release run signoff-6
 signoff-6,e262cf3,release run of release 1.1 on a clean clone,5.0,0,1.4,,0,18318,SIGNOFF PASS with the release bars (31 checks pass; antenna rebuilt levels not applicable); base rebuild equal to release 1.0; ECO layout equal to signoff-5; every own check passes; 128 minutes
 faults-2,6e2b66d,faults check of the ECO configuration,,,,,,,17 of 17 planted faults caught with the clear-bound fault added
+ci-15,fdcd1db,CI on a clean clone,,,,,,,11 of 11 steps pass in 21 minutes at 8 layout threads; the clear-bound check and release records since ci-14
