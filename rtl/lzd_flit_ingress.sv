@@ -24,6 +24,7 @@ module lzd_flit_ingress (
   input  logic          head_take,
 
   output logic [7:0]    expected_seq,
+  output logic [7:0]    expected_succ,
   output logic          flit_accept,
   output logic          status_bad_seq,
   output logic          status_no_credit,
@@ -78,15 +79,21 @@ module lzd_flit_ingress (
   assign status_bad_seq   = consume && !replay_now && !sequence_ok;
   assign flit_accept      = accept;
 
+  // The successor of the expected sequence is kept in a register of its own,
+  // so that the acknowledgement compare of the rollback unit starts only from
+  // the port and from registers.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       expected_seq   <= 8'd0;
+      expected_succ  <= 8'd1;
       replay_pending <= 1'b0;
     end else if (replay_now) begin
       expected_seq   <= acked_next + 8'd1;
+      expected_succ  <= acked_next + 8'd2;
       replay_pending <= 1'b1;
     end else if (accept) begin
       expected_seq   <= expected_seq + 8'd1;
+      expected_succ  <= expected_succ + 8'd1;
       replay_pending <= 1'b0;
     end
   end

@@ -53,6 +53,7 @@ module lzd_front_end #(
   logic [7:0]           head_seq;
   logic                 head_take;
   logic [7:0]           expected_seq;
+  logic [7:0]           expected_succ;
   logic                 flit_accept;
   logic                 credit_hold;
   logic                 rewind;
@@ -110,6 +111,7 @@ module lzd_front_end #(
     .head_seq         (head_seq),
     .head_take        (head_take),
     .expected_seq     (expected_seq),
+    .expected_succ    (expected_succ),
     .flit_accept      (flit_accept),
     .status_bad_seq   (status_bad_seq),
     .status_no_credit (status_no_credit),
@@ -211,6 +213,7 @@ module lzd_front_end #(
     .retry_ack_seq   (retry_ack_seq),
     .retry_replay    (retry_replay),
     .expected_seq    (expected_seq),
+    .expected_succ   (expected_succ),
     .flit_accept     (flit_accept),
     .cp_write        (cp_write),
     .cp_seq          (cp_seq),

@@ -11,6 +11,7 @@ module lzd_rollback (
   input  logic [7:0]   retry_ack_seq,
   input  logic         retry_replay,
   input  logic [7:0]   expected_seq,
+  input  logic [7:0]   expected_succ,
   input  logic         flit_accept,
 
   input  logic         cp_write,
@@ -46,8 +47,15 @@ module lzd_rollback (
     return (distance != 8'd0) && !distance[7];
   endfunction
 
+  // Both bounds of the expected side are compared from registers, and
+  // flit_accept, which comes later, only selects between the two results.
+  logic before_current;
+  logic before_succ;
+
   assign after_acked     = ahead(retry_ack_seq - acked_next);
-  assign before_expected = flit_accept ? ahead(expected_seq + 8'd1 - retry_ack_seq) : ahead(expected_seq - retry_ack_seq);
+  assign before_current  = ahead(expected_seq - retry_ack_seq);
+  assign before_succ     = ahead(expected_succ - retry_ack_seq);
+  assign before_expected = flit_accept ? before_succ : before_current;
   assign ack_good_next   = retry_ack_valid && !replay_now && after_acked && before_expected;
 
   always_ff @(posedge clk) begin
