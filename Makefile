@@ -30,11 +30,9 @@ endef
 .PHONY: FORCE
 FORCE:
 
-include eco/eco.mk
 include tools/tools.mk
 include flow/flow.mk
 include checks/checks.mk
-include flow/eco.mk
 
 export FLOW_HOME
 
@@ -52,13 +50,9 @@ all: gds picture
 SIGNOFF_OUT   := $(BUILD)/signoff
 SIGNOFF_JOBS  ?= 4
 
-.PHONY: bench eco-bench signoff-function lock modeltest model cases
+.PHONY: bench signoff-function lock modeltest model cases
 bench:
 	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/bench
-
-# The lock and the testbench of release 1.1, on the patched copy.
-eco-bench: eco-src
-	signoff run $(ECO_CONFIG) --only lock,design,bench -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/eco_bench
 
 # Lock, testbench, coverage and mutants: the function checks that CI runs.
 signoff-function:
@@ -118,64 +112,19 @@ routed-checks: $(PNR_DIR)/final.def
 # =============================================================================
 
 # The whole sign-off run, then the project's own checks. Every check runs, and
-# the target fails if any of them failed. signoff signs off release 1.1, the
-# STATUS clear ECO on the rebuilt layout of release 1.0, and signoff-1.0 signs
-# off release 1.0 alone.
-OWN_CHECKS    := xcheck floorplan-check scan-shift cell-check clock-check views-check
+# the target fails if any of them failed.
+OWN_CHECKS    := xcheck floorplan-check scan-shift cell-check clock-check views-check clear-bound spare-check
 # SIGNOFF_FLAGS=--record makes the whole run renew runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-.PHONY: signoff signoff-1.0 own-checks own-checks-eco signoff-record base-compare
-signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def eco eco-gds eco-views
-	status=0; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k own-checks-eco || status=1; \
-	exit $$status
-
-signoff-1.0: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def views
+.PHONY: signoff own-checks
+signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def views
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 
 own-checks: $(OWN_CHECKS)
-
-# The ECO's own checks are release 1.0's, pointed at the ECO layout and the
-# patched copy, with the ECO's targets and the base rebuild compared with
-# release 1.0.
-ECO_CONFIG    := signoff/kohala_lzd_eco.toml
-ECO_PNR_DIR   ?= $(ECO_DIR)/pnr
-ECO_VIEW_DIR  ?= $(ECO_DIR)/views
-ECO_CHECK_DIR ?= $(ECO_DIR)/checks
-ECO_CHECK_VARS = CHECK_DIR=$(ECO_CHECK_DIR) \
-  SCAN_NETLIST=$(ECO_PNR_DIR)/final.v SCAN_CHAINS=$(ECO_PNR_DIR)/scan_chains.txt \
-  CELL_DEF=$(ECO_PNR_DIR)/final.def CLOCK_DB=$(ECO_PNR_DIR)/route.odb \
-  VIEW_DIR=$(ECO_VIEW_DIR) VIEW_DEF=$(ECO_PNR_DIR)/final.def VIEW_NETLIST=$(ECO_PNR_DIR)/final.v \
-  VIEW_DB=$(ECO_PNR_DIR)/route.odb VIEW_GDS=$(ECO_PNR_DIR)/final.gds \
-  FLOORPLAN_DEF=$(ECO_PNR_DIR)/final.def \
-  XCHECK_DESIGN=eco/design.json XCHECK_TB_DIR=$(ECO_SRC)/tb XCHECK_WORK=$(ECO_CHECK_DIR)/xcheck
-ECO_OWN_CHECKS := $(addprefix eco-,$(OWN_CHECKS))
-
-.PHONY: $(ECO_OWN_CHECKS)
-own-checks-eco: base-compare eco-check eco-clear-bound $(ECO_OWN_CHECKS)
-
-# The STATUS clear's insertion-delay condition exists on the ECO layout only.
-.PHONY: eco-clear-bound
-eco-clear-bound:
-	$(MAKE) clear-bound $(ECO_CHECK_VARS)
-
-eco-xcheck: eco-src
-$(ECO_OWN_CHECKS):
-	$(MAKE) $(patsubst eco-%,%,$@) $(ECO_CHECK_VARS)
-
-# The layout that make rebuilt must equal release 1.0's, file for file. The
-# files are read as they stand, and a missing one fails.
-base-compare:
-	sha256sum --check --strict runs/release-1.0.sha256
-
-# Renews runs/signoff.csv from a whole run.
-signoff-record: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --record
 
 # =============================================================================
 # Continuous integration
@@ -201,4 +150,13 @@ damage-clock-vt:
 	@test -n "$(DAMAGE_INSTS)" -a -n "$(DAMAGE_OUT)" || { echo "DAMAGE_INSTS and DAMAGE_OUT must be given"; exit 1; }
 	DAMAGE_DB=$(CLOCK_DB) DAMAGE_INSTS='$(DAMAGE_INSTS)' DAMAGE_VT=$(DAMAGE_VT) DAMAGE_OUT=$(DAMAGE_OUT).new \
 	  $(PNR) -exit tests/cases/faults/swap_clock_vt.tcl
+	mv $(DAMAGE_OUT).new $(DAMAGE_OUT)
+
+# Renames instances of the routed database, for the fault of the clear-bound
+# check.
+.PHONY: damage-rename
+damage-rename:
+	@test -n "$(DAMAGE_INSTS)" -a -n "$(DAMAGE_OUT)" || { echo "DAMAGE_INSTS and DAMAGE_OUT must be given"; exit 1; }
+	DAMAGE_DB=$(CLOCK_DB) DAMAGE_INSTS='$(DAMAGE_INSTS)' DAMAGE_OUT=$(DAMAGE_OUT).new \
+	  $(PNR) -exit tests/cases/faults/rename_inst.tcl
 	mv $(DAMAGE_OUT).new $(DAMAGE_OUT)

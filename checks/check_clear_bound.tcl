@@ -18,7 +18,7 @@
 
 source [file join [file dirname [info script]] check_common.tcl]
 
-set database   [env_value CLEAR_DB build/eco/pnr/route.odb]
+set database   [env_value CLEAR_DB build/pnr/route.odb]
 set sdc_file   [env_value CLEAR_SDC constraints/kohala_lzd_func.sdc]
 set spef_file  [env_value CLEAR_SPEF ""]
 # The bound, in ps; the core_clk period unless given.

@@ -31,7 +31,7 @@ OFFSET_TOLERANCE ?= 15
 PORT_ARRIVAL     ?= slow 250 fast 160
 PORT_ARRIVAL_TOLERANCE ?= 15
 
-# The STATUS clear's insertion-delay condition is read on the ECO layout.
+# Insertion-delay condition of the STATUS clear
 CLEAR_DB         ?= $(CLOCK_DB)
 CLEAR_TIMEOUT    ?= 1800
 

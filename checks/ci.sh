@@ -58,7 +58,6 @@ collect() {
 # =============================================================================
 # The testbench, its mutants and the lock are judged by the sign-off command.
 background function make -s signoff-function
-background eco-bench make -s eco-bench SIGNOFF_JOBS=2
 
 step model     make -s modeltest
 step xcheck    make -s xcheck
@@ -86,7 +85,6 @@ step equiv     make -s equiv EQUIV_NETLIST=build/pnr/final.v
 collect routed
 collect early
 collect function
-collect eco-bench
 
 # =============================================================================
 # Verdict

@@ -13,8 +13,8 @@ fail() {
   exit 1
 }
 
-database="${1:-build/eco/pnr/route.odb}"
-work="${2:-build/eco/checks/clear_bound}"
+database="${1:-build/pnr/route.odb}"
+work="${2:-build/checks/clear_bound}"
 limit="${CLEAR_TIMEOUT:-1800}"
 
 PNR="${PNR:-}"

@@ -85,7 +85,7 @@ $(PNR_DIR)/route.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: $(STAMPS)/route
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 
 # The GDS and views are made from the layout in LAYOUT_DIR, the flow's own
-# unless another routed layout (an ECO's) is named, with its own GDS stamp.
+# unless another routed layout is named, with its own GDS stamp.
 LAYOUT_DIR   ?= $(PNR_DIR)
 GDS_STAMP    ?= $(STAMPS)/gds
 

@@ -65,6 +65,17 @@ from   = ["u_regs.ctrl_enable", "u_regs.idle_core", "u_regs.status_core"]
 reason = "ENABLE to core_clk, and IDLE and the six sticky status bits to cfg_clk, each through a two-stage synchronizer"
 
 [[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.clear_toggle"]
+reason = "each STATUS write flips the toggle, which reaches core_clk through a two-stage synchronizer; the core applies a clear at each change it sees"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.clear_mask"]
+to     = ["u_regs.status_core"]
+reason = "the clear mask is loaded at the edge that flips the toggle and held until the next STATUS write, at least four cfg_clk cycles later; the core uses it only in the cycle in which it sees the synchronized toggle change"
+
+[[crossing]]
 scheme = "qualified"
 from   = ["u_regs.hist_size_cfg"]
 to     = ["u_regs.hist_size"]
@@ -87,6 +98,20 @@ from   = ["cfg_rst_n"]
 reason = "the register port reset is asserted asynchronously through the synchronizer's set pin, and ENABLE has an asynchronous clear from the synchronized reset so that the core sees it fall with cfg_clk stopped; every cfg_clk register is released by the synchronizer's second stage, on cfg_clk"
 
 # =============================================================================
+# Margins
+# =============================================================================
+# Flat timing at the chip reads hold inside an ASAP7 block 4 to 6 ps worse
+# than the block alone, and the chip cannot repair inside it, so the block
+# keeps 6 ps of hold and 5 ps of setup in both modes at every corner.
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.005
+
+[[goal]]
+figure = "hold_slack_ns"
+min    = 0.006
+
+# =============================================================================
 # Faults
 # =============================================================================
 # Each fault damages the RTL or a built file in sign-off's own copy of the
@@ -97,11 +122,11 @@ reason = "the register port reset is asserted asynchronously through the synchro
 name    = "xcheck_dropped_reset"
 patch   = "tests/cases/faults/xcheck_dropped_reset.patch"
 command = "make xcheck"
-says    = "XCHECK FAIL 200 of 200 cycles with an unknown control output, first at 23.034 ns credit_return=0 out_valid=0 out_count=xxxxxx reg_ack=0 scan_out=0000"
+says    = "XCHECK FAIL 200 of 200 cycles with an unknown control output"
 
-# Floorplan check
-# make -o keeps the placed DEF as it is. Without it, make would look at the
-# placement's stamps, and a damaged or partly copied build could be remade.
+# Floorplan check, on the placed DEF. The check also reads the synthesis
+# netlist, from which the outline was sized, and the copy of the build that
+# the command makes for a fault leaves it out unless named.
 [[fault]]
 name    = "floorplan_macro_orient"
 build   = "python3 tests/cases/faults/damage_def.py macro-orient build/pnr/placed.def"
@@ -121,7 +146,15 @@ needs   = ["build/pnr/placed.def", "build/synth/kohala_lzd.v"]
 name    = "scan_enable_tied"
 build   = "python3 tests/cases/faults/tie_scan_enable.py build/pnr/final.v build/pnr/scan_chains.txt"
 command = "make scan-shift"
-says    = "SCAN FAIL 2106 errors (build/pnr/final.v), see build/checks/scan_shift/scan_shift.log"
+says    = "SCAN FAIL chains with errors: 3"
+needs   = ["build/pnr/final.v"]
+
+# A chain one flop longer than the test sequence's shift (design review, E3)
+[[fault]]
+name    = "scan_chain_too_long"
+build   = "python3 tests/cases/faults/long_chain.py build/pnr/final.v build/pnr/scan_chains.txt"
+command = "make scan-shift"
+says    = "holds 988 flops, more than the 987 cycles that the test sequence shifts"
 needs   = ["build/pnr/final.v"]
 
 # Cell check
@@ -129,14 +162,14 @@ needs   = ["build/pnr/final.v"]
 name    = "cells_hold_share"
 build   = "python3 tests/cases/faults/damage_def.py hold-masters build/pnr/final.def"
 command = "make cell-check THREADS=2"
-says    = "hold buffer area          12.97 %  < 7.0 %        FAIL     build/pnr/final.def"
+says    = "CELL CHECK FAIL hold buffer area"
 needs   = ["build/pnr/final.def", "build/pnr/floorplan.odb"]
 
 [[fault]]
 name    = "cells_slvt_share"
 build   = "python3 tests/cases/faults/damage_def.py slvt-masters build/pnr/final.def"
 command = "make cell-check THREADS=2"
-says    = "SLVT share                77.77 %  <= 35.0 %      FAIL     build/pnr/final.def"
+says    = "CELL CHECK FAIL SLVT share"
 needs   = ["build/pnr/final.def", "build/pnr/floorplan.odb"]
 
 # Clock check
@@ -147,43 +180,62 @@ needs   = ["build/pnr/final.def", "build/pnr/floorplan.odb"]
 name    = "clock_insertion"
 build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clkbuf_0_core_clk clkbuf_0__1112_ clock_offset_1624555 clock_offset_1724556 clock_offset_1824557' DAMAGE_OUT=build/pnr/route.odb"
 command = "make clock-check THREADS=2 CLOCK_MODES=func"
-says    = "func  insertion delay, max               391.1  <= 380 ps      FAIL    build/pnr/route.odb (extracted, constraints/kohala_lzd_func.sdc)"
+says    = "CLOCK CHECK FAIL func insertion delay, max"
 needs   = ["build/pnr/route.odb"]
 
 [[fault]]
 name    = "clock_skew"
 build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clkbuf_3_0__f__1112_ clkbuf_leaf_7__1112_ clkbuf_leaf_12__1112_ clkbuf_6_12__f__1112_ clkbuf_leaf_78__1112_' DAMAGE_OUT=build/pnr/route.odb"
 command = "make clock-check THREADS=2 CLOCK_MODES=func"
-says    = "func  skew without offset                112.1  <= 60 ps       FAIL    build/pnr/route.odb (extracted, constraints/kohala_lzd_func.sdc)"
+says    = "CLOCK CHECK FAIL func skew without offset"
 needs   = ["build/pnr/route.odb"]
 
 [[fault]]
 name    = "clock_offset"
 build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clock_offset_024539 clock_offset_124540' DAMAGE_OUT=build/pnr/route.odb"
 command = "make clock-check THREADS=2 CLOCK_MODES=func"
-says    = "func  offset 70 ps                +57.8..+89.8  70 +- 15 ps    FAIL    build/pnr/route.odb (extracted, constraints/kohala_lzd_func.sdc)"
+says    = "CLOCK CHECK FAIL func offset 70 ps"
 needs   = ["build/pnr/route.odb"]
 
 [[fault]]
 name    = "clock_port_arrival"
 build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clkbuf_0_core_clk clkbuf_0__1112_' DAMAGE_OUT=build/pnr/route.odb"
 command = "make clock-check THREADS=2 CLOCK_MODES=func"
-says    = "func  port-register mean, slow           268.7  250 +- 15 ps   FAIL    build/pnr/route.odb (extracted, constraints/kohala_lzd_func.sdc)"
+says    = "CLOCK CHECK FAIL func port-register mean, slow"
 needs   = ["build/pnr/route.odb"]
 
 [[fault]]
 name    = "clock_slew"
 build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS=clock_offset_624545 DAMAGE_OUT=build/pnr/route.odb"
 command = "make clock-check THREADS=2 CLOCK_MODES=shift"
-says    = "shift clock slew, slow                    76.6  <= 60 ps       FAIL    build/pnr/route.odb (extracted, constraints/kohala_lzd_shift.sdc)"
+says    = "CLOCK CHECK FAIL shift clock slew, slow"
+needs   = ["build/pnr/route.odb"]
+
+# Clear-bound check. The damage renames the clear's toggle flop, which stands
+# for a layout without the clear logic.
+[[fault]]
+name    = "clear_bound_no_clear"
+build   = "make damage-rename THREADS=2 DAMAGE_INSTS='u_regs.clear_toggle$_DFFE_PP_' DAMAGE_OUT=build/pnr/route.odb"
+command = "make clear-bound THREADS=2"
+says    = "CLEAR BOUND FAIL 0 cells match u_regs.clear_toggle*, expected 1"
 needs   = ["build/pnr/route.odb"]
 
 # Hand-off views check
 [[fault]]
 name    = "lef_pin_off_plan"
-build   = "python3 tests/cases/faults/lef_pin_east.py"
+build   = "python3 tests/cases/faults/lef_pin_east.py build/views/kohala_lzd.lef"
 command = "make views-check"
 says    = "1 pins off the plan: flit_valid planned [('west', 'M4')] found [('east', 'M4')]"
+needs   = ["build/pnr/final.def", "build/pnr/final.gds", "build/pnr/final.v", "build/pnr/route.odb",
+           "build/views/kohala_lzd.gds", "build/views/kohala_lzd.v", "build/views/kohala_lzd_nominal_rc.spef",
+           "build/views/kohala_lzd_func_slow.lib", "build/views/kohala_lzd_func_fast.lib",
+           "build/views/kohala_lzd_shift_slow.lib", "build/views/kohala_lzd_shift_fast.lib"]
+
+[[fault]]
+name    = "model_period_above"
+build   = "python3 tests/cases/faults/min_period_above.py build/views/kohala_lzd_func_slow.lib"
+command = "make views-check"
+says    = "core_clk rise_constraint 685.59 ps above the 678 ps period"
 needs   = ["build/pnr/final.def", "build/pnr/final.gds", "build/pnr/final.v", "build/pnr/route.odb",
            "build/views/kohala_lzd.gds", "build/views/kohala_lzd.v", "build/views/kohala_lzd_nominal_rc.spef",
            "build/views/kohala_lzd_func_slow.lib", "build/views/kohala_lzd_func_fast.lib",
