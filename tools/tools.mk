@@ -71,22 +71,6 @@ endef
 $(files.synth): $(STAMPS)/synth
 	$(call run_synthesis,$(SYNTH_DIR),$(RTL_FILES))
 
-# The ECO's patched copy is synthesized alone with the same script. Its cones
-# are brought into the frozen layout, and sign-off compares the ECO layout
-# with this netlist.
-ECO_SYNTH_DIR  ?= $(ECO_DIR)/synth
-eco.synth      := $(ECO_SYNTH_DIR)/$(TOP).v
-
-.PHONY: eco-synth
-eco-synth: $(eco.synth)
-
-$(STAMPS)/eco_synth: STAMP_VARS = $(SYNTH) $(LIB_DIR) $(LANES) $(SYNTH_THREADS)
-$(STAMPS)/eco_synth: $(ECO_RTL) $(FUNC_SDC) tools/synth.tcl FORCE
-	$(content_stamp)
-
-$(eco.synth): $(STAMPS)/eco_synth
-	$(call run_synthesis,$(ECO_SYNTH_DIR),$(ECO_RTL))
-
 # =============================================================================
 # Equivalence
 # =============================================================================
