@@ -42,7 +42,10 @@ VIEW_DB          ?= $(PNR_DIR)/route.odb
 VIEW_GDS         ?= $(PNR_DIR)/final.gds
 KLAYOUT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 
-.PHONY: scan-shift cell-check clock-check clear-bound
+PIN_PLAN         ?= flow/pin_plan.csv
+PIN_PLAN_DEF     ?=
+
+.PHONY: scan-shift cell-check clock-check clear-bound pin-plan
 
 # =============================================================================
 # Scan shift
@@ -98,3 +101,12 @@ views-check:
 
 clear-bound:
 	PNR="$(PNR)" CLEAR_TIMEOUT=$(CLEAR_TIMEOUT) bash checks/clear_bound.sh $(CLEAR_DB) $(CHECK_DIR)/clear_bound
+
+# =============================================================================
+# Pin plan
+# =============================================================================
+
+# The plan is committed, so it is written only from a DEF that is named.
+pin-plan:
+	@test -n "$(PIN_PLAN_DEF)" || { echo "PIN PLAN FAIL no PIN_PLAN_DEF given"; exit 1; }
+	$(PYTHON) checks/pin_plan.py $(PIN_PLAN_DEF) $(PIN_PLAN)
