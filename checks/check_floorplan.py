@@ -428,6 +428,82 @@ def check_layers(report, design, settings, layers):
 
 
 # =============================================================================
+# Pin plan
+# =============================================================================
+
+def read_plan_inputs(def_path, plan_path):
+    # The plan's reader lives beside this script and is shared with the views check.
+    import pin_plan
+    try:
+        return pin_plan, pin_plan.read_def(def_path), pin_plan.read_plan(plan_path)
+    except pin_plan.PlanError as error:
+        raise CheckError(str(error))
+
+
+def check_plan_outline(report, plan_module, found, plan):
+    um = plan_module.um
+    faults = [] if found["die"] == plan["die"] else [
+        f"die {' '.join(map(um, found['die']))} um, plan {' '.join(map(um, plan['die']))} um"]
+    report.rule("plan outline", faults, f"die against the plan's {' '.join(map(um, plan['die']))} um")
+
+
+def check_plan_pins(report, plan_module, found, plan):
+    um = plan_module.um
+
+    def placed(pin):
+        return "; ".join(f"{layer} {' '.join(map(um, rect))} at {um(x)} {um(y)} {orient}"
+                         for layer, rect, x, y, orient in sorted(pin["shapes"]))
+
+    faults = [f"{name} missing" for name in sorted(set(plan["pins"]) - set(found["pins"]))]
+    faults += [f"{name} not in the plan" for name in sorted(set(found["pins"]) - set(plan["pins"]))]
+    shapes = 0
+    for name in sorted(set(plan["pins"]) & set(found["pins"])):
+        pin, planned = found["pins"][name], plan["pins"][name]
+        shapes += len(planned["shapes"])
+        if (pin["direction"], pin["use"]) != (planned["direction"], planned["use"]):
+            faults.append(f"{name} is {pin['direction']} {pin['use']}, plan {planned['direction']} {planned['use']}")
+        if sorted(pin["shapes"]) != sorted(planned["shapes"]):
+            if len(planned["shapes"]) == 1:
+                faults.append(f"{name} {placed(pin)}, plan {placed(planned)}")
+            else:
+                lost = set(planned["shapes"]) - set(pin["shapes"])
+                added = set(pin["shapes"]) - set(planned["shapes"])
+                faults.append(f"{name} has {len(pin['shapes'])} shapes, plan {len(planned['shapes'])}: "
+                              f"{len(lost)} planned shapes missing, {len(added)} not planned")
+    report.rule("plan pins", faults, f"{len(plan['pins'])} pins with {shapes} shapes against the plan")
+
+
+def check_plan_order(report, plan_module, found, plan):
+    orders = plan_module.edge_orders(found["pins"], found["die"])
+    faults = [f"{name} lies on no single die edge" for name in orders.pop(None, [])]
+    for edge in plan_module.EDGES:
+        names, planned = orders.get(edge, []), plan["orders"].get(edge, [])
+        for rank, (name, expected) in enumerate(zip(names, planned), 1):
+            if name != expected:
+                faults.append(f"{edge} rank {rank} is {name}, plan {expected}")
+        if len(names) != len(planned):
+            faults.append(f"{edge} holds {len(names)} pins, plan {len(planned)}")
+    counts = ", ".join(f"{edge} {len(plan['orders'].get(edge, []))}" for edge in plan_module.EDGES)
+    report.rule("plan order", faults, f"pin order along each edge ({counts})")
+
+
+def check_plan_straps(report, plan_module, found, plan):
+    um = plan_module.um
+    planned = plan_module.straps(plan)
+    faults = []
+    for net in sorted(set(planned) | set(found["straps"])):
+        wires, shapes = sorted(found["straps"].get(net, [])), planned.get(net, [])
+        for layer, rect in sorted(set(shapes) - set(wires)):
+            faults.append(f"{net} {layer} strap {' '.join(map(um, rect))} missing")
+        for layer, rect in sorted(set(wires) - set(shapes)):
+            faults.append(f"{net} {layer} strap {' '.join(map(um, rect))} not in the plan")
+        if set(wires) == set(shapes) and len(wires) != len(shapes):
+            faults.append(f"{net} has {len(wires)} straps, plan {len(shapes)}")
+    counts = ", ".join(f"{net} {len(shapes)}" for net, shapes in sorted(planned.items()))
+    report.rule("plan straps", faults, f"{'/'.join(plan_module.STRAP_LAYERS)} special wires against the plan ({counts})")
+
+
+# =============================================================================
 # Scan chains
 # =============================================================================
 
@@ -583,6 +659,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, help="placed DEF")
     parser.add_argument("--netlist", default="build/synth/kohala_lzd.v", help="synthesized netlist")
     parser.add_argument("--settings", required=True, help="flow settings (Tcl)")
+    parser.add_argument("--pin-plan", default="flow/pin_plan.csv", help="committed pin plan")
     args = parser.parse_args()
 
     report = Report()
@@ -598,6 +675,9 @@ def main():
         check_macros(report, design, settings, cells)
         check_pins(report, design, settings, layers)
         check_layers(report, design, settings, layers)
+        plan_module, found, plan = read_plan_inputs(args.def_file, args.pin_plan)
+        for check in (check_plan_outline, check_plan_pins, check_plan_order, check_plan_straps):
+            check(report, plan_module, found, plan)
         check_chains(report, design, settings, cells)
     except CheckError as error:
         report.failed += 1
