@@ -13,6 +13,8 @@ import os
 import re
 import sys
 
+import pin_plan
+
 TOP = "kohala_lzd"
 MODES = {"func": ["core_clk", "cfg_clk"], "shift": ["scan_clk"]}
 CORNERS = {"slow": 0.63, "fast": 0.77}
@@ -380,6 +382,73 @@ def check_lef(args):
             f"supply shapes on {'/'.join(SUPPLY_LAYERS)}: {supplies}, OBS on M1 to M7 only")
 
 
+def lef_nm(values):
+    return tuple(round(value * pin_plan.PLAN_UNITS) for value in values)
+
+
+def shape_text(shapes):
+    return "; ".join(f"{layer} {' '.join(map(pin_plan.um, rect))}" for layer, rect in shapes)
+
+
+def read_plan(path):
+    try:
+        return pin_plan.read_plan(path)
+    except pin_plan.PlanError as error:
+        raise CheckError(str(error))
+
+
+def check_lef_plan(args):
+    macro, pins, _ = read_lef(args.lef)
+    plan = read_plan(args.pin_plan)
+    um = pin_plan.um
+    llx, lly, urx, ury = plan["die"]
+    size = lef_nm(float(value) for value in macro["SIZE"].split()[0::2])
+    require(size == (urx - llx, ury - lly),
+            f"SIZE {macro['SIZE']}, plan {um(urx - llx)} x {um(ury - lly)} um")
+
+    # LEF coordinates count from the die's lower-left corner.
+    faults = [f"{name} missing" for name in sorted(set(plan["pins"]) - set(pins))]
+    faults += [f"{name} not in the plan" for name in sorted(set(pins) - set(plan["pins"]))]
+    shapes = 0
+    for name in sorted(set(plan["pins"]) & set(pins)):
+        planned = plan["pins"][name]
+        expected = sorted((layer, (rect[0] - llx, rect[1] - lly, rect[2] - llx, rect[3] - lly))
+                          for layer, rect in map(pin_plan.absolute, planned["shapes"]))
+        found = sorted((layer, lef_nm(box)) for layer, boxes in pins[name]["shapes"].items() for box in boxes)
+        shapes += len(found)
+        kind = (pins[name].get("DIRECTION", "?"), pins[name].get("USE", "SIGNAL"))
+        if kind != (planned["direction"], planned["use"]):
+            faults.append(f"{name} is {' '.join(kind)}, plan {planned['direction']} {planned['use']}")
+        if found != expected and len(expected) == 1:
+            faults.append(f"{name} at {shape_text(found)}, plan {shape_text(expected)}")
+        elif found != expected:
+            faults.append(f"{name} has {len(set(expected) - set(found))} planned shapes missing, "
+                          f"{len(set(found) - set(expected))} not planned")
+    require(not faults, f"{len(faults)} pins off the plan: {'; '.join(faults[:3])}")
+    return f"SIZE {um(size[0])} x {um(size[1])} um and {len(pins)} pins with {shapes} shapes as planned"
+
+
+def check_lef_straps(args):
+    _, pins, _ = read_lef(args.lef)
+    plan = read_plan(args.pin_plan)
+    llx, lly = plan["die"][:2]
+    faults, counts = [], []
+    for name, straps in sorted(pin_plan.straps(plan).items()):
+        expected = sorted((layer, (rect[0] - llx, rect[1] - lly, rect[2] - llx, rect[3] - lly))
+                          for layer, rect in straps)
+        shapes = pins.get(name, {}).get("shapes", {})
+        found = sorted((layer, lef_nm(box)) for layer in SUPPLY_LAYERS for box in shapes.get(layer, []))
+        for layer, rect in sorted(set(expected) - set(found)):
+            faults.append(f"{name} {layer} strap {' '.join(map(pin_plan.um, rect))} missing")
+        for layer, rect in sorted(set(found) - set(expected)):
+            faults.append(f"{name} {layer} strap {' '.join(map(pin_plan.um, rect))} not in the plan")
+        if set(found) == set(expected) and len(found) != len(expected):
+            faults.append(f"{name} has {len(found)} straps, plan {len(expected)}")
+        counts.append(f"{name} {len(found)}")
+    require(counts and not faults, f"{len(faults)} straps off the plan: {'; '.join(faults[:3])}")
+    return f"{'/'.join(SUPPLY_LAYERS)} supply shapes as planned: {', '.join(counts)}"
+
+
 def check_liberty(mode, corner, args):
     path = getattr(args, f"{mode}_{corner}_lib")
     pins, arcs, setups, library, _ = read_liberty(path)
@@ -603,13 +672,15 @@ def main():
     parser.add_argument("--route-db", default="build/pnr/route.odb")
     parser.add_argument("--floorplan", default="flow/floorplan.tcl")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--pin-plan", default="flow/pin_plan.csv")
     for mode in MODES:
         parser.add_argument(f"--{mode}-constraints", default=f"constraints/{TOP}_{mode}.sdc")
     args = parser.parse_args()
     for option, name in {**VIEW_FILES, **INTERNAL_FILES}.items():
         setattr(args, option, getattr(args, option) or os.path.join(args.view_dir, name))
 
-    checks = [("files", check_files), ("lef", check_lef)]
+    checks = [("files", check_files), ("lef", check_lef), ("lef plan", check_lef_plan),
+              ("lef straps", check_lef_straps)]
     for mode in MODES:
         checks += [(f"{mode} {corner} lib", functools.partial(check_liberty, mode, corner)) for corner in CORNERS]
         checks += [(f"{mode} {corner} period", functools.partial(check_period, mode, corner)) for corner in CORNERS]
