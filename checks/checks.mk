@@ -44,8 +44,10 @@ KLAYOUT_PYTHON   ?= $(or $(PYTHON_EXE),python3)
 
 PIN_PLAN         ?= flow/pin_plan.csv
 PIN_PLAN_DEF     ?=
+LEF_A            ?=
+LEF_B            ?=
 
-.PHONY: scan-shift cell-check clock-check clear-bound pin-plan
+.PHONY: scan-shift cell-check clock-check clear-bound pin-plan lef-compare
 
 # =============================================================================
 # Scan shift
@@ -103,10 +105,14 @@ clear-bound:
 	PNR="$(PNR)" CLEAR_TIMEOUT=$(CLEAR_TIMEOUT) bash checks/clear_bound.sh $(CLEAR_DB) $(CHECK_DIR)/clear_bound
 
 # =============================================================================
-# Pin plan
+# Pin plan and LEF comparison
 # =============================================================================
 
 # The plan is committed, so it is written only from a DEF that is named.
 pin-plan:
 	@test -n "$(PIN_PLAN_DEF)" || { echo "PIN PLAN FAIL no PIN_PLAN_DEF given"; exit 1; }
 	$(PYTHON) checks/pin_plan.py $(PIN_PLAN_DEF) $(PIN_PLAN)
+
+lef-compare:
+	@test -n "$(LEF_A)" -a -n "$(LEF_B)" || { echo "LEF COMPARE FAIL LEF_A and LEF_B must be given"; exit 1; }
+	$(PYTHON) checks/compare_lef.py $(LEF_A) $(LEF_B)
