@@ -422,6 +422,17 @@ South  M5     scan_out                            Bits 0, 10 to 15 and 1 to 9   
 North  M5     core_clk, core_rst_n                West to east as listed           97.644 to 97.788
 =====  =====  ==================================  ===============================  ======================
 
+The outline, every pin with its direction, layer, shape and position, the
+order of the pins along each edge and the M8 and M9 straps of section 8 are
+held to the committed pin plan (``flow/pin_plan.csv``). The plan was written
+from the routed DEF of release 1.0, whose pins, outline and straps release 1.1
+kept, and a later release must keep them exactly to stay a drop-in at the chip.
+The floorplan check compares the placed or routed DEF with the plan, and the
+views check compares the LEF view's size, pin shapes and supply shapes with it.
+A pin moved by one track, two pins swapped, a missing strap or a wider outline
+fails both. The plan is written again only from a named DEF, by ``make pin-plan
+PIN_PLAN_DEF=<DEF>``.
+
 
 10. Hand-off views
 ==================
