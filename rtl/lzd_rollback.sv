@@ -43,8 +43,19 @@ module lzd_rollback (
   logic after_acked;
   logic before_expected;
 
-  function automatic logic ahead(input logic [7:0] distance);
-    return (distance != 8'd0) && !distance[7];
+  // A lies 1 to 127 sequences after B. The sign of A - B is taken from a
+  // magnitude compare of the low seven bits rather than from the borrow of
+  // a subtraction, which the retry port would otherwise ripple through.
+  function automatic logic ahead(input logic [7:0] a, input logic [7:0] b);
+    logic borrow;
+    logic same;
+    borrow = 1'b0;
+    same   = 1'b1;
+    for (int i = 6; i >= 0; i--) begin
+      borrow = borrow | (same & ~a[i] & b[i]);
+      same   = same & (a[i] ~^ b[i]);
+    end
+    return (a != b) && !(a[7] ^ b[7] ^ borrow);
   endfunction
 
   // Both bounds of the expected side are compared from registers, and
@@ -52,9 +63,9 @@ module lzd_rollback (
   logic before_current;
   logic before_succ;
 
-  assign after_acked     = ahead(retry_ack_seq - acked_next);
-  assign before_current  = ahead(expected_seq - retry_ack_seq);
-  assign before_succ     = ahead(expected_succ - retry_ack_seq);
+  assign after_acked     = ahead(retry_ack_seq, acked_next);
+  assign before_current  = ahead(expected_seq, retry_ack_seq);
+  assign before_succ     = ahead(expected_succ, retry_ack_seq);
   assign before_expected = flit_accept ? before_succ : before_current;
   assign ack_good_next   = retry_ack_valid && !replay_now && after_acked && before_expected;
 
