@@ -283,7 +283,7 @@ The crossings between cfg_clk and core_clk are these:
   write to HIST_SIZE is accepted only while the core is disabled and idle.
 * The sticky status bits and IDLE cross to cfg_clk through a two-stage
   synchronizer each.
-* A write to STATUS (release 1.1) crosses to core_clk as a toggle through a
+* A write to STATUS crosses to core_clk as a toggle through a
   two-stage synchronizer, with its bit mask as held data that the core uses in
   the cycle in which it sees the toggle change. The timing and the outcome at
   each reset are given in the Kohala-LZD Interface, sections 8 and 9.
