@@ -69,10 +69,21 @@ foreach port [lsort -unique $tie_ports] {
 }
 
 # =============================================================================
+# Spare cells
+# =============================================================================
+
+# Inserted after the tie repair, which would split their tie nets, and ahead
+# of the legal placement, which gives them their sites.
+source $flow_dir/spares.tcl
+
+# =============================================================================
 # Legal placement
 # =============================================================================
 
 detailed_placement
+foreach inst $spare_cells {
+  $inst setPlacementStatus FIRM
+}
 optimize_mirroring
 check_placement -verbose
 

@@ -152,6 +152,56 @@ set place_setup_margin 0
 set routing_adjustment 0.25
 
 # =============================================================================
+# Spare cells
+# =============================================================================
+
+# Cells of every group and their count, regular Vt. The kit's hold cells (HB)
+# are all fractional-drive cells, which the flow keeps from use, so a BUFx2
+# stands in as the hold delay, as in the hold repair.
+set spare_flavor       R
+set spare_group {
+                       {INVx2    2}
+                       {BUFx4    1}
+                       {BUFx2    1}
+                       {NAND2x1  2}
+                       {NOR2x1   2}
+                       {AOI22x1  1}
+                       {OAI22x1  1}
+                       {XOR2x1   1}
+                       {TIELOx1  1}
+                       {TIEHIx1  1}
+}
+set spare_tie_low      TIELOx1
+set spare_flop         SDFHx1
+
+# Largest step of the main grid, in um. Half the diagonal of a step is
+# 12.7 um, the reach from a group to any logic cell outside the channels. A
+# cell deep in a channel is reached from the group at its mouth, at most half
+# the channel across and the macro, halo and group clearance along.
+set spare_pitch        18.0
+set spare_reach        13.0
+set spare_channel_reach 38.0
+
+# Denser grid over the units where control fixes are most likely. A unit's
+# region is the box of the middle 80 % of its cells after global placement.
+# Each dense group holds the unit's count of spare flops.
+set spare_dense_pitch  6.5
+set spare_dense_share  0.8
+#                      unit                        flops
+set spare_dense_units {
+                       {u_regs                     4}
+                       {u_front_end.u_rollback     1}
+                       {u_back_end.u_egress        1}
+}
+
+# The group nearest to each single stage-valid flop holds a spare flop too.
+# The dense groups' spare flops nearest to the status synchronizers take
+# cfg_clk.
+set spare_flop_anchors {*valid$_*}
+set spare_cfg_anchors  {u_regs.g_status_sync*}
+set spare_cfg_flops    2
+
+# =============================================================================
 # Clock tree
 # =============================================================================
 
