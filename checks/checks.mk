@@ -82,6 +82,16 @@ clock-check:
 	  bash checks/check_clocks.sh $(CLOCK_DB) $(CHECK_DIR)/clocks
 
 # =============================================================================
+# Spare cells
+# =============================================================================
+
+SPARE_DEF        ?= $(PNR_DIR)/final.def
+
+.PHONY: spare-check
+spare-check:
+	$(PYTHON) checks/check_spares.py --def $(SPARE_DEF) --settings $(CHECK_SETTINGS)
+
+# =============================================================================
 # Hand-off views
 # =============================================================================
 
