@@ -47,8 +47,30 @@ def slvt_masters(text):
     return re.sub(r"^(\s*- \S+ \w+_ASAP7_75t_)R\b", r"\1SL", text, flags=re.M)
 
 
+# The first input on the first spare tie net leaves it for the first logic net
+# of two or more cell pins.
+def spare_retie(text):
+    nets = re.search(r"^NETS \d+ ;\n", text, re.M)
+    if not nets:
+        sys.exit("no NETS section")
+    tie = re.compile(r"^\s*- (spare_\S+_tie_low) [^;]*?(\( (spare_\S+) (\w+) \) )", re.M)
+    match = tie.search(text, nets.end())
+    if not match or "TIE" in match.group(3):
+        sys.exit("no spare input on a spare tie net")
+    moved = match.group(2)
+    text = text[:match.start(2)] + text[match.end(2):]
+    logic = re.compile(r"^\s*- ((?!spare_)\S+) (?=(?:\( (?!PIN )\S+ \S+ \) ){2,})", re.M)
+    target = logic.search(text, nets.end())
+    if not target:
+        sys.exit("no logic net")
+    print(f"spare-retie: {match.group(3)} {match.group(4)} moved from {match.group(1)} "
+          f"to {target.group(1)}")
+    return text[:target.end()] + moved + text[target.end():]
+
+
 DAMAGES = {"macro-orient": macro_orient, "pin-edge": pin_edge,
-           "hold-masters": hold_masters, "slvt-masters": slvt_masters}
+           "hold-masters": hold_masters, "slvt-masters": slvt_masters,
+           "spare-retie": spare_retie}
 
 
 # =============================================================================
