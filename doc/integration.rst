@@ -584,3 +584,129 @@ FF      61.5 ps       167.2 ps     12.0 ps  152.2 ps        88.5 ps   678 ps
 
 The toggle path holds six buffers that the ECO's hold repair added. The check is not part of release 1.1's
 release run, which was made before it was written.
+
+
+12. Spare cells
+===============
+
+From release 2.0 the block carries spare cells, so that a later fix can be made
+in the metal and via layers alone. The spares stand in groups, and every group
+is fixed in the layout before the clock tree is built. A spare gate has each
+input tied low by the tie cell of its own group and each output open. The gates
+and their tie nets are kept from the layout's repair steps. The spare flops are
+sinks of the core_clk or cfg_clk tree.
+
+12.1 Group
+----------
+
+Every group holds the cells of the table, all of regular threshold voltage.
+The kit's hold cells are all of fractional drive, which the flow never uses,
+so a BUFx2 stands in as the hold delay, as it does in the hold repair.
+
+===========  ======  ===========================================================
+Cell         Count   Use
+===========  ======  ===========================================================
+INVx2        2       Inversion
+BUFx4        1       Drive
+BUFx2        1       Hold delay, for example at a macro input
+NAND2x1      2       Any two-input function, with the inverters
+NOR2x1       2       Any two-input function, with the inverters
+AOI22x1      1       A select or a compare bit
+OAI22x1      1       A select or a compare bit
+XOR2x1       1       A compare or a parity bit
+TIELOx1      1       Holds every input of the group low
+TIEHIx1      1       A constant 1 for a fix, its output open
+SDFHx1       0 to 4  A new register bit (section 12.3)
+===========  ======  ===========================================================
+
+The cells of a group are named spare_GRID_ROW_COL_CELL_INDEX, where GRID is
+main, mouth or dense, ROW and COL count the group's place in its grid from the
+south-west, and INDEX counts the cells of one kind in the group (for example
+spare_main_03_05_NAND2x1_1). The tie net of the group is
+spare_GRID_ROW_COL_tie_low.
+
+12.2 Placement
+--------------
+
+The groups are placed after global placement, on three grids that the flow
+derives from the core, the macros and their 2 um halos, and the placed cells
+of the units. No group lies in a macro keep-out or in the channel between the
+facing pin edges of a macro pair. The table gives the grids.
+
+=======  ==========================================================  ===========  ======
+Grid     Area                                                        Step         Groups
+=======  ==========================================================  ===========  ======
+main     Boxes beside and between the two macro bands                18 um at     76
+                                                                     most
+mouth    At the mouth of each channel, centred two rows outside the  One a        8
+         edge of the band's keep-outs                                channel
+dense    Middle 80 % of the cells of the register unit (u_regs),     6.5 um       20
+         the rollback unit (u_front_end.u_rollback) and the egress
+         (u_back_end.u_egress)
+=======  ==========================================================  ===========  ======
+
+A dense group that would fall in a band moves to the nearest place outside it.
+The register unit's cells lie in the west channel of the south band, so its
+group stands just west of that band, beside the register port. The 104 groups
+hold 1,383 cells and 135.6 um2, 0.78 % of the other standard-cell area. Half
+the diagonal of an 18 um step is 12.7 um, so no logic cell outside the
+channels is further from the centre of a group. A cell deep in a channel is
+reached from the group at its mouth, within 38 um. The spare check holds the
+layout to 13 um and 38 um, and the figures of release 2.0 are given in the
+table of section 12.5.
+
+12.3 Spare flops
+----------------
+
+The 31 spare flops stand where control registers are, not one in every group.
+Each dense group holds one, the register unit's group holds four, and the group
+nearest to each single-bit stage-valid register holds one. Before the tree is
+built, the clock pin of each spare flop joins the ungated clock net at the
+output of its clock mux. The tree builder then gives it a leaf with no clock
+gate and no scheduled offset, so a new register bit meets the same clock as the
+registers without offset. Two of the register unit's spare flops, the two
+nearest to the status synchronizers, take cfg_clk, and the other 29 take
+core_clk. The spare flops count among the sinks of the clock figures of
+section 2.
+
+The spare flops are in no scan chain. Their D, SI and SE pins are tied low like
+every other spare input, so a fix can free any of them without touching a
+chain, and the chain lengths and the 987 shift cycles of section 6 stay as they
+are. In shift mode a spare flop is clocked by scan_clk like every register and
+loads 0. A spare flop that a fix brings into use is therefore not scanned until
+a later base revision stitches it.
+
+12.4 Fixes in metal
+-------------------
+
+A fix takes the complete group nearest to the logic that it changes. Each
+input that the fix uses is cut from the tie net and joined to its new net, and
+the output is joined to its loads. The router builds the tie net as one tree,
+so before an input is cut the fix must see that no other pin of the group
+hangs from it. A new register bit takes a spare flop with its clock already
+joined, and keeps SE and SI tied. The fixed layout is then read by ``make
+spare-check`` and the sign-off checks, and the groups that the fix used are no
+longer complete.
+
+12.5 Figures
+------------
+
+``make spare-check`` reads the routed DEF (SPARE_DEF names another) and fails
+unless every rule of the table holds. The figures are those of the release 2.0
+layout.
+
+================================================  ====================  =========
+Rule                                              Bound                 Release
+                                                                        2.0
+================================================  ====================  =========
+Complete groups                                   At least 95           104
+Spare inputs not on their own group's tie net     None                  0
+Spare outputs with a load                         None                  0
+Spares in a keep-out or channel                   None                  0
+Largest distance of a logic cell outside the      13.0 um               12.4 um
+channels to a group centre
+Largest distance of a logic cell in a channel to  38.0 um               36.8 um
+a group centre
+Spare flops whose clock passes a clock gate or    None                  0
+an offset buffer
+================================================  ====================  =========
