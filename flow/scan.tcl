@@ -60,47 +60,72 @@ proc scan_excluded {name} {
 # Chain stitching, run after a first global placement
 # =============================================================================
 
-# Each clock's scan flops are cut into its chains by location: vertical strips
-# of equal count, each chain running north on the west half of its strip and
-# back south on the east half, so both ends lie near the south edge.
+# The flops of both clocks are dealt into chains of near-equal length by
+# location: vertical strips, each chain running north on the west half of its
+# strip and back south on the east half, so both ends lie near the south edge.
+# The shared chain takes the cfg_clk flops first and its own strip of core_clk
+# flops behind a lockup latch.
 proc stitch_scan_chains {chain_file} {
   set block [ord::get_db_block]
+  lassign $::scan_chain_clocks main_clock shared_clock
+  set shared $::scan_shared_chain
 
+  # Scan flops by clock
   set domain [dict create]
-  set chains {}
-  foreach {clock count} $::scan_chain_clocks {
-    set flops {}
+  set flops  [dict create $main_clock {} $shared_clock {}]
+  foreach clock $::scan_chain_clocks {
     foreach cell [all_registers -clock $clock -edge_triggered -cells] {
       set inst [$block findInst [get_full_name $cell]]
-      if {![is_scan_flop $inst]} {
+      if {![is_scan_flop $inst] || [is_spare $inst]} {
         continue
       }
       if {[dict exists $domain [$inst getName]]} {
         error "scan flop [$inst getName] is clocked by $clock and [dict get $domain [$inst getName]]"
       }
       dict set domain [$inst getName] $clock
-      lappend flops $inst
-    }
-    foreach chain [order_by_location $flops $count] {
-      lappend chains [list $clock $chain]
+      dict lappend flops $clock $inst
     }
   }
-
   foreach inst [$block getInsts] {
-    if {[is_scan_flop $inst] && ![dict exists $domain [$inst getName]]} {
+    if {[is_scan_flop $inst] && ![is_spare $inst] && ![dict exists $domain [$inst getName]]} {
       error "scan flop [$inst getName] has no clock of a scan chain"
     }
   }
-  if {[llength $chains] != 16} {
-    error "expected 16 scan chains, made [llength $chains]"
+
+  # Chain lengths
+  set lead  [dict get $flops $shared_clock]
+  set total [expr {[llength [dict get $flops $main_clock]] + [llength $lead]}]
+  set strip_lengths {}
+  for {set index 0} {$index < $::scan_chain_count} {incr index} {
+    set length [expr {($index + 1) * $total / $::scan_chain_count - $index * $total / $::scan_chain_count}]
+    if {$index == $shared} {
+      set length [expr {$length - [llength $lead]}]
+    }
+    if {$length < 2} {
+      error "scan chain $index gets $length $main_clock flops"
+    }
+    lappend strip_lengths $length
   }
+
+  set strips [order_by_location [dict get $flops $main_clock] $strip_lengths]
+  set lead   [move_first_stage_from_end \
+    [lindex [order_by_location $lead [list [llength $lead]]] 0] $domain]
 
   set enable_net [[$block findBTerm $::scan_enable_port] getNet]
   set listing [open $chain_file w]
-  set index 0
-  foreach item $chains {
-    lassign $item clock chain
-    set chain [move_first_stage_from_end $chain $domain]
+  puts $listing "# Scan chains written by stitch_scan_chains (flow/scan.tcl)"
+  for {set index 0} {$index < $::scan_chain_count} {incr index} {
+    set chain [move_first_stage_from_end [lindex $strips $index] $domain]
+    set clock $main_clock
+    set lockup {}
+    if {$index == $shared} {
+      set lockup [insert_lockup $index [lindex $lead end] [lindex $chain 0]]
+      set chain  [concat $lead $chain]
+      set clock  $shared_clock+$main_clock
+    }
+    if {[llength $chain] > $::scan_chain_limit} {
+      error "scan chain $index holds [llength $chain] flops, above $::scan_chain_limit"
+    }
 
     set scan_in  [$block findBTerm "$::scan_in_port\[$index\]"]
     set scan_out [$block findBTerm "$::scan_out_port\[$index\]"]
@@ -113,6 +138,10 @@ proc stitch_scan_chains {chain_file} {
       [$inst findITerm SI] connect $net
       [$inst findITerm SE] connect $enable_net
       set net [output_net $inst]
+      if {$lockup ne {} && $inst eq [lindex $lead end]} {
+        [$lockup findITerm D] connect $net
+        set net [output_net $lockup Q]
+      }
     }
     set tie_net [$scan_out getNet]
     $scan_out disconnect
@@ -124,11 +153,46 @@ proc stitch_scan_chains {chain_file} {
     puts $listing "chain $index $clock [llength $chain]"
     foreach inst $chain {
       puts $listing "  [$inst getName]"
+      if {$lockup ne {} && $inst eq [lindex $lead end]} {
+        puts $listing "  lockup [$lockup getName]"
+      }
     }
-    puts [format "Scan: chain %2d  %-8s %5d flops" $index $clock [llength $chain]]
-    incr index
+    puts [format "Scan: chain %2d  %-18s %5d flops" $index $clock [llength $chain]]
   }
   close $listing
+}
+
+# The latch sits between the two flops that it joins and takes its clock from
+# the leaf net of the cfg_clk flop before it, so that it holds that flop's
+# data for half a cycle whatever the skew between the two trees.
+proc insert_lockup {index before after} {
+  set block  [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::scan_lockup_cell]
+  if {$master eq "NULL"} {
+    error "lockup cell $::scan_lockup_cell is not in the libraries"
+  }
+  set clock_net [[$before findITerm CLK] getNet]
+  if {$clock_net eq "NULL"} {
+    error "scan flop [$before getName] has no clock net"
+  }
+  set latch [odb::dbInst_create $block $master scan_lockup_$index]
+  [$latch findITerm CLK] connect $clock_net
+
+  set first  [$before getBBox]
+  set second [$after getBBox]
+  $latch setLocation [expr {([$first xMin] + [$second xMin]) / 2}] \
+    [expr {([$first yMin] + [$second yMin]) / 2}]
+  $latch setPlacementStatus PLACED
+  return $latch
+}
+
+proc is_spare {inst} {
+  foreach pattern $::scan_spare_cells {
+    if {[string match $pattern [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
 }
 
 proc is_scan_flop {inst} {
@@ -136,7 +200,7 @@ proc is_scan_flop {inst} {
   return [expr {[$master findMTerm SI] ne "NULL" && [$master findMTerm SE] ne "NULL"}]
 }
 
-proc order_by_location {flops count} {
+proc order_by_location {flops lengths} {
   set located {}
   foreach inst $flops {
     set box [$inst getBBox]
@@ -145,11 +209,10 @@ proc order_by_location {flops count} {
   }
   set located [lsort -integer -index 1 $located]
 
-  set total [llength $located]
   set chains {}
   set start 0
-  for {set chain 0} {$chain < $count} {incr chain} {
-    set end   [expr {($chain + 1) * $total / $count}]
+  foreach length $lengths {
+    set end   [expr {$start + $length}]
     set strip [lrange $located $start [expr {$end - 1}]]
     set half  [expr {([llength $strip] + 1) / 2}]
     set north [lsort -integer -increasing -index 2 [lrange $strip 0 [expr {$half - 1}]]]
@@ -160,6 +223,9 @@ proc order_by_location {flops count} {
     }
     lappend chains $order
     set start $end
+  }
+  if {$start != [llength $located]} {
+    error "[llength $located] flops dealt into chains of $start"
   }
   return $chains
 }
@@ -201,8 +267,8 @@ proc is_first_stage {inst domain} {
   return [expr {[dict exists $domain $source] && [dict get $domain $source] ne $clock}]
 }
 
-proc output_net {inst} {
-  set iterm [$inst findITerm QN]
+proc output_net {inst {pin QN}} {
+  set iterm [$inst findITerm $pin]
   set net   [$iterm getNet]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create [ord::get_db_block] "[$inst getName]_scan_out"]

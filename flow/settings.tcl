@@ -133,12 +133,21 @@ set top_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 # Scan
 # =============================================================================
 
-set scan_chain_clocks  {core_clk 15 cfg_clk 1}
+# The chains share out the flops of both clocks evenly. The cfg_clk flops
+# lead the last chain, and a lockup latch on their own leaf clock hands over
+# to the core_clk flops behind them. The limit leaves two of the 987 shift
+# cycles free for flops added by a later ECO.
+set scan_chain_count   16
+set scan_chain_clocks  {core_clk cfg_clk}
+set scan_shared_chain  15
+set scan_chain_limit   985
+set scan_lockup_cell   DLLx1_ASAP7_75t_R
 set scan_enable_port   scan_en
 set scan_in_port       scan_in
 set scan_out_port      scan_out
 set scan_flop_map      {DFFHQNx1 SDFHx1 DFFHQNx2 SDFHx2 DFFHQNx3 SDFHx3}
 set scan_exclude       {*reset_sync*}
+set scan_spare_cells   {spare_*}
 set sync_first_stage   {*sync_stage1*}
 
 # =============================================================================
