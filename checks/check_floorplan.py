@@ -23,7 +23,9 @@ PIN_EDGES = [
 CLOCK_PORTS = ["core_clk", "cfg_clk"]
 PLAN_UTILIZATION = 60.0
 PLAN_ASPECT = 1.25
-PLAN_CHAINS = {"core_clk": 15, "cfg_clk": 1}
+PLAN_CHAINS = 16
+PLAN_SHARED_CHAIN = 15
+PLAN_CHAIN_LIMIT = 985
 TOP_SIGNAL_LAYER = "M7"
 UTILIZATION_TOLERANCE = 1.0
 ASPECT_TOLERANCE = 0.002
@@ -34,7 +36,8 @@ SOUTH_ORIENTS = ["S", "FS"]
 
 SETTINGS = ["tech_lef", "cell_lefs", "macro_lefs", "core_utilization", "die_aspect",
             "core_margin", "macro_master", "macro_halo", "channel_width",
-            "scan_chain_clocks", "scan_exclude", "sync_first_stage",
+            "scan_chain_count", "scan_chain_clocks", "scan_shared_chain", "scan_chain_limit",
+            "scan_lockup_cell", "scan_exclude", "scan_spare_cells", "sync_first_stage",
             "scan_in_port", "scan_out_port", "signal_layers", "clock_layers",
             "supply_pin_layers", "power_net", "ground_net"]
 
@@ -253,10 +256,13 @@ def check_settings(report, settings):
         faults.append(f"core_utilization is {one(settings, 'core_utilization')}, plan {PLAN_UTILIZATION:.0f}")
     if one(settings, "die_aspect", float) != PLAN_ASPECT:
         faults.append(f"die_aspect is {one(settings, 'die_aspect')}, plan {PLAN_ASPECT}")
-    chain_clocks = settings["scan_chain_clocks"]
-    chains = {chain_clocks[i]: int(chain_clocks[i + 1]) for i in range(0, len(chain_clocks), 2)}
-    if chains != PLAN_CHAINS:
-        faults.append(f"scan_chain_clocks is {chains}, plan {PLAN_CHAINS}")
+    plan = {"scan_chain_count": PLAN_CHAINS, "scan_shared_chain": PLAN_SHARED_CHAIN,
+            "scan_chain_limit": PLAN_CHAIN_LIMIT}
+    for name, value in plan.items():
+        if one(settings, name, int) != value:
+            faults.append(f"{name} is {one(settings, name)}, plan {value}")
+    if settings["scan_chain_clocks"] != CLOCK_PORTS:
+        faults.append(f"scan_chain_clocks is {settings['scan_chain_clocks']}, plan {CLOCK_PORTS}")
     report.rule("settings", faults, "utilization, aspect and chains as planned")
 
 
@@ -432,8 +438,13 @@ def check_layers(report, design, settings, layers):
 # =============================================================================
 
 def check_chains(report, design, settings, cells):
-    chain_clocks = settings["scan_chain_clocks"]
-    expected = {chain_clocks[i]: int(chain_clocks[i + 1]) for i in range(0, len(chain_clocks), 2)}
+    if len(settings["scan_chain_clocks"]) != 2:
+        raise CheckError(f"scan_chain_clocks is not two clocks: {settings['scan_chain_clocks']}")
+    main_clock, shared_clock = settings["scan_chain_clocks"]
+    count = one(settings, "scan_chain_count", int)
+    shared = one(settings, "scan_shared_chain", int)
+    limit = one(settings, "scan_chain_limit", int)
+    lockup_cell = one(settings, "scan_lockup_cell")
     scan_in, scan_out = one(settings, "scan_in_port"), one(settings, "scan_out_port")
     components = design["components"]
 
@@ -509,8 +520,18 @@ def check_chains(report, design, settings, cells):
                     stack.append((pins_of[source][pin], depth + 1))
         return {clock for clock in reached if clock in CLOCK_PORTS}
 
+    def is_spare(inst):
+        return any(fnmatch.fnmatchcase(inst, pattern) for pattern in settings["scan_spare_cells"])
+
     scan_flops = {name for name, c in components.items()
-                  if {"SI", "SE"} <= set(cells[c["master"]]["pins"])}
+                  if {"SI", "SE"} <= set(cells[c["master"]]["pins"]) and not is_spare(name)}
+    spare_flops = {name for name, c in components.items()
+                   if {"SI", "SE"} <= set(cells[c["master"]]["pins"]) and is_spare(name)}
+    lockups = {name for name, c in components.items() if c["master"] == lockup_cell}
+
+    # Chain tracing
+    # A chain runs from each scan input through scan inputs (SI) of flops and
+    # data inputs (D) of lockup latches, buffers aside, to its scan output.
     chains = []
     faults = []
     on_chain = set()
@@ -521,10 +542,16 @@ def check_chains(report, design, settings, cells):
         chain = []
         ended = False
         while net is not None:
-            successors = [inst for inst, pin in follow(net) if pin == "SI" and inst in scan_flops]
+            reached = follow(net)
+            successors = [inst for inst, pin in reached
+                          if (pin == "SI" and inst in scan_flops) or (pin == "D" and inst in lockups)]
             if chain and reaches_port(net, port):
                 ended = not successors
                 break
+            if not successors:
+                spares = [inst for inst, pin in reached if pin == "SI" and inst in spare_flops]
+                if spares:
+                    faults.append(f"chain {index} runs through spare cell {spares[0]}")
             if len(successors) != 1:
                 break
             inst = successors[0]
@@ -533,45 +560,70 @@ def check_chains(report, design, settings, cells):
                 break
             chain.append(inst)
             on_chain.add(inst)
-            net = pins_of[inst].get("QN")
+            net = pins_of[inst].get("QN" if inst in scan_flops else "Q")
         if not ended:
             faults.append(f"chain {index} from {scan_in}[{index}] does not reach {port} "
-                          f"({len(chain)} flops traced)")
+                          f"({len(chain)} cells traced)")
         chains.append(chain)
         index += 1
 
-    lengths = defaultdict(list)
+    # Makeup of each chain
+    # The shared chain holds its cfg_clk flops, one lockup latch on cfg_clk and
+    # then core_clk flops. Every other chain holds core_clk flops alone.
     excluded = settings["scan_exclude"]
     first_stage = settings["sync_first_stage"]
+    lengths = []
+    shared_makeup = ""
     for number, chain in enumerate(chains):
-        clocks = set()
+        makeup = []
         for inst in chain:
             found = clocks_of(inst)
             if len(found) != 1:
                 faults.append(f"{inst} on chain {number} has clocks {sorted(found) or 'none'}")
-            clocks |= found
+            kind = "lockup" if inst in lockups else "flop"
+            clock = "+".join(sorted(found))
+            if makeup and makeup[-1][:2] == [kind, clock]:
+                makeup[-1][2] += 1
+            else:
+                makeup.append([kind, clock, 1])
             if any(fnmatch.fnmatchcase(inst, pattern) for pattern in excluded):
                 faults.append(f"{inst} on chain {number} is excluded from scan")
-        if len(clocks) > 1:
-            faults.append(f"chain {number} mixes {sorted(clocks)}")
-        if len(clocks) == 1:
-            lengths[clocks.pop()].append(len(chain))
-        if chain and any(fnmatch.fnmatchcase(chain[-1], pattern) for pattern in first_stage):
-            faults.append(f"chain {number} ends on synchronizer first stage {chain[-1]}")
+        runs = [(kind, clock) for kind, clock, _ in makeup]
+        held = ", ".join(f"{size} {clock or 'unclocked'} {kind}{'s' if size > 1 else ''}"
+                         for kind, clock, size in makeup)
+        if number == shared:
+            plan = [("flop", shared_clock), ("lockup", shared_clock), ("flop", main_clock)]
+            shared_makeup = held
+        else:
+            plan = [("flop", main_clock)]
+        lockup_runs = [size for kind, _, size in makeup if kind == "lockup"]
+        if chain and (runs != plan or lockup_runs not in ([], [1])):
+            faults.append(f"chain {number} holds {held}; planned "
+                          + ", ".join(f"{clock} {kind}s" if kind == "flop" else f"one {clock} {kind}"
+                                      for kind, clock in plan))
+        flops = [inst for inst in chain if inst in scan_flops]
+        lengths.append(len(flops))
+        if len(flops) > limit:
+            faults.append(f"chain {number} holds {len(flops)} flops, above the limit of {limit}")
+        if flops and any(fnmatch.fnmatchcase(flops[-1], pattern) for pattern in first_stage):
+            faults.append(f"chain {number} ends on synchronizer first stage {flops[-1]}")
+
     missing = scan_flops - on_chain
     if missing:
         faults.append(f"{len(missing)} scan flops on no chain, such as {sorted(missing)[0]}")
-    for clock, count in expected.items():
-        if len(lengths[clock]) != count:
-            faults.append(f"{len(lengths[clock])} chains of {clock}, expected {count}")
-        elif count > 1:
-            mean = sum(lengths[clock]) / count
-            if max(lengths[clock]) - min(lengths[clock]) > CHAIN_BALANCE * mean:
-                faults.append(f"{clock} chains range {min(lengths[clock])} to {max(lengths[clock])} flops")
-    if len(chains) != sum(expected.values()):
-        faults.append(f"{len(chains)} chains, expected {sum(expected.values())}")
-    summary = ", ".join(f"{clock} {len(v)} chains of {min(v)} to {max(v)}" for clock, v in sorted(lengths.items()) if v)
-    report.rule("scan chains", faults, f"{len(on_chain)} flops; {summary or 'no chains'}")
+    loose = lockups - on_chain
+    if loose:
+        faults.append(f"{len(loose)} {lockup_cell} cells on no chain, such as {sorted(loose)[0]}")
+    if len(chains) != count:
+        faults.append(f"{len(chains)} chains, expected {count}")
+    elif lengths:
+        mean = sum(lengths) / len(lengths)
+        if max(lengths) - min(lengths) > CHAIN_BALANCE * mean:
+            faults.append(f"chains range {min(lengths)} to {max(lengths)} flops")
+    summary = (f"{len(on_chain - lockups)} flops in {len(chains)} chains of "
+               f"{min(lengths, default=0)} to {max(lengths, default=0)} (limit {limit}); "
+               f"chain {shared} {shared_makeup or 'empty'}; {len(spare_flops)} spare flops")
+    report.rule("scan chains", faults, summary)
 
 
 # =============================================================================
