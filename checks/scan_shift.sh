@@ -15,6 +15,7 @@ chains="${2:-build/pnr/scan_chains.txt}"
 work="${3:-build/checks/scan_shift}"
 limit="${SCAN_TIMEOUT:-1800}"
 shift_count="${SCAN_SHIFT_COUNT:-}"
+settings=flow/settings.tcl
 cells="${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/verilog/stdcell"
 top=scan_shift_tb
 
@@ -25,6 +26,20 @@ top=scan_shift_tb
 [ -s "$chains" ]  || fail "no chain list $chains"
 [ -d "$cells" ]   || fail "no cell models in $cells"
 [[ "$shift_count" =~ ^[1-9][0-9]*$ ]] || fail "no shift count of the test sequence (SCAN_SHIFT_COUNT)"
+
+chain_limit=$(printf 'source %s\nputs "$scan_chain_limit $scan_lockup_cell"\n' "$settings" | env -u FLOW_HOOKS tclsh 2>&1)
+read -r chain_limit lockup_cell <<< "$chain_limit"
+[[ "$chain_limit" =~ ^[1-9][0-9]*$ && -n "$lockup_cell" ]] \
+  || fail "no chain limit and lockup cell in $settings"
+
+# A chain longer than the limit leaves no room for ECO flops, and one longer
+# than the shift is loaded out of step, which a shift of each chain's own
+# length would not see.
+too_long=$(awk -v limit="$chain_limit" -v shifts="$shift_count" '
+  $1 == "chain" && $4 + 0 > limit { printf "chain %s holds %s flops, above the limit of %s\n", $2, $4, limit }
+  $1 == "chain" && $4 + 0 > shifts { printf "chain %s holds %s flops, more than the %s shift cycles\n", $2, $4, shifts }
+  ' "$chains" | head -n 1)
+[ -z "$too_long" ] || fail "$too_long ($chains)"
 
 FOURSTATE_SIM="${FOURSTATE_SIM:-}"
 [ -n "${FOURSTATE_SIM// /}" ] || fail "no simulator command"
@@ -41,11 +56,12 @@ echo "chains  $chains"
 # to the flop before it, which gives the inversion at every flop. The kit
 # models only the regular threshold cells, so the low and super-low ones are
 # copies under their own names.
-python3 - "$netlist" "$chains" "$work" "$cells" "$shift_count" <<'PY' || fail "cannot trace the chains of $netlist against $chains"
+python3 - "$netlist" "$chains" "$work" "$cells" "$shift_count" "$chain_limit" "$lockup_cell" <<'PY' || fail "cannot trace the chains of $netlist against $chains"
 import os, re, sys
 
 netlist, chain_path, work, cells = sys.argv[1:5]
-shift_count = int(sys.argv[5])
+shift_count, chain_limit = int(sys.argv[5]), int(sys.argv[6])
+lockup_cell = sys.argv[7]
 CHAINS = 16
 OUTPUTS = {"Y", "QN", "Q", "GCLK", "CON", "SN", "H", "L"}
 
@@ -59,16 +75,22 @@ def verilog_name(name):
 
 
 # Chain list
+# A lockup line names the latch between the flop above it and the one below.
 chains, chain = [], None
 for line in open(chain_path):
     fields = line.split()
-    if not fields:
+    if not fields or fields[0].startswith("#"):
         continue
-    if fields[0] == "chain":
-        chain = {"index": int(fields[1]), "clock": fields[2], "length": int(fields[3]), "flops": []}
+    if fields[0] == "chain" and len(fields) == 4:
+        chain = {"index": int(fields[1]), "clock": fields[2], "length": int(fields[3]),
+                 "flops": [], "lockups": {}}
         chains.append(chain)
-    elif chain is None or len(fields) != 1:
+    elif chain is None or len(fields) not in (1, 2) or (len(fields) == 2 and fields[0] != "lockup"):
         sys.exit(f"unexpected line in {chain_path}: {line.rstrip()}")
+    elif len(fields) == 2:
+        if not chain["flops"]:
+            sys.exit(f"chain {chain['index']} starts with a lockup latch")
+        chain["lockups"][len(chain["flops"])] = re.sub(r"\\(.)", r"\1", fields[1])
     else:
         chain["flops"].append(re.sub(r"\\(.)", r"\1", fields[0]))
 if [c["index"] for c in chains] != list(range(CHAINS)):
@@ -77,11 +99,11 @@ for c in chains:
     if len(c["flops"]) != c["length"] or c["length"] < 2:
         sys.exit(f"chain {c['index']} lists {len(c['flops'])} flops, its header says {c['length']}")
 
-# A chain longer than the test sequence's shift is loaded and unloaded out of
-# step, which a shift of each chain's own length would not see.
 for c in chains:
     if c["length"] > shift_count:
         sys.exit(f"chain {c['index']} holds {c['length']} flops, more than the {shift_count} cycles that the test sequence shifts")
+    if c["length"] > chain_limit:
+        sys.exit(f"chain {c['index']} holds {c['length']} flops, more than the limit of {chain_limit}")
 
 # Netlist connections
 text = open(netlist).read()
@@ -101,7 +123,7 @@ for left, right in re.findall(r"^\s*assign\s+(.*?)\s*=\s*(.*?)\s*;", text, re.M)
     alias[net_name(left)] = net_name(right)
 
 
-def trace(net, source_flop, source_port):
+def trace(net, source_flop, source_port, lockup=None):
     inverted = 0
     for _ in range(1000):
         if net == source_port:
@@ -114,7 +136,12 @@ def trace(net, source_flop, source_port):
         name, pin = driver[net]
         master = masters[name]
         if name == source_flop and pin == "QN":
+            if lockup is not None:
+                raise SystemExit(f"lockup latch {lockup} is missing before the flop after {source_flop}")
             return inverted
+        if name == lockup and master == lockup_cell and pin == "Q":
+            net, lockup = pins[name]["D"], None
+            continue
         if re.match(r"(BUF|HB)\w*x", master):
             net = pins[name]["A"]
         elif re.match(r"(INV|CKINVDC)\w*x", master):
@@ -133,7 +160,8 @@ for c in chains:
             sys.exit(f"chain {index}: flop {flop} is not in {netlist}")
         if not masters[flop].startswith("SDFH"):
             sys.exit(f"chain {index}: flop {flop} is a {masters[flop]}, not an inverting scan flop")
-        path = trace(pins[flop]["SI"], previous, f"scan_in[{index}]" if previous is None else None)
+        path = trace(pins[flop]["SI"], previous, f"scan_in[{index}]" if previous is None else None,
+                     c["lockups"].get(position))
         polarity ^= path ^ 1
         bits.append(polarity)
         probes.append(f"  assign state[{index}][{position}] = scan_shift_tb.dut.{verilog_name(flop)}.QN;")
@@ -150,6 +178,7 @@ def vector(bits):
 with open(os.path.join(work, "scan_shift_chains.sv"), "w") as out:
     out.write("package scan_shift_chain_pkg;\n")
     out.write(f"  localparam int CHAINS = {CHAINS};\n  localparam int MAX_LENGTH = {longest};\n")
+    out.write(f"  localparam int SHIFT_COUNT = {shift_count};\n")
     out.write("  localparam int LENGTH [CHAINS] = '{%s};\n" % ", ".join(map(str, lengths)))
     out.write("  localparam logic [CHAINS-1:0] OUT_INVERT = %d'b%s;\n"
               % (CHAINS, "".join(str(bit) for bit in reversed(out_invert))))
@@ -181,7 +210,8 @@ lines = ["-v " + path for path in library]
 lines += ["tb/models/fakeregfile_128x64.sv", netlist,
           os.path.join(work, "scan_shift_chains.sv"), "tb/scan_shift_tb.sv"]
 open(os.path.join(work, "files.f"), "w").write("\n".join(lines) + "\n")
-print(f"traced {len(chains)} chains, {sum(lengths)} flops, longest {longest}")
+lockups = sum(len(c["lockups"]) for c in chains)
+print(f"traced {len(chains)} chains, {sum(lengths)} flops and {lockups} lockup latches, longest {longest}")
 PY
 
 # =============================================================================

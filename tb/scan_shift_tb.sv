@@ -9,7 +9,8 @@ module scan_shift_tb;
   import scan_shift_chain_pkg::*;
 
   localparam real HALF_PERIOD = 5.0;
-  localparam int  SHIFTS      = 2 * MAX_LENGTH + 64;
+  // Two loads of the test sequence: the second shifts the first pattern out.
+  localparam int  SHIFTS      = 2 * SHIFT_COUNT;
   localparam int  REPORTS     = 4;
 
   logic              scan_clk = 1'b0;
@@ -124,7 +125,7 @@ module scan_shift_tb;
                OUT_INVERT[c] ? "inverted" : "true    ", errors[c]);
     end
     if (total_errors == 0) begin
-      $display("SCAN PASS %0d chains, %0d shifts", CHAINS, SHIFTS);
+      $display("SCAN PASS %0d chains, %0d shifts (two loads of %0d)", CHAINS, SHIFTS, SHIFT_COUNT);
     end else begin
       $display("SCAN FAIL %0d errors", total_errors);
     end
