@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # -----------------------------------------------------------------------------
-# long_chain.py   One scan chain made longer than the shift
+# long_chain.py   One scan chain made longer than its limit
 # -----------------------------------------------------------------------------
 
 import argparse
@@ -8,25 +8,39 @@ import os
 import re
 import sys
 
-# The first flop of one chain is moved to the end of a 987-flop chain, in the
-# netlist and in the chain list alike, so the chains still trace and still
-# shift, but one of them holds 988 flops.
-TARGET_LENGTH = 987
+# The first flops of one core_clk chain are moved to the end of the longest
+# other core_clk chain, in the netlist and in the chain list alike, so the
+# chains still trace and still shift, but one of them holds 986 flops, one
+# above the limit of 985.
+TARGET_LENGTH = 986
 OUTPUTS = {"Y", "QN", "Q"}
 
 
 def read_chains(path):
-    chains, chain = [], None
+    chains, chain, comments = [], None, []
     for line in open(path):
         fields = line.split()
         if not fields:
             continue
-        if fields[0] == "chain":
-            chain = {"header": fields, "flops": []}
+        if fields[0].startswith("#"):
+            comments.append(line)
+        elif fields[0] == "chain":
+            chain = {"header": fields, "flops": [], "lockups": {}}
             chains.append(chain)
+        elif fields[0] == "lockup":
+            chain["lockups"][len(chain["flops"])] = fields[1]
         else:
             chain["flops"].append(fields[0])
-    return chains
+    return comments, chains
+
+
+def chain_lines(chain):
+    lines = [" ".join(chain["header"]) + "\n"]
+    for position, flop in enumerate(chain["flops"]):
+        if position in chain["lockups"]:
+            lines.append(f"  lockup {chain['lockups'][position]}\n")
+        lines.append(f"  {flop}\n")
+    return "".join(lines)
 
 
 def plain(name):
@@ -91,19 +105,25 @@ def main():
     parser.add_argument("chains")
     args = parser.parse_args()
 
-    chains = read_chains(args.chains)
-    long_index = next(index for index, chain in enumerate(chains)
-                      if len(chain["flops"]) == TARGET_LENGTH and chain["header"][2] == "core_clk")
-    donor_index = next(index for index, chain in enumerate(chains)
-                       if index != long_index and chain["header"][2] == chains[long_index]["header"][2])
+    comments, chains = read_chains(args.chains)
+    plain_chains = [index for index, chain in enumerate(chains)
+                    if chain["header"][2] == "core_clk" and not chain["lockups"]]
+    if len(plain_chains) < 2:
+        sys.exit(f"{args.chains} has fewer than two core_clk chains without a lockup latch")
+    long_index = max(plain_chains, key=lambda index: len(chains[index]["flops"]))
+    donor_index = next(index for index in plain_chains if index != long_index)
     long_chain, donor = chains[long_index], chains[donor_index]
+    count = TARGET_LENGTH - len(long_chain["flops"])
+    if count < 1 or count + 2 > len(donor["flops"]):
+        sys.exit(f"chains {long_index} and {donor_index} cannot make a chain of {TARGET_LENGTH}")
     last = plain(long_chain["flops"][-1])
     moved = plain(donor["flops"][0])
-    second = plain(donor["flops"][1])
+    moved_last = plain(donor["flops"][count - 1])
+    second = plain(donor["flops"][count])
 
     text = open(args.netlist).read()
     last_out = pin_net(text, last, "QN")
-    moved_out = pin_net(text, moved, "QN")
+    moved_out = pin_net(text, moved_last, "QN")
     donor_in = pin_net(text, moved, "SI")
     output_buffer = reader_towards(text, f"scan_out[{long_index}]", last_out)
 
@@ -117,20 +137,20 @@ def main():
         text = set_pin(text, output_buffer, "A", moved_out)
     text = set_pin(text, second, "SI", donor_in)
 
-    long_chain["flops"].append(donor["flops"].pop(0))
+    long_chain["flops"] += donor["flops"][:count]
+    del donor["flops"][:count]
     for chain in (long_chain, donor):
         chain["header"][3] = str(len(chain["flops"]))
 
     # Written beside and renamed, so that a linked or shared file is never
     # overwritten.
     for path, content in ((args.netlist, text),
-                          (args.chains, "".join(" ".join(chain["header"]) + "\n"
-                                                + "".join(f"  {flop}\n" for flop in chain["flops"])
-                                                for chain in chains))):
+                          (args.chains, "".join(comments) + "".join(chain_lines(chain) for chain in chains))):
         with open(path + ".damaged", "w") as out:
             out.write(content)
         os.replace(path + ".damaged", path)
-    print(f"chain {long_index} now holds {len(long_chain['flops'])} flops, with {moved} moved from chain {donor_index}")
+    print(f"chain {long_index} now holds {len(long_chain['flops'])} flops, with {count} flops from {moved} on "
+          f"moved from chain {donor_index}")
     return 0
 
 
