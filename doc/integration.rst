@@ -186,41 +186,44 @@ scan_out[15:0], all on the south edge (section 9). The functional port budgets
 also bind in shift mode, where the shift constraints time those ports against
 scan_clk or cut them with a written reason.
 
-Chain k runs from scan_in[k] to scan_out[k]. Fifteen chains hold the core_clk
-registers and one the cfg_clk registers. The table gives the chains of release
-1.0 (the layout of run route-4, 14,865 flops) and of release 1.1, whose ECO
-adds ten flops (14,875). The chains are stitched by location after placement,
-and the netlist view gives the order of the flops in each chain. The ASAP7 scan
-flop has only an inverted output, so the netlist also gives where a chain
-inverts its data.
+Chain k runs from scan_in[k] to scan_out[k]. The registers of both clocks are
+shared out evenly over the 16 chains. Chains 0 to 14 hold core_clk registers
+only. Chain 15 holds the cfg_clk registers first and core_clk registers behind
+them, joined by a lockup latch (DLLx1, transparent while its clock is low). The
+latch is clocked from the clock net of the last cfg_clk flop, so it holds that
+flop's data through the high phase of scan_clk, and the first core_clk flop
+takes it at the next rising edge whatever the skew between the two clock trees.
+The latch does not invert and takes no shift cycle.
 
-======================================  ================  ===========  ===========
-Chains                                  Functional clock  Release 1.0  Release 1.1
-======================================  ================  ===========  ===========
-0, 3, 6                                 core_clk          986          987
-9, 12                                   core_clk          986          986
-1, 2, 4, 5, 7, 8, 10, 11, 13, 14        core_clk          987          987
-15                                      cfg_clk           65           72
-======================================  ================  ===========  ===========
+No chain may hold more than 985 flops, which leaves two of the 987 shift cycles
+of the test sequence for flops that a later ECO adds. The chains are stitched by
+location after placement, and the netlist view gives the order of the flops in
+each chain. The ASAP7 scan flop has only an inverted output, so the netlist
+also gives where a chain inverts its data.
 
-The ECO of release 1.1 puts each new core_clk flop into a chain of 986 flops,
-one a chain, so that no chain outgrows the 987 shift cycles of the test
-sequence: the second stage of clear_sync into chain 0, clear_seen into chain 3
-and the first stage of clear_sync into chain 6, each in the middle of its chain.
-The seven new cfg_clk flops (clear_toggle and clear_mask) join chain 15. The
-test sequence below is unchanged.
+The table gives the chains of release 2.0 on a layout of the working tree,
+14,883 flops and one latch. In release 1.1 the 15 core_clk chains held up to 987
+flops, and chain 15 held the 72 cfg_clk flops alone.
 
-The reset synchronizers, the ENABLE register and the 16 history macros are in
-no chain. The macro read data is therefore unknown at capture and must be
-masked in the patterns. A test runs as follows:
+======================================  ========================================  =====
+Chains                                  Registers                                 Flops
+======================================  ========================================  =====
+0 to 4, 6 to 9, 11 to 14                core_clk                                  930
+5, 10                                   core_clk                                  931
+15                                      72 cfg_clk, lockup latch, 859 core_clk    931
+======================================  ========================================  =====
+
+The reset synchronizers, the ENABLE register, the spare cells and the 16
+history macros are in no chain. The macro read data is therefore unknown at
+capture and must be masked in the patterns. A test runs as follows:
 
 1. With core_clk, cfg_clk and scan_clk low, set scan_mode to 1, and hold
    core_rst_n and cfg_rst_n at 1. The clock mux is a plain AND-OR select, so
    scan_mode must change only while the clocks at both of its inputs are low,
    to avoid a clock glitch.
 2. Set scan_en to 1 and shift for 987 scan_clk cycles, at 100 MHz at most, to
-   load every chain. The shorter chains are padded at the head of their
-   pattern.
+   load every chain. Every chain is shorter than the shift, so each pattern is
+   padded at its head.
 3. Set scan_en to 0 and give one scan_clk pulse to capture. The clock gates
    then follow the stage load enables as in functional mode.
 4. Set scan_en to 1 and shift the result out on scan_out while the next pattern
