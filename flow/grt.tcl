@@ -30,8 +30,13 @@ proc port_pin_location {bterm inset} {
   return [list $x $y]
 }
 
+# A scan input also gets a delay cell behind its port buffer, or at the pin
+# where its loads were buffers already. The buffer is kept from repair only
+# once the delay cell stands, because a kept driver refuses a new load.
 set port_buffers 0
-foreach bterm [[ord::get_db_block] getBTerms] {
+set hold_cells   0
+set block [ord::get_db_block]
+foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getSigType] ne "SIGNAL"
       || [$bterm getName] in $port_buffer_skip} {
     continue
@@ -44,15 +49,28 @@ foreach bterm [[ord::get_db_block] getBTerms] {
       set logic 1
     }
   }
-  if {!$logic} {
-    continue
+  set location [port_pin_location $bterm $port_buffer_inset]
+
+  set buffer {}
+  set hold_net $net
+  if {$logic} {
+    set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] \
+      -location $location -buffer_name port_buf_[incr port_buffers]]
+    set hold_net [[[$block findInst [get_full_name $buffer]] findITerm Y] getNet]
   }
-  set buffer [insert_buffer -buffer_cell $port_buffer_cell -net [$net getName] \
-    -location [port_pin_location $bterm $port_buffer_inset] \
-    -buffer_name port_buf_[incr port_buffers]]
-  set_dont_touch $buffer
+
+  if {[string match $scan_hold_ports [$bterm getName]]} {
+    set hold [insert_buffer -buffer_cell $scan_hold_cell -net [$hold_net getName] \
+      -location $location -buffer_name scan_hold_[incr hold_cells] \
+      -net_name scan_hold_net_$hold_cells]
+    set_dont_touch $hold
+  }
+  if {$buffer ne {}} {
+    set_dont_touch $buffer
+  }
 }
 puts "Input port buffers inserted: $port_buffers"
+puts "Scan input hold cells inserted: $hold_cells"
 
 # =============================================================================
 # Repair on the placement

@@ -200,6 +200,12 @@ set routed_hold_margin  0
 set port_buffer_cell   BUFx4_ASAP7_75t_SL
 set port_buffer_skip   {core_clk cfg_clk scan_clk}
 set port_buffer_inset  1.0
+
+# In shift mode at FF the scan inputs reach their first flops only a few ps
+# after the clock, so a delay cell stands behind each of their port buffers.
+# HB1xp67 gives 12 to 17 ps at FF into the light load of one scan input.
+set scan_hold_ports    scan_in*
+set scan_hold_cell     HB1xp67_ASAP7_75t_R
 set diode_cell         ""
 # Plain fill only, since decap cells added after routing can break spacing
 # to the wires around them.
