@@ -62,17 +62,19 @@ if {[llength $macros] != 16} {
   error "expected 16 instances of $macro_master, found [llength $macros]"
 }
 
-# The die is 1.25 times wider than tall; its height is the nearest multiple
-# of four rows, so that the width falls on the site grid too.
+# The die keeps its size, 1.25 times wider than tall. The height a new
+# netlist would take at the planned utilization, to the nearest four rows, is
+# only reported.
 set core_target [expr {($cell_area + $macro_area) * 100.0 / $core_utilization}]
 set margin      $core_margin
 set a           $die_aspect
 set b           [expr {-2.0 * $margin * ($a + 1.0)}]
 set c           [expr {4.0 * $margin * $margin - $core_target}]
-set die_height  [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
+set sized       [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 set height_step [expr {4 * $row_height}]
-set die_height  [expr {round($die_height / $height_step) * $height_step}]
-set die_width   [expr {$die_height * $die_aspect}]
+set sized       [expr {round($sized / $height_step) * $height_step}]
+lassign $die_size die_width die_height
+puts [format "Outline: the netlist at %d %% would take a die %.3f um tall" $core_utilization $sized]
 
 set core_llx [expr {$margin}]
 set core_lly [expr {$margin}]

@@ -42,11 +42,11 @@ settings_sections = $(shell awk -v wanted='$(1)' \
    { previous = $$0 } section == "" || (section in keep)' $(PNR_SETTINGS) | sha256sum | cut -c1-16)
 
 PNR_STAGE_VARS = $(PNR) $(PNR_NETLIST) $(PNR_SDC) $(PNR_SHIFT_SDC) $(FLOW_HOOKS)
-LAYOUT_SECTIONS = Kit|Floorplan|Placement|Clock tree|Repair and routing|Layout sessions|Tool hooks
+LAYOUT_SECTIONS = Kit|Floorplan|Placement|Spare cells|Clock tree|Repair and routing|Layout sessions|Tool hooks
 
 $(STAMPS)/floorplan: STAMP_VARS = $(PNR_STAGE_VARS) $(call settings_sections,Kit|Floorplan|Scan)
 $(STAMPS)/pdn:       STAMP_VARS = $(PNR_STAGE_VARS) $(call settings_sections,Kit|Power grid)
-$(STAMPS)/place:     STAMP_VARS = $(PNR_STAGE_VARS) $(call settings_sections,Kit|Scan|Placement)
+$(STAMPS)/place:     STAMP_VARS = $(PNR_STAGE_VARS) $(call settings_sections,Kit|Scan|Placement|Spare cells)
 $(STAMPS)/cts $(STAMPS)/grt $(STAMPS)/route: \
                      STAMP_VARS = $(PNR_STAGE_VARS) $(call settings_sections,$(LAYOUT_SECTIONS))
 
@@ -54,7 +54,7 @@ $(STAMPS)/floorplan: $(PNR_NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan.t
 	$(content_stamp)
 $(STAMPS)/pdn: $(PNR_DIR)/floorplan.odb $(FLOW_DIR)/pdn.tcl FORCE
 	$(content_stamp)
-$(STAMPS)/place: $(PNR_DIR)/pdn.odb $(PNR_SDC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl FORCE
+$(STAMPS)/place: $(PNR_DIR)/pdn.odb $(PNR_SDC) $(FLOW_DIR)/place.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/spares.tcl FORCE
 	$(content_stamp)
 $(STAMPS)/cts: $(PNR_DIR)/placed.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(FLOW_DIR)/cts.tcl $(FLOW_HOOKS) FORCE
 	$(content_stamp)

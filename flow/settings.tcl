@@ -67,6 +67,11 @@ set core_utilization   60
 set die_aspect         1.25
 set core_margin        2.16
 
+# The outline was sized from the utilization at the RTL freeze of release 1.0
+# and is held since, because the chip's floorplan and the pin plan rest on it.
+# A netlist that would size it otherwise only moves the utilization.
+set die_size           {205.200 164.160}
+
 set macro_master       fakeregfile_128x64
 set macro_halo         2.0
 
@@ -164,14 +169,14 @@ set routing_adjustment 0.25
 # Spare cells
 # =============================================================================
 
-# Cells of every group and their count, regular Vt. The kit's hold cells (HB)
-# are all fractional-drive cells, which the flow keeps from use, so a BUFx2
-# stands in as the hold delay, as in the hold repair.
+# Cells of every group and their count, regular Vt. The hold delay is the
+# HB1xp67 that the scan inputs take. Repair never picks fractional-drive
+# cells, but a scripted insertion or a later ECO may.
 set spare_flavor       R
 set spare_group {
                        {INVx2    2}
                        {BUFx4    1}
-                       {BUFx2    1}
+                       {HB1xp67  1}
                        {NAND2x1  2}
                        {NOR2x1   2}
                        {AOI22x1  1}
@@ -238,9 +243,10 @@ set setup_margin       5
 set hold_margin        10
 
 # Sign-off's extraction read an input path 1.4 ps slower than the router's
-# (run route-3), so the routed repair keeps a setup margin too.
-set routed_setup_margin 5
-set routed_hold_margin  0
+# (run route-3) and hold up to 5 ps lower (run check-6), so the routed repair
+# keeps margins above the block's targets of +5 ps setup and +6 ps hold.
+set routed_setup_margin 8
+set routed_hold_margin  8
 
 # Each switching input meets a buffer of its own at the pin before any logic,
 # so that the neighbour's driver sees one known load. Clock inputs keep their
