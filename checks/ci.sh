@@ -72,6 +72,7 @@ step floorplan make -s floorplan-check
 # The early sign-off reads the placed DEF while the layout goes on to routing.
 background early make -s early-placed
 step route     make -s route build/pnr/routed.png
+step spares    make -s spare-check
 
 # The routed layout against the sign-off command's placement and supply checks,
 # beside the equivalence proof: legal cells and macros, and every supply

@@ -220,6 +220,15 @@ command = "make clear-bound THREADS=2"
 says    = "CLEAR BOUND FAIL 0 cells match u_regs.clear_toggle*, expected 1"
 needs   = ["build/pnr/route.odb"]
 
+# Spare check. The damage moves one spare input from its group's tie net to a
+# logic net.
+[[fault]]
+name    = "spares_input_retied"
+build   = "python3 tests/cases/faults/damage_def.py spare-retie build/pnr/final.def"
+command = "make spare-check"
+says    = "SPARE CHECK FAIL"
+needs   = ["build/pnr/final.def"]
+
 # Hand-off views check
 [[fault]]
 name    = "lef_pin_off_plan"
