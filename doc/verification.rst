@@ -409,15 +409,15 @@ new layout they must be chosen and measured again, because the expected lines
 hold the measured values.
 
 
-7. STATUS clear of release 1.1
-==============================
+7. STATUS clear
+===============
 
-Release 1.1 makes STATUS bits 5:0 write-one-to-clear (Kohala-LZD Interface,
-sections 7 to 10). The testbench of release 1.0 stays as it is, and the ECO's
-testbench patch adds the cases of this section to the patched copy that the
-ECO's sign-off runs. The sign-off allows twelve runs, which release 1.0 already
-uses, so the directed cases extend the regs and resets runs after their own
-final checks, and the random clears go into the random run. The plusargs
+STATUS bits 5:0 are write-one-to-clear (Kohala-LZD Interface, sections 7 to
+10). The clear came in with release 1.1 as an ECO, whose testbench patch added
+the cases of this section; from release 2.0 on they stand in the testbench
+itself. The sign-off allows twelve runs, which the other cases already use, so
+the directed cases extend the regs and resets runs after their own final
+checks, and the random clears go into the random run. The plusargs
 +test=status_clear and +test=status_resets run the same directed cases alone
 after the power-up resets.
 
@@ -506,6 +506,13 @@ Mixed  random  Between traffic blocks, BAD_ACK (40%), BAD_SEQ (30%),          Wi
 
 7.3 Results
 -----------
+
+On the RTL of release 2.0, with the clear and the retry-compare register in
+the block's own sources, run function-4 (commit ff344b7, ``make
+signoff-function``) passed all twelve runs at 32.00 bytes a cycle, with
+coverage passing and 29 of 30 mutants and 19 of 20 control mutants caught. The
+survivors are mutants 0 and 104, as below. The figures that follow come from
+the ECO's runs of release 1.1.
 
 The sign-off tool ran the ECO configuration with the testbench patch on the
 patched copy. Run eco-bench-1 (commit d13c789, ``signoff run
