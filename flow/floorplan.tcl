@@ -200,6 +200,32 @@ place_pins \
   -ver_layers   $pin_layer_vertical \
   -min_distance $pin_spacing_tracks -min_distance_in_tracks
 
+# The rules above placed the pins of release 1.0. Its pin plan now holds them,
+# since the pin placer also follows the netlist, which a new release changes.
+set planned {}
+set plan [open $flow_dir/pin_plan.csv]
+foreach line [split [read $plan] \n] {
+  set fields [split $line ,]
+  if {[lindex $fields 0] ne "pin" || [lindex $fields 3] ne "SIGNAL"} {
+    continue
+  }
+  lassign $fields kind name direction use layer llx lly urx ury x y orient
+  if {[$block findBTerm $name] eq "NULL"} {
+    error "planned pin $name is not a port of the design"
+  }
+  place_pin -pin_name $name -layer $layer \
+    -location [list [expr {$x + ($llx + $urx) / 2.0}] [expr {$y + ($lly + $ury) / 2.0}]] \
+    -pin_size [list [expr {$urx - $llx}] [expr {$ury - $lly}]]
+  lappend planned $name
+}
+close $plan
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni $planned} {
+    error "port [$bterm getName] has no place in the pin plan"
+  }
+}
+puts "Pins: [llength $planned] placed as planned"
+
 # =============================================================================
 # Scan flops
 # =============================================================================

@@ -50,7 +50,7 @@ $(STAMPS)/place:     STAMP_VARS = $(PNR_STAGE_VARS) $(call settings_sections,Kit
 $(STAMPS)/cts $(STAMPS)/grt $(STAMPS)/route: \
                      STAMP_VARS = $(PNR_STAGE_VARS) $(call settings_sections,$(LAYOUT_SECTIONS))
 
-$(STAMPS)/floorplan: $(PNR_NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan.tcl FORCE
+$(STAMPS)/floorplan: $(PNR_NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/pin_plan.csv FORCE
 	$(content_stamp)
 $(STAMPS)/pdn: $(PNR_DIR)/floorplan.odb $(FLOW_DIR)/pdn.tcl FORCE
 	$(content_stamp)
