@@ -63,15 +63,15 @@ set_output_delay {*}$core_outside -min 0   [get_ports -filter "direction == outp
 
 # South edge: scan chains 0 to 14 hold core_clk flops
 set core_scan_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
+set core_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14] scan_out[15]}]
 set_input_delay  {*}$core_outside 0 $core_scan_in
 set_output_delay {*}$core_outside 0 $core_scan_out
 
-# Chain 15 holds the cfg_clk flops, so its ports are timed on cfg_clk and
-# no scan port makes a crossing between the two clocks.
+# Chain 15 starts with the cfg_clk flops and ends with core_clk flops behind
+# a lockup latch, so its input is timed on cfg_clk and its output on
+# core_clk, and no scan port makes a crossing between the two clocks.
 set cfg_outside [at_mean_arrival cfg_clk]
 set_input_delay  {*}$cfg_outside 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$cfg_outside 0 [get_ports {scan_out[15]}]
 
 # The chains are stitched after global placement. Before that the scan ports
 # reach nothing, so the two cuts below are made only once they do.

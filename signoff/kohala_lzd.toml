@@ -57,6 +57,14 @@ names  = [
 reason = "no register is wider than 15 bits (HIST_SIZE 14:0, CTRL bit 0), so write data bits 31:15 are ignored, as the Kohala-LZD Interface, section 8, states"
 
 # =============================================================================
+# Scan lockup
+# =============================================================================
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_15"]
+reason = "lockup latch of scan chain 15 between its cfg_clk and core_clk flops (Kohala-LZD Integration Notes, scan chains); transparent while cfg_clk is low, it drives only the scan input of the next flop"
+
+# =============================================================================
 # Crossings
 # =============================================================================
 [[crossing]]
