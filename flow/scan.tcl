@@ -178,6 +178,11 @@ proc insert_lockup {index before after} {
   set latch [odb::dbInst_create $block $master scan_lockup_$index]
   [$latch findITerm CLK] connect $clock_net
 
+  # Timing repair would size the latch up as a cell of the functional paths
+  # that it only touches through a scan input, and the chain checks know it
+  # by its master.
+  $latch setDoNotTouch 1
+
   set first  [$before getBBox]
   set second [$after getBBox]
   $latch setLocation [expr {([$first xMin] + [$second xMin]) / 2}] \
