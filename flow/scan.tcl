@@ -160,6 +160,15 @@ proc stitch_scan_chains {chain_file} {
     puts [format "Scan: chain %2d  %-18s %5d flops" $index $clock [llength $chain]]
   }
   close $listing
+
+  # Timing repair would size the lockup latches up as cells of the functional
+  # paths that they only touch through a scan input, and the chain checks
+  # know them by their master.
+  foreach inst [$block getInsts] {
+    if {[$inst getMaster] eq [[ord::get_db] findMaster $::scan_lockup_cell]} {
+      $inst setDoNotTouch 1
+    }
+  }
 }
 
 # The latch sits between the two flops that it joins and takes its clock from
@@ -177,11 +186,6 @@ proc insert_lockup {index before after} {
   }
   set latch [odb::dbInst_create $block $master scan_lockup_$index]
   [$latch findITerm CLK] connect $clock_net
-
-  # Timing repair would size the latch up as a cell of the functional paths
-  # that it only touches through a scan input, and the chain checks know it
-  # by its master.
-  $latch setDoNotTouch 1
 
   set first  [$before getBBox]
   set second [$after getBBox]
