@@ -231,12 +231,13 @@ set clock_max_skew     40
 # read data has over 300 ps to spare. The tree builder gives each macro a leaf
 # buffer of its own for its 50 fF of clock pins, which lands them about 70 ps
 # after the flops, and the schedule takes that figure.
-# acked_next takes the retry inputs, whose budget counts from the mean
-# arrival. The tree builder hung it 30 to 42 ps early (route-4, route-5),
-# which the acknowledgement compare cannot spare, so it is held at the mean.
+# ack_good takes the verdict of the retry inputs, whose budget counts from
+# the mean arrival. The tree builder hung the rollback unit's port registers
+# 30 to 42 ps early (route-4, route-5), which the acknowledgement compare
+# cannot spare, so ack_good is held at the mean.
 set clock_offsets {
                        {u_back_end.u_history.g_bank*.u_bank.u_macro/*clk}  70
-                       {u_front_end.u_rollback.acked_next*/CLK}              0
+                       {u_front_end.u_rollback.ack_good*/CLK}                0
 }
 
 # =============================================================================

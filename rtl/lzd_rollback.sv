@@ -34,12 +34,16 @@ module lzd_rollback (
   // ---------------------------------------------------------------------------
 
   // An acknowledgement is checked as it is captured, against the acknowledged
-  // and expected sequences that hold after that edge, so acked_next comes
-  // straight from a register. It is good when after the acknowledged sequence
-  // and before the expected one. A replay leaves nothing between the two.
-  logic ack_valid;
-  logic ack_good;
-  logic ack_good_next;
+  // and expected sequences that hold after that edge. It is good when after
+  // the acknowledged sequence and before the expected one. A replay leaves
+  // nothing between the two. The sequence is captured beside its verdict and
+  // acked_next selects it or the held value, so no select stands between the
+  // retry port and a register.
+  logic       ack_valid;
+  logic       ack_good;
+  logic       ack_good_next;
+  logic [7:0] ack_seq;
+  logic [7:0] acked_held;
   logic after_acked;
   logic before_expected;
 
@@ -73,15 +77,21 @@ module lzd_rollback (
     if (!rst_n) begin
       ack_valid  <= 1'b0;
       ack_good   <= 1'b0;
-      acked_next <= 8'd255;
+      acked_held <= 8'd255;
       replay_now <= 1'b0;
     end else begin
       ack_valid  <= retry_ack_valid;
       ack_good   <= ack_good_next;
-      acked_next <= ack_good_next ? retry_ack_seq : acked_next;
+      acked_held <= acked_next;
       replay_now <= retry_replay;
     end
   end
+
+  always_ff @(posedge clk) begin
+    ack_seq <= retry_ack_seq;
+  end
+
+  assign acked_next = ack_good ? ack_seq : acked_held;
 
   // ---------------------------------------------------------------------------
   // Acknowledged sequence
