@@ -9,6 +9,7 @@ set_thread_count $thread_count
 set result_dir $::env(RESULT_DIR)
 
 open_layout $result_dir/grt.odb 1
+source $flow_dir/reset_select.tcl
 
 # =============================================================================
 # Detailed route
