@@ -26,7 +26,7 @@ endef
 floorplan: $(PNR_DIR)/floorplan.odb
 pdn:       $(PNR_DIR)/pdn.odb
 place:     $(PNR_DIR)/placed.odb
-picture:   $(PNR_DIR)/placed.png $(PNR_DIR)/routed.png
+picture:   $(PNR_DIR)/placed.png $(PNR_DIR)/routed.png $(PNR_DIR)/spares.png
 cts:       $(PNR_DIR)/cts.odb
 grt:       $(PNR_DIR)/grt.odb
 route:     $(PNR_DIR)/route.odb
@@ -165,6 +165,12 @@ $(PNR_DIR)/placed.png: $(PNR_DIR)/placed.def $(PNR_SETTINGS)
 
 $(PNR_DIR)/routed.png: $(PNR_DIR)/final.def $(PNR_SETTINGS)
 	$(call render_def,$(PNR_DIR)/final.def,)
+
+# The spare groups are too small to see among the cells, so they are drawn
+# alone over the die and the macros.
+$(PNR_DIR)/spares.png: $(PNR_DIR)/final.def $(FLOW_DIR)/spare_picture.py
+	$(KLAYOUT_PYTHON) $(FLOW_DIR)/spare_picture.py $(PNR_DIR)/final.def \
+	  $(FLOW_HOME)/platforms/asap7/lef/fakeregfile_128x64.lef $@ > $@.log 2>&1 || { tail -20 $@.log; exit 1; }
 
 # Placed setup of the plan's risk paths and the front stages, a report only.
 risk-paths: $(PNR_DIR)/placed.odb
