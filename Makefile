@@ -113,7 +113,8 @@ routed-checks: $(PNR_DIR)/final.def
 
 # The whole sign-off run, then the project's own checks. Every check runs, and
 # the target fails if any of them failed.
-OWN_CHECKS    := xcheck floorplan-check scan-shift cell-check clock-check views-check clear-bound spare-check
+OWN_CHECKS    := xcheck floorplan-check scan-shift cell-check utilization-check clock-check views-check \
+                 clear-bound spare-check
 # SIGNOFF_FLAGS=--record makes the whole run renew runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 

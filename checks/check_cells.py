@@ -174,7 +174,13 @@ def main():
     parser.add_argument("--def", dest="final_def", required=True, help="routed DEF")
     parser.add_argument("--floorplan-def", required=True, help="DEF of the floorplan stage")
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--figures", default="hold,slvt,utilization",
+                        help="figures to judge, of hold, slvt and utilization")
     args = parser.parse_args()
+    figures = set(args.figures.split(","))
+    if not figures or not figures <= {"hold", "slvt", "utilization"}:
+        print(f"CELL CHECK FAIL unknown figures {args.figures}")
+        return 1
 
     results = []
     try:
@@ -184,16 +190,19 @@ def main():
         cells = classify(components, masters, args.final_def)["logic"]
         if not cells:
             raise CheckError(f"{args.final_def} holds no standard cells")
-        results.append(("hold buffer area", hold_area(args.final_def, cells, masters),
-                        f"< {HOLD_AREA_LIMIT:.1f} %", lambda value: value < HOLD_AREA_LIMIT,
-                        args.final_def))
-        results.append(("SLVT share", slvt_share(args.final_def, cells),
-                        f"<= {SLVT_SHARE_LIMIT:.1f} %", lambda value: value <= SLVT_SHARE_LIMIT,
-                        args.final_def))
-        low, high = UTILIZATION_RANGE
-        results.append(("starting utilization", utilization(args.floorplan_def, masters, sites, plain_twin),
-                        f"{low:.1f} to {high:.1f} %", lambda value: low <= value <= high,
-                        args.floorplan_def))
+        if "hold" in figures:
+            results.append(("hold buffer area", hold_area(args.final_def, cells, masters),
+                            f"< {HOLD_AREA_LIMIT:.1f} %", lambda value: value < HOLD_AREA_LIMIT,
+                            args.final_def))
+        if "slvt" in figures:
+            results.append(("SLVT share", slvt_share(args.final_def, cells),
+                            f"<= {SLVT_SHARE_LIMIT:.1f} %", lambda value: value <= SLVT_SHARE_LIMIT,
+                            args.final_def))
+        if "utilization" in figures:
+            low, high = UTILIZATION_RANGE
+            results.append(("starting utilization", utilization(args.floorplan_def, masters, sites, plain_twin),
+                            f"{low:.1f} to {high:.1f} %", lambda value: low <= value <= high,
+                            args.floorplan_def))
     except CheckError as error:
         print(f"CELL CHECK FAIL {error}")
         return 1

@@ -14,6 +14,7 @@ SCAN_TIMEOUT     ?= 1800
 SCAN_SHIFT_COUNT ?= 987
 
 CELL_DEF         ?= $(PNR_DIR)/final.def
+CELL_FIGURES     ?= hold,slvt
 FLOORPLAN_DB     ?= $(PNR_DIR)/floorplan.odb
 
 CLOCK_DB         ?= $(PNR_DIR)/route.odb
@@ -73,7 +74,13 @@ cell-check:
 	  || { tail -20 $(CHECK_DIR)/cells/floorplan_def.log; echo "CELL CHECK FAIL no DEF of $(FLOORPLAN_DB)"; exit 1; }
 	@echo "floorplan DEF written from $(FLOORPLAN_DB)"
 	$(PYTHON) checks/check_cells.py --def $(CELL_DEF) \
-	  --floorplan-def $(CHECK_DIR)/cells/floorplan.def --settings $(CHECK_SETTINGS)
+	  --floorplan-def $(CHECK_DIR)/cells/floorplan.def --settings $(CHECK_SETTINGS) --figures $(CELL_FIGURES)
+
+# The starting utilization is judged apart from the routed cell shares: the
+# outline is held since release 1.0, so the figure follows the netlist.
+.PHONY: utilization-check
+utilization-check:
+	$(MAKE) cell-check CELL_FIGURES=utilization
 
 # =============================================================================
 # Clocks
