@@ -100,11 +100,6 @@ from   = ["cfg_rst_n"]
 to     = ["u_cfg_reset_sync.u_stage1", "u_cfg_reset_sync.u_stage2"]
 reason = "the raw register port reset enters its two-stage synchronizer"
 
-[[crossing]]
-scheme = "other"
-from   = ["cfg_rst_n"]
-reason = "the register port reset is asserted asynchronously through the synchronizer's set pin, and ENABLE has an asynchronous clear from the synchronized reset so that the core sees it fall with cfg_clk stopped; every cfg_clk register is released by the synchronizer's second stage, on cfg_clk"
-
 # =============================================================================
 # Margins
 # =============================================================================
@@ -154,15 +149,15 @@ needs   = ["build/pnr/placed.def", "build/synth/kohala_lzd.v"]
 name    = "scan_enable_tied"
 build   = "python3 tests/cases/faults/tie_scan_enable.py build/pnr/final.v build/pnr/scan_chains.txt"
 command = "make scan-shift"
-says    = "SCAN FAIL chains with errors: 3"
+says    = "SCAN FAIL chains with errors"
 needs   = ["build/pnr/final.v"]
 
-# A chain one flop longer than the test sequence's shift (design review, E3)
+# A chain one flop longer than the 985-flop limit (design review, E3 and S1)
 [[fault]]
 name    = "scan_chain_too_long"
 build   = "python3 tests/cases/faults/long_chain.py build/pnr/final.v build/pnr/scan_chains.txt"
 command = "make scan-shift"
-says    = "holds 988 flops, more than the 987 cycles that the test sequence shifts"
+says    = "holds 986 flops, above the limit of 985"
 needs   = ["build/pnr/final.v"]
 
 # Cell check
@@ -186,35 +181,35 @@ needs   = ["build/pnr/final.def", "build/pnr/floorplan.odb"]
 # of its pins, and the extraction stops on such an open net.
 [[fault]]
 name    = "clock_insertion"
-build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clkbuf_0_core_clk clkbuf_0__1112_ clock_offset_1624555 clock_offset_1724556 clock_offset_1824557' DAMAGE_OUT=build/pnr/route.odb"
+build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clkbuf_0_core_clk clkbuf_0__1121_ clock_offset_1625563 clock_offset_1725564 clock_offset_1825565' DAMAGE_OUT=build/pnr/route.odb"
 command = "make clock-check THREADS=2 CLOCK_MODES=func"
 says    = "CLOCK CHECK FAIL func insertion delay, max"
 needs   = ["build/pnr/route.odb"]
 
 [[fault]]
 name    = "clock_skew"
-build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clkbuf_3_0__f__1112_ clkbuf_leaf_7__1112_ clkbuf_leaf_12__1112_ clkbuf_6_12__f__1112_ clkbuf_leaf_78__1112_' DAMAGE_OUT=build/pnr/route.odb"
+build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clkbuf_3_0__f__1121_ clkbuf_4_0__f__1121_ clkbuf_5_0__f__1121_ clkbuf_6_0__f__1121_ clkbuf_leaf_7__1121_' DAMAGE_OUT=build/pnr/route.odb"
 command = "make clock-check THREADS=2 CLOCK_MODES=func"
 says    = "CLOCK CHECK FAIL func skew without offset"
 needs   = ["build/pnr/route.odb"]
 
 [[fault]]
 name    = "clock_offset"
-build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clock_offset_024539 clock_offset_124540' DAMAGE_OUT=build/pnr/route.odb"
+build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clock_offset_025547 clock_offset_125548' DAMAGE_OUT=build/pnr/route.odb"
 command = "make clock-check THREADS=2 CLOCK_MODES=func"
 says    = "CLOCK CHECK FAIL func offset 70 ps"
 needs   = ["build/pnr/route.odb"]
 
 [[fault]]
 name    = "clock_port_arrival"
-build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clkbuf_0_core_clk clkbuf_0__1112_' DAMAGE_OUT=build/pnr/route.odb"
+build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clkbuf_0_core_clk clkbuf_0__1121_' DAMAGE_OUT=build/pnr/route.odb"
 command = "make clock-check THREADS=2 CLOCK_MODES=func"
 says    = "CLOCK CHECK FAIL func port-register mean, slow"
 needs   = ["build/pnr/route.odb"]
 
 [[fault]]
 name    = "clock_slew"
-build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS=clock_offset_624545 DAMAGE_OUT=build/pnr/route.odb"
+build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS=clock_offset_625553 DAMAGE_OUT=build/pnr/route.odb"
 command = "make clock-check THREADS=2 CLOCK_MODES=shift"
 says    = "CLOCK CHECK FAIL shift clock slew, slow"
 needs   = ["build/pnr/route.odb"]
