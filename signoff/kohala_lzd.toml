@@ -188,14 +188,14 @@ needs   = ["build/pnr/route.odb"]
 
 [[fault]]
 name    = "clock_skew"
-build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clkbuf_3_0__f__1121_ clkbuf_4_0__f__1121_ clkbuf_5_0__f__1121_ clkbuf_6_0__f__1121_ clkbuf_leaf_7__1121_' DAMAGE_OUT=build/pnr/route.odb"
+build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clkbuf_2_0__f__1121_ clkbuf_3_0__f__1121_ clkbuf_4_0__f__1121_ clkbuf_5_0__f__1121_ clkbuf_6_0__f__1121_ clkbuf_leaf_43__1121_' DAMAGE_OUT=build/pnr/route.odb"
 command = "make clock-check THREADS=2 CLOCK_MODES=func"
 says    = "CLOCK CHECK FAIL func skew without offset"
 needs   = ["build/pnr/route.odb"]
 
 [[fault]]
 name    = "clock_offset"
-build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clock_offset_025547 clock_offset_125548' DAMAGE_OUT=build/pnr/route.odb"
+build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clock_offset_025547 clock_offset_125548 clock_offset_225549 clock_offset_325550' DAMAGE_OUT=build/pnr/route.odb"
 command = "make clock-check THREADS=2 CLOCK_MODES=func"
 says    = "CLOCK CHECK FAIL func offset 70 ps"
 needs   = ["build/pnr/route.odb"]
@@ -209,16 +209,16 @@ needs   = ["build/pnr/route.odb"]
 
 [[fault]]
 name    = "clock_slew"
-build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS=clock_offset_625553 DAMAGE_OUT=build/pnr/route.odb"
+build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS=clock_offset_5125598 DAMAGE_OUT=build/pnr/route.odb"
 command = "make clock-check THREADS=2 CLOCK_MODES=shift"
 says    = "CLOCK CHECK FAIL shift clock slew, slow"
 needs   = ["build/pnr/route.odb"]
 
 # Clear-bound check. The damage renames the clear's toggle flop, which stands
-# for a layout without the clear logic.
+# for a layout without the clear logic. Make reads $$ as one $.
 [[fault]]
 name    = "clear_bound_no_clear"
-build   = "make damage-rename THREADS=2 DAMAGE_INSTS='u_regs.clear_toggle$_DFFE_PP_' DAMAGE_OUT=build/pnr/route.odb"
+build   = "make damage-rename THREADS=2 DAMAGE_INSTS='u_regs.clear_toggle$$_DFFE_PP_' DAMAGE_OUT=build/pnr/route.odb"
 command = "make clear-bound THREADS=2"
 says    = "CLEAR BOUND FAIL 0 cells match u_regs.clear_toggle*, expected 1"
 needs   = ["build/pnr/route.odb"]

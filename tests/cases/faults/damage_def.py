@@ -31,7 +31,7 @@ def macro_orient(text):
 
 
 def pin_edge(text):
-    pattern = re.compile(r"^(\s*- %s \+ NET %s .*?\+ PLACED \( (-?\d+) )(-?\d+)( \) \w+ ;)" % (PIN, PIN), re.M | re.S)
+    pattern = re.compile(r"^(\s*- %s \+ NET %s .*?\+ (?:PLACED|FIXED) \( (-?\d+) )(-?\d+)( \) \w+ ;)" % (PIN, PIN), re.M | re.S)
     match = pattern.search(text)
     if not match:
         sys.exit(f"pin {PIN} not found")
