@@ -325,3 +325,104 @@ random power-up state and an all-zero mask.
      - Low
      - The interface states that each edge count of section 9 can grow by one.
      - Interface text, section 9
+
+
+Release 2.0: base revision with spare cells
+===========================================
+
+Release 2.0 folds the STATUS clear into the RTL and lays the block out again
+with spare cells for metal-only changes, as a drop-in for release 1.1. Its plan
+was reviewed by a reviewer who read the requirements and the whole plan and
+looked for faults across the spare cells, the folded RTL and the drop-in
+promise, at limits and mode changes, and against the budgets. That review gave
+S1 to S5 and the minor findings below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - S1
+     - Release 1.1 has 14,803 core_clk flops in 15 chains that hold at most
+       14,805 at 987 flops each. The retry-compare register adds 8 flops, so
+       six chains reach 988 and the 987-cycle test sequence misloads them, and
+       a later ECO flop has no place in any chain.
+     - High
+     - The chains are rebalanced over all 16 scan ports. Chain 15 takes the
+       cfg_clk flops and then core_clk flops behind a lockup latch. No chain
+       holds more than 985 flops, and the shift stays 987 cycles.
+     - Scan shift check through all 16 chains and the floorplan check's chain
+       rule (run route-8), planted fault scan_chain_too_long; chain table in
+       the Kohala-LZD Integration Notes, section 6
+   * - S2
+     - A spare flop whose clock pin is tied low is an unclocked register to
+       the timer in both modes at every corner, and its data pin an
+       unconstrained endpoint, so the constraint checks fail.
+     - High
+     - Each spare flop's clock pin joins the ungated core_clk net, and a few
+       in the register unit the cfg_clk net, before the tree is built, so each
+       is a balanced sink. Data, scan input and scan enable are tied.
+     - Sign-off constrained and clocks checks (run signoff-7); own clock
+       check, whose skew and insertion take in the spare flops (run route-8)
+   * - S3
+     - Spare flops placed one a group before the tree exists end up beside
+       gated or +70 ps macro leaves, so a new register bit in the centre of the
+       block has only a gated leaf (stalls while idle, finding E1), a macro
+       leaf (breaks the 60 ps skew) or a long wire.
+     - High
+     - Spare flops cluster at the control registers (register unit,
+       rollback unit, egress) and are sinks of the ungated tree.
+     - Own spare check, rule on spare flop clocks (run route-8), planted
+       fault spares_input_retied
+   * - S4
+     - A pin and outline target measured against release 1.1's DEF cannot run
+       on a clean checkout of release 2.0, which no longer builds release 1.1,
+       and release 1.1's ECO stage would apply its patch to RTL that already
+       holds it.
+     - High
+     - Pins, pin order, straps and outline are checked against the committed
+       pin plan by the floorplan and views checks. The LEF is compared once
+       with that of release 1.1 rebuilt from its commit. The ECO stage, its
+       patches and its configuration leave the working tree, and the
+       crossings of the STATUS clear move into the main configuration.
+     - Floorplan and views checks against the pin plan (run route-8); LEF
+       comparison with release 1.1 rebuilt from its commit (run lef-1)
+   * - S5
+     - A hold target of +3 ps leaves a path inside the block at -1 to -3 ps
+       when the chip times it flat, which reads hold 4 to 6 ps worse than the
+       block alone on ASAP7, and the chip cannot repair inside the block.
+     - Medium
+     - Hold slack of at least +6 ps in both modes at every corner, a goal of
+       the sign-off configuration. In release 1.1 only the scan input paths in
+       shift mode at FF were below it, and they now get a hold delay cell
+       behind their port buffers.
+     - Goals setup_slack_ns and hold_slack_ns of the sign-off configuration
+       (run signoff-7); cell check's hold buffer share (run route-8)
+
+The minor findings were fixed in the plan and are covered as the table below
+gives.
+
+==================================================  ==============================
+Finding                                             Covered by
+==================================================  ==============================
+Spare names carry a grid and an index, so two       Spare check, names and
+cells of one kind in a group never collide          placement rule (run route-8)
+Spares are joined to the supplies and placed fixed  Spare check, names and
+                                                    placement rule; sign-off grid
+                                                    check (run signoff-7)
+Each tied input has its own branch from the         Spare check, inputs rule: each
+group's tie cell                                    input is on its own group's
+                                                    tie net. The router builds
+                                                    each tie net as one tree, and
+                                                    no check reads its branches.
+A hold delay cell joins the group, with groups at   Group mix in the settings;
+the channel mouths for fixes at macro inputs        spare check, 8 channel mouth
+                                                    groups (run route-8)
+Moving the retry compare to the west edge changes   Not needed: the compare stayed
+the rollback unit's region, which the floorplan     in the rollback unit, which
+then states                                         has no region of its own
+==================================================  ==============================

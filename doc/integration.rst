@@ -40,13 +40,13 @@ core_clk is balanced inside the block so that the registers on its ports
 receive it at one agreed arrival for each corner (Kohala-LZD Skew Schedule,
 section 3). The arrival counts from the block's core_clk pin and lies midway
 between the early and the late arrival. The table gives the agreed figures and
-the routed means of run route-4.
+the routed means of release 2.0 (run route-8).
 
 =======  =======  =========  ====================  ======================
-Corner   Agreed   Tolerance  Port registers (815)  All core_clk registers
+Corner   Agreed   Tolerance  Port registers (816)  All core_clk registers
 =======  =======  =========  ====================  ======================
-SS       250 ps   15 ps      244.7 ps              245.4 ps
-FF       160 ps   15 ps      156.4 ps              156.2 ps
+SS       250 ps   15 ps      254.2 ps              256.2 ps
+FF       160 ps   15 ps      163.3 ps              163.3 ps
 =======  =======  =========  ====================  ======================
 
 Each neighbour must balance its registers on the ports it shares with this
@@ -58,16 +58,20 @@ and hold at every port by its full size, as a difference of arrivals does.
 The neighbours balance their trees at FF as well, so the figures of the whole
 tree are given at both corners in the next table. Insertion and skew are read
 from the late arrival at every sink, and each macro offset counts from the mean
-late arrival of the flops with no scheduled offset. The SS column is from run route-4 and the FF column from run
-clocks-ff-1, both with extracted wires on the layout of run route-4. The limits
-bind at SS only.
+late arrival of the flops with no scheduled offset. Both columns are from the
+clock check with extracted wires on the layout of release 2.0 (run route-8).
+The limits bind at SS only. The register ack_good of the rollback unit, which
+takes the retry inputs' verdict, is held at the mean arrival by a buffer of
+its own (offset 0 ps).
 
 =========================================  ====================  ==================  ==================
 Quantity                                   Limit at SS           SS                  FF
 =========================================  ====================  ==================  ==================
-Largest insertion delay at any sink        380 ps                343.0 ps            220.7 ps
-Skew among flops with no scheduled offset  60 ps                 22.5 ps             20.1 ps
-History macro clock pins, offset           +70 ps, within 15 ps  +57.8 to +77.8 ps   +36.3 to +52.7 ps
+Largest insertion delay at any sink        380 ps                354.7 ps            227.4 ps
+Skew among flops with no scheduled offset  60 ps                 38.5 ps             33.9 ps
+History macro clock pins, offset           +70 ps, within 15 ps  +63.4 to +78.4 ps   +41.8 to +52.0 ps
+ack_good clock pin, offset                 0 ps, within 15 ps    +0.6 ps             +3.4 ps
+Clock-pin slew                             60 ps                 59.6 ps             44.8 ps
 =========================================  ====================  ==================  ==================
 
 
@@ -201,15 +205,15 @@ location after placement, and the netlist view gives the order of the flops in
 each chain. The ASAP7 scan flop has only an inverted output, so the netlist
 also gives where a chain inverts its data.
 
-The table gives the chains of release 2.0 on a layout of the working tree,
-14,883 flops and one latch. In release 1.1 the 15 core_clk chains held up to 987
-flops, and chain 15 held the 72 cfg_clk flops alone.
+The table gives the chains of release 2.0 (run route-8), 14,891 flops and one
+latch. In release 1.1 the 15 core_clk chains held up to 987 flops, and chain
+15 held the 72 cfg_clk flops alone.
 
 ======================================  ========================================  =====
 Chains                                  Registers                                 Flops
 ======================================  ========================================  =====
-0 to 4, 6 to 9, 11 to 14                core_clk                                  930
-5, 10                                   core_clk                                  931
+0, 3, 6, 9, 12                          core_clk                                  930
+1, 2, 4, 5, 7, 8, 10, 11, 13, 14        core_clk                                  931
 15                                      72 cfg_clk, lockup latch, 859 core_clk    931
 ======================================  ========================================  =====
 
@@ -564,7 +568,7 @@ reason for each.
    * - Static IR drop (1.63% VDD, 2.23% VSS, run signoff-2) and the share left
        to the chip grid (section 8)
      - The macros draw 72% of the power, so the drop follows their estimate.
-   * - Clock figures of section 2 (runs route-4 and clocks-ff-1)
+   * - Clock figures of section 2 (run route-8)
      - They are read with the router's extraction, not with that of sign-off.
        On the layout of run route-4, sign-off read setup 1.5 ps below the
        router's figure.
@@ -578,26 +582,27 @@ windows, by the sign-off command's own sample rule for an ASAP7 die of this
 size, and the router's own check found no violation over the whole die (run
 route-4). The parasitics view holds the nominal RC corner only.
 
-For release 1.1, the capture cycle was timed on the layout of release 1.0 only.
+The capture cycle was timed on the layout of release 1.0 only (run
+capture-1), not on those of releases 1.1 and 2.0.
+
 The STATUS clear needs the cfg_clk insertion delay at clear_toggle and the
 toggle path together to exceed the core_clk insertion delay at the first stage
 of clear_sync by less than one core_clk period (Kohala-LZD Interface, section
-9). The constraints bound the path alone. ``make eco-clear-bound`` reads the
-ECO layout with the router's extraction and timer at both corners (the
+9). The constraints bound the path alone. ``make clear-bound`` reads the
+routed layout with the router's extraction and timer at both corners (the
 constraints have no generated clock). It holds the late cfg_clk arrival at
 clear_toggle, plus the toggle path to the first stage and that stage's setup
 time, less the early core_clk arrival at the first stage, below the core_clk
-period. Run clear-bound-1 read:
+period. On the layout of release 2.0 (run route-8) it read:
 
 ======  ============  ===========  =======  ==============  ========  =======
 Corner  cfg_clk late  Toggle path  Setup    core_clk early  Sum       Bound
 ======  ============  ===========  =======  ==============  ========  =======
-SS      98.3 ps       362.2 ps     23.3 ps  232.0 ps        251.9 ps  678 ps
-FF      61.5 ps       167.2 ps     12.0 ps  152.2 ps        88.5 ps   678 ps
+SS      93.3 ps       433.6 ps     18.7 ps  239.5 ps        306.1 ps  678 ps
+FF      57.7 ps       201.9 ps     9.7 ps   153.9 ps        115.4 ps  678 ps
 ======  ============  ===========  =======  ==============  ========  =======
 
-The toggle path holds six buffers that the ECO's hold repair added. The check is not part of release 1.1's
-release run, which was made before it was written.
+On release 1.1's layout the sum was 251.9 ps at SS (run clear-bound-1).
 
 
 12. Spare cells
@@ -614,15 +619,15 @@ sinks of the core_clk or cfg_clk tree.
 ----------
 
 Every group holds the cells of the table, all of regular threshold voltage.
-The kit's hold cells are all of fractional drive, which the flow never uses,
-so a BUFx2 stands in as the hold delay, as it does in the hold repair.
+The hold delay is the kit's HB1xp67, the cell that also stands behind each
+scan input's port buffer.
 
 ===========  ======  ===========================================================
 Cell         Count   Use
 ===========  ======  ===========================================================
 INVx2        2       Inversion
 BUFx4        1       Drive
-BUFx2        1       Hold delay, for example at a macro input
+HB1xp67      1       Hold delay, for example at a macro input
 NAND2x1      2       Any two-input function, with the inverters
 NOR2x1       2       Any two-input function, with the inverters
 AOI22x1      1       A select or a compare bit
@@ -660,9 +665,10 @@ dense    Middle 80 % of the cells of the register unit (u_regs),     6.5 um     
 =======  ==========================================================  ===========  ======
 
 A dense group that would fall in a band moves to the nearest place outside it.
-The register unit's cells lie in the west channel of the south band, so its
-group stands just west of that band, beside the register port. The 104 groups
-hold 1,383 cells and 135.6 um2, 0.78 % of the other standard-cell area. Half
+In release 2.0 the register unit and the rollback unit were placed in the
+south-west corner and the egress in the north-east corner, where their dense
+groups stand (``doc/spares.png``). The 104 groups hold 1,383 cells and
+134.1 um2, 0.73 % of the other standard-cell area. Half
 the diagonal of an 18 um step is 12.7 um, so no logic cell outside the
 channels is further from the centre of a group. A cell deep in a channel is
 reached from the group at its mouth, within 38 um. The spare check holds the
@@ -707,7 +713,7 @@ longer complete.
 
 ``make spare-check`` reads the routed DEF (SPARE_DEF names another) and fails
 unless every rule of the table holds. The figures are those of the release 2.0
-layout.
+layout (run route-8).
 
 ================================================  ====================  =========
 Rule                                              Bound                 Release
@@ -717,9 +723,9 @@ Complete groups                                   At least 95           104
 Spare inputs not on their own group's tie net     None                  0
 Spare outputs with a load                         None                  0
 Spares in a keep-out or channel                   None                  0
-Largest distance of a logic cell outside the      13.0 um               12.4 um
+Largest distance of a logic cell outside the      13.0 um               12.2 um
 channels to a group centre
-Largest distance of a logic cell in a channel to  38.0 um               36.8 um
+Largest distance of a logic cell in a channel to  38.0 um               36.7 um
 a group centre
 Spare flops whose clock passes a clock gate or    None                  0
 an offset buffer

@@ -507,12 +507,13 @@ Mixed  random  Between traffic blocks, BAD_ACK (40%), BAD_SEQ (30%),          Wi
 7.3 Results
 -----------
 
-On the RTL of release 2.0, with the clear and the retry-compare register in
-the block's own sources, run function-4 (commit ff344b7, ``make
+On the RTL of release 2.0, with the clear and the retry-compare registers in
+the block's own sources, run function-5 (commit c12837e, ``make
 signoff-function``) passed all twelve runs at 32.00 bytes a cycle, with
-coverage passing and 29 of 30 mutants and 19 of 20 control mutants caught. The
-survivors are mutants 0 and 104, as below. The figures that follow come from
-the ECO's runs of release 1.1.
+lines and branches covered to 100% and 29 of 30 mutants and 19 of 20 control
+mutants caught. The survivors are mutants 0 and 104, as below. Run function-4
+gave the same figures on the earlier retry compare (commit ff344b7). The
+figures that follow come from the ECO's runs of release 1.1.
 
 The sign-off tool ran the ECO configuration with the testbench patch on the
 patched copy. Run eco-bench-1 (commit d13c789, ``signoff run

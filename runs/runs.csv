@@ -43,3 +43,12 @@ ci-14,e262cf3,CI on a clean clone,,,,,,,11 of 11 steps pass in 20 minutes at 8 l
 signoff-6,e262cf3,release run of release 1.1 on a clean clone,5.0,0,1.4,,0,18318,SIGNOFF PASS with the release bars (31 checks pass; antenna rebuilt levels not applicable); base rebuild equal to release 1.0; ECO layout equal to signoff-5; every own check passes; 128 minutes
 faults-2,6e2b66d,faults check of the ECO configuration,,,,,,,17 of 17 planted faults caught with the clear-bound fault added
 ci-15,fdcd1db,CI on a clean clone,,,,,,,11 of 11 steps pass in 21 minutes at 8 layout threads; the clear-bound check and release records since ci-14
+function-4,ff344b7,testbench mutants and coverage,,,,,,,12 runs pass on release 2.0 RTL with the folded clear and the first retry compare; mutants 29/30 and 19/20
+route-5,3667c85,detailed route,-22.04,-0.26,8.74,,0,,first release 2.0 layout; synthesis judged the clock out of reach (196 ps); 600 pins off the plan; not released
+route-6,13ca4e7,global route (stopped),-7.2,,,,,,acked_next held at the mean clock arrival; stopped when the repair had resized the lockup latch
+route-7,a7a6bf3,global route (stopped),-14.4,-0.20,,,,,floorplan check 12 of 12; stopped for the retry-compare register change
+function-5,c12837e,testbench mutants and coverage,,,,,,,12 runs pass at 32.00 bytes per cycle; mutants 29/30 and 19/20; lines and branches 100%
+route-8,c12837e,detailed route,6.82,0,8.10,0,0,18580,release 2.0 layout; route stage again at edd3071 (reset selects) and 4b22332 (output buffer); spare check 104 groups; utilization 60.54% missed
+crossings-1,c5c9095,sign-off crossings check,,,,,,,9 of 9 on the route-8 layout after the reset selects and the stale cfg_rst_n entry
+faults-4,597d336,sign-off faults check,,,,,,,16 of 16 planted faults caught on the route-8 layout (before the output buffer)
+lef-1,edd3071,LEF comparison,,,,,,,release 2.0 LEF equal byte for byte to release 1.1 rebuilt from e262cf3
