@@ -2,7 +2,84 @@
 Kohala-LZD Release Notes
 ==========================
 
-1. Release 1.1
+1. Release 2.0
+==============
+
+Release 2.0 is a new base-layer revision of Kohala-LZD and a drop-in
+replacement for release 1.1. It folds the STATUS clear of release 1.1 into the
+RTL and the testbench, carries 104 groups of spare cells for fixes in the
+metal and via layers, and is laid out again from synthesis on the floorplan,
+macro placement, grid and pin plan of release 1.0. The behaviour at the ports
+is that of release 1.1.
+
+1.1 For the chip
+----------------
+
+The table lists what the chip sees of release 2.0.
+
+======================================  ==================================================
+Item                                    Release 2.0 against release 1.1
+======================================  ==================================================
+Outline, pins, pin order, layers        Unchanged. The LEF view equals that of release 1.1
+                                        rebuilt from its commit (run lef-1)
+M8 and M9 supply straps                 Unchanged (LEF comparison and the floorplan
+                                        check's strap rule)
+Port budgets, register map, behaviour   Unchanged
+Agreed port-register arrival            Unchanged: 250 and 160 ps within 15 ps; release
+                                        2.0 reads 254.2 and 163.3 ps
+Test sequence                           Unchanged: 987 shift cycles
+Scan chains                             Changed: 16 chains of 930 or 931 flops, chain 15
+                                        with the 72 cfg_clk flops, a lockup latch and 859
+                                        core_clk flops (Kohala-LZD Integration Notes,
+                                        section 6). scan_out[15] is now launched by a
+                                        core_clk flop
+Insertion delay                         Changed: 354.7 ps at SS and 227.4 ps at FF
+                                        (343.0 and 220.7 ps in release 1.1)
+Timing models, netlist, parasitics      Changed: new views of the new layout
+Spare cells                             New: 104 groups and 31 spare flops (Kohala-LZD
+                                        Integration Notes, section 12)
+======================================  ==================================================
+
+1.2 Changes inside the block
+----------------------------
+
+* The STATUS clear is part of the RTL and the testbench. Its crossings are
+  entries of the main sign-off configuration.
+* The successor of the expected sequence is kept in a register, and the
+  acknowledged sequence is captured beside its verdict every cycle, so the
+  retry compare starts from the port and registers and ends at a register with
+  no select behind it. An acknowledgement is accepted in the same cycle as
+  before.
+* The scan inputs each have a hold delay cell behind their port buffer, so
+  shift-mode hold at FF no longer rests on the scan inputs.
+* The reset synchronizers' scan bypass selects are rebuilt before detailed
+  routing as two-term selects, so that the timer cuts the raw resets off at
+  them in functional mode.
+* The routed repair keeps 8 ps of setup and hold margin, for the release's own
+  targets of +5 ps setup and +6 ps hold at every corner in both modes.
+
+1.3 State
+---------
+
+Release 2.0 is the commit of its release run signoff-8. The layout of run
+route-8 passed every own
+check but the starting utilization (60.54% against 59.5 to 60.5%, with the
+outline held for the drop-in), and the recording run signoff-7 passed every
+check that it ran on it, with setup +9.8 ps and hold +7.4 ps over both modes
+at SS, TT and FF. The verdict of the release run signoff-8 on a
+clean clone is given in its record and in the README.
+
+1.4 Not run
+-----------
+
+* Timing of the scan capture cycle on the layout of release 2.0 (run capture-1
+  timed release 1.0's).
+* A simulation with delays of a write edge inside the capture window of the
+  register-port reset's assertion (design review, C2), and a bounded formal
+  comparison of mutant 104.
+* A check of the tie nets' branches in the spare groups.
+
+2. Release 1.1
 ==============
 
 Release 1.1 makes the sticky bits of STATUS (5:0) write-one-to-clear while the
@@ -14,13 +91,14 @@ own cycle, and is shown by every read that starts after the write's reg_ack has
 fallen (Kohala-LZD Interface, sections 7 to 10). Ports, the rest of the
 register map and the four-phase timing are unchanged.
 
-The change is an ECO on the layout of release 1.0, whose RTL, testbench,
-constraints and layout scripts stand unchanged. The RTL and testbench changes
-are the patches in eco/, the ECO is a scripted stage on the rebuilt routed
-database, and its sign-off configuration has the same locked limits, a frozen
-table whose start is release 1.0's routed DEF, and its own planted faults.
+The change was an ECO on the layout of release 1.0, whose RTL, testbench,
+constraints and layout scripts stood unchanged. At commit e262cf3 the RTL and
+testbench changes were patches that make applied to a copy, the ECO a scripted
+stage on the rebuilt routed database, and its sign-off configuration had the
+same locked limits, a frozen table whose start was release 1.0's routed DEF,
+and its own planted faults.
 
-1.1 State
+2.1 State
 ---------
 
 Release 1.1 is commit e262cf3. It was signed off by run signoff-6, the whole
@@ -45,7 +123,7 @@ An earlier release run, signoff-4, was ended by the out-of-memory killer and
 found two ECO faults (a copied reset bypass, a port without a buffer), both
 mended before run signoff-6.
 
-1.2 Views
+2.2 Views
 ---------
 
 Two findings on the views of release 1.0 were closed, and both fixes also serve
@@ -63,7 +141,7 @@ the views of release 1.1:
   history macros' read data stay masked, as before, because the macros are in
   no chain (section 6).
 
-1.3 Not run
+2.3 Not run
 -----------
 
 * A simulation with delays of a write edge inside the capture window of the
@@ -73,10 +151,10 @@ the views of release 1.1:
   the released layout on their own (runs clear-bound-1 and faults-2).
 
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.0 of Kohala-LZD is the layout of run route-4 with the hand-off views
@@ -93,7 +171,7 @@ route-4 and the release, the hand-off views, the project's own checks and
 their planted faults, the testbench (the drains run) and the documents changed.
 
 
-2.2 Signed off
+3.2 Signed off
 --------------
 
 The sign-off run judged the groups in the table, in both modes (func and shift)
@@ -123,7 +201,7 @@ four-state reset check, the floorplan check, the scan shift simulation through
 a planted fault that the faults check saw fail.
 
 
-2.3 Figures that rest on estimates
+3.3 Figures that rest on estimates
 ----------------------------------
 
 The history macro comes with a typical timing view only, which serves both
@@ -135,7 +213,7 @@ macro current. The clock tree figures of the Kohala-LZD Skew Schedule are read
 with the router's extraction, not with that of the sign-off command.
 
 
-2.4 Not run
+3.4 Not run
 -----------
 
 The following were not run for this release:
@@ -152,7 +230,7 @@ The following were not run for this release:
   Notes, section 10).
 
 
-2.5 Known weaknesses
+3.5 Known weaknesses
 --------------------
 
 The table lists the weaknesses known at release, with their state.

@@ -41,6 +41,12 @@ ci-14  e262cf3  11/11   20 min   The release commit of release 1.1's release run
 ci-15  fdcd1db  11/11   21 min   After the release: the clear-bound check and its fault,
                                  run records and documents. Run alone: routing 13 minutes,
                                  early run 14, ECO lock and testbench 2.
+ci-16  8cdd751  11/11   31 min   Release 2.0: the ECO's step gives way to the spare check
+                                 on the routed DEF. Beside the recording run signoff-7 and
+                                 the layout stages of release run signoff-8: synthesis 2,
+                                 placement 2, routing to GDS 23, spare check and
+                                 equivalence 1 minute each; early run 17 and function
+                                 checks 11 in the background.
 =====  =======  ======  =======  ===========================================================
 
 The routed slack, macro and routing checks that CI leaves out passed in the

@@ -52,3 +52,5 @@ route-8,c12837e,detailed route,6.82,0,8.10,0,0,18580,release 2.0 layout; route s
 crossings-1,c5c9095,sign-off crossings check,,,,,,,9 of 9 on the route-8 layout after the reset selects and the stale cfg_rst_n entry
 faults-4,597d336,sign-off faults check,,,,,,,16 of 16 planted faults caught on the route-8 layout (before the output buffer)
 lef-1,edd3071,LEF comparison,,,,,,,release 2.0 LEF equal byte for byte to release 1.1 rebuilt from e262cf3
+ci-16,8cdd751,CI on a clean clone,,,,,,,11 of 11 steps pass in 31 minutes beside the recording run and the release layout stages
+signoff-7,4b22332,recording run of release 2.0 (--only 16 checks),9.8,0,7.4,,,18580,16 checks pass; goals met (setup +5 and hold +6 ps); 16 figures written to runs/signoff.csv; power 247.5 mW
