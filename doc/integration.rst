@@ -448,9 +448,8 @@ Every view is built by ``make views`` from the routed database and is read back
 by ``make views-check``. The timing models and the parasitics come from the
 router's own extraction, with one rule set that serves both corners, because
 ASAP7 has only nominal extraction rules. The table lists the views in
-build/views. The views of release 1.1 are the same files, written from the ECO
-layout by ``make eco-views`` into build/eco/views and read back by
-``make eco-views-check``.
+build/views, which hold the views of release 2.0. The views check also holds
+the LEF's outline, pins and straps to the committed pin plan (section 9).
 
 ============================  ======  =====  =========================================  ==========================================
 File                          Corner  Mode   Use                                        Read back by the views check
