@@ -61,13 +61,13 @@ Spare cells                             New: 104 groups and 31 spare flops (Koha
 1.3 State
 ---------
 
-Release 2.0 is the commit of its release run signoff-8. The layout of run
+Release 2.0 is commit 2958dd5. The layout of run
 route-8 passed every own
 check but the starting utilization (60.54% against 59.5 to 60.5%, with the
 outline held for the drop-in), and the recording run signoff-7 passed every
 check that it ran on it, with setup +9.8 ps and hold +7.4 ps over both modes
-at SS, TT and FF. The verdict of the release run signoff-8 on a
-clean clone is given in its record and in the README.
+at SS, TT and FF. The release run signoff-8 on a clean clone read
+SIGNOFF PASS (record of run signoff-8).
 
 1.4 Not run
 -----------
