@@ -54,4 +54,4 @@ faults-4,597d336,sign-off faults check,,,,,,,16 of 16 planted faults caught on t
 lef-1,edd3071,LEF comparison,,,,,,,release 2.0 LEF equal byte for byte to release 1.1 rebuilt from e262cf3
 ci-16,8cdd751,CI on a clean clone,,,,,,,11 of 11 steps pass in 31 minutes beside the recording run and the release layout stages
 signoff-7,4b22332,recording run of release 2.0 (--only 16 checks),9.8,0,7.4,,,18580,16 checks pass; goals met (setup +5 and hold +6 ps); 16 figures written to runs/signoff.csv; power 247.5 mW
-signoff-8,2958dd5,release run of release 2.0 on a clean clone,9.8,0,7.4,,0,18580,SIGNOFF PASS with the release bars (30 checks; frozen antenna rebuilt levels not applicable); faults 16 of 16; IR 1.94% VDD 2.90% VSS; layout equal to route-8; own checks not awaited
+signoff-8,2958dd5,release run of release 2.0 on a clean clone,9.8,0,7.4,,0,18580,SIGNOFF PASS with the release bars (30 checks; frozen antenna rebuilt levels not applicable); faults 16 of 16; IR 1.94% VDD 2.90% VSS; layout equal to route-8; own checks pass but utilization-check (make exit 2)

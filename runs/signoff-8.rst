@@ -62,11 +62,23 @@ antenna      N/A               the kit has no antenna rules
 2. Own checks
 =============
 
-``make signoff`` runs the project's own checks after the command. They were
-still running when the session closed, so their results in this run are not
-known. The same checks ran on the same layout (the routed DEF is equal byte
-for byte) in run route-8: every one passed but utilization-check, which fails
-at 60.54% against 59.5 to 60.5%, so ``make signoff`` ends with an error.
+``make signoff`` then ran the project's own checks on the clean clone. Every
+one passed but utilization-check, so make ended with exit 2.
+
+=================  ======  ==============================================
+Own check          Result  Line
+=================  ======  ==============================================
+xcheck             pass    XCHECK PASS (seed 1)
+floorplan-check    pass    floorplan: 12 passed, 0 failed
+scan-shift         pass    SCAN PASS 16 chains, 1974 shifts
+cell-check         pass    CELL CHECK PASS
+utilization-check  fail    CELL CHECK FAIL starting utilization (60.54%)
+clock-check        pass    CLOCK CHECK PASS
+views-check        pass    VIEWS CHECK PASS
+clear-bound        pass    CLEAR BOUND PASS
+spare-check        pass    SPARE CHECK PASS
+=================  ======  ==============================================
+
 
 3. Figures
 ==========
