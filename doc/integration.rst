@@ -121,7 +121,8 @@ obligations:
   at the earliest. An acknowledgement in the flit's own transfer cycle is
   ignored as BAD_ACK. Acknowledgements may come before the flit is decoded. A
   later acknowledgement delays the output, since bytes leave only when their
-  flit is final, and voids the latency bound.
+  flit is final, and voids the latency bound up to the first flit with output
+  that is transferred after it.
 * Keep fewer than 128 flits sent and unacknowledged, so that every sequence
   compare modulo 256 is decided.
 * On a replay, resend from the flit after the last acknowledged one, with
@@ -132,9 +133,10 @@ The block stops decoding, and withholds credits, while 32 decoded flits are
 unacknowledged. The latency bound of the Kohala-LZD Interface, section 6, is
 defined flit by flit. The first byte of flit k leaves no later than 12 cycles
 after its transfer, or 1 cycle after the last byte of flit k-1 if that is
-later, where a flit without output stands in with its own bound. It holds with
-acknowledgements inside ACK_DELAY and out_ready held high, and the sender's
-replay window is sized for it.
+later, where a flit without output stands in with its own bound. It holds
+under the conditions of that section, which ask for out_ready held high and
+acknowledgements within ACK_DELAY, and the sender's replay window is sized for
+it.
 
 
 5. Register programming
@@ -156,27 +158,29 @@ A change of the history size runs as follows:
    credits already granted are decoded and delivered.
 2. Read STATUS until IDLE is 1. The egress must be able to deliver its words
    (out_ready) for the block to become idle. IDLE reads 0 while the core is in
-   reset.
+   reset, from shortly after the reset asserts (Kohala-LZD Interface,
+   section 8).
 3. Write the new size (1 to 16,384) to HIST_SIZE, with bits 31:15 at 0. The
    block checks and stores bits 14:0 alone and ignores the others.
-4. Read STATUS and check that SIZE_REJECT is 0. A rejected write leaves the old
-   size, and the change restarts at step 2.
+4. Read HIST_SIZE and check that it holds the new size. A rejected write leaves
+   the old size, and the change restarts at step 2.
 5. Write CTRL with ENABLE set. This clears SIZE_REJECT, and the core loads the new
    size when it starts.
 
 From release 1.1 the sticky bits of STATUS (5:0) are write-one-to-clear, while
 the core keeps running. Software reads STATUS, handles the bits that are set,
-and writes the same value back to clear them. An event after that read sets its
-bit again and is never lost. The clear takes effect in the core at most 2.71 ns
+and writes the same value back to clear them. An event before the write's clear
+edge is cleared with the one handled, and an event at or after the clear edge
+sets the bit again. The clear takes effect in the core at most 2.71 ns
 after the write's reg_ack rises, so a read started after reg_ack falls already
 shows it. A write whose reg_ack rose is never repeated after a register-port
 reset, because a second clear would remove newer events. IDLE and SIZE_REJECT
 are not changed by a write to STATUS (Kohala-LZD Interface, sections 8 and 9).
 
 Credits that the link still holds when ENABLE falls stay valid. A flit sent under
-one of them after the core has started again is decoded with the new size, so
-the link layer and the sender must agree on the first flit sent under the new
-size.
+one of them is decoded with the old or the new size according to the edge at
+which the core starts (Kohala-LZD Interface, section 8), so the link layer and
+the sender must agree on the first flit sent under the new size.
 
 
 6. Scan

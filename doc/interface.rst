@@ -183,7 +183,8 @@ cycle is BAD_ACK.
 
 The block decodes no further flit, and grants no credit, while 32 decoded flits
 are unacknowledged. This window keeps every sequence compare modulo 256
-decidable.
+decidable. With no acknowledgement the link can send at most 43 flits: 32
+decoded, 3 in the parser and 8 in the FIFO.
 
 A replay is a one-cycle pulse on retry_replay. It has these effects:
 
@@ -212,9 +213,10 @@ a parser cycle. The second term is absent for the first flit after a reset. The
 first byte of flit k is transferred at an edge no later than B_k.
 
 The bound applies to a flit when, from its transfer to its first output byte,
-out_ready is held high, every acknowledgement comes within ACK_DELAY, and no
-replay, ENABLE change or reset occurs. A stall before the transfer is allowed for
-by the second term. The bound is required for flits whose copies have no bank
+out_ready is held high and no replay, ENABLE change or reset occurs, and every
+acknowledgement from the transfer of the last flit with output before it comes
+within ACK_DELAY. An out_ready stall before the transfer is allowed for by the
+second term. The bound is required for flits whose copies have no bank
 conflicts. The design meets it for every flit, so the testbench asserts it on
 every flit that meets these conditions, bank conflicts or not. When the block is idle, the first byte of a
 flit is transferred at edge t+11.
@@ -267,13 +269,17 @@ table lists them.
 One copy can set both UNWRITTEN and BEYOND_SIZE. The zero bytes that such a copy
 outputs enter the history and the byte count like any other output byte.
 
+A malformed token sets its bit at edge t+5 (UNWRITTEN at t+6) when its flit
+finds the block idle and the token is among its first LANES tokens, later when
+the parser waits, and before any later output byte leaves.
+
 The sticky bits live in the core_clk domain. They are cleared by core reset,
 when the core starts running after ENABLE rises, and by a write to STATUS with
-a 1 in the bit's position (section 8). An event is never lost. An event in the
-cycle in which the core starts, or in which a clear takes effect, is kept, and
-only the older bits are cleared. Each bit crosses to cfg_clk through its own
-two-stage synchronizer, which is safe because each bit changes alone and holds
-each value for many cycles.
+a 1 in the bit's position (section 8). An event in the cycle in which the core
+starts, or in which a clear takes effect, is kept, and only the older bits are
+cleared. Each bit crosses to cfg_clk through its own two-stage synchronizer,
+which is safe because each bit changes alone and holds each value for many
+cycles.
 
 
 8. Registers
@@ -322,19 +328,28 @@ core is running when enable_sync is 1 and it has loaded its copy of HIST_SIZE.
 
 * When enable_sync rises, the core waits until its FIFO, pipeline and egress are
   empty. At the edge where it starts running it loads its copy of HIST_SIZE
-  and clears its sticky status bits.
+  and clears its sticky status bits. A flit transferred before that edge is
+  decoded with the old size, and one transferred at or after it with the new
+  size.
 * When enable_sync falls, the core stops running at the next edge and grants no
   more credits. Flits sent under credits already granted are still accepted and
   decoded, and the pipeline drains normally.
 
-IDLE is 1 while enable_sync is 0 and the FIFO, pipeline and egress are empty. It
-is formed in the core_clk domain, where it is 0 while the core is in reset, and
-synchronized to cfg_clk.
+An idle core starts at the third core_clk edge after the write edge that sets
+ENABLE, and grants its first credit at the fourth. Both counts grow by one
+when the first stage of enable_sync resolves late.
+
+IDLE is 1 while enable_sync is 0 and the FIFO, pipeline and egress are empty,
+and 0 while the core is in reset. IDLE is a core_clk register, one cycle behind
+the state it reflects, and is then synchronized to cfg_clk.
 
 A write to HIST_SIZE is accepted only while ENABLE is 0, IDLE reads 1 and bits
 14:0 lie in 1 to 16,384. Any other write to HIST_SIZE is ignored and sets
-SIZE_REJECT, so a write while the core is in reset is rejected. SIZE_REJECT is
-cleared by a write to CTRL that takes ENABLE from 0 to 1. The core uses only its
+SIZE_REJECT. IDLE reads 0 after the second cfg_clk edge that follows the first
+core_clk edge of a core reset, so a write whose write edge is no later than that
+can still be accepted, and the core loads it when it next starts. SIZE_REJECT is
+cleared only by a write to CTRL that takes ENABLE from 0 to 1 and by cfg_rst_n.
+An accepted write to HIST_SIZE leaves it as it is. The core uses only its
 own copy of HIST_SIZE, which changes only when it starts running as above. All
 16,384 bytes of the history are usable, so a copy at offset 16,384 is legal
 while HIST_SIZE is 16,384.
@@ -411,9 +426,11 @@ core_rst_n  Clears every core_clk state, which is the FIFO, the pipeline,
             numbering, the count of bytes output, the sticky status bits and the
             running state. The history contents are kept, and no copy can read
             them before they are rewritten (UNWRITTEN). out_valid and
-            credit_return are 0 during reset. Register values are kept. After the
-            release, if ENABLE is 1, the core loads HIST_SIZE and starts running
-            as in section 8, and credits start as in section 4.
+            credit_return are 0 from the first core_clk edge of the reset, so a
+            word presented when the reset asserts can still be transferred at
+            that edge. Register values are kept. After the release, if ENABLE
+            is 1, the core loads HIST_SIZE and starts running as in section 8,
+            and credits start as in section 4.
 cfg_rst_n   Clears ENABLE at once, without a cfg_clk edge. Clears SIZE_REJECT,
             reg_ack and reg_rdata at the first cfg_clk edge of the reset, and
             sets HIST_SIZE to 16,384 at the second. Clears the cfg_clk copies of
@@ -538,9 +555,11 @@ shows, or the order is free.
    * - Write to HIST_SIZE while traffic runs
      - Ignored, because ENABLE is 1 or IDLE is 0. SIZE_REJECT is set. The core's
        copy is unchanged.
-   * - Write to HIST_SIZE while flits are queued, or while the core is in reset
+   * - Write to HIST_SIZE while flits are queued
      - Ignored, because IDLE is 0. SIZE_REJECT is set. Queued flits decode with
        the size that the core loaded when it last started.
+   * - Write to HIST_SIZE while the core is in reset
+     - Ignored once IDLE reads 0 (section 8). SIZE_REJECT is then set.
    * - Write clearing ENABLE while traffic runs
      - No further credit is granted. Flits under credits already granted are
        accepted and decoded, and their output is delivered.
@@ -548,6 +567,8 @@ shows, or the order is free.
      - SIZE_REJECT is cleared at once. The core waits until its FIFO, pipeline
        and egress are empty, then loads HIST_SIZE, clears its sticky bits and
        runs.
+   * - Malformed token in a flit that a replay squashes
+     - Whether its sticky bit is set is free.
    * - Malformed event in the cycle in which the core starts running
      - Its sticky bit is kept. Only the older bits are cleared.
    * - Event in the core_clk cycle in which a STATUS clear of its bit takes

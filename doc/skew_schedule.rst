@@ -5,8 +5,8 @@ Kohala-LZD Skew Schedule
 The core_clk tree of Kohala-LZD is rooted near the core centre and reaches every
 register and history macro clock pin, through the clock gates where a register is
 gated. Most sinks are balanced to a common arrival. This schedule lists each sink
-that is clocked apart on purpose, with its path and reason, and the figures
-measured on the routed layout.
+that has a scheduled offset, with its path and reason, and the figures measured
+on the routed layout.
 
 
 1. Limits
@@ -61,15 +61,29 @@ force.
        tree nets was tried (run route-1): it reached 20 ps on some macros but
        spread from -5 to +58 ps, and a buffer input on a long upper-level net
        came out at 173 ps of slew.
+   * - ack_good clock pin (u_front_end.u_rollback.ack_good, the acknowledgement
+       verdict register of the rollback unit)
+     - 0 ps
+     - retry_ack_valid and retry_ack_seq, from their port buffers through the
+       acknowledgement compare against acked_next and the expected sequence
+       into ack_good. The input budget counts from the mean arrival, so the
+       path keeps it whole.
+     - Left to itself, the tree builder hung the rollback unit's registers 30
+       to 42 ps early (runs route-4 and route-5). With the capture clock 30 ps
+       early the compare, which then ended at acked_next, missed setup by
+       22 ps (run route-5). The retry inputs set the worst setup path of the
+       block at func SS (+9.8 ps in run signoff-7), so the register is held at
+       the mean with a clock buffer of its own.
 
 Offsets are also allowed at the loop registers of the boundary loop and the
 window scheduler. None is planned there, and one is added only if the placed
 timing shows a need, with its path and reason in the table.
 
-The clock tree stage measures each macro against the mean arrival of the flops
-after the tree is built. A macro that arrives more than 10 ps before its intent
-gets a BUFx12f in front of its clock pins, up to four. The macro clock nets and
-their drivers are then kept out of timing repair, so that repair cannot move
+The clock tree stage measures each scheduled sink (the clock pins of one
+instance) against the mean arrival of the flops after the tree is built. A sink
+that arrives more than 10 ps before its intent gets a BUFx12f in front of its
+clock pins, one at a time and up to four. The clock net of each scheduled sink
+and its driver are then kept out of timing repair, so that repair cannot move
 the offset afterwards.
 
 
@@ -102,24 +116,22 @@ counts the port budgets, and that of the registers on port paths alone.
 4. Measured figures
 ===================
 
-The figures are read from the routed layout of run route-4 (commit 857afe0)
-with extracted wires by the project's clock check, which reads the limits,
-intents and agreed arrivals from the layout settings and the check's make
-file. The SS column and the mean arrivals and slews at FF are from run
-route-4. Insertion, skew and offsets at FF are from run clocks-ff-1, the same
-check on the same layout, which reads each sink's late arrival at FF as it
-does at SS. The limits on these three bind at SS only, so the FF figures are
-given for the neighbours, which balance their own trees at FF as well. The
-macro offsets shrink with the tree at FF and stay about a quarter of the mean
-flop arrival (168.0 ps at FF, 265.2 ps at SS).
+The figures are read from the routed layout of run route-8 with extracted wires
+by the project's clock check, which reads the limits, intents and agreed
+arrivals from the layout settings and the check's make file. The check reads
+each sink's late arrival at SS and at FF. The limits on insertion, skew and
+offsets bind at SS only, so the FF figures are given for the neighbours, which
+balance their own trees at FF as well. The macro offsets shrink with the tree
+at FF.
 
 ===========================================  =============================  ==================  ==================
 Quantity                                     Limit or intent                SS                  FF
 ===========================================  =============================  ==================  ==================
-Largest insertion delay at any sink          380 ps or less at SS           343.0 ps            220.7 ps
-Skew among flops with no scheduled offset    60 ps or less at SS            22.5 ps             20.1 ps
-Macro clock pins, offsets                    +70 ps, within 15 ps at SS     +57.8 to +77.8 ps   +36.3 to +52.7 ps
-Clock-pin slew, both modes                   60 ps or less                  55.8 ps             48.8 ps
-Mean arrival, all core_clk registers         Agreed figure (section 3)      245.4 ps            156.2 ps
-Port registers (815), mean arrival           Agreed figure (section 3)      244.7 ps            156.4 ps
+Largest insertion delay at any sink          380 ps or less at SS           354.7 ps            227.4 ps
+Skew among flops with no scheduled offset    60 ps or less at SS            38.5 ps             33.9 ps
+Macro clock pins, offsets                    +70 ps, within 15 ps at SS     +63.4 to +78.4 ps   +41.8 to +52.0 ps
+ack_good clock pin, offset                   0 ps, within 15 ps at SS       +0.6 ps             +3.4 ps
+Clock-pin slew, both modes                   60 ps or less                  59.6 ps             44.8 ps
+Mean arrival, all core_clk registers         Agreed figure (section 3)      256.2 ps            163.3 ps
+Port registers (816), mean arrival           Agreed figure (section 3)      254.2 ps            163.3 ps
 ===========================================  =============================  ==================  ==================

@@ -280,7 +280,7 @@ The crossings between cfg_clk and core_clk are these:
 * ENABLE crosses to core_clk through a two-stage synchronizer.
 * HIST_SIZE crosses as held data. The core loads its copy only when the
   synchronized enable rises with the FIFO, pipeline and egress empty, and a
-  write to HIST_SIZE is accepted only while the core is disabled and idle.
+  write to HIST_SIZE is accepted only while ENABLE is 0 and IDLE reads 1.
 * The sticky status bits and IDLE cross to cfg_clk through a two-stage
   synchronizer each.
 * A write to STATUS crosses to core_clk as a toggle through a
@@ -292,11 +292,11 @@ The crossings between cfg_clk and core_clk are these:
 7. Scan
 =======
 
-The block has full scan on 16 chains. Fifteen chains hold the core_clk flops,
-balanced within 5% of each other, and one holds the cfg_clk flops, so no chain
-mixes domains. The reset synchronizers and the ENABLE register, which have
-asynchronous resets, are left out of the chains, and no chain ends on the first
-stage of a synchronizer. Scan flops are swapped in after the
+The block has full scan on 16 chains of at most 985 flops each. Chains 0 to 14
+hold core_clk flops only. Chain 15 holds the 72 cfg_clk flops, then a lockup
+latch and core_clk flops. The reset synchronizers and the ENABLE register,
+which have asynchronous resets, are left out of the chains, and no chain ends
+on the first stage of a synchronizer. Scan flops are swapped in after the
 floorplan and the chains are stitched by location after the first global
 placement, so the RTL declares scan_in and scan_out, leaves scan_in unused and
 ties scan_out to 0. Shift runs at 100 MHz on scan_clk.
