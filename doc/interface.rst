@@ -336,8 +336,7 @@ core is running when enable_sync is 1 and it has loaded its copy of HIST_SIZE.
   decoded, and the pipeline drains normally.
 
 An idle core starts at the third core_clk edge after the write edge that sets
-ENABLE, and grants its first credit at the fourth. Both counts grow by one
-when the first stage of enable_sync resolves late.
+ENABLE, and grants its first credit at the fourth.
 
 IDLE is 1 while enable_sync is 0 and the FIFO, pipeline and egress are empty,
 and 0 while the core is in reset. IDLE is a core_clk register, one cycle behind
