@@ -60,10 +60,11 @@ each run and its length in the function run of 2026-12-24.
 ==========  =================================================================  ======  =======
 Run         Content                                                            Flits   Cycles
 ==========  =================================================================  ======  =======
-workload    Sustained four-copy flits (8,8,8,9 / 30,2,2,2 / 33,1,1,1 /          1,634   2,118
-            23,3,3,3 alternating with 3,3,3,24), acknowledgements within
-            ACK_DELAY, out_ready high, throughput over the last 1,024 cycles
-            of saturated input
+workload    Sustained four-copy flits (8,8,8,9 / 30,2,2,2 / 33,1,1,1 /          2,235   3,320
+            23,3,3,3 alternating with 3,3,3,24), then 600 three-copy flits
+            of one window each whose second copy reads the first,
+            acknowledgements within ACK_DELAY, out_ready high, throughput
+            over the last 1,024 cycles of saturated input
 random      Random tokens and offsets with bank conflicts, random out_ready     1,692   7,311
             with long low spells, random acknowledgement delays, random
             sending, 111,846 output bytes so positions wrap past 65,536
@@ -79,9 +80,12 @@ credits     Credit monitor over 24 replays with random out_ready, three         
 longoffset  Copies at offsets 16,000 and 16,384 after more than 16 KB of        621     1,237
             output, every second one right after a replay, and a copy at
             offset 16,384 while its physical word is partly written
-malformed   Every malformed case and status bit, BAD_SEQ by number and by      193     3,101
+malformed   Every malformed case and status bit, BAD_SEQ by number and by      199     3,536
             flag (also after a replay), NO_CREDIT with the FIFO full, BAD_ACK
-            ahead and already acknowledged, out_ready low for 1,500 cycles
+            ahead and already acknowledged, out_ready low for 1,500 cycles,
+            then from an idle block three pairs of a flit that overruns
+            after 4, 8 or 12 one-byte literals and a flit at the next edge,
+            with the latency bound on both and OVERRUN of the first
 regs        Reset values, ID, unmapped and read-only addresses, HIST_SIZE      120     3,156
             accepted from 1 to 16,384 only while disabled and idle,
             SIZE_REJECT set and cleared, ENABLE crossing, sticky bits cleared
@@ -113,6 +117,10 @@ took 2.3 s of simulation.
 The sign-off tool reported 1.7 s of simulation for the eleven runs together in
 that function run, well inside the 40 s budget.
 
+The workload and malformed runs were extended later. Their lengths are from a
+bench run (``make bench``) on the RTL of release 2.0, in which both fail as
+section 8 gives and the twelve runs took 3.9 s of simulation together.
+
 
 4. Checks
 =========
@@ -134,7 +142,9 @@ Idle count                 While out_valid is low, out_count keeps the count of 
                            transferred, and is 0 from core reset until the first word
 Latency                    Bound B_k of the Kohala-LZD Interface, section 6, on every flit whose
                            transfer is not followed by a stall (out_ready low, replay, late or
-                           held acknowledgement, ENABLE change, reset) before its first byte
+                           held acknowledgement, ENABLE change, reset) before its first byte.
+                           In the malformed run both flits of each overrun pair must be checked,
+                           the second sent at the edge after the first
 Credits                    The link never holds more than 8 credits, no credit while ENABLE is 0,
                            a credit within 6 cycles after core_rst_n rises with ENABLE set, and
                            no wait of more than 16 cycles without a credit while the bench's own
@@ -149,7 +159,8 @@ Register values            ID, reset values, unmapped addresses, HIST_SIZE accep
                            SIZE_REJECT, IDLE and the sticky bits as the regs and resets runs set
                            them up
 Sticky status              Bits seen in traffic are a subset of those raised so far, and the
-                           final bits equal those raised since the last enable
+                           final bits equal those raised since the last enable. OVERRUN is
+                           cleared before each overrun pair and must read 1 after it
 Progress                   No flit, credit or output for 3,000 cycles, a stream that stops, or a
                            run that exceeds its cycle limit fails
 =========================  =====================================================================
@@ -592,8 +603,9 @@ The bench leaves the following to other checks or leaves them open.
 * Verilator simulates two states, so unknown values in the RTL show only where
   the macro model inverts read data.
 * The latency bound is not asserted for flits whose first byte follows a stall.
-  The throughput figure is measured on the workload mixes only, and sustained
-  throughput with bank conflicts is not checked.
+  The throughput figure is measured on the workload mixes and the
+  copy-on-copy flits only, and sustained throughput with bank conflicts is
+  not checked.
 * The instant at which the core counts as empty (IDLE, the start of a
   re-enabled core) is not checked to the cycle, which leaves mutant 104 open.
 * The STATUS clear cases take the clear edge of a simulation without delays.
@@ -606,4 +618,16 @@ The bench leaves the following to other checks or leaves them open.
   also 2,048. Other values are written and read back in the regs run, but no
   stream is decoded with them.
 
-No run fails at present, so no miss is listed.
+Two runs fail on the RTL of release 2.0, and the other ten pass. Each failed
+run fails only the check given in the table, which quotes its first failure.
+
+=========  ================================================================================
+Run        First failure
+=========  ================================================================================
+workload   Core cycle 3,320: "sustained throughput 16.00 bytes per cycle, below 32". Every
+           window of the copy-on-copy flits leaves as two words.
+malformed  Core cycle 3,151: "latency: flit 196 (seq 196) sent at cycle 3138 gave its first
+           byte at cycle 3151, bound 3150 (last byte of flit 195 at cycle 3149)". The pair
+           with 8 one-byte literals gives flit B's first byte one cycle past B_k, and the
+           pair with 12 fails the same way. The pair with 4 passes.
+=========  ================================================================================

@@ -150,6 +150,25 @@ WORKLOAD_MIXES = [
     [(23, 3, 3, 3), (3, 3, 3, 24)],
 ]
 WORKLOAD_OFFSET = 4096
+CHAIN_FLITS = 600
+WINDOW_BYTES = 32
+BLOCK_BYTES = 128
+
+
+def chain_tokens(stream):
+    """Three copies that fill the window at the stream position. The second
+    repeats the start of the first inside the window, and the other two read
+    one 128-byte block at least 384 bytes back, which holds one row of every
+    bank."""
+    start = stream.position
+    block = start // BLOCK_BYTES * BLOCK_BYTES - 4 * BLOCK_BYTES
+    first = stream.random.randint(4, 12)
+    second = stream.random.randint(1, first)
+    third = WINDOW_BYTES - first - second
+    first_source = block + stream.random.randint(0, BLOCK_BYTES - first)
+    third_source = block + stream.random.randint(0, BLOCK_BYTES - third)
+    return [Copy(first, start - first_source), Copy(second, first),
+            Copy(third, start + first + second - third_source)]
 
 
 def case_workload(seed):
@@ -161,6 +180,15 @@ def case_workload(seed):
         for index in range(375):
             lengths = mix[index % len(mix)]
             stream.add(stream.encoder.copy_flit(lengths, WORKLOAD_OFFSET), from_encoder=True)
+
+    # one more four-copy flit ends the output on a window boundary
+    total = WINDOW_BYTES + (-stream.position % WINDOW_BYTES)
+    lengths = [(total + index) // 4 for index in range(4)]
+    stream.add(stream.encoder.copy_flit(lengths, WORKLOAD_OFFSET), from_encoder=True)
+
+    # copy on copy, one window a flit
+    for _ in range(CHAIN_FLITS):
+        stream.tokens(chain_tokens(stream))
     return stream
 
 
@@ -291,6 +319,13 @@ def case_malformed(seed):
     stream.tokens([Literal(stream.random_bytes(29)), Literal(b"z")])
     stream.tokens([Literal(stream.random_bytes(28)), Copy(2, 3)])
     stream.tokens([Literal(stream.random_bytes(26)), Copy(2, 3), Literal(b"y")])
+
+    # From an idle block: one-byte literals, then a 48-byte literal that
+    # overruns, and a flit of ten literal bytes right behind
+    for singles in (4, 8, 12):
+        body = b"".join(Literal(stream.random_bytes(1)).encode() for _ in range(singles))
+        stream.add(body + bytes([0x30]) + stream.random_bytes(FLIT_BYTES - len(body) - 1))
+        stream.tokens([Literal(stream.random_bytes(10))])
     return stream
 
 

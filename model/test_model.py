@@ -92,6 +92,19 @@ def test_copies_chain_across_flits():
     assert output == b"abc" + b"abc" + b"ab"
 
 
+def test_copy_reads_an_earlier_copy_of_the_same_window():
+    # 8 bytes from 1,600, 5 bytes from 2,048 (the start of the first copy),
+    # 19 bytes from 1,620
+    written = bytes((position * position + 3 * position) % 251 for position in range(2048))
+    decoder = Decoder()
+    for start in range(0, 2048, 31):
+        chunk = written[start:start + 31]
+        decoder.decode_flit(flit(bytes([len(chunk)]), chunk))
+    result = decoder.decode_flit(flit(b"\x87\x01\xbf\x84\x00\x07\x92\x01\xb8\x00"))
+    assert result.output == written[1600:1608] + written[1600:1605] + written[1620:1639]
+    assert (result.first, result.status) == (2048, 0)
+
+
 def test_history_wraps_at_16384():
     filler = [flit(b"\x1f" + bytes([index % 251]) * 31) for index in range(529)]
     decoder = Decoder()
@@ -138,6 +151,15 @@ def test_copy_header_at_29_fits():
 def test_literal_header_at_0_beyond_flit():
     output, _, status = decode(flit(b"\x7f"))
     assert (output, status) == (b"", OVERRUN)
+
+
+@pytest.mark.parametrize("singles", [4, 8, 12])
+def test_overrun_after_one_byte_literals(singles):
+    body = b"".join(bytes([1, value]) for value in range(singles))
+    output, results, status = decode(flit(body, b"\x30", b"\xee" * (31 - len(body))),
+                                     flit(b"\x0a", b"k" * 10))
+    assert output == bytes(range(singles)) + b"k" * 10
+    assert [(r.first, len(r.output), r.status) for r in results] == [(0, singles, OVERRUN), (singles, 10, 0)]
 
 
 def test_overrun_discards_rest_then_next_flit_is_normal():

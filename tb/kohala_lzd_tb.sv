@@ -265,6 +265,16 @@ module kohala_lzd_tb;
     return 1'b0;
   endfunction
 
+  // One-byte literals ahead of a token that overruns the flit, 0 for any
+  // other flit
+  function automatic int singles_before_overrun(input int index);
+    int position;
+    if (!flit_status[index][StatusOverrun]) return 0;
+    position = 0;
+    while (position < 32 && case_flits[index][8*position +: 8] == 8'h01) position += 2;
+    return position / 2;
+  endfunction
+
   // ===========================================================================
   // Clocks
   // ===========================================================================
@@ -366,6 +376,8 @@ module kohala_lzd_tb;
   bit           latency_started          = 1'b0;
   int           previous_last_cycle      = -1000;
   int           previous_output_flit     = -1;
+  int           first_byte_cycle [MaxFlits];
+  int           last_byte_cycle  [MaxFlits];
   int           last_stall_cycle         = -1000;
   int           late_ack_until           = -1000;
   int           latency_checked          = 0;
@@ -608,9 +620,11 @@ module kohala_lzd_tb;
       if (flit_first[latency_flit] >= word_end) break;
       if (!latency_started) begin
         latency_started = 1'b1;
+        first_byte_cycle[latency_flit] = cycle;
         check_latency(latency_flit);
       end
       if (stream_end(latency_flit) > word_end) break;
+      last_byte_cycle[latency_flit] = cycle;
       previous_last_cycle  = cycle;
       previous_output_flit = latency_flit;
       latency_flit++;
@@ -1713,13 +1727,45 @@ module kohala_lzd_tb;
     finish_run();
   endtask
 
+  // Flit A, with one-byte literals ahead of an overrunning token, sent from
+  // an idle block with flit B at the next edge. B's bound counts from A's
+  // last byte, and A must still raise OVERRUN.
+  task automatic overrun_pair(input int index);
+    int singles;
+    int checked;
+    singles = singles_before_overrun(index);
+    wait_stream(index);
+    wait_core(2 * LatencyCycles);
+    reg_write_value(AddrStatus, 32'h1 << StatusOverrun);
+    status_wait(32'h1 << StatusOverrun, 32'h0, 1, $sformatf("OVERRUN cleared before the pair with %0d one-byte literals",
+                                                            singles));
+    checked = latency_checked;
+    wait_stream(index + 2);
+    if (transfer_cycle[index + 1] != transfer_cycle[index] + 1)
+      fail($sformatf("pair with %0d one-byte literals: flit B sent at cycle %0d, flit A at cycle %0d", singles,
+                     transfer_cycle[index + 1], transfer_cycle[index]));
+    if (latency_checked != checked + 2)
+      fail($sformatf("pair with %0d one-byte literals: latency bound asserted on %0d of its 2 flits", singles,
+                     latency_checked - checked));
+    status_wait(32'h1 << StatusOverrun, 32'h1 << StatusOverrun, 10,
+                $sformatf("OVERRUN after %0d one-byte literals", singles));
+    $display("malformed: pair with %0d one-byte literals sent at cycle %0d, flit A output in cycles %0d to %0d, first byte of flit B in cycle %0d",
+             singles, transfer_cycle[index], first_byte_cycle[index], last_byte_cycle[index],
+             first_byte_cycle[index + 1]);
+  endtask
+
   task automatic run_malformed();
     logic [31:0] data;
+    int          pair_first;
+    pair_first = flit_count;
+    for (int index = flit_count - 2; index >= 0; index--)
+      if (singles_before_overrun(index) > 0) pair_first = index;
+    if (pair_first == flit_count) fail("case has no flit with one-byte literals ahead of an overrun");
     enable_core(case_hist_size);
     ack_mode      = AckRandom;
     latency_armed = 1'b1;
     send_enable   = 1'b1;
-    send_limit    = flit_count;
+    send_limit    = pair_first;
     wait_sent(5, 2000);
 
     // Wrong sequence number, then wrong replay flag
@@ -1762,6 +1808,9 @@ module kohala_lzd_tb;
     wait_core(1500);
     ready_mode = ReadyHigh;
     status_subset("STATUS after malformed traffic");
+
+    // Overrun pairs from an idle block
+    for (int index = pair_first; index + 1 < flit_count; index += 2) overrun_pair(index);
     finish_run();
     reg_read(AddrStatus, data);
     if (data[5:0] !== (case_status | injected_ever))
