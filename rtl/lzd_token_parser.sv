@@ -78,6 +78,10 @@ module lzd_token_parser #(
     return result;
   endfunction
 
+  function automatic logic overruns(input logic [7:0] header, input int position);
+    return header[7] ? (position >= 30) : (8'(position + 1) + {1'b0, header[6:0]} > 8'd32);
+  endfunction
+
   function automatic logic seq_after(input logic [7:0] seq, input logic [7:0] ref_seq);
     logic [7:0] distance;
     distance = seq - ref_seq;
@@ -222,22 +226,23 @@ module lzd_token_parser #(
     end
   end
 
-  // A token followed by an end byte closes the flit. The flag for the loop
-  // target is built beside next4, from next2 twice, so the loop keeps one
-  // select.
-  logic [31:0] end_byte;
+  // A group closes the flit when the token after it is an end byte or
+  // overruns byte 31, so an overrunning token never takes a group of its own.
+  // The flag for the loop target is built beside next4, from next2 twice, so
+  // the loop keeps one select.
+  logic [31:0] flit_stop;
   logic [31:0] loop_end_comb;
 
   always_comb begin
     for (int p = 0; p < 32; p++) begin
-      end_byte[p] = (pre1_data[8*p +: 8] == 8'd0);
+      flit_stop[p] = (pre1_data[8*p +: 8] == 8'd0) || overruns(pre1_data[8*p +: 8], p);
     end
     if (LANES == 4) begin
-      loop_end_comb = select_flag(select_flag(end_byte, pre1_next2), pre1_next2);
+      loop_end_comb = select_flag(select_flag(flit_stop, pre1_next2), pre1_next2);
     end else if (LANES == 5) begin
-      loop_end_comb = select_flag(select_flag(end_byte, pre1_next1), next_comb[4]);
+      loop_end_comb = select_flag(select_flag(flit_stop, pre1_next1), next_comb[4]);
     end else begin
-      loop_end_comb = select_flag(select_flag(end_byte, pre1_next2), next_comb[4]);
+      loop_end_comb = select_flag(select_flag(flit_stop, pre1_next2), next_comb[4]);
     end
   end
 
@@ -326,7 +331,7 @@ module lzd_token_parser #(
       logic [7:0] header;
       logic       overrun;
       header  = pre2_data[8*p +: 8];
-      overrun = header[7] ? (p >= 30) : (8'(p + 1) + {1'b0, header[6:0]} > 8'd32);
+      overrun = overruns(header, p);
       token_ok_comb[p]      = (header != 8'd0) && !overrun;
       token_overrun_comb[p] = (header != 8'd0) && overrun;
       token_copy_comb[p]    = header[7];
@@ -629,7 +634,19 @@ module lzd_token_parser #(
   // Status and occupancy
   // ---------------------------------------------------------------------------
 
-  assign status_overrun = dec_take && |lane_overrun;
+  // A flit that ends on an overrunning token has no group for it, so the
+  // group before reports the overrun. Every token takes two bytes or more,
+  // so the next start is never below 2*LANES.
+  logic tail_overrun;
+
+  always_comb begin
+    tail_overrun = 1'b0;
+    for (int p = 2 * LANES; p < 32; p++) begin
+      tail_overrun = tail_overrun | (loop_after[LANES][p+1] && !loop_after[LANES][p] && loop_token_overrun[p]);
+    end
+  end
+
+  assign status_overrun = dec_take && (|lane_overrun || tail_overrun);
   assign status_beyond  = dec_take && |lane_beyond;
   assign parser_empty   = !pre1_valid && !pre2_valid && !loop_valid && !dec_valid;
 
