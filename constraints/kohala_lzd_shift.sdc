@@ -41,9 +41,13 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The history macro has only a typical view, so its delays get 10% each way.
+# The history macro has only a typical view, so its delays get 10% each way
+# and its setup and hold checks grow by 10%. Setup reads the late check
+# factor and hold the early one, so both check factors are above 1.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -early 1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
+set_timing_derate -late  1.10 -cell_check [get_lib_cells */fakeregfile_128x64]
 
 # =============================================================================
 # scan_clk interfaces

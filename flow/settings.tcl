@@ -247,11 +247,11 @@ set clock_offsets {
 set setup_margin       5
 set hold_margin        10
 
-# Sign-off's extraction read an input path 1.4 ps slower than the router's
-# (run route-3) and hold up to 5 ps lower (run check-6), so the routed repair
-# keeps margins above the block's targets of +5 ps setup and +6 ps hold.
+# Sign-off read setup up to 1.5 ps and hold up to 5.3 ps below the router on
+# the same layout (runs check-3 and check-6). The routed repair aims at the
+# block's targets of +5 ps setup and +6 ps hold plus those gaps, rounded up.
 set routed_setup_margin 8
-set routed_hold_margin  8
+set routed_hold_margin  12
 
 # Each switching input meets a buffer of its own at the pin before any logic,
 # so that the neighbour's driver sees one known load. Clock inputs keep their
