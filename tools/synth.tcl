@@ -72,10 +72,12 @@ foreach wrapper {lzd_clock_gate lzd_clock_mux lzd_reset_sync lzd_sync} {
 # Synthesis
 # =============================================================================
 
-# High effort also builds at medium effort and keeps the better netlist, for
-# about twice the run time. Rewrites that the equivalence check cannot prove
-# from the stage hints alone are left out, so the check ends with a proof.
-synthesize -effort high -provable -stages $out_dir/stages
+# Maximum effort also builds at high and medium effort and keeps the best
+# netlist, after a longer search on the sized cells. It takes about three
+# times as long as high effort, for less area at the outline that the drop-in
+# holds. Rewrites that the equivalence check cannot prove from the stage hints
+# alone are left out, so the check ends with a proof.
+synthesize -effort max -provable -stages $out_dir/stages
 
 write_netlist -flat -paths $out_dir/kohala_lzd.v
 
