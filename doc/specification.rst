@@ -193,7 +193,12 @@ one read of all banks returns the 128 bytes indexed by s[6:0]. AGEN splits a
 window into sub-windows, one a cycle, each cut at piece boundaries. A piece
 starts a new sub-window when its source outside the sub-window needs a bank that
 an earlier piece of the sub-window needs at a different row (a bank conflict),
-or when its source inside the sub-window lies in a copy piece. AGEN evaluates
+or when its source inside the sub-window lies in a copy piece. The exception is
+a copy whose whole source lies in the copy piece just before it in the same
+group, within that piece's first distance, where that piece is not such a copy
+itself and its distance is below 16,352. It reads one distance of that piece
+further back instead, and takes its own source again if a cut falls between
+the two. AGEN evaluates
 both conditions for every pair of pieces as the window arrives and stores the
 window with its piece ranges, bank sets and the pair matrix (one bit for each
 pair p < q, 28 bits at LANES = 4). The end of each sub-window is found during

@@ -68,6 +68,7 @@ module lzd_back_end #(
   logic [2*LANES*5-1:0] bank_start_phase;
   logic [2*LANES*5-1:0] bank_piece_start;
   logic [2*LANES*8-1:0] bank_piece_dist;
+  logic [2*LANES-1:0]   bank_piece_far;
   logic [15:0]     bank_ren;
   logic [16*7-1:0] bank_row;
   logic [15:0]     rd_recent;
@@ -136,6 +137,7 @@ module lzd_back_end #(
     .bank_start_phase    (bank_start_phase),
     .bank_piece_start    (bank_piece_start),
     .bank_piece_dist     (bank_piece_dist),
+    .bank_piece_far      (bank_piece_far),
     .bank_ren            (bank_ren),
     .bank_row            (bank_row),
     .rd_recent           (rd_recent),
@@ -190,6 +192,7 @@ module lzd_back_end #(
     .bank_start_phase    (bank_start_phase),
     .bank_piece_start    (bank_piece_start),
     .bank_piece_dist     (bank_piece_dist),
+    .bank_piece_far      (bank_piece_far),
     .acked_next          (acked_next),
     .replay_now          (replay_now),
     .merged              (merged),

@@ -53,6 +53,7 @@ module lzd_copy_agen #(
   output logic [2*LANES*5-1:0]   bank_start_phase,
   output logic [2*LANES*5-1:0]   bank_piece_start,
   output logic [2*LANES*8-1:0]   bank_piece_dist,
+  output logic [2*LANES-1:0]     bank_piece_far,
 
   output logic [15:0]            bank_ren,
   output logic [16*7-1:0]        bank_row,
@@ -63,7 +64,8 @@ module lzd_copy_agen #(
   localparam int PIECES = 2 * LANES;
   localparam int PAIRS  = PIECES * (PIECES - 1) / 2;
 
-  localparam logic [1:0] KIND_COPY = 2'd2;
+  localparam logic [1:0] KIND_COPY  = 2'd2;
+  localparam logic [1:0] KIND_INNER = 2'd3;
 
   function automatic logic seq_after(input logic [7:0] seq, input logic [7:0] ref_seq);
     logic [7:0] diff;
@@ -87,6 +89,7 @@ module lzd_copy_agen #(
 
   logic [PIECES-1:0]        pv;
   logic [PIECES-1:0]        copy;
+  logic [PIECES-1:0]        inner;
   logic [PIECES-1:0]        ext;
   logic [5:0]               pa       [PIECES];
   logic [5:0]               pl       [PIECES];
@@ -114,7 +117,8 @@ module lzd_copy_agen #(
       pb[q] = piece_base[16*q +: 16];
       pk[q] = piece_kind[2*q +: 2];
       pv[q] = piece_valid[q] && (pa[q] < win_count);
-      copy[q] = pv[q] && (pk[q] == KIND_COPY);
+      copy[q] = pv[q] && pk[q][1];
+      inner[q] = pv[q] && (pk[q] == KIND_INNER);
       dsat[q] = (pd[q] > 15'd127) ? 7'd127 : pd[q][6:0];
 
       // External part of the source lies below the window start
@@ -139,11 +143,45 @@ module lzd_copy_agen #(
   end
 
   // ---------------------------------------------------------------------------
+  // Copies read through the piece before them
+  // ---------------------------------------------------------------------------
+
+  // An inner copy has its whole source in the piece just before it, within
+  // the first distance of that piece, where that piece repeats the bytes one
+  // distance further back. It reads them there, unless that piece is read
+  // through its own predecessor or its distance is 16,352 or more, which
+  // would take the sum past 16,384. A source that then lies in a copy of an
+  // earlier sub-window comes from the result register as usual. Where the
+  // test fails, the pair cuts, and the sum is taken back at the cut. The far
+  // flag is set from a distance of 64 up, where the sum may pass 127. Below
+  // 128 it changes no source class, since such a source lies below the bytes
+  // that the result register holds.
+
+  logic [PIECES-1:0] through;
+  logic [PIECES-1:0] resolved;
+  logic [PIECES-1:0] far_through;
+  logic [7:0]        new_dist [PIECES];
+
+  always_comb begin
+    through[0]     = 1'b0;
+    resolved[0]    = 1'b0;
+    far_through[0] = 1'b0;
+    new_dist[0]    = pd[0][7:0];
+    for (int q = 1; q < PIECES; q++) begin
+      through[q]     = inner[q] && !ext[q] && copy[q-1];
+      resolved[q]    = through[q] && !through[q-1] && !pd[q-1][14] && !(&pd[q-1][13:5]);
+      far_through[q] = resolved[q] && (pd[q-1][14:6] != '0);
+      new_dist[q]    = through[q] ? pd[q][7:0] + pd[q-1][7:0] : pd[q][7:0];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Pairwise split conditions
   // ---------------------------------------------------------------------------
 
   // split_pair[p][q]: piece q cannot join a sub-window that holds piece p,
-  // either for a bank needed at two rows or for a source in copy piece p.
+  // either for a bank needed at two rows or for a source in copy piece p
+  // that is not read through.
 
   logic [PIECES-1:0] split_pair [PIECES];
   logic              new_done;
@@ -179,7 +217,7 @@ module lzd_copy_agen #(
         below_end   = 1'(9'({3'd0, pa[p]} + {2'd0, dsat[q]} - {3'd0, pa[q]} - {3'd0, pl[q]}) >> 8);
         above_start = 1'(9'({3'd0, pa[q]} - {3'd0, pa[p]} - {3'd0, pl[p]} - {2'd0, dsat[q]}) >> 8);
         overlap = copy[p] && copy[q] && (pa[p] < pa[q]) && below_end && above_start;
-        split_pair[p][q] = (p < q) && (bank_clash || overlap);
+        split_pair[p][q] = (p < q) && (bank_clash || (overlap && !resolved[q]));
       end
     end
     new_done = 1'b1;
@@ -214,6 +252,8 @@ module lzd_copy_agen #(
   logic [3:0]            loc_lo    [PIECES];
   logic [8:0]            loc_word  [PIECES];
   logic [8:0]            loc_word_up [PIECES];
+  logic [7:0]            loc_dist  [PIECES];
+  logic [PIECES-1:0]     loc_through;
   logic                  loc_gclk;
 
   // ---------------------------------------------------------------------------
@@ -258,6 +298,18 @@ module lzd_copy_agen #(
     end
     more_after_cut = any_after[cut_piece];
     bank_end = cut_found ? loc_pa[cut_piece] : loc_limit;
+  end
+
+  // A copy read through the piece before it reads its own source again, from
+  // the result register, once a cut lies between the two, because the banks
+  // of its sub-window need not hold the source of that piece.
+
+  logic [PIECES-1:0] unresolve;
+
+  always_comb begin
+    for (int q = 0; q < PIECES; q++) begin
+      unresolve[q] = loc_through[q] && (PW'(q) <= cut_piece);
+    end
   end
 
   assign bank_pos          = loc_pos;
@@ -397,7 +449,9 @@ module lzd_copy_agen #(
       loc_lo[q]    <= bank_lo[q];
       loc_word[q]  <= word_lo[q];
       loc_word_up[q] <= word_up[q];
+      loc_dist[q]    <= pd[q][7:0];
     end
+    loc_through <= through;
   end
 
   // ---------------------------------------------------------------------------
@@ -410,7 +464,9 @@ module lzd_copy_agen #(
   // offset is then j mod d plus one of two per-piece constants, which BANK
   // forms and chooses by comparing the two phases. Distances of 32 and more
   // leave both phases unreduced. The offset is kept modulo 256 with a far
-  // flag beyond 127.
+  // flag beyond 127. An inner copy is never longer than its distance, so its
+  // phases are left unreduced too, and BANK then forms j less whichever
+  // distance it is given.
 
   function automatic logic [4:0] phase_of(input logic [4:0] value, input logic [5:0] dist5);
     logic [9:0] rem;
@@ -430,7 +486,7 @@ module lzd_copy_agen #(
 
   always_comb begin
     for (int q = 0; q < PIECES; q++) begin
-      piece_dist5[q] = {pd[q] > 15'd31, pd[q][4:0]};
+      piece_dist5[q] = {(pd[q] > 15'd31) || (pk[q] == KIND_INNER), pd[q][4:0]};
       start_phase[q] = phase_of(pa[q][4:0], piece_dist5[q]);
     end
   end
@@ -445,7 +501,7 @@ module lzd_copy_agen #(
       logic [PW-1:0] p;
       p = win_slot_piece[PW*j +: PW];
       slot_piece_hot[j] = PIECES'(1) << p;
-      slot_kind[j] = pv[p] ? pk[p] : 2'd0;
+      slot_kind[j] = pv[p] ? (pk[p][1] ? KIND_COPY : pk[p]) : 2'd0;
       slot_far[j] = pd[p] > 15'd127;
       slot_phase[j] = phase_of(5'(j), piece_dist5[p]);
     end
@@ -477,6 +533,18 @@ module lzd_copy_agen #(
     end
   end
 
+  always_ff @(posedge bank_gclk) begin
+    for (int q = 0; q < PIECES; q++) begin
+      if (issue_new) begin
+        bank_piece_dist[8*q +: 8] <= new_dist[q];
+        bank_piece_far[q]         <= far_through[q];
+      end else if (unresolve[q]) begin
+        bank_piece_dist[8*q +: 8] <= loc_dist[q];
+        bank_piece_far[q]         <= 1'b0;
+      end
+    end
+  end
+
   lzd_clock_gate u_slot_gate (
     .clk         (clk),
     .enable      (issue_new),
@@ -495,7 +563,6 @@ module lzd_copy_agen #(
     for (int q = 0; q < PIECES; q++) begin
       bank_start_phase[5*q +: 5] <= start_phase[q];
       bank_piece_start[5*q +: 5] <= pa[q][4:0];
-      bank_piece_dist[8*q +: 8]  <= pd[q][7:0];
     end
   end
 

@@ -27,6 +27,7 @@ module lzd_overlap_fwd #(
   input  logic [2*LANES*5-1:0] bank_start_phase,
   input  logic [2*LANES*5-1:0] bank_piece_start,
   input  logic [2*LANES*8-1:0] bank_piece_dist,
+  input  logic [2*LANES-1:0]   bank_piece_far,
 
   input  logic [7:0]      acked_next,
   input  logic            replay_now,
@@ -136,7 +137,9 @@ module lzd_overlap_fwd #(
   // The offset is the slot phase plus the last period start of its piece at
   // or below the piece start, one period further back where the slot phase
   // has reached the start phase. The read byte index and the result slot
-  // follow from it here, so that RD only classifies.
+  // follow from it here, so that RD only classifies. A copy read through the
+  // piece before it comes with the sum of both distances and a far flag of
+  // its own.
 
   localparam int PIECES = 2 * LANES;
 
@@ -150,6 +153,7 @@ module lzd_overlap_fwd #(
   logic [6:0] bank_index   [32];
   logic [4:0] bank_rslot   [32];
   logic       bank_in_result [32];
+  logic       bank_far_slot  [32];
 
   // Per-piece sums first, so that each slot adds its phase only once
   always_comb begin
@@ -171,7 +175,9 @@ module lzd_overlap_fwd #(
       logic [8:0] result_near;
       logic [8:0] result_far;
       logic [8:0] result_slot;
+      logic       far;
       phase       = bank_phase[5*j +: 5];
+      far         = bank_far[j];
       start       = '0;
       rel_base    = '0;
       rel_back    = '0;
@@ -184,6 +190,7 @@ module lzd_overlap_fwd #(
           start    = start | bank_start_phase[5*q +: 5];
           rel_base = rel_base | {3'd0, period_base[q]};
           rel_back = rel_back | period_back[q];
+          far      = far | bank_piece_far[q];
         end
         if (bank_piece_hot[PIECES*j + q]) begin
           index_near = index_near | index_base[q];
@@ -212,7 +219,8 @@ module lzd_overlap_fwd #(
         result_slot   = result_near;
       end
       bank_rslot[j]     = result_slot[4:0];
-      bank_in_result[j] = !bank_far[j] && (result_slot[8:5] == 4'd0);
+      bank_far_slot[j]  = far;
+      bank_in_result[j] = !far && (result_slot[8:5] == 4'd0);
     end
   end
 
@@ -284,7 +292,7 @@ module lzd_overlap_fwd #(
     for (int j = 0; j < 32; j++) begin
       rd_kind[j]  <= bank_kind[2*j +: 2];
       rd_rel[j]       <= bank_rel[j];
-      rd_far[j]       <= bank_far[j];
+      rd_far[j]       <= bank_far_slot[j];
       rd_index[j]     <= bank_index[j];
       rd_rslot[j]     <= bank_rslot[j];
       rd_in_result[j] <= bank_in_result[j];
