@@ -136,12 +136,31 @@ $(VIEW_DIR)/kohala_lzd_%.sdc: $(VIEW_DIR)/kohala_lzd_nominal_rc.spef $(PNR_SDC) 
   $(FLOW_DIR)/views.tcl
 	$(call run_views,sdc_$*,VIEW_STEP=sdc VIEW_MODE=$* VIEW_SDC=$(VIEW_SDC_$*))
 
+# Each model states sign-off's minimum period of its clocks, from the timing
+# of a sign-off run on the same layout. Unless VIEW_TIMING names the folder of
+# a whole run, a run of the slack check alone gives it.
+VIEW_TIMING  ?= build/signoff/views
+VIEW_SIGNOFF := slow:SS fast:FF
+
+$(VIEW_TIMING)/timing/%/sta.tsv: $(LAYOUT_DIR)/final.def
+	signoff run $(CONFIG) --only slack -j $(SIGNOFF_JOBS) --out $(VIEW_TIMING) \
+	  || echo "the sign-off slack check failed; its timing is still read"
+
+define view_min_period
+$(VIEW_DIR)/min_period_$(1)_$(2).tsv: $(FLOW_DIR)/min_period.py $(VIEW_TIMING)/timing/$(1)/$(3)/sta.tsv
+	@mkdir -p $(VIEW_DIR)
+	$(PYTHON) $(FLOW_DIR)/min_period.py $(VIEW_TIMING)/timing/$(1)/$(3)/sta.tsv $$@
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach pair,$(VIEW_SIGNOFF), \
+  $(eval $(call view_min_period,$(mode),$(firstword $(subst :, ,$(pair))),$(lastword $(subst :, ,$(pair)))))))
+
 # The session that writes a model also reports the routed port paths that
 # the views check holds it against.
 $(VIEW_DIR)/kohala_lzd_%.lib $(VIEW_DIR)/port_timing_%.txt: $(VIEW_DIR)/kohala_lzd_nominal_rc.spef \
-  $(VIEW_DIR)/view_func.sdc $(VIEW_DIR)/view_shift.sdc $(FLOW_DIR)/views.tcl
+  $(VIEW_DIR)/view_func.sdc $(VIEW_DIR)/view_shift.sdc $(VIEW_DIR)/min_period_%.tsv $(FLOW_DIR)/views.tcl
 	$(call run_views,$*,VIEW_STEP=model VIEW_MODE=$(firstword $(subst _, ,$*)) \
-	  VIEW_CORNER=$(lastword $(subst _, ,$*)) VIEW_SDC=$(VIEW_DIR)/view_$(firstword $(subst _, ,$*)).sdc)
+	  VIEW_CORNER=$(lastword $(subst _, ,$*)) VIEW_SDC=$(VIEW_DIR)/view_$(firstword $(subst _, ,$*)).sdc \
+	  VIEW_PERIODS=$(VIEW_DIR)/min_period_$*.tsv)
 
 $(VIEW_DIR)/kohala_lzd.gds: $(LAYOUT_DIR)/final.gds
 	@mkdir -p $(VIEW_DIR)

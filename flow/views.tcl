@@ -89,18 +89,20 @@ set model_file $view_dir/$model_name.lib
 write_timing_model -library_name $model_name $model_file
 
 # Minimum period of each clock pin
-# The writer takes the period less the worst register-to-register setup slack
-# of this session, which times the router's extraction with the router's delay
-# calculation. Sign-off times the same paths with more slack (the func SS model
-# read 685.6 ps on core_clk against a signed-off 678 ps), so each clock pin is
-# given the period of its signed-off constraints instead, the fastest clock that
-# sign-off has judged.
+# The writer's own figure comes from this session's timer on the router's
+# extraction. Each clock pin is given sign-off's instead: the period less the
+# worst register-to-register setup slack of the clock that sign-off's timing
+# of this layout gave in this mode and corner (flow/min_period.py).
 set clock_periods {}
-foreach clock [all_clocks] {
-  foreach source [get_property $clock sources] {
-    dict set clock_periods [get_full_name $source] [get_property $clock period]
+set stream [open $::env(VIEW_PERIODS)]
+foreach line [split [read -nonewline $stream] "\n"] {
+  if {[string match "#*" $line]} {
+    continue
   }
+  lassign [split $line "\t"] clock source period slack minimum
+  dict set clock_periods $source [expr {$minimum * 1000.0}]
 }
+close $stream
 
 set stream [open $model_file]
 set lines [split [read -nonewline $stream] "\n"]
@@ -113,7 +115,7 @@ foreach line $lines {
     set pending 0
   } elseif {[regexp {^\s*timing_type\s*:\s*minimum_period\s*;} $line]} {
     if {![dict exists $clock_periods $related]} {
-      error "$model_file: minimum_period on $related, which no clock of $mode starts at"
+      error "$model_file: minimum_period on $related, for which sign-off gives no minimum period"
     }
     set period [dict get $clock_periods $related]
     set pending 2
