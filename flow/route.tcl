@@ -16,10 +16,14 @@ source $flow_dir/output_buffers.tcl
 # Detailed route
 # =============================================================================
 
-detailed_route \
-  -output_drc     $result_dir/route_drc.rpt \
-  -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-  -top_routing_layer    [lindex [split $signal_layers -] 1]
+proc route_detailed {} {
+  detailed_route \
+    -output_drc     $::result_dir/route_drc.rpt \
+    -bottom_routing_layer [lindex [split $::signal_layers -] 0] \
+    -top_routing_layer    [lindex [split $::signal_layers -] 1]
+}
+
+route_detailed
 
 # =============================================================================
 # Routed repair
@@ -34,11 +38,10 @@ if {[flow_hook routed_repair] ne "done"} {
   repair_timing -hold  -hold_margin  $routed_hold_margin
   detailed_placement
   global_route -end_incremental
-  detailed_route \
-    -output_drc     $result_dir/route_drc.rpt \
-    -bottom_routing_layer [lindex [split $signal_layers -] 0] \
-    -top_routing_layer    [lindex [split $signal_layers -] 1]
+  route_detailed
 }
+
+source $flow_dir/hold_cells.tcl
 
 # =============================================================================
 # Fill cells
