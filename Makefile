@@ -119,12 +119,10 @@ OWN_CHECKS    := xcheck floorplan-check scan-shift cell-check utilization-check 
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff own-checks
-# The timing models take their minimum periods from the run's own timing, so
-# the views are written after it.
-signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def
+# The views come first, since planted faults of the views check read them.
+signoff: $(PNR_DIR)/final.gds $(PNR_DIR)/final.def views
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) views VIEW_TIMING=$(SIGNOFF_OUT)/kohala_lzd || status=1; \
 	$(MAKE) -k own-checks || status=1; \
 	exit $$status
 

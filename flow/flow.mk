@@ -137,8 +137,7 @@ $(VIEW_DIR)/kohala_lzd_%.sdc: $(VIEW_DIR)/kohala_lzd_nominal_rc.spef $(PNR_SDC) 
 	$(call run_views,sdc_$*,VIEW_STEP=sdc VIEW_MODE=$* VIEW_SDC=$(VIEW_SDC_$*))
 
 # Each model states sign-off's minimum period of its clocks, from the timing
-# of a sign-off run on the same layout. Unless VIEW_TIMING names the folder of
-# a whole run, a run of the slack check alone gives it.
+# of a run of sign-off's slack check on the same layout.
 VIEW_TIMING  ?= build/signoff/views
 VIEW_SIGNOFF := slow:SS fast:FF
 
