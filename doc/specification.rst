@@ -428,8 +428,9 @@ run signoff-2 read 1.63% on VDD and 2.23% on VSS.
 Setup is timed at SS (0.63 V, 100 C) with 5% OCV and hold at SS and FF. The
 kit's SS Liberty gives 75 to 95 ps of clock-to-QN for the LVT scan flop, 25 ps of
 setup, and about 46 ps a level for AOI22 in LVT (38 ps in SLVT). The macro has a
-typical view only, so its arcs take a 10% derate, and every figure that rests on
-that view is an estimate.
+typical view only, so its delays take a 10% derate each way and its setup and
+hold checks grow by 10%, and every figure that rests on that view is an
+estimate.
 
 A cycle leaves 678 - 20 (uncertainty) - 95 (clock-to-QN) - 25 (setup) - 34 (5%
 OCV of the period) = 504 ps of logic and wire, about ten LVT levels (460 ps) and
