@@ -48,9 +48,11 @@ set_dont_use {DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
 read_rtl -top kohala_lzd -parameter LANES=$lanes $sources
 
 # Registers keep their names, values and polarity, so that the equivalence
-# and RTL checks pair them one to one.
-set_register_policy keep
-set_keep_registers
+# and RTL checks pair them. Registers equal to others are joined and constant
+# ones go, which the equivalence check proves. Read data bits 31:15 of the
+# register port always read 0, and keep their flops all the same, so that
+# every reg_rdata output stays driven by a register.
+set_register_policy -also [file join [file dirname [info script]] kept_registers.txt] keep
 set_design_rules -same_polarity
 
 # Units stay apart as modules, for counts by unit. Logic is still optimised

@@ -55,7 +55,7 @@ files.synth    := $(SYNTH_DIR)/$(TOP).v
 synth: $(files.synth)
 
 $(STAMPS)/synth: STAMP_VARS = $(SYNTH) $(LIB_DIR) $(LANES) $(SYNTH_THREADS)
-$(STAMPS)/synth: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl FORCE
+$(STAMPS)/synth: $(RTL_FILES) $(FUNC_SDC) tools/synth.tcl tools/kept_registers.txt FORCE
 	$(content_stamp)
 
 # The stage folder beside the netlist guides the equivalence check.
