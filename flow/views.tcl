@@ -119,7 +119,8 @@ foreach line $lines {
     }
     set period [dict get $clock_periods $related]
     set pending 2
-  } elseif {$pending > 0 && [regexp {^(\s*values\(")[^"]*("\);.*)$} $line -> head tail]} {
+  } elseif {$pending > 0 && [regexp {^(\s*values\(")([^"]*)("\);.*)$} $line -> head written_period tail]} {
+    puts "Minimum period of $related: $written_period ps by the writer, [format %.5f $period] ps by sign-off"
     set line $head[format %.5f $period]$tail
     incr pending -1
   }
