@@ -136,7 +136,9 @@ The rules for credit_return are these:
   registered state before that edge. The core is running (section 8), fewer
   than 32 decoded flits are unacknowledged (section 5), and credits_out plus the
   FIFO entries held is below 8. credit_return is high in the cycle after that
-  edge, and credits_out counts the credit from that edge on.
+  edge, and credits_out counts the credit from that edge on. A flit transferred
+  at that same edge cannot use the credit, because it was sent before the link
+  could see it, so the flit is NO_CREDIT unless an older credit is outstanding.
 * credit_return is high for one cycle for each credit, so at most one credit is
   returned a cycle. When an edge brings the occupancy below 8 while the other
   two conditions hold, the next edge grants a credit.

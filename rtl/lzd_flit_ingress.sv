@@ -68,14 +68,19 @@ module lzd_flit_ingress (
 
   logic [3:0] credits_out;
   logic       replay_pending;
+  logic       credit_held;
   logic       consume;
   logic       sequence_ok;
   logic       accept;
 
-  assign consume          = in_valid && (credits_out != 4'd0);
+  // The credit granted at the transfer edge of the flit in IN is not its own,
+  // because the link sees that credit only in the next cycle. Taking it would
+  // leave the link one credit above credits_out.
+  assign credit_held      = credits_out > {3'd0, credit_return};
+  assign consume          = in_valid && credit_held;
   assign sequence_ok      = (in_seq == expected_seq) && (in_replay == replay_pending);
   assign accept           = consume && !replay_now && sequence_ok;
-  assign status_no_credit = in_valid && (credits_out == 4'd0);
+  assign status_no_credit = in_valid && !credit_held;
   assign status_bad_seq   = consume && !replay_now && !sequence_ok;
   assign flit_accept      = accept;
 
