@@ -60,7 +60,7 @@ $(STAMPS)/cts: $(PNR_DIR)/placed.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(FLOW_DIR)/cts
 	$(content_stamp)
 $(STAMPS)/grt: $(PNR_DIR)/cts.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(FLOW_DIR)/grt.tcl $(FLOW_HOOKS) FORCE
 	$(content_stamp)
-$(STAMPS)/route: $(PNR_DIR)/grt.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(FLOW_DIR)/route.tcl $(FLOW_DIR)/reset_select.tcl $(FLOW_DIR)/output_buffers.tcl $(FLOW_DIR)/hold_cells.tcl $(FLOW_HOOKS) FORCE
+$(STAMPS)/route: $(PNR_DIR)/grt.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(FLOW_DIR)/route.tcl $(FLOW_DIR)/reset_select.tcl $(FLOW_DIR)/output_buffers.tcl $(FLOW_DIR)/clock_drive.tcl $(FLOW_DIR)/hold_cells.tcl $(FLOW_HOOKS) FORCE
 	$(content_stamp)
 
 $(PNR_DIR)/floorplan.odb: $(STAMPS)/floorplan

@@ -11,6 +11,7 @@ set result_dir $::env(RESULT_DIR)
 open_layout $result_dir/grt.odb 1
 source $flow_dir/reset_select.tcl
 source $flow_dir/output_buffers.tcl
+source $flow_dir/clock_drive.tcl
 
 # =============================================================================
 # Detailed route
