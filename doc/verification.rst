@@ -80,12 +80,16 @@ credits     Credit monitor over 24 replays with random out_ready, three         
 longoffset  Copies at offsets 16,000 and 16,384 after more than 16 KB of        621     1,237
             output, every second one right after a replay, and a copy at
             offset 16,384 while its physical word is partly written
-malformed   Every malformed case and status bit, BAD_SEQ by number and by      199     3,536
+malformed   Every malformed case and status bit, BAD_SEQ by number and by      419     10,018
             flag (also after a replay), NO_CREDIT with the FIFO full, BAD_ACK
             ahead and already acknowledged, out_ready low for 1,500 cycles,
-            then from an idle block three pairs of a flit that overruns
-            after 4, 8 or 12 one-byte literals and a flit at the next edge,
-            with the latency bound on both and OVERRUN of the first
+            then from an idle block 47 bursts sent one flit an edge: three
+            pairs of a flit that overruns after 4, 8 or 12 one-byte literals
+            and a normal flit, and 44 bursts of three flits of eight
+            one-byte literals, a flit whose overrunning token starts a group
+            after 4 or 8 tokens (every byte from 8 or 16 to 31) and a normal
+            flit, with the latency bound on every flit and OVERRUN of the
+            overrunning one
 regs        Reset values, ID, unmapped and read-only addresses, HIST_SIZE      120     3,156
             accepted from 1 to 16,384 only while disabled and idle,
             SIZE_REJECT set and cleared, ENABLE crossing, sticky bits cleared
@@ -117,9 +121,10 @@ took 2.3 s of simulation.
 The sign-off tool reported 1.7 s of simulation for the eleven runs together in
 that function run, well inside the 40 s budget.
 
-The workload and malformed runs were extended later. Their lengths are from a
-bench run (``make bench``) on the RTL of release 2.0, in which both fail as
-section 8 gives and the twelve runs took 3.9 s of simulation together.
+The workload and malformed runs were extended later. The workload length is
+from a bench run (``make bench``) on the RTL of release 2.0, in which it fails
+as section 8 gives and the twelve runs took 3.9 s of simulation together. The
+malformed length is from a bench run on the RTL of commit 63b4d1f.
 
 
 4. Checks
@@ -143,8 +148,11 @@ Idle count                 While out_valid is low, out_count keeps the count of 
 Latency                    Bound B_k of the Kohala-LZD Interface, section 6, on every flit whose
                            transfer is not followed by a stall (out_ready low, replay, late or
                            held acknowledgement, ENABLE change, reset) before its first byte.
-                           In the malformed run both flits of each overrun pair must be checked,
-                           the second sent at the edge after the first
+                           In the malformed run every flit of each overrun burst must be
+                           checked, each sent at the edge after the one before. Behind three
+                           lead flits of two groups each, the flit after the overrunning one
+                           is due one cycle after its last byte, so a group spent on the
+                           overrunning token alone fails the bound
 Credits                    The link never holds more than 8 credits, no credit while ENABLE is 0,
                            a credit within 6 cycles after core_rst_n rises with ENABLE set, and
                            no wait of more than 16 cycles without a credit while the bench's own
@@ -160,7 +168,7 @@ Register values            ID, reset values, unmapped addresses, HIST_SIZE accep
                            them up
 Sticky status              Bits seen in traffic are a subset of those raised so far, and the
                            final bits equal those raised since the last enable. OVERRUN is
-                           cleared before each overrun pair and must read 1 after it
+                           cleared before each overrun burst and must read 1 after it
 Progress                   No flit, credit or output for 3,000 cycles, a stream that stops, or a
                            run that exceeds its cycle limit fails
 =========================  =====================================================================

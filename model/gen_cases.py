@@ -326,7 +326,42 @@ def case_malformed(seed):
         body = b"".join(Literal(stream.random_bytes(1)).encode() for _ in range(singles))
         stream.add(body + bytes([0x30]) + stream.random_bytes(FLIT_BYTES - len(body) - 1))
         stream.tokens([Literal(stream.random_bytes(10))])
+
+    # Bursts from an idle block: lead flits that keep the parser busy, a flit
+    # whose overrunning token starts the group after four or eight tokens,
+    # and a normal flit
+    starts = [(4, position, False) for position in range(8, 32)]
+    starts += [(8, position, False) for position in range(16, 32)]
+    starts += [(count, position, True) for count in (4, 8) for position in (30, 31)]
+    for count, position, copy_header in starts:
+        for _ in range(OVERRUN_LEADS):
+            stream.tokens([Literal(stream.random_bytes(1)) for _ in range(8)])
+        body = b"".join(token.encode() for token in group_tokens(stream, count, position))
+        if copy_header:
+            header = 0x80 | stream.random.randrange(64)
+        else:
+            header = stream.random.randint(FLIT_BYTES - position, 0x7F)
+        stream.add(body + bytes([header]) + stream.random_bytes(FLIT_BYTES - position - 1))
+        stream.tokens([Literal(stream.random_bytes(10))])
     return stream
+
+
+OVERRUN_LEADS = 3
+
+
+def group_tokens(stream, count, size):
+    """count tokens of size bytes in all, literals and short copies mixed, so
+    that the flit stays within a few output words."""
+    sizes = [2] * count
+    while sum(sizes) < size:
+        sizes[stream.random.randrange(count)] += 1
+    tokens = []
+    for token_size in sizes:
+        if token_size == COPY_BYTES and stream.random.random() < 0.5:
+            tokens.append(Copy(stream.random.randint(1, 8), stream.random.randint(1, 64)))
+        else:
+            tokens.append(Literal(stream.random_bytes(token_size - 1)))
+    return tokens
 
 
 def case_regs(seed):

@@ -12,6 +12,7 @@ module kohala_lzd_tb;
 
   localparam int          MaxFlits         = 8192;
   localparam int          MaxBytes         = 1 << 20;
+  localparam int          Lanes            = 4;
   localparam int          FifoDepth        = 8;
   localparam int          AckDelay         = 8;
   localparam int          LateAckDelay     = 40;
@@ -265,14 +266,22 @@ module kohala_lzd_tb;
     return 1'b0;
   endfunction
 
-  // One-byte literals ahead of a token that overruns the flit, 0 for any
-  // other flit
-  function automatic int singles_before_overrun(input int index);
-    int position;
-    if (!flit_status[index][StatusOverrun]) return 0;
+  // Tokens ahead of the token that overruns the flit, and its byte, or -1
+  // for a flit without an overrun
+  function automatic int tokens_before_overrun(input int index, output int position);
+    logic [7:0] header;
+    int         tokens;
     position = 0;
-    while (position < 32 && case_flits[index][8*position +: 8] == 8'h01) position += 2;
-    return position / 2;
+    tokens   = 0;
+    if (!flit_status[index][StatusOverrun]) return -1;
+    while (position < 32) begin
+      header = case_flits[index][8*position +: 8];
+      if (header == 8'h00) return -1;
+      if (header[7] ? position + 3 > 32 : position + 1 + int'(header[6:0]) > 32) return tokens;
+      position += header[7] ? 3 : 1 + int'(header[6:0]);
+      tokens++;
+    end
+    return -1;
   endfunction
 
   // ===========================================================================
@@ -1727,40 +1736,46 @@ module kohala_lzd_tb;
     finish_run();
   endtask
 
-  // Flit A, with one-byte literals ahead of an overrunning token, sent from
-  // an idle block with flit B at the next edge. B's bound counts from A's
-  // last byte, and A must still raise OVERRUN.
-  task automatic overrun_pair(input int index);
-    int singles;
-    int checked;
-    singles = singles_before_overrun(index);
-    wait_stream(index);
+  // Flits first to A+1 sent back to back from an idle block, where flit A
+  // has the overrunning token and the flits ahead of it keep the parser
+  // busy. The overrunning token must not delay flit B past its bound, and A
+  // must still raise OVERRUN.
+  task automatic overrun_burst(input int first, input int index);
+    int    tokens;
+    int    position;
+    int    checked;
+    string what;
+    tokens = tokens_before_overrun(index, position);
+    what   = $sformatf("burst of flits %0d to %0d (overrun at byte %0d after %0d tokens)", first, index + 1,
+                       position, tokens);
+    wait_stream(first);
     wait_core(2 * LatencyCycles);
     reg_write_value(AddrStatus, 32'h1 << StatusOverrun);
-    status_wait(32'h1 << StatusOverrun, 32'h0, 1, $sformatf("OVERRUN cleared before the pair with %0d one-byte literals",
-                                                            singles));
+    status_wait(32'h1 << StatusOverrun, 32'h0, 1, {"OVERRUN cleared before the ", what});
     checked = latency_checked;
     wait_stream(index + 2);
-    if (transfer_cycle[index + 1] != transfer_cycle[index] + 1)
-      fail($sformatf("pair with %0d one-byte literals: flit B sent at cycle %0d, flit A at cycle %0d", singles,
-                     transfer_cycle[index + 1], transfer_cycle[index]));
-    if (latency_checked != checked + 2)
-      fail($sformatf("pair with %0d one-byte literals: latency bound asserted on %0d of its 2 flits", singles,
-                     latency_checked - checked));
-    status_wait(32'h1 << StatusOverrun, 32'h1 << StatusOverrun, 10,
-                $sformatf("OVERRUN after %0d one-byte literals", singles));
-    $display("malformed: pair with %0d one-byte literals sent at cycle %0d, flit A output in cycles %0d to %0d, first byte of flit B in cycle %0d",
-             singles, transfer_cycle[index], first_byte_cycle[index], last_byte_cycle[index],
+    for (int sent = first + 1; sent <= index + 1; sent++)
+      if (transfer_cycle[sent] != transfer_cycle[sent - 1] + 1)
+        fail($sformatf("%s: flit %0d sent at cycle %0d, the flit before at cycle %0d", what, sent,
+                       transfer_cycle[sent], transfer_cycle[sent - 1]));
+    if (latency_checked != checked + index + 2 - first)
+      fail($sformatf("%s: latency bound asserted on %0d of its %0d flits", what, latency_checked - checked,
+                     index + 2 - first));
+    status_wait(32'h1 << StatusOverrun, 32'h1 << StatusOverrun, 10, {"OVERRUN after the ", what});
+    $display("malformed: %s sent from cycle %0d, flit A output in cycles %0d to %0d, first byte of flit B in cycle %0d",
+             what, transfer_cycle[first], first_byte_cycle[index], last_byte_cycle[index],
              first_byte_cycle[index + 1]);
   endtask
 
   task automatic run_malformed();
     logic [31:0] data;
     int          pair_first;
+    int          first;
+    int          position;
     pair_first = flit_count;
     for (int index = flit_count - 2; index >= 0; index--)
-      if (singles_before_overrun(index) > 0) pair_first = index;
-    if (pair_first == flit_count) fail("case has no flit with one-byte literals ahead of an overrun");
+      if (tokens_before_overrun(index, position) >= Lanes) pair_first = index;
+    if (pair_first == flit_count) fail($sformatf("case has no flit with %0d tokens ahead of an overrun", Lanes));
     enable_core(case_hist_size);
     ack_mode      = AckRandom;
     latency_armed = 1'b1;
@@ -1809,8 +1824,15 @@ module kohala_lzd_tb;
     ready_mode = ReadyHigh;
     status_subset("STATUS after malformed traffic");
 
-    // Overrun pairs from an idle block
-    for (int index = pair_first; index + 1 < flit_count; index += 2) overrun_pair(index);
+    // Overrun bursts from an idle block
+    first = pair_first;
+    for (int index = pair_first; index + 1 < flit_count; index++) begin
+      if (tokens_before_overrun(index, position) < 0) continue;
+      overrun_burst(first, index);
+      first = index + 2;
+    end
+    if (first != flit_count) fail($sformatf("case ends with flits %0d to %0d outside an overrun burst", first,
+                                            flit_count - 1));
     finish_run();
     reg_read(AddrStatus, data);
     if (data[5:0] !== (case_status | injected_ever))
