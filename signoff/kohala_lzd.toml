@@ -181,21 +181,21 @@ needs   = ["build/pnr/final.def", "build/pnr/floorplan.odb"]
 # of its pins, and the extraction stops on such an open net.
 [[fault]]
 name    = "clock_insertion"
-build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clkbuf_0_core_clk clkbuf_0__1121_ clock_offset_1625563 clock_offset_1725564 clock_offset_1825565' DAMAGE_OUT=build/pnr/route.odb"
+build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clkbuf_0_core_clk clkbuf_0__1121_ clock_offset_1627684 clock_offset_1727685 clock_offset_1827686' DAMAGE_OUT=build/pnr/route.odb"
 command = "make clock-check THREADS=2 CLOCK_MODES=func"
 says    = "CLOCK CHECK FAIL func insertion delay, max"
 needs   = ["build/pnr/route.odb"]
 
 [[fault]]
 name    = "clock_skew"
-build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clkbuf_2_0__f__1121_ clkbuf_3_0__f__1121_ clkbuf_4_0__f__1121_ clkbuf_5_0__f__1121_ clkbuf_6_0__f__1121_ clkbuf_leaf_43__1121_' DAMAGE_OUT=build/pnr/route.odb"
+build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clkbuf_2_0__f__1121_ clkbuf_3_0__f__1121_ clkbuf_4_0__f__1121_ clkbuf_leaf_16__1121_' DAMAGE_OUT=build/pnr/route.odb"
 command = "make clock-check THREADS=2 CLOCK_MODES=func"
 says    = "CLOCK CHECK FAIL func skew without offset"
 needs   = ["build/pnr/route.odb"]
 
 [[fault]]
 name    = "clock_offset"
-build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clock_offset_025547 clock_offset_125548 clock_offset_225549 clock_offset_325550' DAMAGE_OUT=build/pnr/route.odb"
+build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clock_offset_027668 clock_offset_127669 clock_offset_227670 clock_offset_327671' DAMAGE_OUT=build/pnr/route.odb"
 command = "make clock-check THREADS=2 CLOCK_MODES=func"
 says    = "CLOCK CHECK FAIL func offset 70 ps"
 needs   = ["build/pnr/route.odb"]
@@ -209,7 +209,7 @@ needs   = ["build/pnr/route.odb"]
 
 [[fault]]
 name    = "clock_slew"
-build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS=clock_offset_5125598 DAMAGE_OUT=build/pnr/route.odb"
+build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS=clock_offset_5127719 DAMAGE_OUT=build/pnr/route.odb"
 command = "make clock-check THREADS=2 CLOCK_MODES=shift"
 says    = "CLOCK CHECK FAIL shift clock slew, slow"
 needs   = ["build/pnr/route.odb"]
