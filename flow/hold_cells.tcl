@@ -11,15 +11,25 @@
 set hold_cell_setup_floor 50
 set hold_cell_count 0
 
+# Every mode at every corner, since a search that names no scene may keep to
+# the first mode.
+set hold_cell_scenes {}
+foreach mode {func shift} {
+  foreach corner [dict keys $corner_libraries] {
+    lappend hold_cell_scenes ${mode}_$corner
+  }
+}
+
 foreach hold_round {1 2} {
-  # The extraction reaches the timer only through a SPEF that is read back.
+  # The extraction reaches the timer only through a SPEF that is read back,
+  # under a new name each round, since the same name was read only once.
   extract_parasitics -ext_model_file $extraction_rules
-  write_spef $result_dir/hold_cells.spef
-  read_spef  $result_dir/hold_cells.spef
+  write_spef $result_dir/hold_cells_$hold_round.spef
+  read_spef  $result_dir/hold_cells_$hold_round.spef
 
   set short_pins {}
   foreach end [sta::find_timing_paths -path_delay min -group_path_count 1000000 \
-                 -endpoint_path_count 1 -slack_max $routed_hold_margin] {
+                 -endpoint_path_count 1 -slack_max $routed_hold_margin -scenes $hold_cell_scenes] {
     set name [get_full_name [$end pin]]
     if {![[$end pin] is_top_level_port] && $name ni $short_pins} {
       lappend short_pins $name
@@ -30,7 +40,8 @@ foreach hold_round {1 2} {
   global_route -start_incremental
   foreach name $short_pins {
     set pin [get_pins $name]
-    set setup_ends [sta::find_timing_paths -path_delay max -to $pin -group_path_count 1]
+    set setup_ends [sta::find_timing_paths -path_delay max -to $pin -group_path_count 1 \
+                      -scenes $hold_cell_scenes]
     if {[llength $setup_ends] == 0} {
       continue
     }
