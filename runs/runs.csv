@@ -55,3 +55,9 @@ lef-1,edd3071,LEF comparison,,,,,,,release 2.0 LEF equal byte for byte to releas
 ci-16,8cdd751,CI on a clean clone,,,,,,,11 of 11 steps pass in 31 minutes beside the recording run and the release layout stages
 signoff-7,4b22332,recording run of release 2.0 (--only 16 checks),9.8,0,7.4,,,18580,16 checks pass; goals met (setup +5 and hold +6 ps); 16 figures written to runs/signoff.csv; power 247.5 mW
 signoff-8,2958dd5,release run of release 2.0 on a clean clone,9.8,0,7.4,,0,18580,SIGNOFF PASS with the release bars (30 checks; frozen antenna rebuilt levels not applicable); faults 16 of 16; IR 1.94% VDD 2.90% VSS; layout equal to route-8; own checks pass but utilization-check (make exit 2)
+synth-1,b1d1bdb,synthesis trials,,,,,,19049,starting utilization 60.54% (release 2.0) to 59.61% by maximum effort and joined equal or constant registers; see runs/synth-1.rst
+function-6,dca1cc4,sign-off lock design bench coverage mutants,,,,,,,12 of 12 runs; 32.00 bytes a cycle with copy-on-copy flits; lines and branches 100%; mutants 29/30 and 19/20
+route-9,39acc82,routed on a clean clone (route stage at 45bc915 51ef190 39acc82),7.52,0,12.01,,0,18528,router figures of the last stage; clock slew 56.7 ps SS; hold cells 581 then 4 more; utilization 59.61%
+ir-2,51ef190,sign-off ir check,,,,,,,static drop 1.88% VDD 1.94% VSS
+signoff-9,51ef190,recording run of release 2.1 (--only 12 checks),16.1,0,5.0,,,18528,11 checks pass; goals fail on hold (shift FF flit_data[172]); 12 figures written; power 253.0 mW
+slack-1,39acc82,sign-off slack check alone on route-9,16.1,0,4.9,,,,setup +16.1 ps func SS; hold +4.9 ps shift FF on flit_data[172] (goal +6 ps missed)
