@@ -2,7 +2,110 @@
 Kohala-LZD Release Notes
 ==========================
 
-1. Release 2.0
+1. Release 2.1
+==============
+
+Release 2.1 is a respin of release 2.0 in every layer, and a drop-in
+replacement for it at the chip. It mends two faults of the RTL that cost
+throughput and latency and one that let a flit without a credit through,
+gives the history macro's setup and hold checks their derate, states a
+measured minimum period in the timing models, meets the starting utilization
+band and keeps a wider routed hold margin. The floorplan, macro placement,
+grid, pin plan and spare groups of release 2.0 are kept.
+
+1.1 For the chip
+----------------
+
+The table lists what the chip sees of release 2.1.
+
+======================================  ==================================================
+Item                                    Release 2.1 against release 2.0
+======================================  ==================================================
+Outline, pins, pin order, layers        Unchanged. The views check holds the LEF's
+                                        outline, pins and straps to the pin plan
+M8 and M9 supply straps                 Unchanged (the floorplan check's strap rule)
+Port budgets, register map              Unchanged
+Throughput                              Changed: a copy whose whole source lies in the
+                                        copy just before it in the same flit, within
+                                        that copy's first offset, no longer cuts its
+                                        32-byte window, so such flits keep 32 bytes a
+                                        cycle (16 before). The cuts that remain are
+                                        those of the Kohala-LZD Interface, section 3
+Latency                                 Changed: a flit that ends on an overrunning
+                                        token no longer takes a parser cycle for that
+                                        token, so the flit after it meets the bound of
+                                        the Kohala-LZD Interface, section 6 (one cycle
+                                        late before)
+Credits                                 Changed: a flit transferred at the edge that
+                                        grants a credit, with no older credit
+                                        outstanding, is discarded as NO_CREDIT; before,
+                                        it took that credit and was decoded
+Agreed port-register arrival            Unchanged: 250 and 160 ps within 15 ps; release
+                                        2.1 reads 254.3 and 162.9 ps
+Test sequence                           Unchanged: 987 shift cycles
+Scan chains                             Changed: 16 chains of 923 or 924 flops, chain 15
+                                        with the 72 cfg_clk flops, a lockup latch and 852
+                                        core_clk flops, since synthesis joins equal
+                                        registers (14,769 flops, 122 fewer)
+Insertion delay                         Changed: 357.0 ps at SS and 228.0 ps at FF
+                                        (354.7 and 227.4 ps in release 2.0)
+Timing models                           Changed: each model states sign-off's minimum
+                                        period of each clock, measured on the layout
+                                        (Kohala-LZD Integration Notes, section 10), in
+                                        place of the clock period; macro paths carry the
+                                        check derate
+Netlist, parasitics                     Changed: new views of the new layout
+Spare cells                             Unchanged: 104 groups and 31 spare flops
+======================================  ==================================================
+
+1.2 Changes inside the block
+----------------------------
+
+* The window scheduler marks a copy whose whole source lies in the copy just
+  before it in the same token group, within that copy's first distance, and
+  the copy address generator reads it one distance of that copy further back.
+* The token parser ends a flit in the boundary loop when the next token start
+  holds an overrunning header, as it does for an end byte, and the group that
+  ends the flit sets OVERRUN.
+* The flit ingress counts only credits granted before a flit's transfer edge.
+* The constraints grow the history macro's setup and hold checks by 10% in
+  every mode, beside the 10% derate of its delays.
+* Synthesis runs at its highest effort and joins registers that are equal to
+  others or constant, which the equivalence check proves.
+* The routed repair aims at 12 ps of hold margin, and pins that it leaves short
+  get a hold cell of their own.
+
+1.3 State
+---------
+
+Release 2.1 is not signed off yet: its release run, ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of the release commit, has not been
+made. The layout of run route-9 passed the own clock, cell, utilization,
+spare, scan shift and clear-bound checks. The sign-off command's slack check
+read setup +16.1 ps and hold +4.9 ps over both modes at SS, TT and FF (run
+slack-1), the hold short of the +6 ps goal on flit_data inputs in shift mode at
+FF, the recording run signoff-9 passed every other check that it ran on
+the layout before its last route stage, and the IR check read 1.88% on VDD and
+1.94% on VSS (run ir-2). The VDD share is above the 1.63% stated for releases
+1.0 and 1.1, so the chip grid keeps 1.12% for its own drop to the VDD pins
+(Kohala-LZD Integration Notes, section 8).
+
+1.4 Not run
+-----------
+
+* Timing of the scan capture cycle on the layout of release 2.1 (run capture-1
+  timed release 1.0's).
+* A byte-for-byte comparison of the LEF view with that of release 2.0, which
+  was not rebuilt.
+* A simulation with delays of a write edge inside the capture window of the
+  register-port reset's assertion (design review, C2), and a bounded formal
+  comparison of mutant 106 (formerly 104).
+* A check of the tie nets' branches in the spare groups.
+* The synthesis estimate still judges core_clk out of reach, the reset
+  synchronizers' bypass select is still rebuilt in the route stage, and the
+  clock-pin slew is held to the 60 ps limit, not to 55 ps.
+
+2. Release 2.0
 ==============
 
 Release 2.0 is a new base-layer revision of Kohala-LZD and a drop-in
@@ -12,7 +115,7 @@ metal and via layers, and is laid out again from synthesis on the floorplan,
 macro placement, grid and pin plan of release 1.0. The behaviour at the ports
 is that of release 1.1.
 
-1.1 For the chip
+2.1 For the chip
 ----------------
 
 The table lists what the chip sees of release 2.0.
@@ -40,7 +143,7 @@ Spare cells                             New: 104 groups and 31 spare flops (Koha
                                         Integration Notes, section 12)
 ======================================  ==================================================
 
-1.2 Changes inside the block
+2.2 Changes inside the block
 ----------------------------
 
 * The STATUS clear is part of the RTL and the testbench. Its crossings are
@@ -58,7 +161,7 @@ Spare cells                             New: 104 groups and 31 spare flops (Koha
 * The routed repair keeps 8 ps of setup and hold margin, for the release's own
   targets of +5 ps setup and +6 ps hold at every corner in both modes.
 
-1.3 State
+2.3 State
 ---------
 
 Release 2.0 is commit 2958dd5. The layout of run
@@ -67,9 +170,10 @@ check but the starting utilization (60.54% against 59.5 to 60.5%, with the
 outline held for the drop-in), and the recording run signoff-7 passed every
 check that it ran on it, with setup +9.8 ps and hold +7.4 ps over both modes
 at SS, TT and FF. The release run signoff-8 on a clean clone read
-SIGNOFF PASS (record of run signoff-8).
+SIGNOFF PASS (record of run signoff-8), but its own utilization check failed,
+so make signoff ended with an error and release 2.0 was not signed off.
 
-1.4 Not run
+2.4 Not run
 -----------
 
 * Timing of the scan capture cycle on the layout of release 2.0 (run capture-1
@@ -79,7 +183,7 @@ SIGNOFF PASS (record of run signoff-8).
   comparison of mutant 104.
 * A check of the tie nets' branches in the spare groups.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
 Release 1.1 makes the sticky bits of STATUS (5:0) write-one-to-clear while the
@@ -98,7 +202,7 @@ stage on the rebuilt routed database, and its sign-off configuration had the
 same locked limits, a frozen table whose start was release 1.0's routed DEF,
 and its own planted faults.
 
-2.1 State
+3.1 State
 ---------
 
 Release 1.1 is commit e262cf3. It was signed off by run signoff-6, the whole
@@ -123,7 +227,7 @@ An earlier release run, signoff-4, was ended by the out-of-memory killer and
 found two ECO faults (a copied reset bypass, a port without a buffer), both
 mended before run signoff-6.
 
-2.2 Views
+3.2 Views
 ---------
 
 Two findings on the views of release 1.0 were closed, and both fixes also serve
@@ -141,7 +245,7 @@ the views of release 1.1:
   history macros' read data stay masked, as before, because the macros are in
   no chain (section 6).
 
-2.3 Not run
+3.3 Not run
 -----------
 
 * A simulation with delays of a write edge inside the capture window of the
@@ -151,10 +255,10 @@ the views of release 1.1:
   the released layout on their own (runs clear-bound-1 and faults-2).
 
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 of Kohala-LZD is the layout of run route-4 with the hand-off views
@@ -171,7 +275,7 @@ route-4 and the release, the hand-off views, the project's own checks and
 their planted faults, the testbench (the drains run) and the documents changed.
 
 
-3.2 Signed off
+4.2 Signed off
 --------------
 
 The sign-off run judged the groups in the table, in both modes (func and shift)
@@ -201,7 +305,7 @@ four-state reset check, the floorplan check, the scan shift simulation through
 a planted fault that the faults check saw fail.
 
 
-3.3 Figures that rest on estimates
+4.3 Figures that rest on estimates
 ----------------------------------
 
 The history macro comes with a typical timing view only, which serves both
@@ -213,7 +317,7 @@ macro current. The clock tree figures of the Kohala-LZD Skew Schedule are read
 with the router's extraction, not with that of the sign-off command.
 
 
-3.4 Not run
+4.4 Not run
 -----------
 
 The following were not run for this release:
@@ -230,7 +334,7 @@ The following were not run for this release:
   Notes, section 10).
 
 
-3.5 Known weaknesses
+4.5 Known weaknesses
 --------------------
 
 The table lists the weaknesses known at release, with their state.

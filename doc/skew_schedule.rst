@@ -86,6 +86,12 @@ clock pins, one at a time and up to four. The clock net of each scheduled sink
 and its driver are then kept out of timing repair, so that repair cannot move
 the offset afterwards.
 
+Before detailed routing, a tree buffer whose loads read above 50 ps of slew at
+SS on the global-route estimate takes a BUFx12f, or a BUFx12f repeater beside
+those loads where it has one already (``flow/clock_drive.tcl``). This schedules
+no offset. In run route-9 it strengthened two leaves and added one repeater in
+overlap forwarding's gated tree.
+
 
 3. Port-register arrival
 ========================
@@ -116,7 +122,7 @@ counts the port budgets, and that of the registers on port paths alone.
 4. Measured figures
 ===================
 
-The figures are read from the routed layout of run route-8 with extracted wires
+The figures are read from the routed layout of run route-9 with extracted wires
 by the project's clock check, which reads the limits, intents and agreed
 arrivals from the layout settings and the check's make file. The check reads
 each sink's late arrival at SS and at FF. The limits on insertion, skew and
@@ -127,11 +133,11 @@ at FF.
 ===========================================  =============================  ==================  ==================
 Quantity                                     Limit or intent                SS                  FF
 ===========================================  =============================  ==================  ==================
-Largest insertion delay at any sink          380 ps or less at SS           354.7 ps            227.4 ps
-Skew among flops with no scheduled offset    60 ps or less at SS            38.5 ps             33.9 ps
-Macro clock pins, offsets                    +70 ps, within 15 ps at SS     +63.4 to +78.4 ps   +41.8 to +52.0 ps
-ack_good clock pin, offset                   0 ps, within 15 ps at SS       +0.6 ps             +3.4 ps
-Clock-pin slew, both modes                   60 ps or less                  59.6 ps             44.8 ps
-Mean arrival, all core_clk registers         Agreed figure (section 3)      256.2 ps            163.3 ps
-Port registers (816), mean arrival           Agreed figure (section 3)      254.2 ps            163.3 ps
+Largest insertion delay at any sink          380 ps or less at SS           357.0 ps            228.0 ps
+Skew among flops with no scheduled offset    60 ps or less at SS            41.7 ps             29.4 ps
+Macro clock pins, offsets                    +70 ps, within 15 ps at SS     +67.0 to +80.6 ps   +43.8 to +53.2 ps
+ack_good clock pin, offset                   0 ps, within 15 ps at SS       -3.8 ps             +1.3 ps
+Clock-pin slew, both modes                   60 ps or less                  56.7 ps             43.5 ps
+Mean arrival, all core_clk registers         Agreed figure (section 3)      256.4 ps            162.9 ps
+Port registers (816), mean arrival           Agreed figure (section 3)      254.3 ps            162.9 ps
 ===========================================  =============================  ==================  ==================

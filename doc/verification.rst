@@ -177,10 +177,10 @@ Progress                   No flit, credit or output for 3,000 cycles, a stream 
 5. Coverage
 ===========
 
-In the function run of 2026-12-24 (command ``signoff run
-signoff/kohala_lzd.toml --only lock,design,bench,coverage,mutants -j 4``), the
-eleven runs together covered 100% of the RTL's lines (1,151 of 1,151) and
-100% of its branches (390 of 390). The bar is 90% each.
+In run function-6 (``make signoff-function``, which runs ``signoff run
+signoff/kohala_lzd.toml --only lock,design,bench,coverage,mutants``) on the RTL
+of release 2.1, the twelve runs together covered 100% of the RTL's lines
+(1,222 of 1,222) and 100% of its branches (406 of 406). The bar is 90% each.
 
 One exclusion is configured. The bypass arm of the reset synchronizer
 (``scan_mode ? rst_n_in : reset_released``, 2 points) is reached only with
@@ -198,25 +198,24 @@ in the replay cycle, and the scan bypass.
 ==========
 
 The sign-off tool draws 30 mutants over all modules and 20 more in control
-logic. The bench must catch 26 of 30 and 14 of 20. In the function run of
-2026-12-24 (command as in section 5) it caught 29 of 30 and 19 of 20, with one
-control mutant proved equivalent and replaced. The run before the stalls run
-and the idle count check, with the same command on the same RTL, caught 28 of
-30 and 18 of 20.
+logic. The bench must catch 26 of 30 and 14 of 20. In run function-6 (command
+as in section 5, on the RTL of release 2.1) it caught 29 of 30 and 19 of 20,
+with two control mutants proved equivalent and replaced. The draw comes from
+each expression's text, so the RTL changes of release 2.1 renumbered some
+mutants: the be_empty mutant, 104 in earlier releases, is now 106.
 
-The table gives every mutant that survived either run, numbered as the tool
-numbers them, with its change and status.
+The table gives every mutant that survived, and the one that the overrun
+bursts of the malformed run were added for, numbered as the tool numbers them
+in run function-6, with its change and status.
 
 =====  ==========  ===============================================================  ======================================
 No.    Pool        Change                                                           Status
 =====  ==========  ===============================================================  ======================================
 0      all         In lzd_copy_agen, bit 0 of loc_lo[0] inverted where bank 8       Invisible, see 6.1
                    chooses its row for a later sub-window
-7      all         In lzd_egress, the reset of out_count lost on the pop path       Caught by the credits run (idle count
-                   (count_if_pop)                                                   check), also fails the resets run
-104    control     be_empty no longer waits for agen_busy                           Survives the drains run, see 6.2
-106    control     In lzd_overlap_fwd, a replay cut leaves out_need_b at 1          Caught by the stalls run (output stops
-                                                                                    short of the acknowledged bytes)
+2      all         In lzd_token_parser, the overrun term of flit_stop stuck at 0    Caught by the malformed run (overrun
+                                                                                    bursts behind a busy parser)
+106    control     be_empty no longer waits for agen_busy                           Survives the drains run, see 6.2
 =====  ==========  ===============================================================  ======================================
 
 6.1 Mutant 0
@@ -231,7 +230,7 @@ The row register of bank 8 then holds a value that no read uses, and the next
 issue reloads it before rd_recent or the macro address is used again. The
 change is therefore not seen at any port, for any legal or malformed input.
 
-6.2 Mutant 104
+6.2 Mutant 106
 --------------
 
 agen_busy is the flag that more sub-windows of the held window remain. Without
@@ -305,7 +304,7 @@ Neither copy is part of the project.
 Design                                                   drains run
 =======================================================  ==========================================
 kohala_lzd as written                                    Pass, 73,693 cycles
-Mutant 104 (be_empty without agen_busy)                  Pass
+Mutant 106 (be_empty without agen_busy)                  Pass
 IDLE formed without core_empty                           Fail at core cycle 44,524: "HIST_SIZE
                                                          accepted with 13376 of 13423 acknowledged
                                                          bytes output"
@@ -324,11 +323,11 @@ the mutant and 0 in the design, and in nine re-enables, where the first credit
 came one core_clk cycle earlier in the mutant. Every other port value, every
 output byte and the total length of the run were the same.
 
-In run function-3 the mutant passed all twelve runs in the
+In runs function-3 and function-6 the mutant passed all twelve runs in the
 mutant netlist of the sign-off tool, the drains run among them, and the bench
 again caught 29 of 30 and 19 of 20 mutants.
 
-Mutant 104 is therefore visible at the ports, but only in the cycle at which
+Mutant 106 is therefore visible at the ports, but only in the cycle at which
 the core counts as empty after a replay. The Kohala-LZD Interface, section 8,
 ties IDLE and the start of the core to the empty pipeline and gives no cycle for
 it, and every difference seen keeps to the rules that the bench checks. No
@@ -615,7 +614,7 @@ The bench leaves the following to other checks or leaves them open.
   copy-on-copy flits only, and sustained throughput with bank conflicts is
   not checked.
 * The instant at which the core counts as empty (IDLE, the start of a
-  re-enabled core) is not checked to the cycle, which leaves mutant 104 open.
+  re-enabled core) is not checked to the cycle, which leaves mutant 106 open.
 * The STATUS clear cases take the clear edge of a simulation without delays.
   A late-resolving synchronizer stage, and a write edge in the capture window
   of a reset assertion, are not simulated. The random run's windows allow for
