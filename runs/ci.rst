@@ -47,6 +47,12 @@ ci-16  8cdd751  11/11   31 min   Release 2.0: the ECO's step gives way to the sp
                                  placement 2, routing to GDS 23, spare check and
                                  equivalence 1 minute each; early run 17 and function
                                  checks 11 in the background.
+ci-17  48d314b  11/11   44 min   Release 2.1, on a clean clone with an empty HOME: synthesis
+                                 at maximum effort 3, placement 2, routing to GDS 35 (with
+                                 the hold-cell rounds and clock drive), equivalence of the
+                                 routed netlist with joined registers 1; early run 12 and
+                                 function checks 12 in the background. It ran beside the
+                                 layout stages of run route-9.
 =====  =======  ======  =======  ===========================================================
 
 The routed slack, macro and routing checks that CI leaves out passed in the
