@@ -141,7 +141,10 @@ $(VIEW_DIR)/kohala_lzd_%.sdc: $(VIEW_DIR)/kohala_lzd_nominal_rc.spef $(PNR_SDC) 
 VIEW_TIMING  ?= build/signoff/views
 VIEW_SIGNOFF := slow:SS fast:FF
 
-$(VIEW_TIMING)/timing/%/sta.tsv: $(LAYOUT_DIR)/final.def
+VIEW_TIMING_FILES := $(foreach mode,$(VIEW_MODES),$(foreach pair,$(VIEW_SIGNOFF), \
+                       $(VIEW_TIMING)/timing/$(mode)/$(lastword $(subst :, ,$(pair)))/sta.tsv))
+
+$(VIEW_TIMING_FILES) &: $(LAYOUT_DIR)/final.def
 	signoff run $(CONFIG) --only slack -j $(SIGNOFF_JOBS) --out $(VIEW_TIMING) \
 	  || echo "the sign-off slack check failed; its timing is still read"
 
