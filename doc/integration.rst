@@ -40,13 +40,13 @@ core_clk is balanced inside the block so that the registers on its ports
 receive it at one agreed arrival for each corner (Kohala-LZD Skew Schedule,
 section 3). The arrival counts from the block's core_clk pin and lies midway
 between the early and the late arrival. The table gives the agreed figures and
-the routed means of release 2.0 (run route-8).
+the routed means of release 2.1 (run route-9).
 
 =======  =======  =========  ====================  ======================
 Corner   Agreed   Tolerance  Port registers (816)  All core_clk registers
 =======  =======  =========  ====================  ======================
-SS       250 ps   15 ps      254.2 ps              256.2 ps
-FF       160 ps   15 ps      163.3 ps              163.3 ps
+SS       250 ps   15 ps      254.3 ps              256.4 ps
+FF       160 ps   15 ps      162.9 ps              162.9 ps
 =======  =======  =========  ====================  ======================
 
 Each neighbour must balance its registers on the ports it shares with this
@@ -59,7 +59,7 @@ The neighbours balance their trees at FF as well, so the figures of the whole
 tree are given at both corners in the next table. Insertion and skew are read
 from the late arrival at every sink, and each macro offset counts from the mean
 late arrival of the flops with no scheduled offset. Both columns are from the
-clock check with extracted wires on the layout of release 2.0 (run route-8).
+clock check with extracted wires on the layout of release 2.1 (run route-9).
 The limits bind at SS only. The register ack_good of the rollback unit, which
 takes the retry inputs' verdict, is held at the mean arrival by a buffer of
 its own (offset 0 ps).
@@ -67,11 +67,11 @@ its own (offset 0 ps).
 =========================================  ====================  ==================  ==================
 Quantity                                   Limit at SS           SS                  FF
 =========================================  ====================  ==================  ==================
-Largest insertion delay at any sink        380 ps                354.7 ps            227.4 ps
-Skew among flops with no scheduled offset  60 ps                 38.5 ps             33.9 ps
-History macro clock pins, offset           +70 ps, within 15 ps  +63.4 to +78.4 ps   +41.8 to +52.0 ps
-ack_good clock pin, offset                 0 ps, within 15 ps    +0.6 ps             +3.4 ps
-Clock-pin slew                             60 ps                 59.6 ps             44.8 ps
+Largest insertion delay at any sink        380 ps                357.0 ps            228.0 ps
+Skew among flops with no scheduled offset  60 ps                 41.7 ps             29.4 ps
+History macro clock pins, offset           +70 ps, within 15 ps  +67.0 to +80.6 ps   +43.8 to +53.2 ps
+ack_good clock pin, offset                 0 ps, within 15 ps    -3.8 ps             +1.3 ps
+Clock-pin slew                             60 ps                 56.7 ps             43.5 ps
 =========================================  ====================  ==================  ==================
 
 
@@ -209,16 +209,15 @@ location after placement, and the netlist view gives the order of the flops in
 each chain. The ASAP7 scan flop has only an inverted output, so the netlist
 also gives where a chain inverts its data.
 
-The table gives the chains of release 2.0 (run route-8), 14,891 flops and one
+The table gives the chains of release 2.1 (run route-9), 14,769 flops and one
 latch. In release 1.1 the 15 core_clk chains held up to 987 flops, and chain
-15 held the 72 cfg_clk flops alone.
+15 held the 72 cfg_clk flops alone. Release 2.0 had 930 or 931 flops a chain.
 
 ======================================  ========================================  =====
 Chains                                  Registers                                 Flops
 ======================================  ========================================  =====
-0, 3, 6, 9, 12                          core_clk                                  930
-1, 2, 4, 5, 7, 8, 10, 11, 13, 14        core_clk                                  931
-15                                      72 cfg_clk, lockup latch, 859 core_clk    931
+0 to 14                                 core_clk                                  923
+15                                      72 cfg_clk, lockup latch, 852 core_clk    924
 ======================================  ========================================  =====
 
 The reset synchronizers, the ENABLE register, the spare cells and the 16
@@ -363,15 +362,21 @@ direction, width, pitch and positions.
 
 Static IR drop within the block is measured from the supply pins, and the chip
 grid's drop up to the pins adds to it. The 3% limit covers both together, so the
-table gives the share that the block used in run signoff-2 and what it leaves
-for the chip grid, at 0.70 V (TT).
+table gives the share that the block used in run ir-2, on the layout of release
+2.1, and what it leaves for the chip grid, at 0.70 V (TT). Releases 1.0 and
+1.1 used 1.63% on VDD and 2.23% on VSS (run signoff-2), and release 2.0 1.94%
+and 2.90% (run signoff-8). The VDD share is 0.25 points above that of releases
+1.0 and 1.1, so the chip grid must keep its VDD drop to the pins within 1.12%.
 
 =====  =============  ================  =======================
-Rail   Limit          Block, signoff-2  Left for the chip grid
+Rail   Limit          Block, ir-2       Left for the chip grid
 =====  =============  ================  =======================
-VDD    3% (21.0 mV)   1.63% (11.4 mV)   1.37% (9.6 mV)
-VSS    3% (21.0 mV)   2.23% (15.6 mV)   0.77% (5.4 mV)
+VDD    3% (21.0 mV)   1.88% (13.2 mV)   1.12% (7.8 mV)
+VSS    3% (21.0 mV)   1.94% (13.6 mV)   1.06% (7.4 mV)
 =====  =============  ================  =======================
+
+The worst drop on both rails lies at the macro clock offset buffers in the
+middle of the north band (91.6, 160.1 um).
 
 The block's share rests on the estimated macro power (section 11).
 
@@ -452,7 +457,7 @@ Every view is built by ``make views`` from the routed database and is read back
 by ``make views-check``. The timing models and the parasitics come from the
 router's own extraction, with one rule set that serves both corners, because
 ASAP7 has only nominal extraction rules. The table lists the views in
-build/views, which hold the views of release 2.0. The views check also holds
+build/views, which hold the views of release 2.1. The views check also holds
 the LEF's outline, pins and straps to the committed pin plan (section 9).
 
 ============================  ======  =====  =========================================  ==========================================
@@ -510,29 +515,38 @@ in functional mode. The macro paths in every Liberty model rest on the history
 macro's typical-only timing view with a 10% derate, so their figures are
 estimates.
 
-The minimum period of each clock pin is the clock's period in the signed-off
-constraints, at both corners. It is the fastest clock at which the block is
-signed off, and not a limit found in the block. The model writer's own figure is
-the period less the worst register-to-register setup slack of its session,
-which times the routed database with the router's extraction and delay
-calculation. At SS in func that path runs from pre1_next2[182] to
-pre2_loop_end[1] in the token parser. It arrives at 865.6 ps against a required
-time of 858.0 ps (the 678 ps edge, 210.3 ps of capture clock, 20 ps of
-uncertainty, 19.6 ps of reconvergence credit and 29.9 ps of setup), which gives
--7.6 ps of slack and 685.6 ps. Sign-off gives the same endpoint at least 33.6 ps
-of slack, and no register-to-register path of core_clk less than 20.2 ps (run
-signoff-3), so the writer's figures are replaced. The table compares them.
+The minimum period of each clock pin is sign-off's: the clock's period less
+the worst setup slack of a path between registers or macros that the clock
+launches and captures, in sign-off's timing of the routed layout in the same
+mode and corner. ``make views`` runs the sign-off command's slack check for it,
+and ``flow/min_period.py`` reads the figure from that check's timing tables.
+The figure counts a half-cycle path (the lockup latch of chain 15) as a whole
+cycle, so it lies above the true least period there. The model writer's own
+figure comes from its session's timer on the router's extraction, and is
+replaced. The table compares them for release 2.1 (run slack-1 and the views
+of run route-9).
 
-======  ======  ========  ================  ===========
-Mode    Corner  Clock     Writer's figure   Stated
-======  ======  ========  ================  ===========
-func    SS      core_clk  685.6 ps          678 ps
-func    SS      cfg_clk   877.0 ps          5,000 ps
-func    FF      core_clk  428.3 ps          678 ps
-func    FF      cfg_clk   379.7 ps          5,000 ps
-shift   SS      scan_clk  877.0 ps          10,000 ps
-shift   FF      scan_clk  428.3 ps          10,000 ps
-======  ======  ========  ================  ===========
+======  ======  ========  ================  ===============  ================
+Mode    Corner  Clock     Writer's figure   Sign-off slack   Stated
+======  ======  ========  ================  ===============  ================
+func    SS      core_clk  676.5 ps          +16.1 ps         661.9 ps
+func    SS      cfg_clk   855.2 ps          +4,388.3 ps      611.7 ps
+func    FF      core_clk  442.7 ps          +257.1 ps        420.9 ps
+func    FF      cfg_clk   368.2 ps          +4,692.2 ps      307.8 ps
+shift   SS      scan_clk  855.2 ps          +4,836.5 ps      5,163.5 ps
+shift   FF      scan_clk  442.7 ps          +4,924.6 ps      5,075.4 ps
+======  ======  ========  ================  ===============  ================
+
+The scan_clk figures rest on the shift path from chain 15's lockup latch to the
+next flop of the chain (spare_data[225] of the egress), a half-cycle path, so
+they lie well above the true least period of shift.
+
+On release 2.0's RTL with the macro check derate (a trial layout), the
+writer's session gave core_clk 684.5 ps at SS with the router's extraction and
+675.3 ps with sign-off's, while sign-off's own timing gave a worst
+register-to-register slack of +11.1 ps (666.9 ps). The writer's worst path
+was not the worst setup path, which read +9.0 ps in the same session, and the
+cause of the difference inside the writer was not traced.
 
 The views check fails a model whose minimum period on a clock pin is missing,
 unparsed or above the clock's period.
@@ -568,10 +582,10 @@ reason for each.
    * - Macro power (177.4 mW) and the total power (245.5 mW, run signoff-2)
      - The macro states no power of its own beyond its timing view. The total
        also holds for the workload run at TT alone.
-   * - Static IR drop (1.63% VDD, 2.23% VSS, run signoff-2) and the share left
+   * - Static IR drop (1.88% VDD, 1.94% VSS, run ir-2) and the share left
        to the chip grid (section 8)
      - The macros draw 72% of the power, so the drop follows their estimate.
-   * - Clock figures of section 2 (run route-8)
+   * - Clock figures of section 2 (run route-9)
      - They are read with the router's extraction, not with that of sign-off.
        On the layout of run route-4, sign-off read setup 1.5 ps below the
        router's figure.
@@ -586,7 +600,7 @@ size, and the router's own check found no violation over the whole die (run
 route-4). The parasitics view holds the nominal RC corner only.
 
 The capture cycle was timed on the layout of release 1.0 only (run
-capture-1), not on those of releases 1.1 and 2.0.
+capture-1), not on those of releases 1.1, 2.0 and 2.1.
 
 The STATUS clear needs the cfg_clk insertion delay at clear_toggle and the
 toggle path together to exceed the core_clk insertion delay at the first stage
@@ -596,13 +610,13 @@ routed layout with the router's extraction and timer at both corners (the
 constraints have no generated clock). It holds the late cfg_clk arrival at
 clear_toggle, plus the toggle path to the first stage and that stage's setup
 time, less the early core_clk arrival at the first stage, below the core_clk
-period. On the layout of release 2.0 (run route-8) it read:
+period. On the layout of release 2.1 (run route-9) it read:
 
 ======  ============  ===========  =======  ==============  ========  =======
 Corner  cfg_clk late  Toggle path  Setup    core_clk early  Sum       Bound
 ======  ============  ===========  =======  ==============  ========  =======
-SS      93.3 ps       433.6 ps     18.7 ps  239.5 ps        306.1 ps  678 ps
-FF      57.7 ps       201.9 ps     9.7 ps   153.9 ps        115.4 ps  678 ps
+SS      97.4 ps       319.7 ps     16.4 ps  236.5 ps        197.0 ps  678 ps
+FF      61.0 ps       149.5 ps     8.9 ps   153.2 ps        66.2 ps   678 ps
 ======  ============  ===========  =======  ==============  ========  =======
 
 On release 1.1's layout the sum was 251.9 ps at SS (run clear-bound-1).
@@ -675,8 +689,8 @@ groups stand (``doc/spares.png``). The 104 groups hold 1,383 cells and
 the diagonal of an 18 um step is 12.7 um, so no logic cell outside the
 channels is further from the centre of a group. A cell deep in a channel is
 reached from the group at its mouth, within 38 um. The spare check holds the
-layout to 13 um and 38 um, and the figures of release 2.0 are given in the
-table of section 12.5.
+layout to 13 um and 38 um, and the figures of release 2.1 are given in the
+table of section 12.5. Release 2.1 keeps the groups of release 2.0.
 
 12.3 Spare flops
 ----------------
@@ -715,12 +729,12 @@ longer complete.
 ------------
 
 ``make spare-check`` reads the routed DEF (SPARE_DEF names another) and fails
-unless every rule of the table holds. The figures are those of the release 2.0
-layout (run route-8).
+unless every rule of the table holds. The figures are those of the release 2.1
+layout (run route-9), which equal those of release 2.0.
 
 ================================================  ====================  =========
 Rule                                              Bound                 Release
-                                                                        2.0
+                                                                        2.1
 ================================================  ====================  =========
 Complete groups                                   At least 95           104
 Spare inputs not on their own group's tie net     None                  0
