@@ -117,7 +117,29 @@ shift  TT      +4.890600   +0.010445
 shift  FF      +4.924646   +0.004907
 =====  ======  ==========  ==========
 
-5. Not run here
+5. Planted clock faults
+=======================
+
+The clock faults of the sign-off configuration name buffers of the layout,
+which the new netlist renamed. They were aimed again (commit 1f6be54) and each
+damage was applied by hand to the routed database of the route stage at
+51ef190, with the own clock check run on the result. The undamaged layout
+passed that check.
+
+==================  ==================================================
+Fault               Line the check printed
+==================  ==================================================
+clock_insertion     func insertion delay, max (399.5 ps)
+clock_skew          func skew without offset (88.9 ps)
+clock_offset        func offset 70 ps
+clock_port_arrival  func port-register mean, slow
+clock_slew          shift clock slew, slow (75.5 ps)
+==================  ==================================================
+
+The sign-off command's faults check, which plants every fault, was not run
+on this layout.
+
+6. Not run here
 ===============
 
 The scan capture cycle was not timed on this layout, and the release run was
