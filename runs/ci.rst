@@ -53,6 +53,11 @@ ci-17  48d314b  11/11   44 min   Release 2.1, on a clean clone with an empty HOM
                                  routed netlist with joined registers 1; early run 12 and
                                  function checks 12 in the background. It ran beside the
                                  layout stages of run route-9.
+ci-18  fe14059  11/11   44 min   Release 2.1 with its documents and records, on a clean
+                                 clone with an empty HOME, run alone: routing to GDS 35
+                                 minutes, the rest as in ci-17. Above the 30 minutes that
+                                 CI aims at, because synthesis runs at maximum effort and
+                                 the route stage routes two rounds of hold cells.
 =====  =======  ======  =======  ===========================================================
 
 The routed slack, macro and routing checks that CI leaves out passed in the

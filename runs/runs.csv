@@ -62,3 +62,4 @@ ir-2,51ef190,sign-off ir check,,,,,,,static drop 1.88% VDD 1.94% VSS
 signoff-9,51ef190,recording run of release 2.1 (--only 12 checks),16.1,0,5.0,,,18528,11 checks pass; goals fail on hold (shift FF flit_data[172]); 12 figures written; power 253.0 mW
 slack-1,39acc82,sign-off slack check alone on route-9,16.1,0,4.9,,,,setup +16.1 ps func SS; hold +4.9 ps shift FF on flit_data[172] (goal +6 ps missed)
 ci-17,48d314b,CI on a clean clone,,,,,,,11 of 11 steps pass in 44 minutes beside the route-9 layout stages; equivalence of the routed netlist proved
+ci-18,fe14059,CI on a clean clone,,,,,,,11 of 11 steps pass in 44 minutes run alone
