@@ -47,7 +47,7 @@ LAYOUT_SECTIONS = Kit|Floorplan|Placement|Spare cells|Clock tree|Repair and rout
 $(STAMPS)/floorplan: STAMP_VARS = $(PNR_STAGE_VARS) $(call settings_sections,Kit|Floorplan|Scan)
 $(STAMPS)/pdn:       STAMP_VARS = $(PNR_STAGE_VARS) $(call settings_sections,Kit|Power grid)
 $(STAMPS)/place:     STAMP_VARS = $(PNR_STAGE_VARS) $(call settings_sections,Kit|Scan|Placement|Spare cells)
-$(STAMPS)/cts $(STAMPS)/grt $(STAMPS)/route: \
+$(STAMPS)/cts $(STAMPS)/grt $(STAMPS)/route $(STAMPS)/eco: \
                      STAMP_VARS = $(PNR_STAGE_VARS) $(call settings_sections,$(LAYOUT_SECTIONS))
 
 $(STAMPS)/floorplan: $(PNR_NETLIST) $(FLOW_DIR)/floorplan.tcl $(FLOW_DIR)/scan.tcl $(FLOW_DIR)/pin_plan.csv FORCE
@@ -60,7 +60,7 @@ $(STAMPS)/cts: $(PNR_DIR)/placed.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(FLOW_DIR)/cts
 	$(content_stamp)
 $(STAMPS)/grt: $(PNR_DIR)/cts.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(FLOW_DIR)/grt.tcl $(FLOW_HOOKS) FORCE
 	$(content_stamp)
-$(STAMPS)/route: $(PNR_DIR)/grt.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(FLOW_DIR)/route.tcl $(FLOW_DIR)/reset_select.tcl $(FLOW_DIR)/output_buffers.tcl $(FLOW_DIR)/clock_drive.tcl $(FLOW_DIR)/hold_cells.tcl $(FLOW_HOOKS) FORCE
+$(STAMPS)/route: $(PNR_DIR)/grt.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(FLOW_DIR)/route.tcl $(FLOW_DIR)/reset_select.tcl $(FLOW_DIR)/output_buffers.tcl $(FLOW_DIR)/clock_drive.tcl $(FLOW_DIR)/hold_cells.tcl $(FLOW_DIR)/detail_route.tcl $(FLOW_HOOKS) FORCE
 	$(content_stamp)
 
 $(PNR_DIR)/floorplan.odb: $(STAMPS)/floorplan
@@ -78,8 +78,15 @@ $(PNR_DIR)/cts.odb: $(STAMPS)/cts
 $(PNR_DIR)/grt.odb: $(STAMPS)/grt
 	$(call run_stage,grt)
 
-$(PNR_DIR)/route.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: $(STAMPS)/route
+$(STAMPS)/eco: $(PNR_DIR)/route_base.odb $(PNR_SDC) $(PNR_SHIFT_SDC) $(FLOW_DIR)/eco.tcl $(FLOW_DIR)/detail_route.tcl $(FLOW_HOOKS) FORCE
+	$(content_stamp)
+
+$(PNR_DIR)/route_base.odb: $(STAMPS)/route
 	$(call run_stage,route)
+
+# The ECO stage mends hold on the routed database in a session of its own.
+$(PNR_DIR)/route.odb $(PNR_DIR)/final.def $(PNR_DIR)/final.v &: $(STAMPS)/eco
+	$(call run_stage,eco)
 
 # KLayout streams the routed DEF and merges the kit's cell layouts.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)

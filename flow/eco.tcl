@@ -1,0 +1,123 @@
+# -----------------------------------------------------------------------------
+# eco.tcl   Hold cells by ECO on the routed database, fill and outputs
+# -----------------------------------------------------------------------------
+
+# The route stage's last hold search comes before its last detailed route,
+# so a pin whose wires that route changes is not read again there: on run
+# route-9 a session of its own read head_entry[172]/D at +7.5 ps at FF, a pin
+# that the last search had not listed. This stage opens the routed database
+# in a session of its own, reads hold on the extracted wires at every mode
+# and corner, and gives a hold cell to each pin still below the routed hold
+# margin whose setup slack at SS covers the cell's delay there and still
+# keeps the routed setup margin: an HB1xp67 took 29 ps of setup at SS from
+# head_entry[185]/D, so the floor is that margin plus 30 ps. The new cells
+# are placed and routed incrementally; then the fill cells go in and the
+# routed layout is written.
+
+set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/settings.tcl
+set_thread_count $thread_count
+
+set result_dir $::env(RESULT_DIR)
+set eco_setup_floor [expr {$routed_setup_margin + 30}]
+source $flow_dir/detail_route.tcl
+
+open_layout $result_dir/route_base.odb 1
+
+set eco_scenes {}
+foreach mode {func shift} {
+  foreach corner [dict keys $corner_libraries] {
+    lappend eco_scenes ${mode}_$corner
+  }
+}
+
+# Pins below the routed hold margin, each with its worst hold slack.
+proc eco_short_pins {} {
+  set worst {}
+  foreach end [sta::find_timing_paths -path_delay min -group_path_count 1000000 \
+                 -endpoint_path_count 1 -slack_max $::routed_hold_margin -scenes $::eco_scenes] {
+    set pin [$end pin]
+    if {[$pin is_top_level_port]} {
+      continue
+    }
+    set name  [get_full_name $pin]
+    set slack [sta::time_sta_ui [$end slack]]
+    if {![dict exists $worst $name] || $slack < [dict get $worst $name]} {
+      dict set worst $name $slack
+    }
+  }
+  return $worst
+}
+
+# The extraction reaches the timer only through a SPEF that is read back.
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $result_dir/eco.spef
+read_spef  $result_dir/eco.spef
+
+# =============================================================================
+# Hold cells
+# =============================================================================
+
+set short_pins [eco_short_pins]
+set eco_count 0
+# A database that already holds fill gives its fill cells back first; the
+# stage's own input holds none.
+remove_fillers
+global_route -start_incremental
+dict for {name hold_slack} $short_pins {
+  set pin [get_pins $name]
+  set setup_ends [sta::find_timing_paths -path_delay max -to $pin -group_path_count 1 \
+                    -scenes $eco_scenes]
+  if {[llength $setup_ends] == 0} {
+    puts [format "ECO: %s hold %.2f ps, no setup path, left" $name $hold_slack]
+    continue
+  }
+  set setup_slack [sta::time_sta_ui [[lindex $setup_ends 0] slack]]
+  if {$setup_slack < $eco_setup_floor} {
+    puts [format "ECO: %s hold %.2f ps, setup %.1f ps, left" $name $hold_slack $setup_slack]
+    continue
+  }
+  incr eco_count
+  insert_buffer -buffer_cell $scan_hold_cell -load_pins $pin \
+    -buffer_name hold[expr {9500000 + $eco_count}] \
+    -net_name eco_hold_net_$eco_count
+  puts [format "ECO: %s hold %.2f ps, setup %.1f ps, hold cell" $name $hold_slack $setup_slack]
+}
+puts "ECO: $eco_count hold cells at [dict size $short_pins] pins below the routed hold margin"
+
+detailed_placement
+global_route -end_incremental
+route_detailed
+
+# =============================================================================
+# Fill cells
+# =============================================================================
+
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+check_antennas -report_file $result_dir/antenna.rpt
+
+write_db      $result_dir/route.odb
+write_def     $result_dir/final.def
+write_verilog $result_dir/final.v
+
+# =============================================================================
+# Reports
+# =============================================================================
+
+extract_parasitics -ext_model_file $extraction_rules
+write_spef $result_dir/final.spef
+read_spef  $result_dir/final.spef
+dict for {name hold_slack} [eco_short_pins] {
+  puts [format "ECO: after the ECO, %s hold %.2f ps" $name $hold_slack]
+}
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_checks -path_delay max -sort_by_slack -group_path_count 10 -format end
+report_checks -path_delay min -sort_by_slack -group_path_count 10 -format end
+report_checks -path_delay max -sort_by_slack -group_path_count 3 -fields {slew cap fanout} -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout
+report_design_area
