@@ -73,7 +73,10 @@ Spare cells                             Unchanged: 104 groups and 31 spare flops
 * Synthesis runs at its highest effort and joins registers that are equal to
   others or constant, which the equivalence check proves.
 * The routed repair aims at 12 ps of hold margin, and pins that it leaves short
-  get a hold cell of their own.
+  get a hold cell of their own. An ECO stage on the routed database reads hold
+  again in a session of its own and gives a hold cell to each pin still below
+  the margin; on release 2.1 it took eight, on input registers of the flit
+  ingress.
 
 1.3 State
 ---------
@@ -81,11 +84,11 @@ Spare cells                             Unchanged: 104 groups and 31 spare flops
 Release 2.1 is not signed off yet: its release run, ``make signoff
 SIGNOFF_FLAGS=--release`` on a clean clone of the release commit, has not been
 made. The layout of run route-9 passed the own clock, cell, utilization,
-spare, scan shift and clear-bound checks. The sign-off command's slack check
-read setup +16.1 ps and hold +4.9 ps over both modes at SS, TT and FF (run
-slack-1), the hold short of the +6 ps goal on flit_data inputs in shift mode at
-FF, the recording run signoff-9 passed every other check that it ran on
-the layout before its last route stage, and the IR check read 1.88% on VDD and
+spare, scan shift and clear-bound checks; run route-10 added the ECO stage's
+eight hold cells to it. The sign-off command's slack check read setup
++16.1 ps and hold +6.9 ps over both modes at SS, TT and FF on route-10 (run
+slack-2), the recording run signoff-9 passed every other check that it ran on
+route-9 before its last route stage, and the IR check read 1.88% on VDD and
 1.94% on VSS (run ir-2). The VDD share is above the 1.63% stated for releases
 1.0 and 1.1, so the chip grid keeps 1.12% for its own drop to the VDD pins
 (Kohala-LZD Integration Notes, section 8).

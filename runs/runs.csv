@@ -63,3 +63,5 @@ signoff-9,51ef190,recording run of release 2.1 (--only 12 checks),16.1,0,5.0,,,1
 slack-1,39acc82,sign-off slack check alone on route-9,16.1,0,4.9,,,,setup +16.1 ps func SS; hold +4.9 ps shift FF on flit_data[172] (goal +6 ps missed)
 ci-17,48d314b,CI on a clean clone,,,,,,,11 of 11 steps pass in 44 minutes beside the route-9 layout stages; equivalence of the routed netlist proved
 ci-18,fe14059,CI on a clean clone,,,,,,,11 of 11 steps pass in 44 minutes run alone
+route-10,bf2b74d,route and ECO stages on route-9's global route,7.52,0,12.01,,0,18528.8,8 hold cells by the ECO stage on flit ingress input registers; hold buffers 4.01%; SLVT 28.69%
+slack-2,bf2b74d,sign-off slack check alone on route-10,16.1,0,6.9,,,,setup +16.1 ps func SS; hold +6.9 ps func and shift FF on macro write data (goal +6 ps met)
