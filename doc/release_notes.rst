@@ -81,17 +81,17 @@ Spare cells                             Unchanged: 104 groups and 31 spare flops
 1.3 State
 ---------
 
-Release 2.1 is not signed off yet: its release run, ``make signoff
-SIGNOFF_FLAGS=--release`` on a clean clone of the release commit, has not been
-made. The layout of run route-9 passed the own clock, cell, utilization,
-spare, scan shift and clear-bound checks; run route-10 added the ECO stage's
-eight hold cells to it. The sign-off command's slack check read setup
-+16.1 ps and hold +6.9 ps over both modes at SS, TT and FF on route-10 (run
-slack-2), the recording run signoff-9 passed every other check that it ran on
-route-9 before its last route stage, and the IR check read 1.88% on VDD and
-1.94% on VSS (run ir-2). The VDD share is above the 1.63% stated for releases
-1.0 and 1.1, so the chip grid keeps 1.12% for its own drop to the VDD pins
-(Kohala-LZD Integration Notes, section 8).
+Release 2.1 is not signed off. Its release run, ``make signoff
+SIGNOFF_FLAGS=--release`` on a clean clone of commit 154d4c5 (run signoff-10),
+read SIGNOFF FAIL: 29 checks of the sign-off command passed and its rtl check
+failed, on 3,569 registers whose next states it could not match to the RTL
+through registers of the token parser that synthesis names by element and
+partly joins. The equivalence check, gate-level simulation and testbench
+passed in the same run, as did every own check. The layout is that of run
+route-10: setup +16.1 ps and hold +6.9 ps over both modes at SS, TT and FF,
+and a static drop of 1.88% on VDD and 1.94% on VSS. The VDD share is above the
+1.63% stated for releases 1.0 and 1.1, so the chip grid keeps 1.12% for its
+own drop to the VDD pins (Kohala-LZD Integration Notes, section 8).
 
 1.4 Not run
 -----------

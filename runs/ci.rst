@@ -58,6 +58,11 @@ ci-18  fe14059  11/11   44 min   Release 2.1 with its documents and records, on 
                                  minutes, the rest as in ci-17. Above the 30 minutes that
                                  CI aims at, because synthesis runs at maximum effort and
                                  the route stage routes two rounds of hold cells.
+ci-19  48e5af8  11/11   43 min   Release 2.1 with the ECO stage, on a clean clone with an
+                                 empty HOME, beside the views and sign-off of the release
+                                 run: synthesis 3, placement 2, routing to GDS 34 (the ECO
+                                 stage included), equivalence 1; early run 12 and function
+                                 checks 12 in the background.
 =====  =======  ======  =======  ===========================================================
 
 The routed slack, macro and routing checks that CI leaves out passed in the
