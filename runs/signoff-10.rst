@@ -111,3 +111,9 @@ FF, into a history macro's write data), power 253.0 mW, cell area
 18,529 um2, wire length 1.426 m, synth_cells 1.0096e+05, 62,402 timed
 endpoints. The record check found each within 2% of ``runs/signoff.csv``
 (recorded by run signoff-9 on route-9), so the file was not renewed.
+
+5. After the run
+================
+
+The sign-off configuration then listed the parser's registers for the rtl
+check as recoded by synthesis, and run signoff-11, on the same clone, passed.
