@@ -68,3 +68,4 @@ slack-2,bf2b74d,sign-off slack check alone on route-10,16.1,0,6.9,,,,setup +16.1
 ci-19,48e5af8,CI on a clean clone,,,,,,,11 of 11 steps pass in 43 minutes beside the release run; the route step includes the ECO stage
 signoff-10,154d4c5,release run of release 2.1 on a clean clone (--release),16.1,0,6.9,,,18529,SIGNOFF FAIL: 29 checks pass; rtl fails (3569 registers through 929 unpartnered RTL registers of the token parser); all own checks pass; record 18 of 18; faults 16 of 16
 signoff-11,5272d13,release run of release 2.1 on the signoff-10 clone moved to the release commit (--release),16.1,0,6.9,,,18529,SIGNOFF PASS: 30 checks; rtl passes with the parser registers listed as recoded (2738 registers never changed in random cycles); all own checks pass
+route-10-trial,bf2b74d with a 50 ps setup floor,ECO stage trial on route-9 and slack check on it,16.1,0,5.6,,0,,6 hold cells; head_entry[88] left (setup 47.2 ps) at hold +5.55 ps shift FF by sign-off; floor set to routed setup margin + 30 ps
