@@ -42,12 +42,12 @@ with the model and with a separate byte-by-byte decoder, and stops if the two
 differ in any byte, flit length or status bit.
 
 Each case has four files in tests/cases/, read with $readmemh: the flits, the
-expected output bytes, one line a flit with its first output byte, output length
-and status bits, and the parameters (flits, bytes, HIST_SIZE, final sticky
-STATUS). Flit i carries sequence number i modulo 256. The bench fills its arrays
-with a value one bit wider than the data before it reads them, so a missing or
-short file fails the run instead of leaving zeros. The cases and their content
-are listed in Testbench case files, section 2.
+expected output bytes, one line a flit with its first output byte, output
+length, status bits and throughput group, and the parameters (flits, bytes,
+HIST_SIZE, final sticky STATUS). Flit i carries sequence number i modulo 256.
+The bench fills its arrays with a value one bit wider than the data before it
+reads them, so a missing or short file fails the run instead of leaving zeros.
+The cases and their content are listed in Testbench case files, section 2.
 
 
 3. Runs
@@ -60,11 +60,13 @@ each run and its length in the function run of 2026-12-24.
 ==========  =================================================================  ======  =======
 Run         Content                                                            Flits   Cycles
 ==========  =================================================================  ======  =======
-workload    Sustained four-copy flits (8,8,8,9 / 30,2,2,2 / 33,1,1,1 /          2,235   3,320
+workload    Sustained four-copy flits (8,8,8,9 / 30,2,2,2 / 33,1,1,1 /          3,835   5,923
             23,3,3,3 alternating with 3,3,3,24), then 600 three-copy flits
-            of one window each whose second copy reads the first,
-            acknowledgements within ACK_DELAY, out_ready high, throughput
-            over the last 1,024 cycles of saturated input
+            of one window each whose second copy reads the first, then four
+            arrangement streams of 400 one-window flits in which a copy reads
+            another copy of the window, acknowledgements within ACK_DELAY,
+            out_ready high, throughput over the last 2,624 cycles of
+            saturated input and over each arrangement stream
 random      Random tokens and offsets with bank conflicts, random out_ready     1,692   7,311
             with long low spells, random acknowledgement delays, random
             sending, 111,846 output bytes so positions wrap past 65,536
@@ -122,9 +124,29 @@ The sign-off tool reported 1.7 s of simulation for the eleven runs together in
 that function run, well inside the 40 s budget.
 
 The workload and malformed runs were extended later. The workload length is
-from a bench run (``make bench``) on the RTL of release 2.0, in which it fails
-as section 8 gives and the twelve runs took 3.9 s of simulation together. The
-malformed length is from a bench run on the RTL of commit 63b4d1f.
+from a bench run (``make bench``) on the RTL of release 2.1, in which it fails
+as section 8 gives and the twelve runs took 3.5 s of simulation together (the
+workload run 0.30 s). The malformed length is from a bench run on the RTL of
+commit 63b4d1f.
+
+The four arrangement streams of the workload case are given in Testbench case
+files, section 2. Each flit fills one 32-byte window from at most four tokens
+and reads no bank at two rows, so the requirement of 32 bytes a cycle applies to
+every one of them. Group 1 has a copy that reads an earlier copy across a
+literal, group 2 a copy that reads a copy at an offset shorter than its length,
+group 3 a copy that reads a copy which reads a copy, and group 4 a copy that
+reads a copy at an offset of 16,352 or more. The streams follow the
+copy-on-copy flits, at the end of the case.
+
+The throughput window ends where the input stops being saturated. At one flit a
+cycle the last 1,024 cycles held the end of the mixes and the 600 copy-on-copy
+flits, and the 1,600 arrangement flits add one cycle each, so the window is
+1,024 + 1,600 = 2,624 cycles. It starts at the same cycle as before (1,478).
+Each arrangement stream is also measured on its own, from the cycle of the word
+that holds the first byte of its first flit to the cycle of the word that holds
+the last byte of its last flit. Its rate is its 12,800 bytes divided by those
+cycles, and the run prints one line a stream with its words, cycles and bytes
+a cycle.
 
 
 4. Checks
@@ -158,7 +180,7 @@ Credits                    The link never holds more than 8 credits, no credit w
                            no wait of more than 16 cycles without a credit while the bench's own
                            occupancy count shows a free entry
 Throughput                 workload run: at least 32.0 bytes a cycle over its window, printed as
-                           FIGURE bytes_per_cycle
+                           FIGURE bytes_per_cycle, and over each arrangement stream (section 3)
 Reset outputs              out_valid and credit_return low during core reset and known after it,
                            reg_ack low during cfg reset and known after it
 Register handshake         reg_ack not within one cfg_clk cycle of reg_req, reg_ack rises and
@@ -610,9 +632,10 @@ The bench leaves the following to other checks or leaves them open.
 * Verilator simulates two states, so unknown values in the RTL show only where
   the macro model inverts read data.
 * The latency bound is not asserted for flits whose first byte follows a stall.
-  The throughput figure is measured on the workload mixes and the
-  copy-on-copy flits only, and sustained throughput with bank conflicts is
-  not checked.
+  The throughput figure is measured on the workload mixes, the
+  copy-on-copy flits and the four arrangement streams only, and sustained
+  throughput with bank conflicts is not checked.
+* The sign-off bench runs the design at LANES = 4 only.
 * The instant at which the core counts as empty (IDLE, the start of a
   re-enabled core) is not checked to the cycle, which leaves mutant 106 open.
 * The STATUS clear cases take the clear edge of a simulation without delays.
@@ -624,6 +647,26 @@ The bench leaves the following to other checks or leaves them open.
 * Streams are decoded with HIST_SIZE 16,384 and 4,096, and in the drains run
   also 2,048. Other values are written and read back in the regs run, but no
   stream is decoded with them.
+
+On the RTL of release 2.1 the workload run fails and the other eleven pass.
+Its first failure is at core cycle 5,923, "sustained throughput 16.00 bytes
+per cycle, below 32". Every window of the four arrangement streams leaves as
+two words, so each stream runs at half the required rate. The arrangements
+lie outside the case that the Kohala-LZD Interface, section 3, allows to read
+another copy of the same 32 bytes, which is where the RTL keeps full words.
+The run prints the lines below.
+
+::
+
+    arrangement 1: flits 2235 to 2634, 800 words in 800 cycles, 16.00 bytes a cycle
+    arrangement 2: flits 2635 to 3034, 800 words in 800 cycles, 16.00 bytes a cycle
+    arrangement 3: flits 3035 to 3434, 800 words in 800 cycles, 16.00 bytes a cycle
+    arrangement 4: flits 3435 to 3834, 800 words in 800 cycles, 16.00 bytes a cycle
+
+A copy of the case in which the copy that makes each arrangement is a literal
+of the same length (the first copy in groups 1 and 3, the reading copy in
+groups 2 and 4) ran at 400 words in 400 cycles, 32.00 bytes a cycle, for each
+stream, and the run passed.
 
 Two runs fail on the RTL of release 2.0, and the other ten pass. Each failed
 run fails only the check given in the table, which quotes its first failure.

@@ -17,7 +17,7 @@ from lzd_model import (BEYOND_SIZE, COPY_BYTES, FLIT_BYTES, HISTORY_BYTES,  # no
                        MAX_COPY, MAX_LITERAL, OVERRUN, UNWRITTEN, Copy, Decoder,
                        Encoder, Literal, decode_stream, flit_bytes)
 
-MAX_FLITS = 3000
+MAX_FLITS = 4096
 
 
 # -----------------------------------------------------------------------------
@@ -31,6 +31,8 @@ class Stream:
         self.random = random.Random(seed)
         self.hist_size = hist_size
         self.flits = []
+        self.groups = []
+        self.group = 0
         self.decoder = Decoder(hist_size)
         self.encoder = Encoder(hist_size=hist_size, max_tokens=max_tokens,
                                pad="random", seed=seed)
@@ -50,6 +52,7 @@ class Stream:
         if not from_encoder:
             self.encoder.note_output(result.output)
         self.flits.append(flit)
+        self.groups.append(self.group)
         return result
 
     def tokens(self, tokens):
@@ -171,6 +174,110 @@ def chain_tokens(stream):
             Copy(third, start + first + second - third_source)]
 
 
+def external_block(stream, start):
+    """A random 128-byte block, 2 to 120 blocks before the one that holds start,
+    so that every byte of it is in the history when the window reads it."""
+    blocks = stream.random.randint(2, 120)
+    return (start // BLOCK_BYTES - blocks) * BLOCK_BYTES
+
+
+def block_source(stream, block, length):
+    return block + stream.random.randint(0, BLOCK_BYTES - length)
+
+
+def banks(source, length):
+    return {(position >> 3) & 15 for position in range(source, source + length)}
+
+
+def copy_literal_copy(stream):
+    """A copy, a literal, a copy that reads the first copy, and a copy."""
+    start = stream.position
+    block = external_block(stream, start)
+    first = stream.random.randint(4, 12)
+    literal = stream.random.randint(1, 4)
+    second = stream.random.randint(1, first)
+    last = WINDOW_BYTES - first - literal - second
+    return [Copy(first, start - block_source(stream, block, first)),
+            Literal(stream.random_bytes(literal)),
+            Copy(second, first + literal),
+            Copy(last, start + first + literal + second - block_source(stream, block, last))]
+
+
+def overlapped_copy_read(stream):
+    """A literal, a copy at an offset below its length, a copy that reads the
+    first copy past its first offset, and a copy."""
+    start = stream.position
+    block = external_block(stream, start)
+    literal = stream.random.randint(1, 4)
+    offset = stream.random.randint(1, literal)
+    first = stream.random.randint(offset + 1, 16)
+    second = stream.random.randint(1, min(8, first - offset))
+    source = start + literal + offset + stream.random.randint(0, first - offset - second)
+    end = start + literal + first + second
+    last = WINDOW_BYTES - literal - first - second
+    return [Literal(stream.random_bytes(literal)),
+            Copy(first, offset),
+            Copy(second, start + literal + first - source),
+            Copy(last, end - block_source(stream, block, last))]
+
+
+def copy_of_copy_of_copy(stream):
+    """A copy, a copy of its first bytes, a copy of the second copy's first
+    bytes, and a copy."""
+    start = stream.position
+    block = external_block(stream, start)
+    first = stream.random.randint(4, 12)
+    second = stream.random.randint(1, min(first, 10))
+    third = stream.random.randint(1, min(second, 8))
+    last = WINDOW_BYTES - first - second - third
+    return [Copy(first, start - block_source(stream, block, first)),
+            Copy(second, first),
+            Copy(third, second),
+            Copy(last, start + first + second + third - block_source(stream, block, last))]
+
+
+def far_copy_read(stream):
+    """A copy at an offset of 16,352 or more, a copy of its first bytes, and a
+    copy from another block on banks that the first does not read."""
+    start = stream.position
+    first = stream.random.randint(4, 12)
+    offset = stream.random.randint(HISTORY_BYTES - WINDOW_BYTES, HISTORY_BYTES)
+    second = stream.random.randint(1, first)
+    last = WINDOW_BYTES - first - second
+    taken = banks(start - offset, first)
+    block = external_block(stream, start)
+    sources = [source for source in range(block, block + BLOCK_BYTES - last + 1)
+               if not banks(source, last) & taken]
+    return [Copy(first, offset), Copy(second, first),
+            Copy(last, start + first + second - stream.random.choice(sources))]
+
+
+# Flits that fill one window each, where a copy reads another copy of the
+# window in an arrangement other than the one of chain_tokens. The testbench
+# measures each stream by the group number in its flitinfo lines.
+ARRANGEMENTS = [copy_literal_copy, overlapped_copy_read, copy_of_copy_of_copy, far_copy_read]
+ARRANGEMENT_FLITS = 400
+
+
+def check_window(stream, tokens):
+    """Four tokens that give one aligned window and read no bank at two rows
+    outside it."""
+    start = stream.position
+    rows = {}
+    position = start
+    for token in tokens:
+        if isinstance(token, Copy):
+            for source in range(position - token.offset, position - token.offset + token.length):
+                if source < start:
+                    bank = (source >> 3) & 15
+                    row = (source % HISTORY_BYTES) >> 7
+                    if rows.setdefault(bank, row) != row:
+                        raise SystemExit(f"window at {start}: bank {bank} read at rows {rows[bank]} and {row}")
+        position += token.output_length
+    if start % WINDOW_BYTES or position - start != WINDOW_BYTES or len(tokens) > 4:
+        raise SystemExit(f"window at {start}: {position - start} bytes from {len(tokens)} tokens")
+
+
 def case_workload(seed):
     # Every copy reads at one offset, so the copies of a window read one
     # contiguous range and never meet on a bank at different rows.
@@ -189,6 +296,15 @@ def case_workload(seed):
     # copy on copy, one window a flit
     for _ in range(CHAIN_FLITS):
         stream.tokens(chain_tokens(stream))
+
+    # copies that read other copies of the window, one stream an arrangement
+    for group, arrangement in enumerate(ARRANGEMENTS, 1):
+        stream.group = group
+        for _ in range(ARRANGEMENT_FLITS):
+            tokens = arrangement(stream)
+            check_window(stream, tokens)
+            stream.tokens(tokens)
+    stream.group = 0
     return stream
 
 
@@ -497,8 +613,8 @@ def write_case(directory, name, stream, output, results, sticky):
     with open(base + ".bytes.hex", "w") as handle:
         handle.write("".join(f"{value:02x}\n" for value in output))
     with open(base + ".flitinfo.hex", "w") as handle:
-        for result in results:
-            handle.write(f"{result.first:08x}{len(result.output):04x}{result.status:02x}00\n")
+        for result, group in zip(results, stream.groups):
+            handle.write(f"{result.first:08x}{len(result.output):04x}{result.status:02x}{group:02x}\n")
     with open(base + ".params.hex", "w") as handle:
         for value in (len(stream.flits), len(output), stream.hist_size, sticky):
             handle.write(f"{value:08x}\n")

@@ -24,7 +24,8 @@ module kohala_lzd_tb;
   localparam int          CfgResetCycles   = 4;
   localparam int          DisableSettle    = 20;
   localparam int          DrainGuard       = 32;
-  localparam int          WindowCycles     = 1024;
+  localparam int          WindowCycles     = 2624;
+  localparam int          Arrangements     = 4;
   localparam int          StuckCycles      = 3000;
   localparam real         CfgPeriodNs      = 5.0;
   localparam int          EventStages      = 2;
@@ -175,6 +176,7 @@ module kohala_lzd_tb;
   int           flit_first  [MaxFlits];
   int           flit_length [MaxFlits];
   logic [5:0]   flit_status [MaxFlits];
+  logic [7:0]   flit_group  [MaxFlits];
 
   task automatic load_case(input string name);
     string      base;
@@ -223,6 +225,7 @@ module kohala_lzd_tb;
       flit_first[i]  = int'(case_info[i][63:32]);
       flit_length[i] = int'(case_info[i][31:16]);
       flit_status[i] = case_info[i][13:8];
+      flit_group[i]  = case_info[i][7:0];
       status_union  |= flit_status[i];
       if (flit_first[i] != position) begin
         fail($sformatf("case %s: flit %0d starts at byte %0d, expected %0d", name, i, flit_first[i], position));
@@ -387,6 +390,9 @@ module kohala_lzd_tb;
   int           previous_output_flit     = -1;
   int           first_byte_cycle [MaxFlits];
   int           last_byte_cycle  [MaxFlits];
+  int           first_byte_word  [MaxFlits];
+  int           last_byte_word   [MaxFlits];
+  int           words_transferred        = 0;
   int           last_stall_cycle         = -1000;
   int           late_ack_until           = -1000;
   int           latency_checked          = 0;
@@ -630,10 +636,12 @@ module kohala_lzd_tb;
       if (!latency_started) begin
         latency_started = 1'b1;
         first_byte_cycle[latency_flit] = cycle;
+        first_byte_word[latency_flit]  = words_transferred;
         check_latency(latency_flit);
       end
       if (stream_end(latency_flit) > word_end) break;
       last_byte_cycle[latency_flit] = cycle;
+      last_byte_word[latency_flit]  = words_transferred;
       previous_last_cycle  = cycle;
       previous_output_flit = latency_flit;
       latency_flit++;
@@ -642,6 +650,7 @@ module kohala_lzd_tb;
 
     out_position = word_end;
     bytes_transferred += longint'(count);
+    words_transferred++;
     if (first_output_cycle < 0) first_output_cycle = cycle;
   endfunction
 
@@ -1327,7 +1336,40 @@ module kohala_lzd_tb;
       if (bytes_per_cycle < 32.0)
         fail($sformatf("sustained throughput %0.2f bytes per cycle, below 32", bytes_per_cycle));
     end
+    arrangement_throughput();
   endtask
+
+  // Each arrangement stream of the workload case on its own, from the word
+  // that holds the first byte of its first flit to the word that holds the
+  // last byte of its last flit
+  function automatic void arrangement_throughput();
+    int  first;
+    int  last;
+    int  words;
+    int  cycles;
+    real bytes_per_cycle;
+    for (int group = 1; group <= Arrangements; group++) begin
+      first = -1;
+      last  = -1;
+      for (int index = 0; index < flit_count; index++)
+        if (int'(flit_group[index]) == group) begin
+          if (first < 0) first = index;
+          last = index;
+        end
+      if (first < 0) begin
+        fail($sformatf("arrangement %0d: no flit of the case belongs to it", group));
+        continue;
+      end
+      words           = last_byte_word[last] - first_byte_word[first] + 1;
+      cycles          = last_byte_cycle[last] - first_byte_cycle[first] + 1;
+      bytes_per_cycle = real'(stream_end(last) - flit_first[first]) / real'(cycles);
+      $display("arrangement %0d: flits %0d to %0d, %0d words in %0d cycles, %0.2f bytes a cycle",
+               group, first, last, words, cycles, bytes_per_cycle);
+      if (bytes_per_cycle < 32.0)
+        fail($sformatf("arrangement %0d: %0.2f bytes a cycle, below 32 (%0d words in %0d cycles for flits %0d to %0d)",
+                       group, bytes_per_cycle, words, cycles, first, last));
+    end
+  endfunction
 
   // Injected events and STATUS writes with random masks at random times.
   // Reads are judged with the crossing windows of the clear and of the
