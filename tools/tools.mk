@@ -105,3 +105,42 @@ equiv: $(EQUIV_NETLIST) $(files.synth) tools/equiv.yaml
 	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" tools/equiv.yaml > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config job.yaml > run.log 2>&1; \
 	  status=$$?; grep -E 'Verdict' run.log; exit $$status
+
+# =============================================================================
+# Testbench at LANES = 6
+# =============================================================================
+
+# The sign-off bench cannot set LANES, so these runs take the bench from a top
+# that sets it by defparam. They run in four states with the kit's cell
+# models, one after another on SIM_THREADS threads.
+LANES6_TOP     := kohala_lzd_lanes6_tb
+LANES6_DIR     ?= build/lanes6
+LANES6_RUNS    ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['bench']['plusargs']))")
+CELL_MODELS    ?= $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v)
+SIM_THREADS    ?= 4
+
+.PHONY: bench-lanes6
+bench-lanes6:
+	@test -n "$(CELL_MODELS)" || { echo "no cell models in $(FLOW_HOME)"; exit 1; }
+	rm -rf $(LANES6_DIR)
+	mkdir -p $(LANES6_DIR)
+	printf '%s\n' $(foreach model,$(CELL_MODELS),'-v $(model)') $(RTL_FILES) \
+	  tb/models/fakeregfile_128x64.sv tb/kohala_lzd_tb.sv tb/$(LANES6_TOP).sv > $(LANES6_DIR)/files.f
+	@status=0; \
+	for run in $(LANES6_RUNS); do \
+	  log=$(LANES6_DIR)/$${run#+}.log; \
+	  start=$$(date +%s.%N); \
+	  timeout 600 $(FOURSTATE_SIM) --threads $(SIM_THREADS) --build-threads $(SIM_THREADS) \
+	    -f $(LANES6_DIR)/files.f --top $(LANES6_TOP) --seed 1 $$run +period_ns=0.678 > $$log 2>&1; \
+	  code=$$?; \
+	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  last=$$(grep -v '^[[:space:]]*$$' $$log | tail -n 1); \
+	  grep -h '^arrangement [0-9]:' $$log; \
+	  if [ $$code -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q 'BENCH FAIL' $$log; then \
+	    printf 'PASS  %-16s %6.1f s\n' $${run#+} $$seconds; \
+	  else \
+	    printf 'FAIL  %-16s %6.1f s  exit %s: %s\n' $${run#+} $$seconds $$code "$$(grep -m 1 'BENCH FAIL' $$log || echo "$$last")"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status
