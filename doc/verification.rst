@@ -24,6 +24,13 @@ BENCH PASS. core_clk runs at 0.678 ns and cfg_clk at 5.0 ns, with a cfg_clk
 phase of its own in each run so that the crossings are met at different
 alignments.
 
+The sign-off bench builds the design at its default LANES of 4 and cannot set
+a parameter. A second top, kohala_lzd_lanes6_tb, instantiates the testbench and
+sets dut.LANES to 6 by defparam, and ``make bench-lanes6`` runs the twelve runs
+from it in the simulator, in four states with the kit's cell models. The target
+fails unless every run passes. The top is not in the sign-off bench's file
+list.
+
 The history macro is simulated by the bench's own model of fakeregfile_128x64.
 It writes byte-masked data correctly, registers read data on rclk and returns
 inverted unknown data for a read of the word written on the same edge, so that a
@@ -635,7 +642,9 @@ The bench leaves the following to other checks or leaves them open.
   The throughput figure is measured on the workload mixes, the
   copy-on-copy flits and the four arrangement streams only, and sustained
   throughput with bank conflicts is not checked.
-* The sign-off bench runs the design at LANES = 4 only.
+* The sign-off bench runs the design at LANES = 4 only. LANES = 6 is run by
+  ``make bench-lanes6``, outside sign-off and CI, and LANES 2, 3 and 5 are not
+  run.
 * The instant at which the core counts as empty (IDLE, the start of a
   re-enabled core) is not checked to the cycle, which leaves mutant 106 open.
 * The STATUS clear cases take the clear edge of a simulation without delays.
@@ -662,6 +671,14 @@ The run prints the lines below.
     arrangement 2: flits 2635 to 3034, 800 words in 800 cycles, 16.00 bytes a cycle
     arrangement 3: flits 3035 to 3434, 800 words in 800 cycles, 16.00 bytes a cycle
     arrangement 4: flits 3435 to 3834, 800 words in 800 cycles, 16.00 bytes a cycle
+
+At LANES = 6 (``make bench-lanes6``, 12 s for the twelve runs) the workload run
+fails in the same way and prints the same four lines, and the resets run also
+fails, at core cycle 11,453: "no credit within 6 cycles after core_rst_n rose
+with ENABLE set". The other ten runs pass. The resets run passes at LANES = 4
+in two and in four states, and at LANES = 6 in a two-state build of the bench,
+which points to unknown values that the design keeps after a core reset at
+LANES = 6 only. Its cause has not been traced.
 
 A copy of the case in which the copy that makes each arrangement is a literal
 of the same length (the first copy in groups 1 and 3, the reading copy in
