@@ -107,11 +107,10 @@ bytes 0 to out_count-1. How the stream is cut into words is free, also in steady
 traffic, and the testbench compares only the byte stream. Full 32-byte words are
 sustained, so the block delivers 32 bytes a cycle while flits carry four tokens
 or fewer and at least 32 output bytes each, and the copies that fall in the same
-32 bytes of output do not read two rows of one history bank. A copy in those 32
-bytes may read bytes of another copy there only when its whole source lies in
-the copy just before it in the same flit, within that copy's first offset, and
-that copy has an offset below 16,352 and reads no earlier copy this way itself
-(Kohala-LZD Specification, section 5).
+32 bytes of output do not read two rows of one history bank. A copy may read
+bytes that other copies in those 32 bytes produce, at any offset and through
+any chain of copies. Only a bank conflict cuts the 32 bytes into more than one
+word (Kohala-LZD Specification, section 5).
 
 Output is never speculative. A byte is output, and written to the history, only
 once the flit it came from is acknowledged, and the output waits until then.
@@ -224,7 +223,7 @@ within ACK_DELAY. An out_ready stall before the transfer is allowed for by the
 second term. The bound is required for flits whose copies have no bank
 conflicts. The design meets it for every flit, so the testbench asserts it on
 every flit that meets these conditions, bank conflicts or not. When the block is idle, the first byte of a
-flit is transferred at edge t+11.
+flit is transferred at edge t+12.
 
 
 7. Malformed input and status

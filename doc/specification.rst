@@ -16,8 +16,8 @@ LANES = 4 (section 2) and 16 history macros (fakeregfile_128x64, two ports, 128
 words of 64 bits, byte write mask).
 
 At 32 bytes a cycle the output rate is 32 x 1.475 GHz = 47.2 GB/s. The first
-output byte of a flit leaves 11 cycles after the flit arrives when the block is
-idle, one cycle inside the latency bound of the Kohala-LZD Interface, section 6.
+output byte of a flit leaves 12 cycles after the flit arrives when the block is
+idle, at the latency bound of the Kohala-LZD Interface, section 6.
 
 The main sizes follow from the token format and the output rate, as the table
 shows.
@@ -129,7 +129,8 @@ lzd_history, lzd_history_bank          Complete-word write path and written boun
                                        around the macro
 lzd_read_align                         Read data registers (1,024 bits), merged with the recent bytes by
                                        bank
-lzd_overlap_fwd                        Source offset and class of each slot, decoded final byte select,
+lzd_overlap_fwd                        Source offset of each slot, sources in copies of the sub-window
+                                       followed to their origin, source class, decoded final byte select,
                                        result register, OUT stage, recent-byte buffer (128 bytes)
 lzd_egress                             Two-word valid/ready skid buffer
 lzd_regs                               Four-phase register port, control and status, crossings
@@ -163,14 +164,16 @@ t+5    WIN    Window pieces, literal bytes spread into the slots, byte          
               source descriptors, checkpoint write, bytes-written check
 t+6    AGEN   Piece source ranges, bank and row sets, piece-pair conflict       lzd_copy_agen
               matrix, held window, bank addresses of the first sub-window
-t+7    BANK   Macros capture the read address, end of the sub-window from the   lzd_copy_agen, lzd_history
-              held matrix, recent classification
-t+8    RD     Read data registered in the centre (1,024 bits), source class     lzd_read_align, lzd_overlap_fwd
+t+7    BANK   End of the sub-window from the held matrix, source offset of      lzd_copy_agen, lzd_overlap_fwd
+              each slot
+t+8    RES    Sources in copies of the sub-window followed to their origin,     lzd_overlap_fwd, lzd_copy_agen,
+              macros capture the read address, recent classification           lzd_history
+t+9    RD     Read data registered in the centre (1,024 bits), source class     lzd_read_align, lzd_overlap_fwd
               of each slot
-t+9    FWD    One select for each output byte into the result register          lzd_overlap_fwd
-t+10   OUT    Macros capture complete-word writes, egress register loaded       lzd_history, lzd_overlap_fwd,
+t+10   FWD    One select for each output byte into the result register          lzd_overlap_fwd
+t+11   OUT    Macros capture complete-word writes, egress register loaded       lzd_history, lzd_overlap_fwd,
                                                                                 lzd_egress
-t+11          First word transferred (out_ready high)
+t+12          First word transferred (out_ready high)
 =====  =====  ================================================================  ======================================
 
 The FIFO head register takes the port flit directly whenever the FIFO is empty
@@ -190,20 +193,26 @@ LANES up to 6.
 
 Byte position s lies in bank s[6:3], row s[13:7] and byte s[2:0] of the word, so
 one read of all banks returns the 128 bytes indexed by s[6:0]. AGEN splits a
-window into sub-windows, one a cycle, each cut at piece boundaries. A piece
-starts a new sub-window when its source outside the sub-window needs a bank that
-an earlier piece of the sub-window needs at a different row (a bank conflict),
-or when its source inside the sub-window lies in a copy piece. The exception is
-a copy whose whole source lies in the copy piece just before it in the same
-group, within that piece's first distance, where that piece is not such a copy
-itself and its distance is below 16,352. It reads one distance of that piece
-further back instead, and takes its own source again if a cut falls between
-the two. AGEN evaluates
-both conditions for every pair of pieces as the window arrives and stores the
-window with its piece ranges, bank sets and the pair matrix (one bit for each
-pair p < q, 28 bits at LANES = 4). The end of each sub-window is found during
-BANK from these registers with a few gates, which keeps the cut search off the
-path from WIN. A window with no slots is taken and dropped.
+window into sub-windows, one a cycle, each cut at piece boundaries, only for
+bank conflicts: a piece starts a new sub-window when its source outside the
+window needs a bank that an earlier piece of the sub-window needs at a
+different row. AGEN evaluates this for every pair of pieces as the window
+arrives and stores the window with its piece ranges, bank sets and the pair
+matrix (one bit for each pair p < q, 28 bits at LANES = 4). The end of each
+sub-window is found during BANK from these registers with a few gates, which
+keeps the cut search off the path from WIN. A window with no slots is taken
+and dropped.
+
+A copy may read bytes that another copy of its own sub-window produces, at any
+offset and through any chain of copies. RES replaces the source of such a slot
+with the source of the slot it reads, until the source is a literal slot of the
+sub-window or a byte below the sub-window start. Each step moves to an earlier
+piece, so a chain ends within 2 x LANES - 1 steps, and RES follows it by pointer
+doubling in three 32-to-1 selects at LANES = 4 (four at LANES = 6), then takes
+the source fields of the slot it ends at. Every byte a slot then reads is one
+that a piece of the same sub-window reads itself, so the banks of the
+sub-window already hold it. A source below the sub-window start is not
+followed, since the result register holds the bytes of earlier sub-windows.
 
 agen_ready and the back-end hold are registers, each loaded with its value for
 the next cycle, so every stage enable and the handshake from WIN come from
@@ -233,8 +242,8 @@ the position it is compared with.
 
 FWD makes one select for each output byte from the literal data of the window,
 the result register and the read data merged with the recent bytes. Sources
-inside the window and at short offsets are resolved on positions during BANK
-and RD, and the result register enters the select as 32 inputs only, so FWD
+inside the window and at short offsets are resolved on positions during BANK,
+RES and RD, and the result register enters the select as 32 inputs only, so FWD
 holds a single select. The result register feeds the next window's select in
 the next cycle, which makes FWD a one-cycle loop (section 11).
 

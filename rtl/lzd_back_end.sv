@@ -68,11 +68,11 @@ module lzd_back_end #(
   logic [2*LANES*5-1:0] bank_start_phase;
   logic [2*LANES*5-1:0] bank_piece_start;
   logic [2*LANES*8-1:0] bank_piece_dist;
-  logic [2*LANES-1:0]   bank_piece_far;
-  logic [15:0]     bank_ren;
-  logic [16*7-1:0] bank_row;
+  logic [15:0]     read_ren;
+  logic [16*7-1:0] read_row;
   logic [15:0]     rd_recent;
 
+  logic            res_valid;
   logic            rd_valid;
   logic            read_capture;
   logic            fwd_valid;
@@ -86,7 +86,7 @@ module lzd_back_end #(
   logic [255:0]    push_data;
   logic [5:0]      push_count;
 
-  assign pipe_busy = bank_valid || rd_valid || fwd_valid || out_valid_stage;
+  assign pipe_busy = bank_valid || res_valid || rd_valid || fwd_valid || out_valid_stage;
   assign be_empty  = !pipe_busy && !agen_busy && egress_empty;
 
   lzd_copy_agen #(
@@ -115,6 +115,7 @@ module lzd_back_end #(
     .acked_next          (acked_next),
     .hold                (hold),
     .hold_next           (hold_next),
+    .res_valid           (res_valid),
     .rd_valid            (rd_valid),
     .fwd_valid           (fwd_valid),
     .out_valid_stage     (out_valid_stage),
@@ -137,9 +138,8 @@ module lzd_back_end #(
     .bank_start_phase    (bank_start_phase),
     .bank_piece_start    (bank_piece_start),
     .bank_piece_dist     (bank_piece_dist),
-    .bank_piece_far      (bank_piece_far),
-    .bank_ren            (bank_ren),
-    .bank_row            (bank_row),
+    .read_ren            (read_ren),
+    .read_row            (read_row),
     .rd_recent           (rd_recent),
     .agen_busy           (agen_busy)
   );
@@ -147,9 +147,9 @@ module lzd_back_end #(
   lzd_history u_history (
     .clk         (clk),
     .rst_n       (rst_n),
-    .read_enable (bank_ren),
+    .read_enable (read_ren),
     .read_hold   (hold),
-    .read_row    (bank_row),
+    .read_row    (read_row),
     .read_data   (read_data),
     .write_go    (out_go),
     .write_start (out_start_word),
@@ -192,7 +192,6 @@ module lzd_back_end #(
     .bank_start_phase    (bank_start_phase),
     .bank_piece_start    (bank_piece_start),
     .bank_piece_dist     (bank_piece_dist),
-    .bank_piece_far      (bank_piece_far),
     .acked_next          (acked_next),
     .replay_now          (replay_now),
     .merged              (merged),
@@ -200,6 +199,7 @@ module lzd_back_end #(
     .egress_full_next    (egress_full_next),
     .hold                (hold),
     .hold_next           (hold_next),
+    .res_valid           (res_valid),
     .rd_valid            (rd_valid),
     .read_capture        (read_capture),
     .fwd_valid           (fwd_valid),

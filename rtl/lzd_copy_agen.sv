@@ -30,6 +30,7 @@ module lzd_copy_agen #(
   input  logic [7:0]             acked_next,
   input  logic                   hold,
   input  logic                   hold_next,
+  input  logic                   res_valid,
   input  logic                   rd_valid,
   input  logic                   fwd_valid,
   input  logic                   out_valid_stage,
@@ -53,10 +54,9 @@ module lzd_copy_agen #(
   output logic [2*LANES*5-1:0]   bank_start_phase,
   output logic [2*LANES*5-1:0]   bank_piece_start,
   output logic [2*LANES*8-1:0]   bank_piece_dist,
-  output logic [2*LANES-1:0]     bank_piece_far,
 
-  output logic [15:0]            bank_ren,
-  output logic [16*7-1:0]        bank_row,
+  output logic [15:0]            read_ren,
+  output logic [16*7-1:0]        read_row,
   output logic [15:0]            rd_recent,
   output logic                   agen_busy
 );
@@ -65,7 +65,6 @@ module lzd_copy_agen #(
   localparam int PAIRS  = PIECES * (PIECES - 1) / 2;
 
   localparam logic [1:0] KIND_COPY  = 2'd2;
-  localparam logic [1:0] KIND_INNER = 2'd3;
 
   function automatic logic seq_after(input logic [7:0] seq, input logic [7:0] ref_seq);
     logic [7:0] diff;
@@ -89,14 +88,12 @@ module lzd_copy_agen #(
 
   logic [PIECES-1:0]        pv;
   logic [PIECES-1:0]        copy;
-  logic [PIECES-1:0]        inner;
   logic [PIECES-1:0]        ext;
   logic [5:0]               pa       [PIECES];
   logic [5:0]               pl       [PIECES];
   logic [14:0]              pd       [PIECES];
   logic [15:0]              pb       [PIECES];
   logic [1:0]               pk       [PIECES];
-  logic [6:0]               dsat     [PIECES];
   logic [5:0]               cnt_full [PIECES];
   logic [5:0]               cnt_part [PIECES];
   logic [3:0]               bank_lo  [PIECES];
@@ -118,8 +115,6 @@ module lzd_copy_agen #(
       pk[q] = piece_kind[2*q +: 2];
       pv[q] = piece_valid[q] && (pa[q] < win_count);
       copy[q] = pv[q] && pk[q][1];
-      inner[q] = pv[q] && (pk[q] == KIND_INNER);
-      dsat[q] = (pd[q] > 15'd127) ? 7'd127 : pd[q][6:0];
 
       // External part of the source lies below the window start
       ext[q] = copy[q] && (pd[q] > {9'd0, pa[q]});
@@ -143,45 +138,12 @@ module lzd_copy_agen #(
   end
 
   // ---------------------------------------------------------------------------
-  // Copies read through the piece before them
-  // ---------------------------------------------------------------------------
-
-  // An inner copy has its whole source in the piece just before it, within
-  // the first distance of that piece, where that piece repeats the bytes one
-  // distance further back. It reads them there, unless that piece is read
-  // through its own predecessor or its distance is 16,352 or more, which
-  // would take the sum past 16,384. A source that then lies in a copy of an
-  // earlier sub-window comes from the result register as usual. Where the
-  // test fails, the pair cuts, and the sum is taken back at the cut. The far
-  // flag is set from a distance of 64 up, where the sum may pass 127. Below
-  // 128 it changes no source class, since such a source lies below the bytes
-  // that the result register holds.
-
-  logic [PIECES-1:0] through;
-  logic [PIECES-1:0] resolved;
-  logic [PIECES-1:0] far_through;
-  logic [7:0]        new_dist [PIECES];
-
-  always_comb begin
-    through[0]     = 1'b0;
-    resolved[0]    = 1'b0;
-    far_through[0] = 1'b0;
-    new_dist[0]    = pd[0][7:0];
-    for (int q = 1; q < PIECES; q++) begin
-      through[q]     = inner[q] && !ext[q] && copy[q-1];
-      resolved[q]    = through[q] && !through[q-1] && !pd[q-1][14] && !(&pd[q-1][13:5]);
-      far_through[q] = resolved[q] && (pd[q-1][14:6] != '0);
-      new_dist[q]    = through[q] ? pd[q][7:0] + pd[q-1][7:0] : pd[q][7:0];
-    end
-  end
-
-  // ---------------------------------------------------------------------------
   // Pairwise split conditions
   // ---------------------------------------------------------------------------
 
   // split_pair[p][q]: piece q cannot join a sub-window that holds piece p,
-  // either for a bank needed at two rows or for a source in copy piece p
-  // that is not read through.
+  // because both need one bank at different rows. A source in another copy
+  // of the window never splits, since RES resolves it.
 
   logic [PIECES-1:0] split_pair [PIECES];
   logic              new_done;
@@ -193,9 +155,6 @@ module lzd_copy_agen #(
         logic eq_p_high;
         logic eq_q_high;
         logic bank_clash;
-        logic overlap;
-        logic below_end;
-        logic above_start;
         eq_same = row_lo[p] == row_lo[q];
         eq_p_high = row_hi[p] == row_lo[q];
         eq_q_high = row_lo[p] == row_hi[q];
@@ -211,13 +170,7 @@ module lzd_copy_agen #(
           end
           bank_clash = bank_clash || (bmask[p][b] && bmask[q][b] && !same_row);
         end
-        // The source of q runs from a - d to min(a - d + len, a). Piece p
-        // meets it when it starts below both ends and ends above its start,
-        // each tested as the sign of one sum.
-        below_end   = 1'(9'({3'd0, pa[p]} + {2'd0, dsat[q]} - {3'd0, pa[q]} - {3'd0, pl[q]}) >> 8);
-        above_start = 1'(9'({3'd0, pa[q]} - {3'd0, pa[p]} - {3'd0, pl[p]} - {2'd0, dsat[q]}) >> 8);
-        overlap = copy[p] && copy[q] && (pa[p] < pa[q]) && below_end && above_start;
-        split_pair[p][q] = (p < q) && (bank_clash || (overlap && !resolved[q]));
+        split_pair[p][q] = (p < q) && bank_clash;
       end
     end
     new_done = 1'b1;
@@ -252,8 +205,6 @@ module lzd_copy_agen #(
   logic [3:0]            loc_lo    [PIECES];
   logic [8:0]            loc_word  [PIECES];
   logic [8:0]            loc_word_up [PIECES];
-  logic [7:0]            loc_dist  [PIECES];
-  logic [PIECES-1:0]     loc_through;
   logic                  loc_gclk;
 
   // ---------------------------------------------------------------------------
@@ -300,18 +251,6 @@ module lzd_copy_agen #(
     bank_end = cut_found ? loc_pa[cut_piece] : loc_limit;
   end
 
-  // A copy read through the piece before it reads its own source again, from
-  // the result register, once a cut lies between the two, because the banks
-  // of its sub-window need not hold the source of that piece.
-
-  logic [PIECES-1:0] unresolve;
-
-  always_comb begin
-    for (int q = 0; q < PIECES; q++) begin
-      unresolve[q] = loc_through[q] && (PW'(q) <= cut_piece);
-    end
-  end
-
   assign bank_pos          = loc_pos;
   assign bank_seq_a        = loc_seq_a;
   assign bank_seq_b        = loc_seq_b;
@@ -348,7 +287,7 @@ module lzd_copy_agen #(
   logic [5:0] win_keep;
   logic [5:0] loc_keep;
 
-  assign pipe_busy = bank_valid || rd_valid || fwd_valid || out_valid_stage;
+  assign pipe_busy = bank_valid || res_valid || rd_valid || fwd_valid || out_valid_stage;
   assign block     = drain && pipe_busy;
   assign issue_new = win_valid && agen_ready;
   assign win_live  = win_count != 6'd0;
@@ -393,7 +332,8 @@ module lzd_copy_agen #(
   // Next-cycle busy and drain, taken without a replay (a replay withholds
   // agen_ready anyway)
   assign busy_next  = issue_new || issue_loc || (hold && bank_valid)
-                   || (hold ? (rd_valid || fwd_valid || out_valid_stage) : (bank_valid || rd_valid || fwd_valid));
+                   || (hold ? (res_valid || rd_valid || fwd_valid || out_valid_stage)
+                            : (bank_valid || res_valid || rd_valid || fwd_valid));
   assign drain_next = drain && (pipe_busy || hold);
   assign ready_next = !hold_next && !more_next && !replay_now && !(drain_next && busy_next);
 
@@ -449,9 +389,7 @@ module lzd_copy_agen #(
       loc_lo[q]    <= bank_lo[q];
       loc_word[q]  <= word_lo[q];
       loc_word_up[q] <= word_up[q];
-      loc_dist[q]    <= pd[q][7:0];
     end
-    loc_through <= through;
   end
 
   // ---------------------------------------------------------------------------
@@ -464,9 +402,7 @@ module lzd_copy_agen #(
   // offset is then j mod d plus one of two per-piece constants, which BANK
   // forms and chooses by comparing the two phases. Distances of 32 and more
   // leave both phases unreduced. The offset is kept modulo 256 with a far
-  // flag beyond 127. An inner copy is never longer than its distance, so its
-  // phases are left unreduced too, and BANK then forms j less whichever
-  // distance it is given.
+  // flag beyond 127.
 
   function automatic logic [4:0] phase_of(input logic [4:0] value, input logic [5:0] dist5);
     logic [9:0] rem;
@@ -486,7 +422,7 @@ module lzd_copy_agen #(
 
   always_comb begin
     for (int q = 0; q < PIECES; q++) begin
-      piece_dist5[q] = {(pd[q] > 15'd31) || (pk[q] == KIND_INNER), pd[q][4:0]};
+      piece_dist5[q] = {pd[q] > 15'd31, pd[q][4:0]};
       start_phase[q] = phase_of(pa[q][4:0], piece_dist5[q]);
     end
   end
@@ -533,18 +469,6 @@ module lzd_copy_agen #(
     end
   end
 
-  always_ff @(posedge bank_gclk) begin
-    for (int q = 0; q < PIECES; q++) begin
-      if (issue_new) begin
-        bank_piece_dist[8*q +: 8] <= new_dist[q];
-        bank_piece_far[q]         <= far_through[q];
-      end else if (unresolve[q]) begin
-        bank_piece_dist[8*q +: 8] <= loc_dist[q];
-        bank_piece_far[q]         <= 1'b0;
-      end
-    end
-  end
-
   lzd_clock_gate u_slot_gate (
     .clk         (clk),
     .enable      (issue_new),
@@ -563,6 +487,7 @@ module lzd_copy_agen #(
     for (int q = 0; q < PIECES; q++) begin
       bank_start_phase[5*q +: 5] <= start_phase[q];
       bank_piece_start[5*q +: 5] <= pa[q][4:0];
+      bank_piece_dist[8*q +: 8]  <= pd[q][7:0];
     end
   end
 
@@ -576,6 +501,7 @@ module lzd_copy_agen #(
   // row is a plain select, not an increment behind the piece select.
 
   logic [15:0] new_bank;
+  logic [15:0] bank_ren;
   logic [8:0]  new_word  [16];
   logic [15:0] loc_bank;
   logic [8:0]  loc_need  [16];
@@ -614,9 +540,41 @@ module lzd_copy_agen #(
     end
   end
 
+  // ---------------------------------------------------------------------------
+  // RES stage: read address
+  // ---------------------------------------------------------------------------
+
+  // The banks are read at the edge that ends RES, so that the read data meet
+  // the resolved sources in RD.
+
+  logic [15:0] res_ren;
+  logic [8:0]  res_word [16];
+  logic        res_gclk;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_ren <= '0;
+    end else if (!hold) begin
+      res_ren <= bank_ren;
+    end
+  end
+
+  lzd_clock_gate u_res_gate (
+    .clk         (clk),
+    .enable      (!hold && bank_valid),
+    .test_enable (scan_en),
+    .gated_clk   (res_gclk)
+  );
+
+  always_ff @(posedge res_gclk) begin
+    res_word <= bank_word;
+  end
+
+  assign read_ren = res_ren;
+
   always_comb begin
     for (int b = 0; b < 16; b++) begin
-      bank_row[7*b +: 7] = bank_word[b][6:0];
+      read_row[7*b +: 7] = res_word[b][6:0];
     end
   end
 
@@ -632,13 +590,13 @@ module lzd_copy_agen #(
 
   always_comb begin
     for (int b = 0; b < 16; b++) begin
-      recent[b] = !word_below({bank_word[b], 4'(b)}, hw_word);
+      recent[b] = !word_below({res_word[b], 4'(b)}, hw_word);
     end
   end
 
   lzd_clock_gate u_rd_gate (
     .clk         (clk),
-    .enable      (!hold && bank_valid),
+    .enable      (!hold && res_valid),
     .test_enable (scan_en),
     .gated_clk   (rd_gclk)
   );

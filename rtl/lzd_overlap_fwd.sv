@@ -27,7 +27,6 @@ module lzd_overlap_fwd #(
   input  logic [2*LANES*5-1:0] bank_start_phase,
   input  logic [2*LANES*5-1:0] bank_piece_start,
   input  logic [2*LANES*8-1:0] bank_piece_dist,
-  input  logic [2*LANES-1:0]   bank_piece_far,
 
   input  logic [7:0]      acked_next,
   input  logic            replay_now,
@@ -38,6 +37,7 @@ module lzd_overlap_fwd #(
 
   output logic            hold,
   output logic            hold_next,
+  output logic            res_valid,
   output logic            rd_valid,
   output logic            read_capture,
   output logic            fwd_valid,
@@ -51,6 +51,7 @@ module lzd_overlap_fwd #(
 );
 
   localparam logic [1:0] KIND_LITERAL = 2'd1;
+  localparam logic [1:0] KIND_COPY    = 2'd2;
 
   localparam logic [1:0] SEL_NONE    = 2'd0;
   localparam logic [1:0] SEL_LITERAL = 2'd1;
@@ -79,6 +80,13 @@ module lzd_overlap_fwd #(
   // Each stage carries split <= first and split < end as flags, so that a
   // replay cut needs only the two sequence compares against acked_next.
 
+  logic [5:0]  res_first;
+  logic [5:0]  res_end;
+  logic [7:0]  res_seq_a;
+  logic [7:0]  res_seq_b;
+  logic [5:0]  res_split;
+  logic        res_split_le_first;
+  logic        res_split_lt_end;
   logic [5:0]  rd_first;
   logic [5:0]  rd_end;
   logic [7:0]  rd_seq_a;
@@ -101,6 +109,8 @@ module lzd_overlap_fwd #(
 
   logic bank_keep;
   logic bank_to_split;
+  logic res_keep;
+  logic res_to_split;
   logic rd_keep;
   logic rd_to_split;
   logic fwd_keep;
@@ -111,9 +121,11 @@ module lzd_overlap_fwd #(
   logic out_need_b;
 
   always_comb begin
-    logic bank_a, bank_b, rd_a, rd_b, fwd_a, fwd_b, out_a, out_b;
+    logic bank_a, bank_b, res_a, res_b, rd_a, rd_b, fwd_a, fwd_b, out_a, out_b;
     bank_a = seq_after(bank_seq_a, acked_next);
     bank_b = seq_after(bank_seq_b, acked_next);
+    res_a  = seq_after(res_seq_a, acked_next);
+    res_b  = seq_after(res_seq_b, acked_next);
     rd_a   = seq_after(rd_seq_a, acked_next);
     rd_b   = seq_after(rd_seq_b, acked_next);
     fwd_a  = seq_after(fwd_seq_a, acked_next);
@@ -122,6 +134,8 @@ module lzd_overlap_fwd #(
     out_b  = seq_after(out_seq_b, acked_next);
     bank_keep     = !replay_now || (!bank_a && !(bank_b && bank_split_le_first));
     bank_to_split = replay_now && !bank_a && bank_b && bank_split_lt_end;
+    res_keep      = !replay_now || (!res_a && !(res_b && res_split_le_first));
+    res_to_split  = replay_now && !res_a && res_b && res_split_lt_end;
     rd_keep       = !replay_now || (!rd_a && !(rd_b && rd_split_le_first));
     rd_to_split   = replay_now && !rd_a && rd_b && rd_split_lt_end;
     fwd_keep      = !replay_now || (!fwd_a && !(fwd_b && fwd_split_le_first));
@@ -136,93 +150,207 @@ module lzd_overlap_fwd #(
 
   // The offset is the slot phase plus the last period start of its piece at
   // or below the piece start, one period further back where the slot phase
-  // has reached the start phase. The read byte index and the result slot
-  // follow from it here, so that RD only classifies. A copy read through the
-  // piece before it comes with the sum of both distances and a far flag of
-  // its own.
+  // has reached the start phase. Each sum is also compared with the
+  // sub-window start beside the phase compare, which marks the copy slots
+  // whose source lies in the sub-window.
 
   localparam int PIECES = 2 * LANES;
 
   logic [4:0] period_base  [PIECES];
   logic [7:0] period_back  [PIECES];
-  logic [6:0] index_base   [PIECES];
-  logic [6:0] index_back   [PIECES];
-  logic [8:0] result_base  [PIECES];
-  logic [8:0] result_back  [PIECES];
   logic [7:0] bank_rel     [32];
-  logic [6:0] bank_index   [32];
-  logic [4:0] bank_rslot   [32];
-  logic       bank_in_result [32];
   logic       bank_far_slot  [32];
+  logic       bank_in_window [32];
 
   // Per-piece sums first, so that each slot adds its phase only once
   always_comb begin
     for (int q = 0; q < PIECES; q++) begin
       period_base[q] = bank_piece_start[5*q +: 5] - bank_start_phase[5*q +: 5];
       period_back[q] = {3'd0, period_base[q]} - bank_piece_dist[8*q +: 8];
-      index_base[q]  = bank_pos[6:0] + {2'd0, period_base[q]};
-      index_back[q]  = bank_pos[6:0] + period_back[q][6:0];
-      result_base[q] = {4'd0, period_base[q]} + {3'd0, bank_rbase};
-      result_back[q] = {period_back[q][7], period_back[q]} + {3'd0, bank_rbase};
     end
     for (int j = 0; j < 32; j++) begin
       logic [4:0] phase;
       logic [4:0] start;
       logic [7:0] rel_base;
       logic [7:0] rel_back;
-      logic [6:0] index_near;
-      logic [6:0] index_far;
-      logic [8:0] result_near;
-      logic [8:0] result_far;
-      logic [8:0] result_slot;
-      logic       far;
-      phase       = bank_phase[5*j +: 5];
-      far         = bank_far[j];
-      start       = '0;
-      rel_base    = '0;
-      rel_back    = '0;
-      index_near  = '0;
-      index_far   = '0;
-      result_near = '0;
-      result_far  = '0;
+      logic       window_base;
+      logic       window_back;
+      phase    = bank_phase[5*j +: 5];
+      start    = '0;
+      rel_base = '0;
+      rel_back = '0;
       for (int q = 0; q < PIECES; q++) begin
         if (bank_piece_hot[PIECES*j + q]) begin
           start    = start | bank_start_phase[5*q +: 5];
           rel_base = rel_base | {3'd0, period_base[q]};
           rel_back = rel_back | period_back[q];
-          far      = far | bank_piece_far[q];
-        end
-        if (bank_piece_hot[PIECES*j + q]) begin
-          index_near = index_near | index_base[q];
-          index_far  = index_far | index_back[q];
-        end
-        if (bank_piece_hot[PIECES*j + q]) begin
-          result_near = result_near | result_base[q];
-          result_far  = result_far | result_back[q];
         end
       end
 
       // Both sums are formed beside the phase compare that chooses one
       rel_base    = {3'd0, phase} + rel_base;
       rel_back    = {3'd0, phase} + rel_back;
-      index_near  = {2'd0, phase} + index_near;
-      index_far   = {2'd0, phase} + index_far;
-      result_near = {4'd0, phase} + result_near;
-      result_far  = {4'd0, phase} + result_far;
+      window_base = {1'b0, rel_base[6:0]} >= {2'd0, bank_first};
+      window_back = !rel_back[7] && ({1'b0, rel_back[6:0]} >= {2'd0, bank_first});
       if (phase >= start) begin
-        bank_rel[j]   = rel_back;
-        bank_index[j] = index_far;
-        result_slot   = result_far;
+        bank_rel[j]       = rel_back;
+        bank_in_window[j] = window_back;
       end else begin
-        bank_rel[j]   = rel_base;
-        bank_index[j] = index_near;
-        result_slot   = result_near;
+        bank_rel[j]       = rel_base;
+        bank_in_window[j] = window_base;
       end
-      bank_rslot[j]     = result_slot[4:0];
-      bank_far_slot[j]  = far;
-      bank_in_result[j] = !far && (result_slot[8:5] == 4'd0);
+      bank_far_slot[j]  = bank_far[j];
+      bank_in_window[j] = bank_in_window[j] && !bank_far[j] && (bank_kind[2*j +: 2] == KIND_COPY);
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // RES stage registers
+  // ---------------------------------------------------------------------------
+
+  logic [15:0]     res_pos;
+  logic [5:0]      res_rbase;
+  logic [32*8-1:0] res_lit;
+  logic [1:0]      res_kind      [32];
+  logic [7:0]      res_rel       [32];
+  logic            res_far       [32];
+  logic            res_in_window [32];
+
+  logic       res_load;
+  logic       res_cut;
+  logic       res_desc_gclk;
+  logic       res_data_gclk;
+
+  assign res_load = advance && bank_valid;
+  assign res_cut  = hold && replay_now && res_valid;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      res_valid <= 1'b0;
+    end else if (advance) begin
+      res_valid <= bank_valid && bank_keep;
+    end else if (replay_now) begin
+      res_valid <= res_valid && res_keep;
+    end
+  end
+
+  lzd_clock_gate u_res_desc_gate (
+    .clk         (clk),
+    .enable      (res_load || res_cut),
+    .test_enable (scan_en),
+    .gated_clk   (res_desc_gclk)
+  );
+
+  always_ff @(posedge res_desc_gclk) begin
+    if (res_cut) begin
+      if (res_to_split) begin
+        res_end          <= res_split;
+        res_split_lt_end <= 1'b0;
+      end
+    end else begin
+      res_pos            <= bank_pos;
+      res_rbase          <= bank_rbase;
+      res_first          <= bank_first;
+      res_end            <= bank_to_split ? bank_split : bank_end;
+      res_seq_a          <= bank_seq_a;
+      res_seq_b          <= bank_seq_b;
+      res_split          <= bank_split;
+      res_split_le_first <= bank_split_le_first;
+      res_split_lt_end   <= bank_split_lt_end && !bank_to_split;
+    end
+  end
+
+  lzd_clock_gate u_res_data_gate (
+    .clk         (clk),
+    .enable      (res_load),
+    .test_enable (scan_en),
+    .gated_clk   (res_data_gclk)
+  );
+
+  always_ff @(posedge res_data_gclk) begin
+    res_lit <= bank_lit;
+    for (int j = 0; j < 32; j++) begin
+      res_kind[j]      <= bank_kind[2*j +: 2];
+      res_rel[j]       <= bank_rel[j];
+      res_far[j]       <= bank_far_slot[j];
+      res_in_window[j] <= bank_in_window[j];
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // RES: sources in copies of the sub-window
+  // ---------------------------------------------------------------------------
+
+  // A copy slot whose source lies in a copy slot of its own sub-window takes
+  // that slot's source instead, until the source is a literal slot of the
+  // sub-window or lies below it. Each hop moves to an earlier piece, so a
+  // chain ends within PIECES - 1 hops. A source below the sub-window start is
+  // left alone, since the result register already holds the bytes of earlier
+  // sub-windows.
+  //
+  // Each slot first forms the source it gives as the end of a chain: a class
+  // and an address (the literal slot, the result slot or the read byte
+  // index). Pointer jumping then follows the chains, each step squaring the
+  // next-slot map and taking the source one map further on, so that STEPS
+  // selects reach 2^STEPS - 1 hops. The selects are driven by slot numbers
+  // alone, which keeps the sums off their select lines.
+
+  localparam int STEPS = $clog2(PIECES);
+
+  logic [4:0] hop_next   [STEPS][32];
+  logic [8:0] hop_source [STEPS+1][32];
+
+  always_comb begin
+    for (int j = 0; j < 32; j++) begin
+      logic [8:0] result_slot;
+      logic [6:0] index;
+      result_slot = {res_rel[j][7], res_rel[j]} + {3'd0, res_rbase};
+      index       = res_pos[6:0] + res_rel[j][6:0];
+      hop_next[0][j] = res_in_window[j] ? res_rel[j][4:0] : 5'(j);
+      if (res_kind[j] != KIND_COPY) begin
+        hop_source[0][j] = {SEL_LITERAL, 7'(j)};
+      end else if (!res_far[j] && (result_slot[8:5] == 4'd0)) begin
+        hop_source[0][j] = {SEL_RESULT, 2'd0, result_slot[4:0]};
+      end else begin
+        hop_source[0][j] = {SEL_MERGED, index};
+      end
+    end
+    for (int k = 0; k < STEPS; k++) begin
+      for (int j = 0; j < 32; j++) begin
+        hop_source[k+1][j] = '0;
+        for (int s = 0; s <= j; s++) begin
+          if (hop_next[k][j] == 5'(s)) begin
+            hop_source[k+1][j] = hop_source[k+1][j] | hop_source[k][s];
+          end
+        end
+        if (k + 1 < STEPS) begin
+          hop_next[k+1][j] = '0;
+          for (int s = 0; s <= j; s++) begin
+            if (hop_next[k][j] == 5'(s)) begin
+              hop_next[k+1][j] = hop_next[k+1][j] | hop_next[k][s];
+            end
+          end
+        end
+      end
+    end
+  end
+
+  // Every chain ends within 2^STEPS - 1 hops
+  function automatic logic chains_end(input logic [4:0] next [32]);
+    for (int j = 0; j < 32; j++) begin
+      logic [4:0] slot;
+      slot = 5'(j);
+      for (int hop = 1; hop < (1 << STEPS); hop++) begin
+        slot = next[slot];
+      end
+      if (next[slot] != slot) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  chain_resolved : assert property (@(posedge clk) disable iff (!rst_n) !res_valid || chains_end(hop_next[0]));
 
   // ---------------------------------------------------------------------------
   // RD stage registers
@@ -230,26 +358,23 @@ module lzd_overlap_fwd #(
 
   logic [15:0]     rd_pos;
   logic [32*8-1:0] rd_lit;
-  logic [1:0]      rd_kind      [32];
-  logic [7:0]      rd_rel       [32];
-  logic            rd_far       [32];
-  logic [6:0]      rd_index     [32];
-  logic [4:0]      rd_rslot     [32];
-  logic            rd_in_result [32];
+  logic [1:0]      rd_kind    [32];
+  logic [1:0]      rd_source  [32];
+  logic [6:0]      rd_address [32];
 
   logic       rd_load;
   logic       rd_cut;
   logic       rd_desc_gclk;
   logic       rd_data_gclk;
 
-  assign rd_load = advance && bank_valid;
+  assign rd_load = advance && res_valid;
   assign rd_cut  = hold && replay_now && rd_valid;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rd_valid <= 1'b0;
     end else if (advance) begin
-      rd_valid <= bank_valid && bank_keep;
+      rd_valid <= res_valid && res_keep;
     end else if (replay_now) begin
       rd_valid <= rd_valid && rd_keep;
     end
@@ -269,14 +394,14 @@ module lzd_overlap_fwd #(
         rd_split_lt_end <= 1'b0;
       end
     end else begin
-      rd_pos            <= bank_pos;
-      rd_first          <= bank_first;
-      rd_end            <= bank_to_split ? bank_split : bank_end;
-      rd_seq_a          <= bank_seq_a;
-      rd_seq_b          <= bank_seq_b;
-      rd_split          <= bank_split;
-      rd_split_le_first <= bank_split_le_first;
-      rd_split_lt_end   <= bank_split_lt_end && !bank_to_split;
+      rd_pos            <= res_pos;
+      rd_first          <= res_first;
+      rd_end            <= res_to_split ? res_split : res_end;
+      rd_seq_a          <= res_seq_a;
+      rd_seq_b          <= res_seq_b;
+      rd_split          <= res_split;
+      rd_split_le_first <= res_split_le_first;
+      rd_split_lt_end   <= res_split_lt_end && !res_to_split;
     end
   end
 
@@ -288,14 +413,11 @@ module lzd_overlap_fwd #(
   );
 
   always_ff @(posedge rd_data_gclk) begin
-    rd_lit <= bank_lit;
+    rd_lit <= res_lit;
     for (int j = 0; j < 32; j++) begin
-      rd_kind[j]  <= bank_kind[2*j +: 2];
-      rd_rel[j]       <= bank_rel[j];
-      rd_far[j]       <= bank_far_slot[j];
-      rd_index[j]     <= bank_index[j];
-      rd_rslot[j]     <= bank_rslot[j];
-      rd_in_result[j] <= bank_in_result[j];
+      rd_kind[j]    <= res_kind[j];
+      rd_source[j]  <= hop_source[STEPS][j][8:7];
+      rd_address[j] <= hop_source[STEPS][j][6:0];
     end
   end
 
@@ -303,11 +425,10 @@ module lzd_overlap_fwd #(
   // RD: source class of each slot
   // ---------------------------------------------------------------------------
 
-  // A source at or above the sub-window start is a literal slot of this
-  // window, and its byte is taken here, off the FWD loop. Such a slot lies
-  // below the copy slot that reads it, so slot j selects among slots 0..j
-  // only. Below the sub-window, the bytes held by slot in the result register
-  // come first, and everything older comes from the merged read data.
+  // A literal source lies in this sub-window, below the copy slot that reads
+  // it, so slot j selects among slots 0..j only, off the FWD loop. Below the
+  // sub-window, the bytes held by slot in the result register come first,
+  // and everything older comes from the merged read data.
 
   logic [1:0] sel_kind  [32];
   logic [7:0] sel_lit   [32];
@@ -315,11 +436,9 @@ module lzd_overlap_fwd #(
   always_comb begin
     for (int j = 0; j < 32; j++) begin
       logic       in_sub;
-      logic       from_window;
       logic [4:0] lit_slot;
       in_sub = (6'(j) >= rd_first) && (6'(j) < rd_end);
-      from_window = !rd_far[j] && !rd_rel[j][7] && ({1'b0, rd_rel[j][6:0]} >= {2'd0, rd_first});
-      lit_slot = (rd_kind[j] == KIND_LITERAL) ? 5'(j) : rd_rel[j][4:0];
+      lit_slot = (rd_kind[j] == KIND_LITERAL) ? 5'(j) : rd_address[j][4:0];
       sel_lit[j] = 8'd0;
       for (int s = 0; s <= j; s++) begin
         if (lit_slot == 5'(s)) begin
@@ -328,12 +447,10 @@ module lzd_overlap_fwd #(
       end
       if (!in_sub) begin
         sel_kind[j] = SEL_NONE;
-      end else if ((rd_kind[j] == KIND_LITERAL) || from_window) begin
+      end else if (rd_kind[j] == KIND_LITERAL) begin
         sel_kind[j] = SEL_LITERAL;
-      end else if (rd_in_result[j]) begin
-        sel_kind[j] = SEL_RESULT;
       end else begin
-        sel_kind[j] = SEL_MERGED;
+        sel_kind[j] = rd_source[j];
       end
     end
   end
@@ -361,13 +478,13 @@ module lzd_overlap_fwd #(
     for (int j = 0; j < 32; j++) begin
       pick_lit[j] = (sel_kind[j] == SEL_LITERAL) ? sel_lit[j] : 8'd0;
       for (int w = 0; w < 16; w++) begin
-        pick_word_hot[j][w] = (sel_kind[j] == SEL_MERGED) && (rd_index[j][6:3] == 4'(w));
+        pick_word_hot[j][w] = (sel_kind[j] == SEL_MERGED) && (rd_address[j][6:3] == 4'(w));
       end
       for (int w = 0; w < 4; w++) begin
-        pick_word_hot[j][16 + w] = (sel_kind[j] == SEL_RESULT) && (rd_rslot[j][4:3] == 2'(w));
+        pick_word_hot[j][16 + w] = (sel_kind[j] == SEL_RESULT) && (rd_address[j][4:3] == 2'(w));
       end
       for (int b = 0; b < 8; b++) begin
-        pick_byte_hot[j][b] = rd_in_result[j] ? (rd_rslot[j][2:0] == 3'(b)) : (rd_index[j][2:0] == 3'(b));
+        pick_byte_hot[j][b] = rd_address[j][2:0] == 3'(b);
       end
     end
   end

@@ -65,7 +65,6 @@ module lzd_window_sched #(
     logic        valid;
     logic        literal;
     logic        copy;
-    logic        inner;
     rel_t        rel_start;
     rel_t        rel_end;
     rel_t        spread;
@@ -101,31 +100,13 @@ module lzd_window_sched #(
   logic          dec_nonempty;
   lane_t         dec_lane [LANES];
   logic [LANES-1:0] dec_unwritten;
-  logic [LANES-1:0] dec_inner;
   logic [8:0]    dec_end [LANES];
 
   assign dec_nonempty = dec_valid && (dec_total != 9'd0);
 
-  // A lane is inner when its whole source lies in the lane before it in the
-  // group, within the first distance of that lane: its distance d is at
-  // least its own length and at most the length of the lane before, and the
-  // two lengths add up to at most d plus the distance of the lane before.
-  // All three are tested on the offsets less one.
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
       dec_end[k] = (k < LANES - 1) ? dec_lane_off[9*(k+1) +: 9] : dec_total;
-    end
-    dec_inner[0] = 1'b0;
-    for (int q = 1; q < LANES; q++) begin
-      logic [13:0] minus1;
-      logic [8:0]  length;
-      logic [8:0]  previous;
-      minus1   = dec_lane_offset_minus1[14*q +: 14];
-      length   = dec_end[q] - dec_lane_off[9*q +: 9];
-      previous = dec_lane_off[9*q +: 9] - dec_lane_off[9*(q-1) +: 9];
-      dec_inner[q] = ({5'd0, previous} > minus1) && ({6'd0, length} <= {1'b0, minus1} + 15'd1)
-                  && ({6'd0, length} + {6'd0, previous}
-                      <= {1'b0, minus1} + {1'b0, dec_lane_offset_minus1[14*(q-1) +: 14]} + 15'd2);
     end
   end
 
@@ -137,7 +118,6 @@ module lzd_window_sched #(
       dec_lane[k].valid      = dec_lane_valid[k];
       dec_lane[k].literal    = dec_lane_lit[k];
       dec_lane[k].copy       = dec_lane_copy[k] && !dec_lane_beyond[k] && !dec_unwritten[k];
-      dec_lane[k].inner      = dec_inner[k];
       dec_lane[k].rel_start  = rel_t'({1'b0, dec_lane_off[9*k +: 9]});
       dec_lane[k].rel_end    = rel_t'({1'b0, dec_end[k]});
       dec_lane[k].spread     = rel_t'({1'b0, dec_lane_spread[9*k +: 9]});
@@ -543,7 +523,7 @@ module lzd_window_sched #(
       win_slot_piece[PW*j +: PW] <= slot_piece_comb[j];
     end
     for (int p = 0; p < PIECES; p++) begin
-      piece_kind[2*p +: 2]   <= view[p].copy ? {1'b1, view[p].inner} : 2'd1;
+      piece_kind[2*p +: 2]   <= view[p].copy ? 2'd2 : 2'd1;
       piece_start[6*p +: 6]  <= piece_start_comb[p];
       piece_len[6*p +: 6]    <= piece_len_comb[p];
       piece_dist[15*p +: 15] <= view[p].distance;

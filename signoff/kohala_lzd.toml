@@ -44,16 +44,13 @@ reason = "scan flops are swapped in and stitched by location after placement"
 # parser's whole-array registers it joined some bits and names the rest by
 # element (loop_after[1][10]), where the RTL gives one flat index
 # (loop_after[42]), and the rtl check paired none of them: 3,569 registers'
-# next states then read as different (run signoff-10). The same holds for the
-# joined bits of loc_dist[0] and rd_rel[0]. What these registers feed rests
-# on the check's random runs; the equivalence check proves the final netlist
-# against the synthesized one register by register.
+# next states then read as different (run signoff-10). What these registers
+# feed rests on the check's random runs; the equivalence check proves the
+# final netlist against the synthesized one register by register.
 [[retimed]]
 registers = ["u_front_end.u_parser.pre2_next", "u_front_end.u_parser.loop_after",
              "u_front_end.u_parser.loop_select", "u_front_end.u_parser.next_comb[191]",
-             "u_front_end.u_parser.next_comb[569]", "u_front_end.u_parser.next_comb[767]",
-             "u_back_end.u_copy_agen.loc_dist[0][*]", "u_back_end.u_overlap_fwd.rd_rel[0][5]",
-             "u_back_end.u_overlap_fwd.rd_rel[0][6]"]
+             "u_front_end.u_parser.next_comb[569]", "u_front_end.u_parser.next_comb[767]"]
 reason = "synthesis joins equal and constant bits of these registers and names the rest by element, so the rtl check finds no partner for them"
 
 # =============================================================================
