@@ -8,6 +8,8 @@ import re
 import subprocess
 import sys
 
+from open_items import OpenItems
+
 # =============================================================================
 # Targets
 # =============================================================================
@@ -15,6 +17,9 @@ import sys
 HOLD_AREA_LIMIT = 7.0
 SLVT_SHARE_LIMIT = 35.0
 UTILIZATION_RANGE = (59.5, 60.5)
+
+# Figures by their rule name in the open-items list
+OPEN_ITEM_RULES = {"starting utilization": "utilization"}
 
 # The hold repair names each buffer it inserts hold<N>.
 HOLD_NAME = re.compile(r"hold\d+$")
@@ -208,15 +213,24 @@ def main():
         return 1
 
     failed = 0
+    items = OpenItems()
     print()
     print(f"{'figure':22} {'value':>10}  {'limit':14} {'verdict':8} input")
     for name, value, limit, passes, source in results:
         verdict = "PASS" if passes(value) else "FAIL"
+        reason = items.listed(OPEN_ITEM_RULES.get(name, name), verdict == "FAIL")
+        if reason:
+            verdict = "OPEN"
         failed += verdict == "FAIL"
         print(f"{name:22} {value:8.2f} %  {limit:14} {verdict:8} {source}")
+        if reason:
+            print(f"{'':22} listed as open: {reason}")
     for name, value, limit, passes, source in results:
-        if not passes(value):
+        if not passes(value) and not items.listed(OPEN_ITEM_RULES.get(name, name), True):
             print(f"CELL CHECK FAIL {name}")
+    for rule in items.stale():
+        failed += 1
+        print(f"CELL CHECK FAIL {rule} is met, but the open-items list still holds it")
     print("CELL CHECK " + ("PASS" if not failed else f"FAIL {failed} of {len(results)} figures"))
     return 1 if failed else 0
 

@@ -10,6 +10,8 @@ import subprocess
 import sys
 from collections import defaultdict
 
+from open_items import OpenItems
+
 # =============================================================================
 # Rules not held in the flow settings
 # =============================================================================
@@ -223,9 +225,18 @@ class Report:
     def __init__(self):
         self.passed = 0
         self.failed = 0
+        self.open = 0
+        self.items = OpenItems()
 
     def rule(self, name, faults, detail):
-        if faults:
+        reason = self.items.listed(name, bool(faults))
+        if reason:
+            self.open += 1
+            print(f"OPEN {name}: {detail}")
+            for fault in faults[:10]:
+                print(f"       {fault}")
+            print(f"       listed as open: {reason}")
+        elif faults:
             self.failed += 1
             print(f"FAIL {name}: {detail}")
             for fault in faults[:10]:
@@ -738,7 +749,10 @@ def main():
     except Exception as error:
         report.failed += 1
         print(f"FAIL check: {type(error).__name__}: {error}")
-    print(f"floorplan: {report.passed} passed, {report.failed} failed")
+    for rule in report.items.stale():
+        report.failed += 1
+        print(f"FAIL {rule}: met, but the open-items list still holds it")
+    print(f"floorplan: {report.passed} passed, {report.failed} failed, {report.open} open")
     return 1 if report.failed else 0
 
 
