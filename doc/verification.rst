@@ -77,8 +77,10 @@ workload    Sustained four-copy flits (8,8,8,9 / 30,2,2,2 / 33,1,1,1 /          
 random      Random tokens and offsets with bank conflicts, random out_ready     1,692   7,311
             with long low spells, random acknowledgement delays, random
             sending, 111,846 output bytes so positions wrap past 65,536
-overlap     Short offsets and overlap, the 30,2,2,3 stream, one-byte literal    984     4,009
-            flits three cycles apart followed by a one-byte copy at offset 5
+overlap     Short offsets and overlap, the 30,2,2,3 stream, 320 chain units     1,946   4,680
+            whose last window holds eight pieces that read each other
+            through chains of 1 to 7 hops, one-byte literal flits three
+            cycles apart followed by a one-byte copy at offset 5
 replay      Replay in every cycle offset of a flit with acknowledgements one    423     1,585
             cycle after the flit and at ACK_DELAY, acknowledgement and replay
             on one edge, replay with nothing unacknowledged, a replay before
@@ -108,11 +110,11 @@ resets      Each reset alone in traffic with an access in the first cycle      2
             core reset in each of 32 cycles of the ENABLE crossing, both
             resets together at minimum length, inputs toggling during core
             reset
-cuts        Replays into a pipeline held by acknowledgements: from a refill,   984     7,269
+cuts        Replays into a pipeline held by acknowledgements: from a refill,   1,946   11,229
             from steady traffic with the replay edge acknowledging 0 to 11
             flits more, and with out_ready falling 0 to 11 cycles after the
             acknowledgements stop
-stalls      Replays with out_ready falling once 0 to 120 acknowledged bytes    984     6,280
+stalls      Replays with out_ready falling once 0 to 120 acknowledged bytes    1,946   12,098
             are left to output and kept low 2 to 5 cycles past the replay
             edge, and replays made once 0 to 120 acknowledged bytes are left,
             while the straddling window is still on its way to OUT
@@ -126,6 +128,20 @@ drains      Conflict flits replayed 3 to 9 cycles after their transfer, sent    
 The drains run was added after that function run. Its length is from run
 function-3 (command as in section 5, with -j 3), in which it
 took 2.3 s of simulation.
+
+The lengths of the overlap, cuts and stalls runs are from a bench run
+(``make bench``) on the RTL with the RES stage and the overlap case with its
+chain units, in which the twelve runs took 5.5 s of simulation together. The
+table compares them with the same bench on the case without the chain units
+(984 flits).
+
+=======  =================  ===================
+Run      Cycles, 984 flits  Cycles, 1,946 flits
+=======  =================  ===================
+overlap  3,080              4,680
+cuts     6,480              11,229
+stalls   7,098              12,098
+=======  =================  ===================
 
 The sign-off tool reported 1.7 s of simulation for the eleven runs together in
 that function run, well inside the 40 s budget.

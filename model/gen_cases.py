@@ -259,10 +259,11 @@ ARRANGEMENTS = [copy_literal_copy, overlapped_copy_read, copy_of_copy_of_copy, f
 ARRANGEMENT_FLITS = 400
 
 
-def check_window(stream, tokens):
-    """Four tokens that give one aligned window and read no bank at two rows
-    outside it."""
-    start = stream.position
+def check_window(stream, tokens, most=4, start=None):
+    """Up to most tokens that give one aligned window and read no bank at two
+    rows outside it. The window starts at the stream position unless start
+    is given."""
+    start = stream.position if start is None else start
     rows = {}
     position = start
     for token in tokens:
@@ -274,8 +275,133 @@ def check_window(stream, tokens):
                     if rows.setdefault(bank, row) != row:
                         raise SystemExit(f"window at {start}: bank {bank} read at rows {rows[bank]} and {row}")
         position += token.output_length
-    if start % WINDOW_BYTES or position - start != WINDOW_BYTES or len(tokens) > 4:
+    if start % WINDOW_BYTES or position - start != WINDOW_BYTES or len(tokens) > most:
         raise SystemExit(f"window at {start}: {position - start} bytes from {len(tokens)} tokens")
+
+
+# -----------------------------------------------------------------------------
+# Chains of copies inside one window
+# -----------------------------------------------------------------------------
+
+# The window scheduler holds two groups in one window only when the first
+# of them, queued, still covers the whole window before. A unit of three
+# flits makes that happen: a flit of 64 + head bytes that starts with the
+# queue empty, a flit whose first copy, 64 bytes at most, reaches tail bytes
+# into the fifth window, and a flit that ends the fifth window. The fifth
+# window then holds eight pieces, the copy tail and seven pieces behind it.
+CHAIN_UNITS = 320
+CHAIN_PIECES = 7
+
+# distinct slot pairs j > s that selects 0, 1 and 2 of RES must compare
+CHAIN_PAIRS = (80, 180, 480)
+
+
+def chain_pieces(stream, start, tail, block, linked):
+    """Seven pieces from slot tail to the end of the window at start. Most
+    copies read an earlier part of the window, half of them the piece before
+    at an offset skewed towards 1, the others at a random offset or at the
+    window start. The other copies read the block outside the window, and
+    the rest are literals. In a linked unit every piece reads the piece
+    before."""
+
+    def outside(slot, length):
+        return Copy(length, start + slot - block_source(stream, block, length))
+
+    cuts = sorted(stream.random.sample(range(tail + 1, WINDOW_BYTES), CHAIN_PIECES - 1))
+    tokens = []
+    slots = [tail] + cuts
+    previous = tail
+    for slot, end in zip(slots, cuts + [WINDOW_BYTES]):
+        length = end - slot
+        choice = stream.random.random()
+        if linked:
+            tokens.append(Copy(length, stream.random.randint(1, previous)))
+        elif choice < 0.3:
+            tokens.append(Copy(length, stream.random.randint(1, stream.random.randint(1, previous))))
+        elif choice < 0.4:
+            tokens.append(Copy(length, slot))
+        elif choice < 0.65:
+            tokens.append(Copy(length, stream.random.randint(1, slot)))
+        elif choice < 0.8:
+            tokens.append(outside(slot, length))
+        else:
+            tokens.append(Literal(stream.random_bytes(length)))
+        previous = length
+
+    # A flit whose literals do not fit takes outside copies for the longest
+    for flit, room in ((range(0, 3), FLIT_BYTES - COPY_BYTES), (range(3, 7), FLIT_BYTES)):
+        while sum(len(tokens[index].encode()) for index in flit) > room:
+            index = max(flit, key=lambda item: len(tokens[item].encode()))
+            tokens[index] = outside(slots[index], tokens[index].output_length)
+    return tokens
+
+
+def chain_unit(stream, linked):
+    """Three flits that give five windows, the last of eight pieces. Returns
+    the tokens of the last window, with the copy tail as a copy of its own."""
+    start = stream.position
+    window = start + 4 * WINDOW_BYTES
+    block = external_block(stream, window)
+    head = stream.random.randint(1, 25)
+    tail = stream.random.randint(1, head)
+    length = 2 * WINDOW_BYTES - head + tail
+    far = external_block(stream, start)
+    stream.tokens([Copy(2 * WINDOW_BYTES, start - far - stream.random.randint(0, 64)),
+                   Literal(stream.random_bytes(head))])
+    offset = window - block_source(stream, block, tail)
+    pieces = chain_pieces(stream, window, tail, block, linked)
+    stream.tokens([Copy(length, offset)] + pieces[:3])
+    stream.tokens(pieces[3:])
+    return [Copy(tail, offset)] + pieces
+
+
+def next_slots(tokens):
+    """The slot that each slot of a window reads when that lies in the window,
+    else the slot itself, as the RES stage follows it."""
+    following = []
+    piece_start = 0
+    for token in tokens:
+        for slot in range(piece_start, piece_start + token.output_length):
+            if isinstance(token, Copy) and token.offset <= piece_start:
+                following.append(piece_start - token.offset + (slot - piece_start) % token.offset)
+            else:
+                following.append(slot)
+        piece_start += token.output_length
+    return following
+
+
+def chain_stream(stream, units):
+    """Chain units, every second one linked, after a one-byte literal flit
+    that leaves the scheduler queue empty. For each select of RES the
+    generator collects the pairs of a slot and the slot that the select
+    compares, as slots x, f^4(x), f^6(x) and f^7(x) of the next-slot map f
+    give them, and stops unless chains of every length from 1 to 7 hops
+    appear and each select compares enough distinct pairs."""
+    stream.literal_fill((-stream.position - 1) % WINDOW_BYTES)
+    stream.tokens([Literal(stream.random_bytes(1))])
+    compared = [set(), set(), set()]
+    lengths = set()
+    for index in range(units):
+        window = stream.position + 4 * WINDOW_BYTES
+        tokens = chain_unit(stream, linked=index % 2 == 0)
+        check_window(stream, tokens, most=8, start=window)
+        following = next_slots(tokens)
+        for slot in range(WINDOW_BYTES):
+            path = [slot]
+            while following[path[-1]] != path[-1]:
+                path.append(following[path[-1]])
+            lengths.add(len(path) - 1)
+            reached = [path[min(hops, len(path) - 1)] for hops in (0, 4, 6, 7)]
+            for select, pair in zip((2, 1, 0), zip(reached, reached[1:])):
+                if pair[0] != pair[1]:
+                    compared[select].add(pair)
+    if not set(range(1, 8)) <= lengths:
+        raise SystemExit(f"chain units: chains of {sorted(lengths)} hops only")
+
+    for select, (pairs, need) in enumerate(zip(compared, CHAIN_PAIRS)):
+        if len(pairs) < need:
+            raise SystemExit(f"chain units: select {select} compares {len(pairs)} slot pairs, "
+                             f"fewer than {need}")
 
 
 def case_workload(seed):
@@ -335,6 +461,9 @@ def case_overlap(seed):
     for _ in range(400):
         offsets = [stream.random.randint(64, 224) for _ in range(4)]
         stream.tokens([Copy(length, offset) for length, offset in zip((30, 2, 2, 3), offsets)])
+
+    # windows of short pieces that read each other in chains
+    chain_stream(stream, CHAIN_UNITS)
 
     # one-byte literal flits, then a one-byte copy at offset 5
     for _ in range(8):
