@@ -471,6 +471,52 @@ The faults hold the instance names and figures of the route-4 layout. After a
 new layout they must be chosen and measured again, because the expected lines
 hold the measured values.
 
+6.5 RES selects
+---------------
+
+RES follows chains of copies inside a sub-window with three selects at
+LANES = 4 (Kohala-LZD Specification, section 5). With f the next-slot map,
+the last select compares slot x with f^4(x), the second f^4(x) with f^6(x),
+and the first f^6(x) with f^7(x). The first select therefore compares a slot
+with an earlier one only on a chain of seven hops, and the second only on a
+chain of five or more. Such chains need more than four pieces, which means
+two groups in one window. The chain units of the overlap case (Testbench
+case files, section 2) are built for this. A probe on the RES registers of
+the design, outside the bench, counted the sub-windows and slot pairs of the
+table in the runs that take the overlap case.
+
+=======  ============  ====================  ==================================
+Run      Sub-windows   With a seven-hop      Distinct pairs j > s compared by
+                       chain                 the first, second and last select
+=======  ============  ====================  ==================================
+overlap  4,168         160                   82, 189, 496
+cuts     4,259         152                   79, 184, 496
+stalls   4,377         158                   82, 189, 496
+=======  ============  ====================  ==================================
+
+On the case without the chain units no sub-window of these runs held a chain
+longer than three hops, and the first two selects compared no pair.
+
+Mutant 26 of the function run below inverts bit 3 of hop_next[0][10] in the
+first select's compare against slot 7, which the tool lists as
+hop_next[428] (it counts the flattened array from the last element). Slot
+10 then misses the source of slot 7 when f(10) = 7, which reaches an output
+byte only through a chain of seven hops whose sixth hop is slot 10. The
+overlap run fails on it at core cycle 3,508:
+
+::
+
+    BENCH FAIL: run overlap, 2378.424 ns, core cycle 3508: byte 100543 (flit 1414,
+    seq 134, byte 14 of its output) expected 1d seen 00, word of 32 bytes at lane 31
+
+The cuts run fails at cycle 8,944 on the same byte, and the stalls run
+passes. The function run (command as in section 5) on the RTL with the RES
+stage and the chain units caught 30 of 30 mutants and 19 of 20 control
+mutants, with mutant 0 set aside by rule and redrawn and control mutant 99
+proved equivalent. The control survivor is 105, the be_empty mutant of
+section 6.2 under its new number. The runs covered 100% of lines (1,220 of
+1,220) and of branches (417 of 417).
+
 
 7. STATUS clear
 ===============
