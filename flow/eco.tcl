@@ -1,5 +1,5 @@
 # -----------------------------------------------------------------------------
-# eco.tcl   Hold cells by ECO on the routed database, fill and outputs
+# eco.tcl   Hold and setup mends on the routed database, fill
 # -----------------------------------------------------------------------------
 
 # The route stage's last hold search comes before its last detailed route,
@@ -10,9 +10,11 @@
 # and corner, and gives a hold cell to each pin still below the routed hold
 # margin whose setup slack at SS covers the cell's delay there and still
 # keeps the routed setup margin: an HB1xp67 took 29 ps of setup at SS from
-# head_entry[185]/D, so the floor is that margin plus 30 ps. The new cells
-# are placed and routed incrementally; then the fill cells go in and the
-# routed layout is written.
+# head_entry[185]/D, so the floor is that margin plus 30 ps. Before that, a
+# hold cell that leaves its pin below the routed setup margin is made a
+# strong buffer where hold allows. The new and changed cells are placed and
+# routed incrementally; then the fill cells go in and the routed layout is
+# written.
 
 set flow_dir [file dirname [file normalize [info script]]]
 source $flow_dir/settings.tcl
@@ -55,7 +57,7 @@ write_spef $result_dir/eco.spef
 read_spef  $result_dir/eco.spef
 
 # =============================================================================
-# Hold cells
+# Pins to mend
 # =============================================================================
 
 set short_pins [eco_short_pins]
@@ -64,6 +66,55 @@ set eco_count 0
 # stage's own input holds none.
 remove_fillers
 global_route -start_incremental
+
+# =============================================================================
+# Setup at hold cells
+# =============================================================================
+
+# A hold cell of the route stage drives its load over the wire that the
+# route leaves it, and on the long wires to the macros' write data an
+# HB1xp67 took up to 158 ps at SS with 257 ps of slew (run route-11). Each
+# pin below the routed setup margin that such a cell drives gets a BUFx6f
+# in its place, which is kept only where the pin's hold stays above the
+# routed hold margin.
+set eco_setup_cell BUFx6f_ASAP7_75t_R
+set swap_count 0
+foreach end [sta::find_timing_paths -path_delay max -group_path_count 1000000 \
+               -endpoint_path_count 1 -slack_max $routed_setup_margin -scenes $eco_scenes] {
+  set pin [$end pin]
+  if {[$pin is_top_level_port]} {
+    continue
+  }
+  set name  [get_full_name $pin]
+  set slack [sta::time_sta_ui [$end slack]]
+  set driver [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+  if {[llength $driver] != 1} {
+    puts [format "ECO: %s setup %.2f ps, no single driver, left" $name $slack]
+    continue
+  }
+  set cell [get_cells -of_objects $driver]
+  if {[get_property $cell ref_name] ne $scan_hold_cell} {
+    puts [format "ECO: %s setup %.2f ps, driven by %s, left" $name $slack [get_full_name $driver]]
+    continue
+  }
+  replace_cell $cell $eco_setup_cell
+  set hold_ends [sta::find_timing_paths -path_delay min -to $pin -group_path_count 1 -scenes $eco_scenes]
+  set hold_slack [sta::time_sta_ui [[lindex $hold_ends 0] slack]]
+  if {$hold_slack < $routed_hold_margin} {
+    replace_cell $cell $scan_hold_cell
+    puts [format "ECO: %s setup %.2f ps, hold %.2f ps with %s, left" $name $slack $hold_slack $eco_setup_cell]
+    continue
+  }
+  incr swap_count
+  puts [format "ECO: %s setup %.2f ps, %s now %s, hold %.2f ps" $name $slack \
+          [get_full_name $cell] $eco_setup_cell $hold_slack]
+}
+puts "ECO: $swap_count hold cells made $eco_setup_cell at pins below the routed setup margin"
+
+# =============================================================================
+# Hold cells
+# =============================================================================
+
 dict for {name hold_slack} $short_pins {
   set pin [get_pins $name]
   set setup_ends [sta::find_timing_paths -path_delay max -to $pin -group_path_count 1 \
