@@ -12,7 +12,8 @@
 # keeps the routed setup margin: an HB1xp67 took 29 ps of setup at SS from
 # head_entry[185]/D, so the floor is that margin plus 30 ps. Before that, a
 # hold cell that leaves its pin below the routed setup margin is made a
-# strong buffer where hold allows. The new and changed cells are placed and
+# strong buffer where hold allows, and after it a clock pin above the slew
+# bar gets a repeater at its leaf. The new and changed cells are placed and
 # routed incrementally; then the fill cells go in and the routed layout is
 # written.
 
@@ -135,6 +136,46 @@ dict for {name hold_slack} $short_pins {
   puts [format "ECO: %s hold %.2f ps, setup %.1f ps, hold cell" $name $hold_slack $setup_slack]
 }
 puts "ECO: $eco_count hold cells at [dict size $short_pins] pins below the routed hold margin"
+
+# =============================================================================
+# Clock slew
+# =============================================================================
+
+# Repair and hold cells move cells after the tree is built, and the wire to
+# one sink of a leaf can take a long way round: on run route-11 the router
+# took the clock wire of result slot 20's byte 3 round a detour of about
+# 100 um, and its pin reached 62.1 ps of slew at SS against the 60 ps limit,
+# where its three siblings read 35 to 42 ps. A sink above the bar gets a
+# repeater of the leaf's own cell placed at the leaf, which then drives that
+# branch alone. The bar sits below the limit, since the clock check extracts
+# on its own.
+set eco_clock_cell     BUFx12f_ASAP7_75t_SL
+set eco_clock_slew_bar 57.0
+set repeater_count 0
+set block [ord::get_db_block]
+foreach buffer [get_cells clkbuf_*] {
+  set output [get_pins -of_objects $buffer -filter "direction == output"]
+  set slow_loads {}
+  foreach load [get_pins -of_objects [get_nets -of_objects $output] -filter "direction == input"] {
+    set slew [expr {max([get_property $load slew_max_rise], [get_property $load slew_max_fall])}]
+    if {$slew > $eco_clock_slew_bar} {
+      lappend slow_loads [get_full_name $load]
+    }
+  }
+  if {[llength $slow_loads] == 0} {
+    continue
+  }
+  incr repeater_count
+  insert_buffer -buffer_cell $eco_clock_cell -load_pins [get_pins $slow_loads] \
+    -buffer_name eco_clock_repeater_$repeater_count -net_name eco_clock_repeater_net_$repeater_count
+  set driver [get_pins -of_objects [get_nets -of_objects [get_pins [lindex $slow_loads 0]]] \
+                -filter "direction == output"]
+  set repeater [get_full_name [get_cells -of_objects $driver]]
+  lassign [[$block findInst [get_full_name $buffer]] getLocation] x y
+  [$block findInst $repeater] setLocation $x $y
+  puts "ECO: [get_full_name $buffer] takes $repeater at its own place for $slow_loads"
+}
+puts "ECO: $repeater_count clock repeaters for sinks above $eco_clock_slew_bar ps"
 
 detailed_placement
 global_route -end_incremental

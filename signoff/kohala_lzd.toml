@@ -44,13 +44,18 @@ reason = "scan flops are swapped in and stitched by location after placement"
 # parser's whole-array registers it joined some bits and names the rest by
 # element (loop_after[1][10]), where the RTL gives one flat index
 # (loop_after[42]), and the rtl check paired none of them: 3,569 registers'
-# next states then read as different (run signoff-10). What these registers
-# feed rests on the check's random runs; the equivalence check proves the
-# final netlist against the synthesized one register by register.
+# next states then read as different (run signoff-10). The netlist of the RES
+# stage also joins or renames bits of loop_token_copy, lane_start (token_start
+# in the netlist) and the FIFO read pointer, which the check left unpaired in
+# the same way (run rtl-1). What these registers feed rests on the check's
+# random runs; the equivalence check proves the final netlist against the
+# synthesized one register by register.
 [[retimed]]
 registers = ["u_front_end.u_parser.pre2_next", "u_front_end.u_parser.loop_after",
              "u_front_end.u_parser.loop_select", "u_front_end.u_parser.next_comb[191]",
-             "u_front_end.u_parser.next_comb[569]", "u_front_end.u_parser.next_comb[767]"]
+             "u_front_end.u_parser.next_comb[569]", "u_front_end.u_parser.next_comb[767]",
+             "u_front_end.u_parser.loop_token_copy", "u_front_end.u_parser.lane_start",
+             "u_front_end.u_ingress.read_pointer"]
 reason = "synthesis joins equal and constant bits of these registers and names the rest by element, so the rtl check finds no partner for them"
 
 # =============================================================================
@@ -197,35 +202,35 @@ needs   = ["build/pnr/final.def", "build/pnr/floorplan.odb"]
 # of its pins, and the extraction stops on such an open net.
 [[fault]]
 name    = "clock_insertion"
-build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clkbuf_0_core_clk clkbuf_0__1121_ clock_offset_1627684 clock_offset_1727685 clock_offset_1827686' DAMAGE_OUT=build/pnr/route.odb"
+build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clkbuf_0_core_clk clkbuf_0__1122_ clock_offset_1631605 clock_offset_1731606 clock_offset_1831607' DAMAGE_OUT=build/pnr/route.odb"
 command = "make clock-check THREADS=2 CLOCK_MODES=func"
 says    = "CLOCK CHECK FAIL func insertion delay, max"
 needs   = ["build/pnr/route.odb"]
 
 [[fault]]
 name    = "clock_skew"
-build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clkbuf_2_0__f__1121_ clkbuf_3_0__f__1121_ clkbuf_4_0__f__1121_ clkbuf_leaf_16__1121_' DAMAGE_OUT=build/pnr/route.odb"
+build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clkbuf_3_0__f__1122_ clkbuf_4_4_0__1122_ clkbuf_5_1__f__1122_ clkbuf_6_1__f__1122_ clkbuf_leaf_70__1122_' DAMAGE_OUT=build/pnr/route.odb"
 command = "make clock-check THREADS=2 CLOCK_MODES=func"
 says    = "CLOCK CHECK FAIL func skew without offset"
 needs   = ["build/pnr/route.odb"]
 
 [[fault]]
 name    = "clock_offset"
-build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clock_offset_027668 clock_offset_127669 clock_offset_227670 clock_offset_327671' DAMAGE_OUT=build/pnr/route.odb"
+build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clock_offset_031589 clock_offset_131590 clock_offset_231591 clock_offset_331592' DAMAGE_OUT=build/pnr/route.odb"
 command = "make clock-check THREADS=2 CLOCK_MODES=func"
 says    = "CLOCK CHECK FAIL func offset 70 ps"
 needs   = ["build/pnr/route.odb"]
 
 [[fault]]
 name    = "clock_port_arrival"
-build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clkbuf_0_core_clk clkbuf_0__1121_' DAMAGE_OUT=build/pnr/route.odb"
+build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS='clkbuf_0_core_clk clkbuf_0__1122_' DAMAGE_OUT=build/pnr/route.odb"
 command = "make clock-check THREADS=2 CLOCK_MODES=func"
 says    = "CLOCK CHECK FAIL func port-register mean, slow"
 needs   = ["build/pnr/route.odb"]
 
 [[fault]]
 name    = "clock_slew"
-build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS=clock_offset_5127719 DAMAGE_OUT=build/pnr/route.odb"
+build   = "make damage-clock-vt THREADS=2 DAMAGE_INSTS=clock_offset_5131640 DAMAGE_OUT=build/pnr/route.odb"
 command = "make clock-check THREADS=2 CLOCK_MODES=shift"
 says    = "CLOCK CHECK FAIL shift clock slew, slow"
 needs   = ["build/pnr/route.odb"]
