@@ -2,7 +2,59 @@
 Kohala-LZD Release Notes
 ==========================
 
-1. Release 2.1
+1. Release 2.2
+==============
+
+Release 2.2 is a respin of release 2.1 in every layer, and a drop-in
+replacement for it at the chip. It mends one fault of the RTL: a copy that
+read bytes of another copy in its 32-byte output window cut the window in two,
+so such flits ran at 16 bytes a cycle. The floorplan, macro placement, grid,
+pin plan and spare groups of release 2.1 are kept.
+
+1.1 For the chip
+----------------
+
+The table lists what the chip sees of release 2.2.
+
+======================================  ==================================================
+Item                                    Release 2.2 against release 2.1
+======================================  ==================================================
+Outline, pins, pin order, layers        Unchanged. The floorplan and views checks hold
+                                        the outline, pins and straps to the pin plan
+M8 and M9 supply straps                 Unchanged (the floorplan check's strap rule)
+Port budgets, register map, credits     Unchanged
+Throughput                              Changed: a copy may read bytes that other copies
+                                        of its 32-byte window produce, at any offset and
+                                        through any chain of copies, at 32 bytes a
+                                        cycle. Only a bank conflict still cuts a window
+                                        (Kohala-LZD Interface, section 3)
+Latency                                 Changed: one cycle more through the block. The
+                                        first byte of a flit leaves at edge t+12 when
+                                        the block is idle (t+11 before), at the bound of
+                                        the Kohala-LZD Interface, section 6, which every
+                                        testbench run asserts
+Timing models, netlist, parasitics      Changed: new views of the new layout
+======================================  ==================================================
+
+1.2 Changes inside the block
+----------------------------
+
+* A pipeline stage, RES, between BANK and RD follows every source that lies in
+  a copy of its own sub-window to a literal of the sub-window or a byte below
+  it, by pointer jumping over the 32 slots. The history banks are read at the
+  end of RES.
+* The copy address generator cuts sub-windows for bank conflicts only. The
+  inner-copy mark of the window scheduler and the read-through sums of the
+  address generator are gone.
+* RD takes a source class and an address for each slot.
+
+1.3 State
+---------
+
+Release 2.2 is not signed off. Its layout and sign-off runs are listed in the
+README, section 1.
+
+2. Release 2.1
 ==============
 
 Release 2.1 is a respin of release 2.0 in every layer, and a drop-in
@@ -13,7 +65,7 @@ measured minimum period in the timing models, meets the starting utilization
 band and keeps a wider routed hold margin. The floorplan, macro placement,
 grid, pin plan and spare groups of release 2.0 are kept.
 
-1.1 For the chip
+2.1 For the chip
 ----------------
 
 The table lists what the chip sees of release 2.1.
@@ -58,7 +110,7 @@ Netlist, parasitics                     Changed: new views of the new layout
 Spare cells                             Unchanged: 104 groups and 31 spare flops
 ======================================  ==================================================
 
-1.2 Changes inside the block
+2.2 Changes inside the block
 ----------------------------
 
 * The window scheduler marks a copy whose whole source lies in the copy just
@@ -78,7 +130,7 @@ Spare cells                             Unchanged: 104 groups and 31 spare flops
   the margin; on release 2.1 it took eight, on input registers of the flit
   ingress.
 
-1.3 State
+2.3 State
 ---------
 
 Release 2.1 is commit 5272d13, signed off by run signoff-11 with the release
@@ -92,7 +144,7 @@ modes at SS, TT and FF, and a static drop of 1.88% on VDD and 1.94% on VSS.
 The VDD share is above the 1.63% stated for releases 1.0 and 1.1, so the
 chip grid keeps 1.12% for its own drop to the VDD pins (Kohala-LZD Integration Notes, section 8).
 
-1.4 Not run
+2.4 Not run
 -----------
 
 * Timing of the scan capture cycle on the layout of release 2.1 (run capture-1
@@ -109,7 +161,7 @@ chip grid keeps 1.12% for its own drop to the VDD pins (Kohala-LZD Integration N
   synchronizers' bypass select is still rebuilt in the route stage, and the
   clock-pin slew is held to the 60 ps limit, not to 55 ps.
 
-2. Release 2.0
+3. Release 2.0
 ==============
 
 Release 2.0 is a new base-layer revision of Kohala-LZD and a drop-in
@@ -119,7 +171,7 @@ metal and via layers, and is laid out again from synthesis on the floorplan,
 macro placement, grid and pin plan of release 1.0. The behaviour at the ports
 is that of release 1.1.
 
-2.1 For the chip
+3.1 For the chip
 ----------------
 
 The table lists what the chip sees of release 2.0.
@@ -147,7 +199,7 @@ Spare cells                             New: 104 groups and 31 spare flops (Koha
                                         Integration Notes, section 12)
 ======================================  ==================================================
 
-2.2 Changes inside the block
+3.2 Changes inside the block
 ----------------------------
 
 * The STATUS clear is part of the RTL and the testbench. Its crossings are
@@ -165,7 +217,7 @@ Spare cells                             New: 104 groups and 31 spare flops (Koha
 * The routed repair keeps 8 ps of setup and hold margin, for the release's own
   targets of +5 ps setup and +6 ps hold at every corner in both modes.
 
-2.3 State
+3.3 State
 ---------
 
 Release 2.0 is commit 2958dd5. The layout of run
@@ -177,7 +229,7 @@ at SS, TT and FF. The release run signoff-8 on a clean clone read
 SIGNOFF PASS (record of run signoff-8), but its own utilization check failed,
 so make signoff ended with an error and release 2.0 was not signed off.
 
-2.4 Not run
+3.4 Not run
 -----------
 
 * Timing of the scan capture cycle on the layout of release 2.0 (run capture-1
@@ -187,7 +239,7 @@ so make signoff ended with an error and release 2.0 was not signed off.
   comparison of mutant 104.
 * A check of the tie nets' branches in the spare groups.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
 Release 1.1 makes the sticky bits of STATUS (5:0) write-one-to-clear while the
@@ -206,7 +258,7 @@ stage on the rebuilt routed database, and its sign-off configuration had the
 same locked limits, a frozen table whose start was release 1.0's routed DEF,
 and its own planted faults.
 
-3.1 State
+4.1 State
 ---------
 
 Release 1.1 is commit e262cf3. It was signed off by run signoff-6, the whole
@@ -231,7 +283,7 @@ An earlier release run, signoff-4, was ended by the out-of-memory killer and
 found two ECO faults (a copied reset bypass, a port without a buffer), both
 mended before run signoff-6.
 
-3.2 Views
+4.2 Views
 ---------
 
 Two findings on the views of release 1.0 were closed, and both fixes also serve
@@ -249,7 +301,7 @@ the views of release 1.1:
   history macros' read data stay masked, as before, because the macros are in
   no chain (section 6).
 
-3.3 Not run
+4.3 Not run
 -----------
 
 * A simulation with delays of a write edge inside the capture window of the
@@ -259,10 +311,10 @@ the views of release 1.1:
   the released layout on their own (runs clear-bound-1 and faults-2).
 
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 of Kohala-LZD is the layout of run route-4 with the hand-off views
@@ -279,7 +331,7 @@ route-4 and the release, the hand-off views, the project's own checks and
 their planted faults, the testbench (the drains run) and the documents changed.
 
 
-4.2 Signed off
+5.2 Signed off
 --------------
 
 The sign-off run judged the groups in the table, in both modes (func and shift)
@@ -309,7 +361,7 @@ four-state reset check, the floorplan check, the scan shift simulation through
 a planted fault that the faults check saw fail.
 
 
-4.3 Figures that rest on estimates
+5.3 Figures that rest on estimates
 ----------------------------------
 
 The history macro comes with a typical timing view only, which serves both
@@ -321,7 +373,7 @@ macro current. The clock tree figures of the Kohala-LZD Skew Schedule are read
 with the router's extraction, not with that of the sign-off command.
 
 
-4.4 Not run
+5.4 Not run
 -----------
 
 The following were not run for this release:
@@ -338,7 +390,7 @@ The following were not run for this release:
   Notes, section 10).
 
 
-4.5 Known weaknesses
+5.5 Known weaknesses
 --------------------
 
 The table lists the weaknesses known at release, with their state.

@@ -89,8 +89,11 @@ the offset afterwards.
 Before detailed routing, a tree buffer whose loads read above 50 ps of slew at
 SS on the global-route estimate takes a BUFx12f, or a BUFx12f repeater beside
 those loads where it has one already (``flow/clock_drive.tcl``). This schedules
-no offset. In run route-9 it strengthened two leaves and added one repeater in
-overlap forwarding's gated tree.
+no offset. In run route-11 it strengthened one leaf. After routing, the ECO
+stage gives a clock pin above 57 ps of slew at SS a repeater of its leaf's
+cell, placed at the leaf, which then drives that branch alone; in run
+route-11 one pin of the result register, whose wire the router had taken
+round a detour, took one.
 
 
 3. Port-register arrival
@@ -122,8 +125,8 @@ counts the port budgets, and that of the registers on port paths alone.
 4. Measured figures
 ===================
 
-The figures are read from the routed layout of run route-9 with extracted wires
-by the project's clock check, which reads the limits, intents and agreed
+The figures are read from the routed layout of run route-11 with extracted
+wires by the project's clock check (run clock-2), which reads the limits, intents and agreed
 arrivals from the layout settings and the check's make file. The check reads
 each sink's late arrival at SS and at FF. The limits on insertion, skew and
 offsets bind at SS only, so the FF figures are given for the neighbours, which
@@ -133,11 +136,11 @@ at FF.
 ===========================================  =============================  ==================  ==================
 Quantity                                     Limit or intent                SS                  FF
 ===========================================  =============================  ==================  ==================
-Largest insertion delay at any sink          380 ps or less at SS           357.0 ps            228.0 ps
-Skew among flops with no scheduled offset    60 ps or less at SS            41.7 ps             29.4 ps
-Macro clock pins, offsets                    +70 ps, within 15 ps at SS     +67.0 to +80.6 ps   +43.8 to +53.2 ps
-ack_good clock pin, offset                   0 ps, within 15 ps at SS       -3.8 ps             +1.3 ps
-Clock-pin slew, both modes                   60 ps or less                  56.7 ps             43.5 ps
-Mean arrival, all core_clk registers         Agreed figure (section 3)      256.4 ps            162.9 ps
-Port registers (816), mean arrival           Agreed figure (section 3)      254.3 ps            162.9 ps
+Largest insertion delay at any sink          380 ps or less at SS           343.0 ps            223.2 ps
+Skew among flops with no scheduled offset    60 ps or less at SS            30.2 ps             18.8 ps
+Macro clock pins, offsets                    +70 ps, within 15 ps at SS     +60.5 to +74.1 ps   +39.5 to +52.3 ps
+ack_good clock pin, offset                   0 ps, within 15 ps at SS       -4.8 ps             +0.4 ps
+Clock-pin slew, both modes                   60 ps or less                  55.1 ps             40.1 ps
+Mean arrival, all core_clk registers         Agreed figure (section 3)      249.0 ps            159.0 ps
+Port registers (816), mean arrival           Agreed figure (section 3)      248.3 ps            158.8 ps
 ===========================================  =============================  ==================  ==================

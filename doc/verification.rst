@@ -441,19 +441,19 @@ Cells             cells_hold_share        Every hold buffer made a BUFx12f    ``
                                           in the routed DEF                   FAIL against 7.0 %
 Cells             cells_slvt_share        Every RVT cell made SLVT in the     ``SLVT share 77.77 %``, FAIL
                                           routed DEF                          against 35.0 %
-Clocks            clock_insertion         clkbuf_0_core_clk, clkbuf_0__1112_  ``func insertion delay, max
-                                          and the first three offset          391.1``, FAIL against 380 ps
-                                          buffers of g_bank[14] in RVT
+Clocks            clock_insertion         clkbuf_0_core_clk, clkbuf_0__1122_  ``func insertion delay, max
+                                          and the first three offset          380.8``, FAIL against 380 ps
+                                          buffers of g_bank[13] in RVT
 Clocks            clock_skew              The five buffers from               ``func skew without offset
-                                          clkbuf_3_0__f__1112_ down to        112.1``, FAIL against 60 ps
-                                          clkbuf_leaf_78__1112_ in RVT
-Clocks            clock_offset            The first two offset buffers of     ``func offset 70 ps
-                                          g_bank[0] in RVT                    +57.8..+89.8``, FAIL against
+                                          clkbuf_3_0__f__1122_ down to        82.1``, FAIL against 60 ps
+                                          clkbuf_leaf_70__1122_ in RVT
+Clocks            clock_offset            The four offset buffers of          ``func offset 70 ps
+                                          g_bank[0] in RVT                    +60.5..+106.6``, FAIL against
                                                                               70 +- 15 ps
 Clocks            clock_port_arrival      clkbuf_0_core_clk and               ``func port-register mean, slow
-                                          clkbuf_0__1112_ in RVT              268.7``, FAIL against 250 +- 15 ps
-Clocks            clock_slew              clock_offset_624545, the last       ``shift clock slew, slow 76.6``,
-                                          offset buffer of g_bank[10], in     FAIL against 60 ps (fast 48.8 ps
+                                          clkbuf_0__1122_ in RVT              272.0``, FAIL against 250 +- 15 ps
+Clocks            clock_slew              clock_offset_5131640, the last      ``shift clock slew, slow 75.5``,
+                                          offset buffer of g_bank[6], in      FAIL against 60 ps (fast 40.1 ps
                                           RVT                                 passes)
 Hand-off views    lef_pin_off_plan        flit_valid mirrored to the east     ``1 pins off the plan: flit_valid
                                           edge of the LEF view                planned [('west', 'M4')] found
@@ -461,15 +461,18 @@ Hand-off views    lef_pin_off_plan        flit_valid mirrored to the east     ``
 ================  ======================  ==================================  ==================================
 
 Some damages fail more than the figure that they aim at. The insertion fault
-also moves the offset of g_bank[14] to +99.8 ps and both slow mean arrivals
-past 265 ps. The skew fault also fails the offsets (+54.9 to +90.7 ps) and the
-slow clock slew (66.0 ps). The port-register fault fails the slow mean arrival
-of all registers (269.4 ps) beside the port-register mean, as any shift of the
-whole tree does, while the insertion delay (369.0 ps) still passes.
+also moves the offset of g_bank[13] to +86.2 ps and both slow mean arrivals
+past 265 ps. The skew fault also fails the insertion delay (380.1 ps) and the
+offsets (+56.3 to +107.2 ps, and +67.6 ps at ack_good). The port-register
+fault fails the slow mean arrival of all registers (272.7 ps) beside the
+port-register mean, as any shift of the whole tree does. The offset fault
+also fails the slow clock slew (75.5 ps).
 
-The faults hold the instance names and figures of the route-4 layout. After a
-new layout they must be chosen and measured again, because the expected lines
-hold the measured values.
+The clock faults name the cells of the route-11 layout, and the clock lines
+of the table were read on it by running each damage and the clock check by
+hand (run clock-2, commit fecf11f). The other lines are those of runs
+faults-1 and faults-2. After a new layout the clock faults must be chosen
+and measured again, because their instance names change with it.
 
 6.5 RES selects
 ---------------
@@ -510,8 +513,8 @@ overlap run fails on it at core cycle 3,508:
     seq 134, byte 14 of its output) expected 1d seen 00, word of 32 bytes at lane 31
 
 The cuts run fails at cycle 8,944 on the same byte, and the stalls run
-passes. The function run (command as in section 5) on the RTL with the RES
-stage and the chain units caught 30 of 30 mutants and 19 of 20 control
+passes. Run function-7 (command as in section 5, commit 7f3ecfb) on the
+RTL with the RES stage and the chain units caught 30 of 30 mutants and 19 of 20 control
 mutants, with mutant 0 set aside by rule and redrawn and control mutant 99
 proved equivalent. The control survivor is 105, the be_empty mutant of
 section 6.2 under its new number. The runs covered 100% of lines (1,220 of
@@ -719,13 +722,12 @@ The bench leaves the following to other checks or leaves them open.
   also 2,048. Other values are written and read back in the regs run, but no
   stream is decoded with them.
 
-On the RTL of release 2.1 the workload run fails and the other eleven pass.
-Its first failure is at core cycle 5,923, "sustained throughput 16.00 bytes
-per cycle, below 32". Every window of the four arrangement streams leaves as
-two words, so each stream runs at half the required rate. The arrangements
-lie outside the case that the Kohala-LZD Interface, section 3, allows to read
-another copy of the same 32 bytes, which is where the RTL keeps full words.
-The run prints the lines below.
+On the RTL of release 2.1, which cut a window wherever a copy read another copy
+of it outside one narrow case, the workload run fails and the other eleven
+pass. Its first failure is at core cycle 5,923, "sustained throughput 16.00
+bytes per cycle, below 32". Every window of the four arrangement streams
+leaves as two words, so each stream runs at half the required rate. The run
+prints the lines below.
 
 ::
 
@@ -734,18 +736,22 @@ The run prints the lines below.
     arrangement 3: flits 3035 to 3434, 800 words in 800 cycles, 16.00 bytes a cycle
     arrangement 4: flits 3435 to 3834, 800 words in 800 cycles, 16.00 bytes a cycle
 
-At LANES = 6 (``make bench-lanes6``, 12 s for the twelve runs) the workload run
-fails in the same way and prints the same four lines, and the resets run also
-fails, at core cycle 11,453: "no credit within 6 cycles after core_rst_n rose
-with ENABLE set". The other ten runs pass. The resets run passes at LANES = 4
-in two and in four states, and at LANES = 6 in a two-state build of the bench,
-which points to unknown values that the design keeps after a core reset at
-LANES = 6 only. Its cause has not been traced.
+On the RTL with the RES stage every run passes, and each stream reads 400
+words in 400 cycles, 32.00 bytes a cycle, at LANES = 4 (``make bench``) and at
+LANES = 6 (``make bench-lanes6``).
+
+At LANES = 6 the resets run fails, on the RTL of release 2.1 and on the RTL
+with the RES stage alike, at core cycle 11,453: "no credit within 6 cycles
+after core_rst_n rose with ENABLE set". The other eleven runs pass (12 s for
+the twelve). The resets run passes at LANES = 4 in two and in four states, and
+at LANES = 6 in a two-state build of the bench, which points to unknown values
+that the design keeps after a core reset at LANES = 6 only. Its cause has not
+been traced.
 
 A copy of the case in which the copy that makes each arrangement is a literal
 of the same length (the first copy in groups 1 and 3, the reading copy in
 groups 2 and 4) ran at 400 words in 400 cycles, 32.00 bytes a cycle, for each
-stream, and the run passed.
+stream on the RTL of release 2.1, and the run passed.
 
 Two runs fail on the RTL of release 2.0, and the other ten pass. Each failed
 run fails only the check given in the table, which quotes its first failure.

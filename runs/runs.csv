@@ -69,3 +69,11 @@ ci-19,48e5af8,CI on a clean clone,,,,,,,11 of 11 steps pass in 43 minutes beside
 signoff-10,154d4c5,release run of release 2.1 on a clean clone (--release),16.1,0,6.9,,,18529,SIGNOFF FAIL: 29 checks pass; rtl fails (3569 registers through 929 unpartnered RTL registers of the token parser); all own checks pass; record 18 of 18; faults 16 of 16
 signoff-11,5272d13,release run of release 2.1 on the signoff-10 clone moved to the release commit (--release),16.1,0,6.9,,,18529,SIGNOFF PASS: 30 checks; rtl passes with the parser registers listed as recoded (2738 registers never changed in random cycles); all own checks pass
 route-10-trial,bf2b74d with a 50 ps setup floor,ECO stage trial on route-9 and slack check on it,16.1,0,5.6,,0,,6 hold cells; head_entry[88] left (setup 47.2 ps) at hold +5.55 ps shift FF by sign-off; floor set to routed setup margin + 30 ps
+synth-2,1194404,synthesis of the RES stage,-135,,,,,20335,estimate by synthesis; 111370 cells; RES path +1 ps; three earlier RES forms in the working tree at 21855.5 / 20771.1 / 20335.0 um2 (record synth-2)
+function-7,7f3ecfb,testbench coverage and mutants,,,,,,,12 runs pass; 32.00 bytes per cycle with the four arrangement streams at 400 words in 400 cycles each; 30/30 and 19/20 caught; lines and branches 100%
+lanes6-1,1194404,testbench at LANES = 6 (make bench-lanes6),,,,,,,11 of 12 runs pass; the four arrangement streams at 32.00 bytes per cycle; resets fails (no credit within 6 cycles after core_rst_n; fails on release 2.1 RTL too)
+rtl-1,1194404,sign-off rtl check alone on route-11 before its clock repeater,,,,,,,FAIL: 3780 of 14436 registers; 3627 unmatched through unpaired parser and FIFO registers; 153 res_rel and res_in_window bits (slots 0 to 16) differ by combinational counterexample
+slack-3,fe92988,sign-off slack check alone on route-11 before the clock repeater,6.41,0,7.88,,,,setup +6.41 ps func SS (ack_good from retry_ack_seq[0]); hold +7.88 ps func and shift FF (macro write data)
+clock-1,fe92988,own clock check on route-11 before the clock repeater,,,,,,,FAIL: clock slew 62.1 ps at SS (result slot 20 byte 3 behind a routed detour); insertion 343.0 ps; skew 30.2 ps
+route-11,fecf11f,synthesis to the ECO stage (RES stage),0.01,0,12.00,5173,0,19978.7,router's own; utilization 63.62% (listed); 12 hold cells made BUFx6f; 1 clock repeater; hold buffers 4.50%; SLVT 29.58%
+clock-2,fecf11f,own clock check on route-11,,,,,,,PASS: insertion 343.0 ps; skew 30.2 ps; macro offsets +60.5 to +74.1 ps; port-register mean 248.3 / 158.8 ps; clock slew 55.1 / 40.1 ps
