@@ -40,13 +40,13 @@ core_clk is balanced inside the block so that the registers on its ports
 receive it at one agreed arrival for each corner (Kohala-LZD Skew Schedule,
 section 3). The arrival counts from the block's core_clk pin and lies midway
 between the early and the late arrival. The table gives the agreed figures and
-the routed means of release 2.1 (run route-9).
+the routed means of release 2.2 (run clock-2 on the layout of run route-11).
 
 =======  =======  =========  ====================  ======================
 Corner   Agreed   Tolerance  Port registers (816)  All core_clk registers
 =======  =======  =========  ====================  ======================
-SS       250 ps   15 ps      254.3 ps              256.4 ps
-FF       160 ps   15 ps      162.9 ps              162.9 ps
+SS       250 ps   15 ps      248.3 ps              249.0 ps
+FF       160 ps   15 ps      158.8 ps              159.0 ps
 =======  =======  =========  ====================  ======================
 
 Each neighbour must balance its registers on the ports it shares with this
@@ -59,7 +59,7 @@ The neighbours balance their trees at FF as well, so the figures of the whole
 tree are given at both corners in the next table. Insertion and skew are read
 from the late arrival at every sink, and each macro offset counts from the mean
 late arrival of the flops with no scheduled offset. Both columns are from the
-clock check with extracted wires on the layout of release 2.1 (run route-9).
+clock check with extracted wires on the layout of release 2.2 (run clock-2).
 The limits bind at SS only. The register ack_good of the rollback unit, which
 takes the retry inputs' verdict, is held at the mean arrival by a buffer of
 its own (offset 0 ps).
@@ -67,11 +67,11 @@ its own (offset 0 ps).
 =========================================  ====================  ==================  ==================
 Quantity                                   Limit at SS           SS                  FF
 =========================================  ====================  ==================  ==================
-Largest insertion delay at any sink        380 ps                357.0 ps            228.0 ps
-Skew among flops with no scheduled offset  60 ps                 41.7 ps             29.4 ps
-History macro clock pins, offset           +70 ps, within 15 ps  +67.0 to +80.6 ps   +43.8 to +53.2 ps
-ack_good clock pin, offset                 0 ps, within 15 ps    -3.8 ps             +1.3 ps
-Clock-pin slew                             60 ps                 56.7 ps             43.5 ps
+Largest insertion delay at any sink        380 ps                343.0 ps            223.2 ps
+Skew among flops with no scheduled offset  60 ps                 30.2 ps             18.8 ps
+History macro clock pins, offset           +70 ps, within 15 ps  +60.5 to +74.1 ps   +39.5 to +52.3 ps
+ack_good clock pin, offset                 0 ps, within 15 ps    -4.8 ps             +0.4 ps
+Clock-pin slew                             60 ps                 55.1 ps             40.1 ps
 =========================================  ====================  ==================  ==================
 
 
@@ -209,15 +209,17 @@ location after placement, and the netlist view gives the order of the flops in
 each chain. The ASAP7 scan flop has only an inverted output, so the netlist
 also gives where a chain inverts its data.
 
-The table gives the chains of release 2.1 (run route-9), 14,769 flops and one
+The table gives the chains of release 2.2 (run route-11), 15,135 flops and one
 latch. In release 1.1 the 15 core_clk chains held up to 987 flops, and chain
-15 held the 72 cfg_clk flops alone. Release 2.0 had 930 or 931 flops a chain.
+15 held the 72 cfg_clk flops alone. Release 2.0 had 930 or 931 flops a chain,
+and release 2.1 923 or 924.
 
 ======================================  ========================================  =====
 Chains                                  Registers                                 Flops
 ======================================  ========================================  =====
-0 to 14                                 core_clk                                  923
-15                                      72 cfg_clk, lockup latch, 852 core_clk    924
+0                                       core_clk                                  945
+1 to 14                                 core_clk                                  946
+15                                      72 cfg_clk, lockup latch, 874 core_clk    946
 ======================================  ========================================  =====
 
 The reset synchronizers, the ENABLE register, the spare cells and the 16
@@ -684,25 +686,25 @@ dense    Middle 80 % of the cells of the register unit (u_regs),     6.5 um     
 A dense group that would fall in a band moves to the nearest place outside it.
 In release 2.0 the register unit and the rollback unit were placed in the
 south-west corner and the egress in the north-east corner, where their dense
-groups stand (``doc/spares.png``). The 104 groups hold 1,383 cells and
-134.1 um2, 0.73 % of the other standard-cell area. Half
+groups stand (``doc/spares.png``). In release 2.2 the 109 groups hold 1,451
+cells and 141.1 um2, 0.71 % of the other standard-cell area. Half
 the diagonal of an 18 um step is 12.7 um, so no logic cell outside the
 channels is further from the centre of a group. A cell deep in a channel is
 reached from the group at its mouth, within 38 um. The spare check holds the
-layout to 13 um and 38 um, and the figures of release 2.1 are given in the
-table of section 12.5. Release 2.1 keeps the groups of release 2.0.
+layout to 13 um and 38 um, and the figures of release 2.2 are given in the
+table of section 12.5.
 
 12.3 Spare flops
 ----------------
 
-The 31 spare flops stand where control registers are, not one in every group.
+The 34 spare flops stand where control registers are, not one in every group.
 Each dense group holds one, the register unit's group holds four, and the group
 nearest to each single-bit stage-valid register holds one. Before the tree is
 built, the clock pin of each spare flop joins the ungated clock net at the
 output of its clock mux. The tree builder then gives it a leaf with no clock
 gate and no scheduled offset, so a new register bit meets the same clock as the
 registers without offset. Two of the register unit's spare flops, the two
-nearest to the status synchronizers, take cfg_clk, and the other 29 take
+nearest to the status synchronizers, take cfg_clk, and the other 32 take
 core_clk. The spare flops count among the sinks of the clock figures of
 section 2.
 
@@ -729,20 +731,20 @@ longer complete.
 ------------
 
 ``make spare-check`` reads the routed DEF (SPARE_DEF names another) and fails
-unless every rule of the table holds. The figures are those of the release 2.1
-layout (run route-9), which equal those of release 2.0.
+unless every rule of the table holds. The figures are those of the release 2.2
+layout (run route-11).
 
 ================================================  ====================  =========
 Rule                                              Bound                 Release
-                                                                        2.1
+                                                                        2.2
 ================================================  ====================  =========
-Complete groups                                   At least 95           104
+Complete groups                                   At least 95           109
 Spare inputs not on their own group's tie net     None                  0
 Spare outputs with a load                         None                  0
 Spares in a keep-out or channel                   None                  0
-Largest distance of a logic cell outside the      13.0 um               12.2 um
+Largest distance of a logic cell outside the      13.0 um               12.3 um
 channels to a group centre
-Largest distance of a logic cell in a channel to  38.0 um               36.7 um
+Largest distance of a logic cell in a channel to  38.0 um               36.8 um
 a group centre
 Spare flops whose clock passes a clock gate or    None                  0
 an offset buffer

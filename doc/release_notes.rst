@@ -34,6 +34,16 @@ Latency                                 Changed: one cycle more through the bloc
                                         the Kohala-LZD Interface, section 6, which every
                                         testbench run asserts
 Timing models, netlist, parasitics      Changed: new views of the new layout
+Scan chains                             Changed: 16 chains of 945 or 946 flops, chain 15
+                                        with the 72 cfg_clk flops, a lockup latch and 874
+                                        core_clk flops (15,135 flops)
+Insertion delay                         Changed: 343.0 ps at SS and 223.2 ps at FF
+                                        (357.0 and 228.0 ps in release 2.1)
+Agreed port-register arrival            Unchanged: 250 and 160 ps within 15 ps; release
+                                        2.2 reads 248.3 and 158.8 ps
+Test sequence                           Unchanged: 987 shift cycles
+Spare cells                             Changed: 109 groups and 34 spare flops (104 and
+                                        31 in release 2.1)
 ======================================  ==================================================
 
 1.2 Changes inside the block

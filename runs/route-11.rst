@@ -108,8 +108,29 @@ Repeater of the leaf's cell at the leaf        worst clock slew 55.1 ps, setup
 The stage now gives each clock pin above a bar of 57 ps a repeater at its
 leaf, which drives that branch alone.
 
-4. Not run here
+4. Final layout
 ===============
 
-Sign-off's slack check and the own clock check on the final layout are runs
-slack-4 and clock-2; the release run makes the rest.
+On the final layout sign-off's slack check alone (run slack-4, ``--only
+slack -j 6``, 34 minutes beside the release run) read setup +6.48 ps at func SS
+(ack_good from retry_ack_seq[0]; RES paths into rd_address from +8.1 ps) and
+hold +7.88 ps at func and shift FF (g_bank[3] wdata_in[43] from the recent-byte
+buffer); the other corners match slack-3 within 1 ps. The own clock check
+(run clock-2) passed every figure:
+
+=========================================  ====================  ==========  ==========
+Quantity                                   Limit at SS           SS          FF
+=========================================  ====================  ==========  ==========
+Largest insertion delay at any sink        380 ps                343.0 ps    223.2 ps
+Skew among flops with no scheduled offset  60 ps                 30.2 ps     18.8 ps
+History macro clock pins, offset           +70 ps, within 15 ps  +60.5 to    +39.5 to
+                                                                 +74.1 ps    +52.3 ps
+Port registers (816), mean arrival         250 and 160 ps,       248.3 ps    158.8 ps
+                                           within 15 ps
+Clock-pin slew, both modes                 60 ps                 55.1 ps     40.1 ps
+=========================================  ====================  ==========  ==========
+
+The five clock faults of the sign-off configuration were each made by hand on
+this layout and read their required lines (``doc/verification.rst``, section
+6.4). The other own checks, the views and the rest of sign-off are left to the
+release run.

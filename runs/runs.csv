@@ -77,3 +77,4 @@ slack-3,fe92988,sign-off slack check alone on route-11 before the clock repeater
 clock-1,fe92988,own clock check on route-11 before the clock repeater,,,,,,,FAIL: clock slew 62.1 ps at SS (result slot 20 byte 3 behind a routed detour); insertion 343.0 ps; skew 30.2 ps
 route-11,fecf11f,synthesis to the ECO stage (RES stage),0.01,0,12.00,5173,0,19978.7,router's own; utilization 63.62% (listed); 12 hold cells made BUFx6f; 1 clock repeater; hold buffers 4.50%; SLVT 29.58%
 clock-2,fecf11f,own clock check on route-11,,,,,,,PASS: insertion 343.0 ps; skew 30.2 ps; macro offsets +60.5 to +74.1 ps; port-register mean 248.3 / 158.8 ps; clock slew 55.1 / 40.1 ps
+slack-4,fecf11f,sign-off slack check alone on route-11,6.48,0,7.88,,,,setup +6.48 ps func SS (ack_good from retry_ack_seq[0]); hold +7.88 ps func and shift FF (macro write data)
