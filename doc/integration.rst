@@ -341,8 +341,8 @@ asynchronous, so none of them carries a budget.
 ========
 
 The block's total power comes from the workload run on the routed netlist:
-245.5 mW at TT in the whole sign-off run signoff-2, of which the 16 history
-macros take 177.4 mW as their views state it.
+261.6 mW at TT in the release run signoff-12 of release 2.2, of which the 16
+history macros take 177.5 mW as their views state it.
 
 The supply pins VDD and VSS are the block's M8 and M9 straps over the core. The
 table gives them as the LEF view and the routed DEF hold them. The straps of
@@ -364,21 +364,21 @@ direction, width, pitch and positions.
 
 Static IR drop within the block is measured from the supply pins, and the chip
 grid's drop up to the pins adds to it. The 3% limit covers both together, so the
-table gives the share that the block used in run ir-2, on the layout of release
-2.1, and what it leaves for the chip grid, at 0.70 V (TT). Releases 1.0 and
-1.1 used 1.63% on VDD and 2.23% on VSS (run signoff-2), and release 2.0 1.94%
-and 2.90% (run signoff-8). The VDD share is 0.25 points above that of releases
-1.0 and 1.1, so the chip grid must keep its VDD drop to the pins within 1.12%.
+table gives the share that the block used in the release run signoff-12, on
+the layout of release 2.2, and what it leaves for the chip grid, at 0.70 V
+(TT). Releases 1.0 and 1.1 used 1.63% on VDD and 2.23% on VSS (run
+signoff-2), release 2.0 1.94% and 2.90% (run signoff-8), and release 2.1
+1.88% and 1.94% (run ir-2). The chip grid must keep its drop to the pins
+within 1.03% on VDD and 0.72% on VSS.
 
-=====  =============  ================  =======================
-Rail   Limit          Block, ir-2       Left for the chip grid
-=====  =============  ================  =======================
-VDD    3% (21.0 mV)   1.88% (13.2 mV)   1.12% (7.8 mV)
-VSS    3% (21.0 mV)   1.94% (13.6 mV)   1.06% (7.4 mV)
-=====  =============  ================  =======================
+=====  =============  =================  =======================
+Rail   Limit          Block, signoff-12  Left for the chip grid
+=====  =============  =================  =======================
+VDD    3% (21.0 mV)   1.97% (13.8 mV)    1.03% (7.2 mV)
+VSS    3% (21.0 mV)   2.28% (16.0 mV)    0.72% (5.0 mV)
+=====  =============  =================  =======================
 
-The worst drop on both rails lies at the macro clock offset buffers in the
-middle of the north band (91.6, 160.1 um).
+The location of the worst drop was not read on the layout of release 2.2.
 
 The block's share rests on the estimated macro power (section 11).
 
@@ -459,7 +459,7 @@ Every view is built by ``make views`` from the routed database and is read back
 by ``make views-check``. The timing models and the parasitics come from the
 router's own extraction, with one rule set that serves both corners, because
 ASAP7 has only nominal extraction rules. The table lists the views in
-build/views, which hold the views of release 2.1. The views check also holds
+build/views, which hold the views of release 2.2. The views check also holds
 the LEF's outline, pins and straps to the committed pin plan (section 9).
 
 ============================  ======  =====  =========================================  ==========================================
@@ -525,23 +525,23 @@ and ``flow/min_period.py`` reads the figure from that check's timing tables.
 The figure counts a half-cycle path (the lockup latch of chain 15) as a whole
 cycle, so it lies above the true least period there. The model writer's own
 figure comes from its session's timer on the router's extraction, and is
-replaced. The table compares them for release 2.1 (run slack-1 and the views
-of run route-9).
+replaced. The table compares them for release 2.2 (the views of the release
+run signoff-12, built on the layout of run route-11).
 
 ======  ======  ========  ================  ===============  ================
 Mode    Corner  Clock     Writer's figure   Sign-off slack   Stated
 ======  ======  ========  ================  ===============  ================
-func    SS      core_clk  676.5 ps          +16.1 ps         661.9 ps
-func    SS      cfg_clk   855.2 ps          +4,388.3 ps      611.7 ps
-func    FF      core_clk  442.7 ps          +257.1 ps        420.9 ps
-func    FF      cfg_clk   368.2 ps          +4,692.2 ps      307.8 ps
-shift   SS      scan_clk  855.2 ps          +4,836.5 ps      5,163.5 ps
-shift   FF      scan_clk  442.7 ps          +4,924.6 ps      5,075.4 ps
+func    SS      core_clk  678.0 ps          +8.1 ps          669.9 ps
+func    SS      cfg_clk   918.0 ps          +4,361.8 ps      638.2 ps
+func    FF      core_clk  436.4 ps          +247.7 ps        430.3 ps
+func    FF      cfg_clk   395.7 ps          +4,704.8 ps      295.2 ps
+shift   SS      scan_clk  918.0 ps          +4,842.1 ps      5,157.9 ps
+shift   FF      scan_clk  436.4 ps          +4,924.9 ps      5,075.1 ps
 ======  ======  ========  ================  ===============  ================
 
 The scan_clk figures rest on the shift path from chain 15's lockup latch to the
-next flop of the chain (spare_data[225] of the egress), a half-cycle path, so
-they lie well above the true least period of shift.
+next flop of the chain (rd_address[31][1] of overlap forwarding), a half-cycle
+path, so they lie well above the true least period of shift.
 
 On release 2.0's RTL with the macro check derate (a trial layout), the
 writer's session gave core_clk 684.5 ps at SS with the router's extraction and

@@ -44,6 +44,11 @@ Agreed port-register arrival            Unchanged: 250 and 160 ps within 15 ps; 
 Test sequence                           Unchanged: 987 shift cycles
 Spare cells                             Changed: 109 groups and 34 spare flops (104 and
                                         31 in release 2.1)
+Static IR drop share                    Changed: the block uses 1.97% on VDD and 2.28%
+                                        on VSS (1.88% and 1.94% in release 2.1), so the
+                                        chip grid must keep its drop to the pins within
+                                        1.03% and 0.72% (Kohala-LZD Integration Notes,
+                                        section 8)
 ======================================  ==================================================
 
 1.2 Changes inside the block
@@ -61,8 +66,22 @@ Spare cells                             Changed: 109 groups and 34 spare flops (
 1.3 State
 ---------
 
-Release 2.2 is not signed off. Its layout and sign-off runs are listed in the
-README, section 1.
+Release 2.2 is not signed off. Its release run, signoff-12 on commit fecf11f,
+read SIGNOFF FAIL with 28 checks passed: the rtl check failed only on a
+pending row with nothing left under it, since removed, and the record check on
+the recorded figures of release 2.1 (cells, power and the workload run's
+length). Every own check passed, with the starting utilization of 63.62%
+listed as open against the band of 59.5 to 60.5%. The layout is that of run
+route-11: setup +6.48 ps and hold +7.88 ps over both modes at SS, TT and FF,
+and a static drop of 2.28%.
+
+1.4 Not run
+-----------
+
+* A recording run to renew the sign-off figures, and a release run after it.
+* The resets run at LANES = 6 fails in four states on this RTL and on release
+  2.1's; its cause is not traced.
+* Items kept from release 2.1 (section 2.4).
 
 2. Release 2.1
 ==============

@@ -63,6 +63,13 @@ ci-19  48e5af8  11/11   43 min   Release 2.1 with the ECO stage, on a clean clon
                                  run: synthesis 3, placement 2, routing to GDS 34 (the ECO
                                  stage included), equivalence 1; early run 12 and function
                                  checks 12 in the background.
+ci-20  6aa6b74  11/11   54 min   Release 2.2 with the RES stage, on a clean clone with an
+                                 empty HOME, beside the layout stages and views of the
+                                 release run signoff-12: synthesis 4, placement 3, the
+                                 floorplan check with the starting utilization open,
+                                 routing to GDS 44 (both layouts at 8 threads on 15
+                                 cores), equivalence 1; early run 13 and function checks
+                                 13 in the background.
 =====  =======  ======  =======  ===========================================================
 
 The routed slack, macro and routing checks that CI leaves out passed in the

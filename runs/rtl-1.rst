@@ -35,5 +35,13 @@ there. Synthesis's own proof covers each of its steps from the RTL to the
 netlist (PROOF-001), and the equivalence check proves the routed netlist
 against the synthesized one, so a property of reachable states that
 synthesis used, such as one-hot piece selects, may explain the difference;
-it was not traced. The item stands in ``signoff/pending`` as
-``kohala_lzd:rtl:registers``.
+it was not traced. The item was listed in ``signoff/pending`` as
+``kohala_lzd:rtl:registers`` for the release run.
+
+In the release run signoff-12, with the unpaired registers above listed as
+recoded, the registers item passed: no next state differed, and the check
+failed only because nothing failed under that row ("remove the row"). The
+check there is not a full proof: 3,688 of 45,892 compare points rest on
+20,000 random cycles, and 3,325 registers behind the listed ones never
+changed in them. The row is removed. Why the 153 points differed in this
+run and not there was not traced.
