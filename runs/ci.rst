@@ -70,6 +70,10 @@ ci-20  6aa6b74  11/11   54 min   Release 2.2 with the RES stage, on a clean clon
                                  routing to GDS 44 (both layouts at 8 threads on 15
                                  cores), equivalence 1; early run 13 and function checks
                                  13 in the background.
+ci-21  4d5f752  11/11   32 min   Release 2.2 with its records, documents and open-item
+                                 rows, on a clean clone with an empty HOME, run alone:
+                                 synthesis 2, placement 2, routing to GDS 26, equivalence
+                                 1; early run 8 and function checks 9 in the background.
 =====  =======  ======  =======  ===========================================================
 
 The routed slack, macro and routing checks that CI leaves out passed in the

@@ -80,3 +80,4 @@ clock-2,fecf11f,own clock check on route-11,,,,,,,PASS: insertion 343.0 ps; skew
 slack-4,fecf11f,sign-off slack check alone on route-11,6.48,0,7.88,,,,setup +6.48 ps func SS (ack_good from retry_ack_seq[0]); hold +7.88 ps func and shift FF (macro write data)
 ci-20,6aa6b74,CI on a clean clone,,,,,,,11 of 11 steps pass in 54 minutes beside the release run's layout and views; floorplan check reads the starting utilization as open
 signoff-12,fecf11f,release run of release 2.2 on a clean clone (--release),6.48,0,7.88,,,19979,SIGNOFF FAIL: 28 checks pass; rtl fails on a stale pending row (registers item passed); record fails on release 2.1's figures; all own checks pass (utilization open as listed); faults 16 of 16; IR 2.28%; power 261.6 mW
+ci-21,4d5f752,CI on a clean clone,,,,,,,11 of 11 steps pass in 32 minutes run alone
