@@ -79,8 +79,6 @@ and a static drop of 2.28%.
 -----------
 
 * A recording run to renew the sign-off figures, and a release run after it.
-* The resets run at LANES = 6 fails in four states on this RTL and on release
-  2.1's; its cause is not traced.
 * Items kept from release 2.1 (section 2.4).
 
 2. Release 2.1

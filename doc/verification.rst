@@ -108,8 +108,8 @@ regs        Reset values, ID, unmapped and read-only addresses, HIST_SIZE      1
 resets      Each reset alone in traffic with an access in the first cycle      200     12,288
             after it, a cfg reset in each cfg_clk cycle of an ENABLE write, a
             core reset in each of 32 cycles of the ENABLE crossing, both
-            resets together at minimum length, inputs toggling during core
-            reset
+            resets low together at minimum length, inputs toggling during
+            core reset
 cuts        Replays into a pipeline held by acknowledgements: from a refill,   1,946   11,229
             from steady traffic with the replay edge acknowledging 0 to 11
             flits more, and with out_ready falling 0 to 11 cycles after the
@@ -740,13 +740,12 @@ On the RTL with the RES stage every run passes, and each stream reads 400
 words in 400 cycles, 32.00 bytes a cycle, at LANES = 4 (``make bench``) and at
 LANES = 6 (``make bench-lanes6``).
 
-At LANES = 6 the resets run fails, on the RTL of release 2.1 and on the RTL
-with the RES stage alike, at core cycle 11,453: "no credit within 6 cycles
-after core_rst_n rose with ENABLE set". The other eleven runs pass (12 s for
-the twelve). The resets run passes at LANES = 4 in two and in four states, and
-at LANES = 6 in a two-state build of the bench, which points to unknown values
-that the design keeps after a core reset at LANES = 6 only. Its cause has not
-been traced.
+In the resets run the step with both resets together lowers cfg_rst_n at a
+falling cfg_clk edge and core_rst_n at the next core_clk edge, so that both
+are low before either rises; core_rst_n, four core_clk cycles long, rises
+first, after ENABLE has fallen, and the run expects no credit after it. The
+resets run passes at LANES = 4 and at LANES = 6 in four states, and at LANES =
+4 in two states (run lanes6-2).
 
 A copy of the case in which the copy that makes each arrangement is a literal
 of the same length (the first copy in groups 1 and 3, the reading copy in

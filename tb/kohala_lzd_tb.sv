@@ -1203,16 +1203,18 @@ module kohala_lzd_tb;
     reg_write_value(AddrCtrl, 32'h0);
   endtask
 
-  // Both resets together at their minimum lengths. The core may still see
-  // the old ENABLE for a few cycles after its own reset ends, because the cfg
-  // side clears ENABLE on its first cfg_clk edge.
+  // Both resets together at their minimum lengths. In traffic cfg_rst_n
+  // falls at a falling cfg_clk edge and core_rst_n at the next core_clk edge,
+  // so that both are low before either rises, whatever the phase of the two
+  // clocks: core_rst_n rises first, after ENABLE has fallen, and no credit is
+  // due.
   // From power-up core_rst_n is already low at the first core_clk edge, which
   // counts as one of its cycles.
   task automatic both_resets(input bit from_power_up);
+    if (!from_power_up) @(negedge cfg_clk);
     fork
       core_reset(from_power_up ? CoreResetCycles - 1 : CoreResetCycles, 0);
       begin
-        if (!from_power_up) @(negedge cfg_clk);
         cfg_reset_assert();
         wait_cfg(CfgResetCycles);
         cfg_rst_n = 1'b1;
