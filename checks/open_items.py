@@ -7,9 +7,8 @@ import os
 
 PENDING = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "pending")
 
-# Rows for the own checks are keyed own:RULE. The sign-off command leaves
-# rows whose name is not the design's to the project.
-PREFIX = "own:"
+# A row for an own check is keyed by its rule alone, a key without a colon;
+# keys with a colon are the sign-off command's.
 
 
 class OpenItems:
@@ -26,11 +25,11 @@ class OpenItems:
                 if not text or text.startswith("#"):
                     continue
                 key, _, reason = text.partition(" ")
-                if not key.startswith(PREFIX):
+                if ":" in key:
                     continue
                 if not reason.strip():
                     raise ValueError(f"{path}:{number}: {key} gives no reason")
-                self.reasons[key[len(PREFIX):]] = reason.strip()
+                self.reasons[key] = reason.strip()
 
     def listed(self, rule, failed):
         """The reason when a failed rule is listed, else None."""
