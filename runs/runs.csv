@@ -81,3 +81,5 @@ slack-4,fecf11f,sign-off slack check alone on route-11,6.48,0,7.88,,,,setup +6.4
 ci-20,6aa6b74,CI on a clean clone,,,,,,,11 of 11 steps pass in 54 minutes beside the release run's layout and views; floorplan check reads the starting utilization as open
 signoff-12,fecf11f,release run of release 2.2 on a clean clone (--release),6.48,0,7.88,,,19979,SIGNOFF FAIL: 28 checks pass; rtl fails on a stale pending row (registers item passed); record fails on release 2.1's figures; all own checks pass (utilization open as listed); faults 16 of 16; IR 2.28%; power 261.6 mW
 ci-21,4d5f752,CI on a clean clone,,,,,,,11 of 11 steps pass in 32 minutes run alone
+function-8,610e919,testbench coverage and mutants,,,,,,,12 runs pass; 32.00 bytes per cycle with the four arrangement streams at 400 words in 400 cycles each; 30/30 and 19/20 caught; lines and branches 100%; both resets low together in the resets run
+lanes6-2,610e919,testbench at LANES = 6 (make bench-lanes6),,,,,,,12 of 12 runs pass; the four arrangement streams at 32.00 bytes per cycle; resets passes (failed at core cycle 11451 with the step before 610e919)
