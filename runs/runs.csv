@@ -83,3 +83,4 @@ signoff-12,fecf11f,release run of release 2.2 on a clean clone (--release),6.48,
 ci-21,4d5f752,CI on a clean clone,,,,,,,11 of 11 steps pass in 32 minutes run alone
 function-8,610e919,testbench coverage and mutants,,,,,,,12 runs pass; 32.00 bytes per cycle with the four arrangement streams at 400 words in 400 cycles each; 30/30 and 19/20 caught; lines and branches 100%; both resets low together in the resets run
 lanes6-2,610e919,testbench at LANES = 6 (make bench-lanes6),,,,,,,12 of 12 runs pass; the four arrangement streams at 32.00 bytes per cycle; resets passes (failed at core cycle 11451 with the step before 610e919)
+signoff-13,c640304,recording run (--record) of release 2.2 on the layout of route-11,6.48,0,7.88,,,19979,14 checks pass; record fails only on its own pending row and writes 16 figures: synth_cells 111354; power 261.64 mW; bench window end 2781.2 ns
