@@ -341,7 +341,7 @@ asynchronous, so none of them carries a budget.
 ========
 
 The block's total power comes from the workload run on the routed netlist:
-261.6 mW at TT in the release run signoff-12 of release 2.2, of which the 16
+261.6 mW at TT in the release run signoff-14 of release 2.2, of which the 16
 history macros take 177.5 mW as their views state it.
 
 The supply pins VDD and VSS are the block's M8 and M9 straps over the core. The
@@ -364,21 +364,20 @@ direction, width, pitch and positions.
 
 Static IR drop within the block is measured from the supply pins, and the chip
 grid's drop up to the pins adds to it. The 3% limit covers both together, so the
-table gives the share that the block used in the release run signoff-12, on
+table gives the share that the block used in the release run signoff-14, on
 the layout of release 2.2, and what it leaves for the chip grid, at 0.70 V
-(TT). Releases 1.0 and 1.1 used 1.63% on VDD and 2.23% on VSS (run
+(TT). The worst drop of both rails lies at (78.84, 160.1) um, near the north
+edge. Releases 1.0 and 1.1 used 1.63% on VDD and 2.23% on VSS (run
 signoff-2), release 2.0 1.94% and 2.90% (run signoff-8), and release 2.1
 1.88% and 1.94% (run ir-2). The chip grid must keep its drop to the pins
 within 1.03% on VDD and 0.72% on VSS.
 
 =====  =============  =================  =======================
-Rail   Limit          Block, signoff-12  Left for the chip grid
+Rail   Limit          Block, signoff-14  Left for the chip grid
 =====  =============  =================  =======================
 VDD    3% (21.0 mV)   1.97% (13.8 mV)    1.03% (7.2 mV)
 VSS    3% (21.0 mV)   2.28% (16.0 mV)    0.72% (5.0 mV)
 =====  =============  =================  =======================
-
-The location of the worst drop was not read on the layout of release 2.2.
 
 The block's share rests on the estimated macro power (section 11).
 

@@ -74,6 +74,12 @@ ci-21  4d5f752  11/11   32 min   Release 2.2 with its records, documents and ope
                                  rows, on a clean clone with an empty HOME, run alone:
                                  synthesis 2, placement 2, routing to GDS 26, equivalence
                                  1; early run 8 and function checks 9 in the background.
+ci-22  a9338e9  11/11   30 min   Release 2.2 with both resets low together in the resets
+                                 run, the own checks' open-item rows keyed without a colon
+                                 and the recorded figures, on a clean clone with an empty
+                                 HOME, beside the sign-off command of the release run:
+                                 synthesis 2, placement 1, routing to GDS 24, equivalence
+                                 1; early run 7 and function checks 8 in the background.
 =====  =======  ======  =======  ===========================================================
 
 The routed slack, macro and routing checks that CI leaves out passed in the
