@@ -66,12 +66,13 @@ Static IR drop share                    Changed: the block uses 1.97% on VDD and
 1.3 State
 ---------
 
-Release 2.2 is signed off. Its release run, signoff-14 (layout built on a
-clean clone of commit 9981b20, sign-off on commit a9338e9), read SIGNOFF PASS
-with 30 checks passed, and every own check passed, with the starting
-utilization of 63.62% listed as open against the band of 59.5 to 60.5%. The
-layout is that of run route-11: setup +6.48 ps and hold +7.88 ps over both
-modes at SS, TT and FF, and a static drop of 1.97% on VDD and 2.28% on VSS.
+Release 2.2 is commit a9338e9, signed off. Its release run, signoff-14 (layout
+built on a clean clone of commit 9981b20, sign-off on commit a9338e9), read
+SIGNOFF PASS with 30 checks passed, and every own check passed, with the
+starting utilization of 63.62% listed as open against the band of 59.5 to
+60.5%. The layout is that of run route-11: setup +6.48 ps and hold +7.88 ps
+over both modes at SS, TT and FF, and a static drop of 1.97% on VDD and 2.28%
+on VSS.
 
 1.4 Not run
 -----------
