@@ -36,7 +36,8 @@ the overlap and cuts runs (section 6.5).
 
 At LANES = 6 the resets run fails at core cycle 11,453, "no credit within 6
 cycles after core_rst_n rose with ENABLE set", on release 2.1's RTL as well.
-It passes at LANES = 6 in a two-state build, which points to unknown values
-kept after a core reset; the cause is not traced, and the item stands in
-``signoff/pending``. The release run signoff-12 repeated the bench, coverage,
+It passed at LANES = 6 in a two-state build. The cause is the order of the
+two resets in the bench's step with both resets together, which at this
+phase of the clocks released core_rst_n before cfg_rst_n fell, so that no
+credit was due (run function-8). The release run signoff-12 repeated the bench, coverage,
 mutants (30 of 30, 19 of 20) and gate-level runs (24 of 24) on fecf11f.
