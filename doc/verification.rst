@@ -745,7 +745,7 @@ falling cfg_clk edge and core_rst_n at the next core_clk edge, so that both
 are low before either rises; core_rst_n, four core_clk cycles long, rises
 first, after ENABLE has fallen, and the run expects no credit after it. The
 resets run passes at LANES = 4 and at LANES = 6 in four states, and at LANES =
-4 in two states (run lanes6-2).
+4 in two states (runs function-8 and lanes6-2).
 
 A copy of the case in which the copy that makes each arrangement is a literal
 of the same length (the first copy in groups 1 and 3, the reading copy in
