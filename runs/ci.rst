@@ -80,6 +80,10 @@ ci-22  a9338e9  11/11   30 min   Release 2.2 with both resets low together in th
                                  HOME, beside the sign-off command of the release run:
                                  synthesis 2, placement 1, routing to GDS 24, equivalence
                                  1; early run 7 and function checks 8 in the background.
+ci-23  94a5569  11/11   31 min   Release 2.2 as signed off, with its records and
+                                 documents, on a clean clone with an empty HOME, run alone:
+                                 synthesis 2, placement 1, routing to GDS 25, equivalence
+                                 1; early run 7 and function checks 9 in the background.
 =====  =======  ======  =======  ===========================================================
 
 The routed slack, macro and routing checks that CI leaves out passed in the

@@ -86,3 +86,4 @@ lanes6-2,610e919,testbench at LANES = 6 (make bench-lanes6),,,,,,,12 of 12 runs 
 signoff-13,c640304,recording run (--record) of release 2.2 on the layout of route-11,6.48,0,7.88,,,19979,14 checks pass; record fails only on its own pending row and writes 16 figures: synth_cells 111354; power 261.64 mW; bench window end 2781.2 ns
 signoff-14,a9338e9,release run of release 2.2 on a clean clone (layout built at 9981b20; --release),6.48,0,7.88,,,19979,SIGNOFF PASS: 30 checks pass; record 18 of 18; all own checks pass (utilization open as listed); faults 16 of 16; IR 1.97% VDD and 2.28% VSS; power 261.6 mW
 ci-22,a9338e9,CI on a clean clone,,,,,,,11 of 11 steps pass in 30 minutes beside the release run's sign-off
+ci-23,94a5569,CI on a clean clone,,,,,,,11 of 11 steps pass in 31 minutes run alone
